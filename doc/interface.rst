@@ -1,0 +1,358 @@
+Parkes-CTU interface
+====================
+
+This note gives what is seen at the ports and registers of ``parkes_ctu``.
+The processing behind them is in the plan (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk_adc``
+     - 1
+     - in
+     -
+     - south
+     - ADC word clock, 250 MHz
+   * - ``rst_adc_n``
+     - 1
+     - in
+     - async
+     - south
+     - ADC domain reset, active low
+   * - ``adc_data``
+     - 384
+     - in
+     - clk_adc
+     - south
+     - channel c in bits 48c+47..48c, sample 0 (earliest) in the low 12 bits
+   * - ``adc_sync``
+     - 1
+     - in
+     - clk_adc
+     - south
+     - the word presented with it has coarse time 0
+   * - ``hit_data``
+     - 64
+     - out
+     - clk_core
+     - north
+     - hit record
+   * - ``hit_valid``
+     - 1
+     - out
+     - clk_core
+     - north
+     - hit record valid
+   * - ``hit_ready``
+     - 1
+     - in
+     - clk_core
+     - north
+     - the sorter takes the record in a cycle with valid and ready
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - east
+     - AHB clock, 200 MHz
+   * - ``hresetn``
+     - 1
+     - in
+     - hclk
+     - east
+     - AHB reset, active low, released synchronously by the fabric
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - 
+     - in
+     - hclk
+     - east
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     -
+     - out
+     - hclk
+     - east
+     - AHB-Lite slave outputs
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - west
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - west
+     - core domain reset, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - any
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - west
+     - reset synchronizers bypassed to the reset ports
+   * - ``scan_in``
+     - 16
+     - in
+     - shift
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - shift
+     - west
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+Resets
+------
+
+Each reset must be held asserted for at least 100 ns while all three clocks
+run (25 clk_adc, 20 hclk and 100 clk_core cycles). That covers the three-flop
+synchronizer of its own domain, the two-flop copies in the other domains, and
+the clearing of both ends of every crossing. In the shift mode, with all
+clocks at 10 ns, the minimum is 250 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_adc_n``
+     - Front ends, coarse time counter and ADC shadows return to reset values;
+       every trigger FIFO is emptied at both ends; queued records are lost
+       without being counted. Events already granted in the core complete. The
+       ADC shadows reload from the applied registers when the reset ends. AHB
+       accesses to ADC-domain registers (overflow counters) get ERROR while it
+       is asserted.
+   * - ``rst_core_n``
+     - The engine, hit FIFO, output register, core shadows and counters return
+       to reset values; events in flight and hit records not yet taken are
+       lost; ``hit_valid`` is 0 from the first core edge of the reset; trigger
+       FIFOs are emptied at both ends. The reference memory keeps its
+       contents, except a write-back that the reset cuts short, which leaves
+       that channel's words partly updated. AHB accesses to core-domain
+       registers (counters, reference) get ERROR while it is asserted.
+   * - ``hresetn``
+     - Staged and applied settings return to their defaults; the ADC and core
+       shadows keep their values, because a reset is never an apply; an AHB
+       transfer in progress is abandoned and its crossing handshake is
+       cleared at both ends. Traffic through the engine goes on.
+
+No port accepts a transfer while the logic behind it is in reset: a record
+offered on ``hit_data`` is withdrawn, ADC words are not written, and AHB
+transfers are not taken before ``hresetn`` rises. The first AHB transfer may
+start in the first hclk cycle after ``hresetn`` rises.
+
+Hit record
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 25:0
+     - time, LSB 3.90625 ps (bits 25:10 coarse, 4 ns; bits 9:0 fine)
+   * - 37:26
+     - amplitude A, signed
+   * - 53:38
+     - correlation peak ``C[L*] >>> 13``, saturated to 16 bits signed
+   * - 57:54
+     - peak lag L*
+   * - 60:58
+     - channel
+   * - 61
+     - folded: the event passed the cuts and was written into the reference
+   * - 62
+     - pile-up flag
+   * - 63
+     - edge flag: peak on lag 0 or 8, fraction 0
+
+Records of one channel leave in the order of their triggers. Records of
+different channels leave in grant order. A record is held on ``hit_data``
+with ``hit_valid`` until ``hit_ready`` takes it.
+
+Trigger record (internal)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - coarse time of the window's first word (its ring address is bits 6:0)
+   * - 17:16
+     - offset of ``x[0]`` in that word
+   * - 29:18
+     - baseline B at the crossing
+   * - 30
+     - pile-up flag
+
+The record enters the trigger FIFO at most 3 clk_adc cycles after the edge
+that captures, at the pins, the word holding ``s[n + 8]``. It arrives in the
+core domain at most 3 core cycles after that. The trigger-to-hit latency
+(at most 110 core cycles without contention) counts from that arrival.
+
+Registers
+---------
+
+AHB takes word accesses only (``hsize`` = 2); other sizes and unmapped
+addresses get ERROR. Settings registers are in the hclk domain and answer with
+no wait state. Counters and the reference are in other domains and answer
+after a request and acknowledge handshake, with wait states. An access to a
+register of a domain that is in reset gets ERROR at once. While the core
+domain runs, an access to a counter or the reference completes within 24 hclk
+cycles of its address phase, traffic or not. Writes to read-only registers are
+ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43545531
+     -
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - [7:0] channel enable, [15:8] learn enable
+   * - 0x008
+     - APPLY
+     - RW
+     - 0
+     - write 1 to bit 0 to apply; reads 1 until both domains have taken it
+   * - 0x00C
+     - STATUS
+     - RO
+     -
+     - [0] core domain in reset, [1] ADC domain in reset, [2] apply busy
+   * - 0x010
+     - FE_CFG
+     - RW
+     - 0x0014_0004
+     - [3:0] baseline shift k, [27:16] pre-crossing margin
+   * - 0x014
+     - RISE
+     - RW
+     - 0x0000_0028
+     - [11:0] rise threshold
+   * - 0x018
+     - AMP_CUT
+     - RW
+     - 0x07FF_0040
+     - [11:0] amp_min, [27:16] amp_max
+   * - 0x01C
+     - REF_CFG
+     - RW
+     - 0x0A06_0400
+     - [10:0] target, [19:16] weight shift w, [29:24] cf_pos
+   * - 0x020
+     - HITS
+     - RO, core
+     - 0
+     - hit records written into the hit FIFO, 32 bits, wrapping
+   * - 0x080 + 4 * (4 * ph + t)
+     - TAP
+     - RW
+     - Catmull-Rom
+     - [9:0] tap t of phase ph, signed
+   * - 0x100 + 16 * c
+     - THRESH
+     - RW
+     - 0x064
+     - [11:0] threshold of channel c
+   * - 0x104 + 16 * c
+     - DROPS
+     - RO, core
+     - 0
+     - [15:0] windows of channel c dropped (age, tag or disabled), saturating
+   * - 0x108 + 16 * c
+     - OVERFLOWS
+     - RO, ADC
+     - 0
+     - [15:0] records of channel c lost to a full trigger FIFO, saturating
+   * - 0x10C + 16 * c
+     - FOLDS
+     - RO, core
+     - 0
+     - [15:0] events of channel c folded into its reference, saturating
+   * - 0x400 + 4 * (32 * c + k)
+     - REF
+     - RW, core
+     -
+     - point k of channel c's reference, 32 bits signed
+
+The default taps, phase by phase (t = 0 to 3), are: phase 0: 0, 256, 0, 0;
+phase 1: -18, 222, 58, -6; phase 2: -16, 144, 144, -16; phase 3: -6, 58,
+222, -18.
+
+Shared resources and their outcomes
+-----------------------------------
+
+Reference port
+  The read port serves the prefetch of the granted event and AHB reads. The
+  write port serves the write-back and AHB writes. On each port the engine
+  goes first, except that an AHB request that has waited 32 core cycles goes
+  next, so AHB waits at most one event interval. Point k of channel c is in
+  word 16c + k/2, low half for even k.
+
+AHB reference write to a busy or enabled channel
+  An AHB write to channel c's reference is accepted only while c is disabled
+  in the core domain (its enable is 0 in an applied setting) and no event of
+  c is granted; otherwise it gets ERROR and nothing is written. A disabled
+  channel is never granted, and its queued records are popped and counted as
+  drops, so once an apply that disables c has completed and c's last granted
+  event has finished, every write to c is accepted.
+
+AHB reference read
+  Always accepted while the core domain is out of reset. A read during
+  traffic returns the point as it stands in the memory at the cycle the read
+  port serves it.
+
+Settings applied during traffic
+  Each event uses one setting throughout (chosen at grant in the core, and at
+  the crossing in a front end). Which events see the new setting depends on
+  the moment of the apply; the order is free between events granted within
+  the apply's crossing time.
+
+A full hit FIFO
+  The engine grants no event unless the hit FIFO has room for every event in
+  flight plus one, so no hit record is ever lost. Triggers then wait in their
+  FIFOs and may age out.
+
+A full trigger FIFO
+  The record is dropped at the front end and counted in OVERFLOWS.
+
+A window that ages out
+  A head record whose age exceeds 116 coarse ticks is popped and counted in
+  DROPS, checked every core cycle whether or not the engine is stalled. At
+  the fetch the age is checked again and every word's tag must match;
+  otherwise the window is dropped and counted.
+
+Two writes to a setting in one apply window
+  The last write before the apply wins. A write during an apply (APPLY reads
+  1) waits with wait states until the apply ends.

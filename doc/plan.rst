@@ -1,0 +1,365 @@
+Parkes-CTU plan
+===============
+
+Parkes-CTU takes eight ADC channels of SiPM pulses, finds each pulse and
+times it against a learned pulse shape to a 3.9 ps LSB. The chip carries four
+of these units for 32 channels. The unit is one flat block, ``parkes_ctu``, in
+ASAP7 with ten register-file macros, closed at 1.0 GHz on the core clock at SS
+(0.63 V, 100 C). This note is the specification. Ports, registers and record
+formats are in the interface note (doc/interface.rst).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 1.0 ns
+     - chip PLL
+     - arbiter, window fetch, interpolator, correlator, fit, reference, hit FIFO
+   * - ``clk_adc``
+     - 4.0 ns
+     - ADC deserializers
+     - ADC capture, front ends, coarse time, trigger FIFO write side, ring writes
+   * - ``hclk``
+     - 5.0 ns
+     - fabric
+     - AHB-Lite slave, register file
+
+The three clocks are asynchronous to one another. The modes are ``func`` and
+``shift``. In ``shift`` all three clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. Scan chains never mix clocks, so no lockup latch is
+needed.
+
+Each domain has its own active-low reset. ``rst_core_n`` and ``rst_adc_n``
+are synchronized in both directions: assertion and release both pass a
+three-flop synchronizer of their own domain. We do not assert asynchronously,
+because an unsynchronized assertion reaches the D inputs of synchronous-reset
+registers at different times and can write a macro at a half-cleared address
+or open a clock gate in mid-cycle. ``hresetn`` is released synchronously to
+``hclk`` by the fabric, as AMBA requires, so it is the hclk domain's
+synchronous reset directly and is timed as an hclk input. A master can start a
+transfer in the first cycle after it rises. Every register outside the reset
+synchronizers has a synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. In ``test_mode`` the synchronizers pass the reset port
+through a mux, so that the reset is controllable during scan capture.
+
+Each domain also receives a synchronized copy of the other domains' reset
+state. Both ends of every crossing are cleared while either of its domains is
+in reset, and a crossing carries nothing until both sides are out of reset.
+The minimum length of each reset is set in the interface note so that these
+copies and every handshake are cleared.
+
+Throughput and latency
+----------------------
+
+``ctu_pkg::MAC_LANES`` is the sizing parameter, planned at 8 and accepted from
+6 to 12. The correlator needs 9 lags of 32 products, 288 products an event.
+Products are issued in one flattened order (lag-major, point-minor), so a
+cycle may straddle one lag boundary when the lane count does not divide 32.
+The correlation takes ceil(288 / MAC_LANES) cycles, 36 at 8 lanes. Over a
+saturated run the mean event interval must be at most 320 / MAC_LANES core
+cycles, 40 at 8 lanes, which leaves 4 cycles a correlation for the change of
+window. Everything else in the engine is overlapped with the correlation: the
+window fetch, interpolation and reference prefetch of the next event, and the
+fit, gain and write-back of the previous one.
+
+The trigger-to-hit latency is at most 110 core cycles without contention,
+counted from the trigger record's arrival in the core domain (the cycle in
+which the synchronized write pointer shows the record). The critical path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - record arrival to grant
+     - 2
+   * - ring read, pair and centre mux registers, tag check and alignment
+     - 5
+   * - interpolation of 13 samples, 10 beats and a 3-stage pipeline
+     - 13
+   * - amplitude, constant-fraction anchor and correlation start
+     - 2
+   * - correlation, 36 cycles and a 4-stage pipeline
+     - 40
+   * - peak select and fit operands
+     - 3
+   * - fit divider, 6 steps and operand normalization
+     - 8
+   * - time stamp and hit FIFO write
+     - 3
+   * - hit FIFO read and output register
+     - 3
+   * - total, against the limit of 110
+     - 79
+
+Event processing
+----------------
+
+All arithmetic is in two's complement and is exact to the bit. The Python
+model in model/ implements exactly these steps.
+
+Front end (clk_adc, one per channel)
+  A word of four 12-bit unsigned samples arrives each clk_adc cycle, sample 0
+  earliest. The coarse time counter counts clk_adc cycles modulo 2^16. The
+  word presented together with ``adc_sync`` = 1 has coarse time 0, and every
+  later word the next value. Every word of an enabled channel is written to
+  its ring at address ``coarse[6:0]`` with its coarse time as a tag, so the
+  ring holds the last 128 words (512 ns).
+
+  The baseline ``b`` is a 20-bit unsigned value with 8 fraction bits, reset to
+  0. It is updated once a word, only while no window is open and no sample of
+  the word lies more than ``threshold`` above the baseline:
+  ``b = b + ((sum4 << 6) - b) >>> k``, where ``sum4`` is the sum of the
+  word's four samples and ``k`` the baseline shift. The integer baseline is
+  ``B = b[19:8]``.
+
+  Sample ``s[n]`` (the stream index n = 4 * word + position) crosses when
+  ``s[n] - B > threshold`` and ``s[n-1] - B <= threshold``, with B as it was
+  before the word. The first crossing in a word wins. After a crossing at n
+  the window is ``x[j] = s[n - 4 + j] - B`` for j = 0 to 12 (13-bit signed).
+  No new crossing is detected until sample n + 9. The trigger record is posted
+  once the word holding ``s[n + 8]`` has been written to the ring.
+
+  The pile-up flag of the record is set when any of these holds:
+
+  * a second crossing among ``s[n+1]`` to ``s[n+8]`` (a sample at or below
+    the threshold followed by one above it);
+  * a second rise: after the first local maximum at or after the crossing
+    (the first m >= n with ``s[m+1] <= s[m]``), some
+    ``s[j] - s[j-1] > rise_threshold`` with m < j <= n + 8;
+  * a pulse tail before the crossing: some of ``x[0]`` to ``x[3]`` is above
+    ``pre_margin``.
+
+Trigger FIFO and arbiter (clk_core)
+  Each channel has a 4-deep trigger FIFO. A record that finds its FIFO full
+  is dropped and counted as an overflow. In the core domain the head record
+  of every FIFO is aged every cycle against a Gray-synchronized copy of the
+  coarse time counter: ``age = coarse_sync - coarse_first`` (16 bits, modulo).
+  A head record with an age above 116 is popped and counted as a drop, also
+  while the engine is stalled or the channel is busy. A record of a channel
+  that is disabled in the core domain is popped and counted as a drop.
+
+  The arbiter grants, in round-robin order from the channel after the last
+  grant, the next enabled channel that has a record and is not busy, when the
+  interpolator can take a window and the hit FIFO has room for every event in
+  flight plus one. A channel is busy from its grant until its event is dropped
+  at the fetch, fails a cut, or finishes its write-back. Settings are chosen
+  at grant: the event carries the bank bit of the core settings that it uses
+  through every core stage.
+
+Window fetch
+  The four ring words from ``coarse_first`` onwards are read (13 samples at
+  an offset of 0 to 3 span at most 4 words). The age is checked again at the
+  first read, and every word's tag must equal ``coarse_first + w``. Either
+  failure drops the window and counts it. The two rings of a pair share a
+  local mux and register, and a 4:1 mux and register follow at the centre.
+  The window is aligned to ``x[0]`` and the record's baseline B is
+  subtracted.
+
+Interpolator
+  Forty points on a 250 ps grid:
+  ``acc = sum(tap[ph][t] * x[m + t] for t = 0..3)`` and
+  ``p[4m + ph] = sat12((acc + 256) >>> 9)`` for m = 0 to 9 and ph = 0 to 3.
+  Taps are 10-bit signed. ``sat12`` saturates to -2048 to 2047. With the
+  default taps (Catmull-Rom, each phase summing to 256) point ``4m + ph`` lies
+  at sample ``n - 3 + m + ph / 4`` and has half the sample's scale. The
+  amplitude ``A`` is the largest of the 40 points. The constant-fraction
+  anchor ``kcf`` is the first index with ``2 * p[k] >= A``.
+
+Correlator
+  ``r12[k] = ref[k] >>> 20`` is the top 12 bits of the 32-bit reference
+  point k. For each lag L = 0 to 8, ``C[L] = sum(p[k + L] * r12[k] for k =
+  0..31)``, kept in 32 bits. The peak lag ``L*`` is the first L with the
+  largest ``C[L]``.
+
+Fit
+  At a peak on lag 0 or lag 8 the fraction is 0 and the hit carries the edge
+  flag. Otherwise, with ``cm = C[L*-1]``, ``c0 = C[L*]``, ``cp = C[L*+1]``:
+  ``num = cp - cm`` and ``den = 2 * (2 * c0 - cm - cp)``. With ``sh`` the
+  smallest shift that brings ``den >> sh`` below 2^16, ``q = floor(64 *
+  (|num| >> sh) / (den >> sh))``, found by a restoring divider in 6 one-cycle
+  steps and clamped to 32; ``q = 0`` when ``den`` is 0. The fraction is
+  ``+q`` when ``num`` is positive, else ``-q``. The time is
+  ``T = (coarse_first << 10) + 256 * offset + 64 * (L* - 4) + fraction``,
+  modulo 2^26, where ``offset`` is ``x[0]``'s place in its word. The fine part
+  ranges from -288 to 1,056 LSB, so it is added with a carry into the coarse
+  part and never concatenated.
+
+Cuts and reference update
+  The event folds into its channel's reference when learning is enabled for
+  the channel, ``amp_min <= A <= amp_max``, the pile-up and edge flags are
+  clear, and the update offset ``o = kcf - cf_pos`` lies in 0 to 8. The
+  update points ``u[k] = p[k + o]`` are taken at this anchor, which does not
+  depend on the reference, so the reference cannot drift in time. The gain
+  ``G = min(65535, floor(target * 4096 / A))`` is found by a second restoring
+  divider in 16 steps. Each point becomes ``n[k] = sat32((u[k] * G) << 8)``
+  and ``ref[k] = ref[k] + ((n[k] - ref[k]) >>> w)``, computed in 33 bits.
+  The 16 words of the channel are then written back. A channel's next event
+  is not granted before that write-back ends.
+
+  The plan shares one divider between the fit and the gain. We use two
+  copies of one divider module, because the gain of event N and the fit of
+  event N-1 fall in the same correlation, and sharing would lengthen the
+  event interval.
+
+Settings
+  Settings are written over AHB into staged registers and take effect at an
+  apply. An apply copies the staged registers into applied registers in the
+  hclk domain and sends one toggle to each domain, which loads its pending
+  shadows from them. The applied registers do not change again until both
+  domains have acknowledged. In the core domain two banks of settings exist.
+  An apply fills the pending shadow, and the next grant moves it into the bank
+  that no event in flight uses, so every event sees one setting from fetch to
+  write-back. A front end takes new settings only while no window is open. A
+  domain that leaves reset reloads its shadows from the applied registers. An
+  hclk reset returns the staged and applied registers to their defaults but is
+  never an apply.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - write port
+     - read port
+     - contents
+   * - ``u_ring_0`` .. ``u_ring_7``
+     - fakeregfile_128x64
+     - clk_adc
+     - clk_core
+     - one word each 4 ns: 16-bit coarse tag and four 12-bit samples
+   * - ``u_reference``
+     - fakeregfile_128x64
+     - clk_core
+     - clk_core
+     - 8 channels by 32 points of 32 bits, two points a word
+   * - ``u_hit_fifo``
+     - fakeregfile_64x64
+     - clk_core
+     - clk_core
+     - 64 hit records
+
+The macros stand behind wrappers with our own behavioural models (read data
+one clock after the read enable is sampled). Their Liberty views are typical
+only (218 ps access, 50 ps setup and hold, 1.345 pJ on each clock edge), so
+sign-off adds 10% derate to them and every figure that rests on them is an
+estimate. Each wrapper gates the macro clocks to their accesses. The
+reference's read port serves the prefetch (16 reads an event) and AHB reads;
+its write port serves the write-back (16 writes an event) and AHB writes,
+which use the bit mask to write one 32-bit point. AHB is served after at most
+one event interval of waiting on either port.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - clk_adc
+     - clk_core
+     - trigger records
+     - Gray-pointer FIFO per channel, 4 deep
+   * - clk_adc
+     - clk_core
+     - coarse time, for the age checks
+     - Gray code, two-flop synchronizer
+   * - clk_adc
+     - clk_core
+     - ring data
+     - inside the two-clock macro, released by the trigger record
+   * - hclk
+     - clk_adc, clk_core
+     - settings
+     - applied registers held still, shadows loaded by one synchronized toggle a domain
+   * - clk_adc, clk_core
+     - hclk
+     - counters, status, reference access
+     - request and acknowledge toggles, data held until acknowledged
+   * - any
+     - any
+     - reset state of the other domains
+     - two-flop synchronizer
+
+Floorplan
+---------
+
+The die is a rectangle of 1.25:1 with the long side south, sized from the
+first synthesis at 56% starting utilization (standard cells, taps and macros
+over the core). The plan's estimate, about 6,800 um2 of cells and 2,762 um2
+of macros, gives a core near 146 x 117 um. The figures from the first
+synthesis are in runs/.
+
+- The front ends occupy a band along the south edge, directly above their ADC
+  pins, with the ADC capture registers at the pins. Channel c's 48 pins sit
+  below its front end, in channel order from west to east.
+- The eight rings stand in a row above that band, in four pairs. In each pair
+  the left ring is R180 and the right one MX, so both pin edges face a channel
+  between them. The channel holds the ring write registers and, at its top,
+  the pair mux register.
+- The centre mux, alignment and interpolator sit above the middle of the ring
+  row, with the correlator above them.
+- ``u_reference`` stands west of the correlator with its pins facing it. The
+  reference store, fit and update logic sit between the two.
+- ``u_hit_fifo`` stands at the north edge, west of centre, with its pins facing
+  east. The output skid register sits at the hit pins in the middle of the
+  north edge.
+- The AHB slave and settings sit at the east edge. ``clk_core`` is at the
+  middle of the west edge, ``clk_adc`` at the middle of the south edge and
+  ``hclk`` on the east edge.
+- The grid runs M1 and M2 rails, M5 straps across the macros (their supply
+  pins are M4), M6, and straps on M7. Signals stay on M1 to M7.
+
+Clock trees and scheduled skew
+------------------------------
+
+The clk_core tree is built from a trunk on M5 and M6 with LVT buffers, for at
+most 350 ps insertion and 80 ps skew at SS. The clk_adc tree stays near
+170 ps at SS at the ADC capture registers, so that they hold the 200 ps
+minimum input delay without padding. The schedule below is the starting
+point. Each offset is set from placed timing, at most 120 ps, and met within
+15 ps at SS. Buffer delays shrink to about 0.55 of SS at FF, so the FF value
+is written beside each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - offset at SS
+     - at FF
+     - reason
+   * - ring ``wclk`` pins
+     - -100 ps
+     - about -55 ps
+     - 50 ps hold of the macro on 136 write inputs
+   * - ring ``rclk`` pins
+     - -80 ps
+     - about -44 ps
+     - 218 ps read access into the pair mux registers
+   * - ``u_reference`` and ``u_hit_fifo`` clock pins
+     - -60 ps
+     - about -33 ps
+     - 50 ps hold on their inputs
+
+Budgets
+-------
+
+- Hold buffers stay under 8% of standard-cell area.
+- SLVT stays at or below 32% of cells. SLVT goes only to the correlator loop,
+  the divider step and the window path.
+- Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and 5% OCV
+  is applied at every corner.
+- Static IR drop stays within 3% a rail, counting 1.5 mW more on each macro.
