@@ -178,7 +178,8 @@ Hit record
    * - 60:58
      - channel
    * - 61
-     - folded: the event passed the cuts and was written into the reference
+     - accepted: the event passed the amplitude, pile-up, edge and anchor cuts,
+       so it folds into the reference if learning is enabled for its channel
    * - 62
      - pile-up flag
    * - 63

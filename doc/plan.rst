@@ -193,9 +193,11 @@ Fit
   part and never concatenated.
 
 Cuts and reference update
-  The event folds into its channel's reference when learning is enabled for
-  the channel, ``amp_min <= A <= amp_max``, the pile-up and edge flags are
-  clear, and the update offset ``o = kcf - cf_pos`` lies in 0 to 8. The
+  The event is accepted when ``amp_min <= A <= amp_max``, the pile-up and
+  edge flags are clear, and the update offset ``o = kcf - cf_pos`` lies in 0
+  to 8. The hit record carries this decision whether or not learning is on.
+  An accepted event folds into its channel's reference when learning is
+  enabled for the channel. The
   update points ``u[k] = p[k + o]`` are taken at this anchor, which does not
   depend on the reference, so the reference cannot drift in time. The gain
   ``G = min(65535, floor(target * 4096 / A))`` is found by a second restoring
