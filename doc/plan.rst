@@ -121,21 +121,27 @@ Front end (clk_adc, one per channel)
   ``B = b[19:8]``.
 
   Sample ``s[n]`` (the stream index n = 4 * word + position) crosses when
-  ``s[n] - B > threshold`` and ``s[n-1] - B <= threshold``, with B as it was
-  before the word. The first crossing in a word wins. After a crossing at n
+  ``s[n] - B > threshold`` and ``s[n-1] - B <= threshold``, both against B as
+  it was before the word that holds ``s[n]``, even when ``s[n-1]`` lies in
+  the previous word. The first crossing in a word wins. The sample before the
+  first word after reset or enable counts as 0. A window is open from the
+  word that holds ``s[n]`` to the word that holds ``s[n + 8]``, and a word is
+  quiet when each of its samples satisfies ``s - B <= threshold``. After a crossing at n
   the window is ``x[j] = s[n - 4 + j] - B`` for j = 0 to 12 (13-bit signed).
   No new crossing is detected until sample n + 9. The trigger record is posted
   once the word holding ``s[n + 8]`` has been written to the ring.
 
   The pile-up flag of the record is set when any of these holds:
 
-  * a second crossing among ``s[n+1]`` to ``s[n+8]`` (a sample at or below
-    the threshold followed by one above it);
+  * a second crossing: for some j from n + 1 to n + 8, ``s[j-1] - B <=
+    threshold`` and ``s[j] - B > threshold``, with B of the crossing;
   * a second rise: after the first local maximum at or after the crossing
-    (the first m >= n with ``s[m+1] <= s[m]``), some
-    ``s[j] - s[j-1] > rise_threshold`` with m < j <= n + 8;
-  * a pulse tail before the crossing: some of ``x[0]`` to ``x[3]`` is above
-    ``pre_margin``.
+    (the first m from n to n + 7 with ``s[m+1] <= s[m]``; with none, no
+    flag), some ``s[j] - s[j-1] > rise_threshold`` on the raw samples with
+    m < j <= n + 8;
+  * a pulse tail before the crossing: some of ``x[0]`` to ``x[2]`` is above
+    ``pre_margin``. ``x[3]`` is left out because it often lies on the
+    pulse's own rising edge.
 
 Trigger FIFO and arbiter (clk_core)
   Each channel has a 4-deep trigger FIFO. A record that finds its FIFO full
@@ -171,13 +177,18 @@ Interpolator
   default taps (Catmull-Rom, each phase summing to 256) point ``4m + ph`` lies
   at sample ``n - 3 + m + ph / 4`` and has half the sample's scale. The
   amplitude ``A`` is the largest of the 40 points. The constant-fraction
-  anchor ``kcf`` is the first index with ``2 * p[k] >= A``.
+  anchor ``kcf`` is the first index with ``2 * p[k] >= A``. When ``A`` is
+  not positive there is no anchor, and the event fails the amplitude cut.
 
 Correlator
   ``r12[k] = ref[k] >>> 20`` is the top 12 bits of the 32-bit reference
   point k. For each lag L = 0 to 8, ``C[L] = sum(p[k + L] * r12[k] for k =
   0..31)``, kept in 32 bits. The peak lag ``L*`` is the first L with the
-  largest ``C[L]``.
+  largest ``C[L]``. The correlation is not normalized, so for pulses whose
+  decay is long against the 8 ns of the 32 points the maximum moves to later
+  lags. The model's cases use a 15 ns decay, which keeps good pulses near
+  lag 4. A reference with its mean removed would lift this limit and is
+  listed as an open point.
 
 Fit
   At a peak on lag 0 or lag 8 the fraction is 0 and the hit carries the edge
@@ -189,11 +200,13 @@ Fit
   ``+q`` when ``num`` is positive, else ``-q``. The time is
   ``T = (coarse_first << 10) + 256 * offset + 64 * (L* - 4) + fraction``,
   modulo 2^26, where ``offset`` is ``x[0]``'s place in its word. The fine part
-  ranges from -288 to 1,056 LSB, so it is added with a carry into the coarse
-  part and never concatenated.
+  ranges from -256 to 1,024 LSB, so it is added with a carry into the coarse
+  part and never concatenated. Note that ``|num| <= den / 2`` holds after
+  the shift as well, because L* is a maximum, so the clamp never acts.
 
 Cuts and reference update
-  The event is accepted when ``amp_min <= A <= amp_max``, the pile-up and
+  The event is accepted when ``amp_min <= A <= amp_max`` (A signed, the
+  limits unsigned, both bounds inclusive), the pile-up and
   edge flags are clear, and the update offset ``o = kcf - cf_pos`` lies in 0
   to 8. The hit record carries this decision whether or not learning is on.
   An accepted event folds into its channel's reference when learning is

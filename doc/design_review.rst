@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written, by reviewers who had no part in it. Each finding below was worked
+through as a concrete case. The fix is now part of the plan (doc/plan.rst) or
+the interface note (doc/interface.rst), and the last column names the bench
+run (``test=NAME`` of the top-level testbench, ``reset:NAME`` of the reset
+bench), model test or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 8 lanes three windows are live (correlating, updating, next being
+       interpolated) with two window buffers, so one channel's reference can
+       take in another's pulse, or the interval grows to about 47 cycles.
+     - serious
+     - The 32 update points are copied into an update register when the
+       correlation ends.
+     - ``test=learn`` (near-saturated, every event accepted, references read
+       back and compared with the model)
+   * - R2
+     - Prefetch and update both read the reference, 32 reads an event, so the
+       read port is full above 10 lanes and AHB can starve.
+     - serious
+     - The words are read once into a reference store that follows the event,
+       and AHB waits at most 32 core cycles on either port.
+     - ``test=workload`` (event_interval_cycles, and AHB reference reads
+       under saturated traffic held to 24 hclk cycles)
+   * - R3
+     - A channel's second queued record is granted before the first event's
+       cuts are known, so it prefetches a reference that is about to change.
+     - moderate
+     - A channel is busy from grant until it fails a cut or its write-back
+       ends.
+     - ``test=flood``
+   * - R4
+     - A peak on lag 0 or 8 has no neighbour, so the fit is 205 ps wrong or
+       clamps silently, and the event can fold in.
+     - moderate
+     - Fraction 0, edge flag set, never accepted.
+     - ``test=edges``
+   * - R5
+     - A second pulse on a long tail causes no second crossing, so pile-up is
+       not flagged.
+     - moderate
+     - A second rise after the first local maximum sets the flag.
+     - ``test=pileup``, model tests
+   * - R6
+     - A 7-bit age aliases after one ring turn, so a record that waited in a
+       full FIFO reads overwritten words as a valid window.
+     - serious
+     - 16-bit coarse-time age against a Gray-synchronized counter, and a tag
+       check on every word; drops are counted.
+     - ``test=stall`` (hit_ready low for 2 us)
+   * - R7
+     - A reset of one domain alone leaves the other end of a toggle crossing
+       set, so the next AHB read completes at once with stale data, or a
+       reset looks like an apply.
+     - serious
+     - Both ends of every crossing are cleared by either domain's reset, a
+       domain reloads its shadows when it leaves reset, an hclk reset is never
+       an apply, and an access to a domain in reset gets ERROR.
+     - ``reset:alone``, ``reset:sweep``
+   * - R8
+     - Behind a synchronizer the AHB slave is still in reset for two edges
+       after hresetn rises, so a write there is lost but answered OKAY.
+     - serious
+     - hresetn is used directly as the hclk synchronous reset.
+     - ``reset:alone`` (a write and read back in the first cycle after
+       hresetn rises)
+   * - R9
+     - An apply that lands while the interpolator works on a window mixes old
+       and new taps in one event.
+     - moderate
+     - Settings are chosen once at grant (see S6).
+     - ``test=settings``
+   * - R10
+     - A disabled channel's clock gate is closed during reset, so its
+       registers keep stale contents.
+     - moderate
+     - The clock gate wrapper opens the clock while its domain is in reset.
+     - four-state reset simulation
+   * - R11
+     - A 350 ps clk_adc tree needs about 190 ps of hold padding on 385 ADC
+       inputs.
+     - moderate
+     - The clk_adc tree stays near 170 ps at SS at the capture registers.
+     - sign-off hold at SS and FF, our insertion delay script
+   * - R12
+     - Front ends in the channels between rings pack to 73% before padding.
+     - moderate
+     - The front ends sit in a band along the south edge below the ring row.
+     - density map of the placed run, floorplan check in CI
+   * - R13
+     - Free-running macro clocks give about 54 mW in the macros.
+     - moderate
+     - Every macro clock is gated to its accesses, and the straps are sized
+       for the Liberty power plus 1.5 mW a macro.
+     - sign-off ir check (an estimate)
+   * - R14
+     - A -60 ps ring wclk offset at SS is only -25 to -41 ps at FF, short of
+       the macro's hold.
+     - moderate
+     - Every offset has its FF value written down, and the ring wclk offset is
+       -100 ps at SS.
+     - our skew schedule script at SS and FF, sign-off hold at FF
+   * - R15
+     - The latency table added overlapping steps.
+     - minor
+     - The table is a critical path.
+     - ``test=latency`` (110 cycle bound)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Each event folded in at its peak lag, found against the reference
+       itself, moves the reference by the unresolved fraction (about 1.1 ps
+       rms an event at weight 1/64), so after 10,000 events the reference and
+       every time stamp have drifted by about 113 ps, and a model written from
+       the same plan drifts identically.
+     - serious
+     - The update points are taken at the pulse's constant-fraction anchor on
+       the 250 ps grid, which does not depend on the reference.
+     - model test of a long learning run (anchor position stays put),
+       ``test=flood`` and ``test=learn`` (RTL equal to the model)
+   * - S2
+     - An asynchronous reset assertion reaches synchronous-reset registers at
+       different times, so a reference write-back can land at a half-cleared
+       address and corrupt another channel's words, and a clock gate can
+       give a runt pulse.
+     - serious
+     - Reset assertion is synchronized like its release in every domain.
+     - ``reset:sweep``, four-state reset simulation
+   * - S3
+     - After a link stall of 65,556 ADC cycles the 16-bit age and the word tags
+       both wrap, so an overwritten window passes both checks.
+     - serious
+     - Every trigger FIFO head is aged every core cycle, also while the
+       engine is stalled or the channel is busy, and is dropped past 116
+       ticks.
+     - ``test=stall`` (heads age out during a 2 us stall); the 262 us stall
+       itself is too long for the bench and is not simulated
+   * - S4
+     - A queued record of a channel that software has just disabled is
+       granted while its reference is being rewritten, and its write-back
+       overwrites accepted points.
+     - serious
+     - A disabled channel is never granted and its queued records are popped
+       and counted, and reference writes are accepted only for a disabled
+       channel with no event granted.
+     - ``test=learn`` AHB checks (a write to an enabled channel gets ERROR)
+   * - S5
+     - A pulse on the decaying tail of an earlier one has one crossing and
+       no second rise, so it is not flagged.
+     - moderate
+     - The flag is also set when a pre-trigger sample lies above the baseline
+       by more than the pre-crossing margin, and the local maximum search
+       starts at the crossing.
+     - ``test=pileup``, model tests
+   * - S6
+     - Stages that take settings at their own boundaries judge an event
+       interpolated with old taps against a new amplitude cut.
+     - moderate
+     - Settings are chosen at grant from two banks, and the event carries its
+       bank bit through every core stage.
+     - ``test=settings`` (taps and amplitude cut changed together; each hit
+       matches one setting, and the accepted bit shows the cut)
