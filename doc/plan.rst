@@ -124,7 +124,8 @@ Front end (clk_adc, one per channel)
   ``s[n] - B > threshold`` and ``s[n-1] - B <= threshold``, both against B as
   it was before the word that holds ``s[n]``, even when ``s[n-1]`` lies in
   the previous word. The first crossing in a word wins. The sample before the
-  first word after reset or enable counts as 0. A window is open from the
+  first word after reset or enable counts as 0, and a crossing in that first
+  word (whose window would start before it) is not posted. A window is open from the
   word that holds ``s[n]`` to the word that holds ``s[n + 8]``, and a word is
   quiet when each of its samples satisfies ``s - B <= threshold``. After a crossing at n
   the window is ``x[j] = s[n - 4 + j] - B`` for j = 0 to 12 (13-bit signed).
