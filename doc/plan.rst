@@ -114,8 +114,9 @@ Front end (clk_adc, one per channel)
   ring holds the last 128 words (512 ns).
 
   The baseline ``b`` is a 20-bit unsigned value with 8 fraction bits, reset to
-  0. It is updated once a word, only while no window is open and no sample of
-  the word lies more than ``threshold`` above the baseline:
+  0. After the acquisition below it is updated once a word, only while no
+  window is open and no sample of the word lies more than ``threshold`` above
+  the baseline:
   ``b = b + ((sum4 << 6) - b) >>> k``, where ``sum4`` is the sum of the
   word's four samples and ``k`` the baseline shift. The integer baseline is
   ``B = b[19:8]``.
@@ -123,9 +124,10 @@ Front end (clk_adc, one per channel)
   Sample ``s[n]`` (the stream index n = 4 * word + position) crosses when
   ``s[n] - B > threshold`` and ``s[n-1] - B <= threshold``, both against B as
   it was before the word that holds ``s[n]``, even when ``s[n-1]`` lies in
-  the previous word. The first crossing in a word wins. The sample before the
-  first word after reset or enable counts as 0, and a crossing in that first
-  word (whose window would start before it) is not posted. A window is open from the
+  the previous word. The first crossing in a word wins. For the first 64
+  words after reset or enable the front end only acquires the baseline:
+  every one of these words updates it and no crossing is detected, so a
+  pedestal above the threshold is still found. A window is open from the
   word that holds ``s[n]`` to the word that holds ``s[n + 8]``, and a word is
   quiet when each of its samples satisfies ``s - B <= threshold``. After a crossing at n
   the window is ``x[j] = s[n - 4 + j] - B`` for j = 0 to 12 (13-bit signed).

@@ -7,6 +7,7 @@ POINTS = 40
 REF_POINTS = 32
 LAGS = 9
 CENTRE_LAG = 4
+ACQUIRE_WORDS = 64
 
 # REGISTER MAP
 ADDR_ID = 0x000
@@ -219,7 +220,7 @@ def pileup_rules(samples, crossing, baseline, threshold, pre_margin, rise_thresh
     return tuple(rules)
 
 
-def front_end(samples, channel, settings):
+def front_end(samples, channel, settings, acquire_words=ACQUIRE_WORDS):
     threshold = settings.thresholds[channel]
     shift = settings.baseline_shift
     words = len(samples) // SAMPLES_PER_WORD
@@ -231,9 +232,10 @@ def front_end(samples, channel, settings):
     for word in range(words):
         start = SAMPLES_PER_WORD * word
         baseline = state >> 8
+        acquiring = word < acquire_words
 
         for index in range(start, start + SAMPLES_PER_WORD):
-            if index < next_allowed:
+            if acquiring or index < next_allowed:
                 continue
             previous = samples[index - 1] if index > 0 else 0
             if samples[index] - baseline > threshold and previous - baseline <= threshold:
@@ -250,7 +252,7 @@ def front_end(samples, channel, settings):
         word_samples = samples[start:start + SAMPLES_PER_WORD]
         window_open = window_end >= start
         quiet = all(sample - baseline <= threshold for sample in word_samples)
-        if quiet and not window_open:
+        if acquiring or (quiet and not window_open):
             state += ((sum(word_samples) << 6) - state) >> shift
             state = to_unsigned(state, 20)
 

@@ -11,6 +11,10 @@ import gen_cases as cases
 WINDOW = [0, 0, 0, 10, 150, 400, 500, 450, 400, 350, 300, 260, 230]
 
 
+# The unit tests below start after the acquisition period of the front end.
+front_end = functools.partial(model.front_end, acquire_words=0)
+
+
 def stream(*words, pad=4):
     samples = []
     for word in words:
@@ -23,16 +27,26 @@ def test_baseline_step():
     settings = model.Settings(enable=1, thresholds=(100,) * 8)
     # 0 -> 800 -> 1550 in 8 fraction bits for a flat 50, so B reads 3 then 6
     samples = stream([50] * 4, [50] * 4, [50, 50, 50, 200], [300] * 4, [300] * 4, [300] * 4)
-    triggers = model.front_end(samples, 0, settings)
+    triggers = front_end(samples, 0, settings)
     assert [trigger.baseline for trigger in triggers] == [6]
     assert triggers[0].crossing == 11
+
+
+def test_baseline_acquired_above_threshold():
+    settings = model.Settings(enable=1, thresholds=(100,) * 8)
+    pulse = [[200] * 4] * 8 + [[200, 200, 200, 900], [1200, 1100, 1000, 900], [800, 700, 600, 500]]
+    samples = stream(*([[200] * 4] * model.ACQUIRE_WORDS + pulse))
+    (trigger,) = model.front_end(samples, 0, settings)
+    assert trigger.baseline >= 190
+    assert trigger.crossing == 4 * (model.ACQUIRE_WORDS + 8) + 3
+    assert not front_end(samples, 0, settings)
 
 
 def test_front_end_record():
     settings = model.Settings(enable=1, thresholds=(100,) * 8)
     samples = stream([0] * 4, [0] * 4, [0] * 4, [0] * 4, [0] * 4, [0] * 4, [0] * 4, [0] * 4,
                      [0, 0, 10, 150], [400, 500, 450, 400], [350, 300, 260, 230])
-    (trigger,) = model.front_end(samples, 0, settings)
+    (trigger,) = front_end(samples, 0, settings)
     assert trigger.crossing == 35
     assert trigger.window == WINDOW
     assert (trigger.coarse_first, trigger.offset, trigger.baseline) == (7, 3, 0)
@@ -45,7 +59,7 @@ def test_tail_pileup_flags():
     settings = model.Settings(enable=1, pre_margin=20, thresholds=(50,) * 8)
     samples = stream([0] * 4, [0] * 4, [0] * 4, [0] * 4, [0, 44, 40, 36],
                      [110, 300, 420, 400], [370, 340, 310, 285], [260, 240, 220, 200])
-    (trigger,) = model.front_end(samples, 0, settings)
+    (trigger,) = front_end(samples, 0, settings)
     # the quiet word 0, 44, 40, 36 lifts b from 0 to 480, so B = 1
     assert trigger.baseline == 1
     assert trigger.window[:5] == [-1, 43, 39, 35, 109]
@@ -57,12 +71,12 @@ def test_tail_ignores_x3():
     settings = model.Settings(enable=1, pre_margin=20, thresholds=(50,) * 8)
     samples = stream([0] * 4, [0] * 4, [0] * 4, [0] * 4, [0, 3, 1, 40],
                      [110, 300, 420, 400], [370, 340, 310, 285], [260, 240, 220, 200])
-    (trigger,) = model.front_end(samples, 0, settings)
+    (trigger,) = front_end(samples, 0, settings)
     assert trigger.window[:5] == [0, 3, 1, 40, 110]
     assert trigger.pileup_rules == ()
     late = stream([0] * 4, [0] * 4, [0] * 4, [0] * 4, [0, 3, 21, 2],
                   [110, 300, 420, 400], [370, 340, 310, 285], [260, 240, 220, 200])
-    (trigger,) = model.front_end(late, 0, settings)
+    (trigger,) = front_end(late, 0, settings)
     assert trigger.pileup_rules == ("tail",)
 
 
@@ -70,7 +84,7 @@ def test_clean_pulse_after_noise():
     settings = model.Settings(enable=1, pre_margin=20, thresholds=(50,) * 8)
     samples = stream([0] * 4, [0] * 4, [0] * 4, [0] * 4, [0, 3, 1, 2],
                      [110, 300, 420, 400], [370, 340, 310, 285], [260, 240, 220, 200])
-    (trigger,) = model.front_end(samples, 0, settings)
+    (trigger,) = front_end(samples, 0, settings)
     assert trigger.baseline == 0
     assert trigger.window[:5] == [0, 3, 1, 2, 110]
     assert trigger.pileup_rules == ()
@@ -96,8 +110,8 @@ def test_rise_before_maximum_is_clean():
 def test_dead_time():
     settings = model.Settings(enable=1, thresholds=(100,) * 8)
     pulse = [0] * 16 + [150, 160, 170, 90, 90, 90, 90, 90]
-    late = model.front_end(stream(pulse + [90, 101, 120, 130]), 0, settings)
-    early = model.front_end(stream(pulse + [101, 120, 130, 120]), 0, settings)
+    late = front_end(stream(pulse + [90, 101, 120, 130]), 0, settings)
+    early = front_end(stream(pulse + [101, 120, 130, 120]), 0, settings)
     assert [trigger.crossing for trigger in late] == [16, 25]
     assert late[0].pileup_rules == ()
     assert [trigger.crossing for trigger in early] == [16]
@@ -109,7 +123,7 @@ def test_baseline_frozen_in_window():
     # Two updates of a flat 20 after the window give 320 then 620, so B = 2.
     samples = stream([0] * 4, [0] * 4, [150, 50, 40, 30], [20] * 4, [20] * 4, [20] * 4, [20] * 4,
                      [20, 20, 20, 300], [300] * 4, [300] * 4)
-    first, second = model.front_end(samples, 0, settings)
+    first, second = front_end(samples, 0, settings)
     assert (first.baseline, second.baseline) == (0, 2)
     assert second.window[:4] == [18, 18, 18, 18]
 
@@ -323,7 +337,7 @@ def drift_run(update):
     nominal = settings.cf_pos - 0.5
     deviations = [cf_position(reference) - nominal]
     folds = 0
-    for trigger in model.front_end(samples, 0, settings):
+    for trigger in front_end(samples, 0, settings):
         event, reference = update(trigger, reference, settings)
         folds += event.folded
         deviations.append(cf_position(reference) - nominal)
