@@ -1,0 +1,177 @@
+// Four-phase, four-tap interpolator giving four points of the 250 ps grid each cycle.
+module ctu_interpolator (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         align_valid,
+  input  logic [1:0]   align_index,
+  input  logic [64:0]  align_x,
+  input  logic         start,
+  input  logic         bank,
+  input  logic [159:0] taps0,
+  input  logic [159:0] taps1,
+  output logic         beats_done,
+  output logic         pts_valid,
+  output logic [47:0]  pts_data
+);
+
+  // BEAT CONTROL
+
+  logic       beat_run;
+  logic [3:0] beat;
+  logic       issue;
+  logic [1:0] stage_valid;
+
+  assign issue = start | beat_run;
+  assign beats_done = beat_run & (beat == 4'd9);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_run <= 1'b0;
+      beat <= '0;
+      stage_valid <= '0;
+      pts_valid <= 1'b0;
+    end else begin
+      if (start) begin
+        beat_run <= 1'b1;
+        beat <= 4'd1;
+      end else if (beat_run) begin
+        beat <= beat + 4'd1;
+        if (beat == 4'd9) begin
+          beat_run <= 1'b0;
+        end
+      end
+      stage_valid <= {stage_valid[0], issue};
+      pts_valid <= stage_valid[1];
+    end
+  end
+
+  // CLOCK GATE
+
+  logic gclk;
+
+  ctu_clock_gate u_gate (
+    .clk     (clk),
+    .en      (align_valid | issue | stage_valid[0] | stage_valid[1]),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // WINDOW SAMPLES
+
+  logic signed [12:0] xs [13];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int i = 0; i < 13; i++) begin
+        xs[i] <= '0;
+      end
+    end else if (align_valid) begin
+      // aligned word 2 also carries x[12]
+      for (int i = 0; i < 13; i++) begin
+        if (align_index == 2'(i >> 2) || (i == 12 && align_index == 2'd2)) begin
+          xs[i] <= $signed(align_x[13*(i == 12 ? 4 : i % 4) +: 13]);
+        end
+      end
+    end else if (issue) begin
+      for (int i = 0; i < 12; i++) begin
+        xs[i] <= xs[i+1];
+      end
+    end
+  end
+
+  // TAPS
+
+  // The event's taps are registered while the window is aligned, which keeps the
+  // bank select and its fanout out of the product stage.
+  logic [159:0] tap_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      tap_q <= '0;
+    end else if (align_valid && align_index == 2'd0) begin
+      tap_q <= bank ? taps1 : taps0;
+    end
+  end
+
+  // PRODUCTS
+
+  // Each tap is split into a signed high part and an unsigned low part of five
+  // bits, so that the 13 x 10 products close in one cycle as two short ones.
+  logic [9:0]         tap;
+  logic signed [20:0] lo_sum [4];
+  logic signed [19:0] hi_sum [4];
+  logic signed [20:0] lo_q [4];
+  logic signed [19:0] hi_q [4];
+
+  always_comb begin
+    for (int ph = 0; ph < 4; ph++) begin
+      lo_sum[ph] = '0;
+      hi_sum[ph] = '0;
+      for (int t = 0; t < 4; t++) begin
+        tap = tap_q[10*(4*ph+t) +: 10];
+        lo_sum[ph] = lo_sum[ph] + xs[t] * $signed({1'b0, tap[4:0]});
+        hi_sum[ph] = hi_sum[ph] + xs[t] * $signed(tap[9:5]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int ph = 0; ph < 4; ph++) begin
+      if (rst) begin
+        lo_q[ph] <= '0;
+        hi_q[ph] <= '0;
+      end else begin
+        lo_q[ph] <= lo_sum[ph];
+        hi_q[ph] <= hi_sum[ph];
+      end
+    end
+  end
+
+  // ACCUMULATE AND ROUND
+
+  logic signed [24:0] lo_wide [4];
+  logic signed [24:0] hi_wide [4];
+  logic signed [24:0] acc [4];
+  logic signed [15:0] acc_q [4];
+
+  always_comb begin
+    for (int ph = 0; ph < 4; ph++) begin
+      lo_wide[ph] = {{4{lo_q[ph][20]}}, lo_q[ph]};
+      hi_wide[ph] = {{5{hi_q[ph][19]}}, hi_q[ph]};
+      acc[ph] = (hi_wide[ph] <<< 5) + lo_wide[ph] + 25'sd256;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int ph = 0; ph < 4; ph++) begin
+      if (rst) begin
+        acc_q[ph] <= '0;
+      end else begin
+        acc_q[ph] <= acc[ph][24:9];
+      end
+    end
+  end
+
+  // SATURATE
+
+  logic [47:0] pts_q;
+
+  always_ff @(posedge gclk) begin
+    for (int ph = 0; ph < 4; ph++) begin
+      if (rst) begin
+        pts_q[12*ph +: 12] <= '0;
+      end else if (acc_q[ph] > 16'sd2047) begin
+        pts_q[12*ph +: 12] <= 12'h7FF;
+      end else if (acc_q[ph] < -16'sd2048) begin
+        pts_q[12*ph +: 12] <= 12'h800;
+      end else begin
+        pts_q[12*ph +: 12] <= acc_q[ph][11:0];
+      end
+    end
+  end
+
+  assign pts_data = pts_q;
+
+endmodule

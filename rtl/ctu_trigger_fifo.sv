@@ -1,0 +1,78 @@
+// Four-deep trigger record FIFO from clk_adc to clk_core with Gray pointers.
+module ctu_trigger_fifo (
+  input  logic        wclk,
+  input  logic        wrst,
+  input  logic        push,
+  input  logic [30:0] wdata,
+  output logic        full,
+  input  logic        rclk,
+  input  logic        rrst,
+  input  logic        pop,
+  output logic [30:0] rdata,
+  output logic        empty
+);
+
+  logic [30:0] fifo_mem [4];
+  logic [2:0]  wptr;
+  logic [2:0]  wptr_gray;
+  logic [2:0]  wptr_gray_sync;
+  logic [2:0]  rptr;
+  logic [2:0]  rptr_gray;
+  logic [2:0]  rptr_gray_sync;
+  logic [2:0]  wptr_next;
+  logic [2:0]  rptr_next;
+
+  // WRITE SIDE
+
+  assign full = wptr_gray == {~rptr_gray_sync[2:1], rptr_gray_sync[0]};
+  assign wptr_next = wptr + 3'd1;
+
+  always_ff @(posedge wclk) begin
+    if (wrst) begin
+      wptr <= '0;
+      wptr_gray <= '0;
+      for (int i = 0; i < 4; i++) begin
+        fifo_mem[i] <= '0;
+      end
+    end else if (push && !full) begin
+      fifo_mem[wptr[1:0]] <= wdata;
+      wptr <= wptr_next;
+      wptr_gray <= wptr_next ^ (wptr_next >> 1);
+    end
+  end
+
+  // READ SIDE
+
+  assign empty = rptr_gray == wptr_gray_sync;
+  assign rdata = fifo_mem[rptr[1:0]];
+  assign rptr_next = rptr + 3'd1;
+
+  always_ff @(posedge rclk) begin
+    if (rrst) begin
+      rptr <= '0;
+      rptr_gray <= '0;
+    end else if (pop && !empty) begin
+      rptr <= rptr_next;
+      rptr_gray <= rptr_next ^ (rptr_next >> 1);
+    end
+  end
+
+  // POINTER SYNCHRONIZERS
+
+  for (genvar i = 0; i < 3; i++) begin : g_sync
+    ctu_sync_bit #(.STAGES(2)) u_wptr_sync (
+      .clk (rclk),
+      .rst (rrst),
+      .d   (wptr_gray[i]),
+      .q   (wptr_gray_sync[i])
+    );
+
+    ctu_sync_bit #(.STAGES(2)) u_rptr_sync (
+      .clk (wclk),
+      .rst (wrst),
+      .d   (rptr_gray[i]),
+      .q   (rptr_gray_sync[i])
+    );
+  end
+
+endmodule
