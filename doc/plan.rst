@@ -181,7 +181,7 @@ Interpolator
   at sample ``n - 3 + m + ph / 4`` and has half the sample's scale. The
   amplitude ``A`` is the largest of the 40 points. The constant-fraction
   anchor ``kcf`` is the first index with ``2 * p[k] >= A``. When ``A`` is
-  not positive there is no anchor, and the event fails the amplitude cut.
+  not positive there is no anchor, and the event fails the anchor cut.
 
 Correlator
   ``r12[k] = ref[k] >>> 20`` is the top 12 bits of the 32-bit reference

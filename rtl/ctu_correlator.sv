@@ -1,0 +1,366 @@
+// Nine-lag correlation of the window against the reference, with peak tracking.
+module ctu_correlator (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         start,
+  output logic         ready,
+  input  logic [479:0] points,        // window of the event in issue, point k at 12*k
+  input  logic [383:0] ref_top,       // r12[k] at 12*k
+  input  logic [4:0]   ref_words,     // reference words landed so far
+  output logic         window_done,
+  output logic         peak_valid,
+  output logic [3:0]   peak_lag,
+  output logic [31:0]  peak_minus,
+  output logic [31:0]  peak_value,
+  output logic [31:0]  peak_plus
+);
+
+  localparam int LANES = ctu_pkg::MAC_LANES;
+  localparam int PRODUCTS = 288;
+  localparam int SLOTS = (PRODUCTS + LANES - 1) / LANES;
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int RING = 31;
+  localparam int LOW_ZEROS = (LANES % 8 == 0) ? 3 : (LANES % 4 == 0) ? 2 : (LANES % 2 == 0) ? 1 : 0;
+  localparam bit STRADDLE = (32 % LANES) != 0;
+  localparam bit WHOLE_SLOTS = !STRADDLE && (PRODUCTS % LANES) == 0;
+
+  // Product i = 32 * L + k uses p[k + L] = p[i - 31 * L], which is congruent
+  // to i modulo 31. A ring of 31 points turned by LANES each slot therefore
+  // puts the right point under every lane, provided that p[x] is replaced by
+  // p[x + 31] once lag x has read it (x = 0 to 8).
+
+  // CLOCK GATES
+
+  logic gclk;
+  logic ring_clk;
+  logic active;
+  logic issue;
+  logic ring_load;
+  logic x_valid;
+  logic m_valid;
+  logic t_valid;
+  logic a_valid;
+  logic c_valid;
+
+  ctu_clock_gate u_gate (
+    .clk     (clk),
+    .en      (start | active | x_valid | m_valid | t_valid | a_valid | c_valid | peak_valid | window_done),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  ctu_clock_gate u_ring_gate (
+    .clk     (clk),
+    .en      (ring_load | x_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (ring_clk)
+  );
+
+  // ISSUE CONTROL
+
+  logic [SLOT_W-1:0] slot;
+  logic [8:0]        base;          // first product of the slot
+  logic [9:0]        top;
+  logic [4:0]        need_word;
+  logic              last_slot;
+
+  // Lag 0 reads the reference in order, so a slot waits only for the words
+  // it reads. Later lags need all 16.
+  assign top = 10'(base) + 10'(LANES - 1);
+  assign need_word = (base < 9'd32 && top < 10'd31) ? 5'(top >> 1) : 5'd15;
+  assign issue = active && ref_words > need_word;
+  assign last_slot = slot == SLOT_W'(SLOTS - 1);
+  assign ring_load = issue && slot == '0;
+  assign ready = !active;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      active <= 1'b0;
+      slot <= '0;
+      base <= '0;
+      window_done <= 1'b0;
+    end else begin
+      window_done <= issue && last_slot;
+      if (start) begin
+        active <= 1'b1;
+      end else if (issue) begin
+        if (last_slot) begin
+          active <= 1'b0;
+          slot <= '0;
+          base <= '0;
+        end else begin
+          slot <= slot + SLOT_W'(1);
+          base <= base + 9'(LANES);
+        end
+      end
+    end
+  end
+
+  // REFERENCE OPERANDS
+
+  // The slot base is a multiple of LANES, so its low bits are constant and
+  // each lane chooses among 32 >> LOW_ZEROS reference points only.
+  logic [4:0]         ref_base;
+  logic signed [11:0] op_ref [LANES];
+
+  assign ref_base = base[4:0] & ~5'((1 << LOW_ZEROS) - 1);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int j = 0; j < LANES; j++) begin
+        op_ref[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        op_ref[j] <= $signed(ref_top[12*(5'(ref_base + 5'(j))) +: 12]);
+      end
+    end
+  end
+
+  // RING INJECTION
+
+  logic [3:0]         next_lag;
+  logic [4:0]         inject_lane;
+  logic               inject;
+  logic [11:0]        tail [9];
+  logic [8:0]         x_base;
+  logic               x_inject;
+  logic [4:0]         x_inject_lane;
+  logic [11:0]        x_inject_point;
+
+  assign next_lag = base[8:5] + 4'(base[4:0] != 5'd0);
+  assign inject_lane = 5'd0 - base[4:0];
+  assign inject = next_lag <= 4'd8 && inject_lane < 5'(LANES);
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      tail[x] = points[12*(31+x) +: 12];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      x_valid <= 1'b0;
+      x_base <= '0;
+      x_inject <= 1'b0;
+      x_inject_lane <= '0;
+      x_inject_point <= '0;
+    end else begin
+      x_valid <= issue;
+      x_base <= base;
+      x_inject <= issue && inject;
+      x_inject_lane <= inject_lane;
+      x_inject_point <= tail[next_lag <= 4'd8 ? next_lag : 4'd0];
+    end
+  end
+
+  // POINT RING
+
+  logic signed [11:0] ring [RING];
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      for (int q = 0; q < RING; q++) begin
+        ring[q] <= '0;
+      end
+    end else if (ring_load) begin
+      for (int q = 0; q < RING; q++) begin
+        ring[q] <= $signed(points[12*q +: 12]);
+      end
+    end else begin
+      for (int q = 0; q < RING; q++) begin
+        // Only lanes at multiples of 1 << LOW_ZEROS ever meet the start of a lag.
+        if (q >= RING - LANES && ((q - (RING - LANES)) % (1 << LOW_ZEROS)) == 0
+            && x_inject && x_inject_lane == 5'(q - (RING - LANES))) begin
+          ring[q] <= $signed(x_inject_point);
+        end else begin
+          ring[q] <= ring[(q + LANES) % RING];
+        end
+      end
+    end
+  end
+
+  // PARTIAL PRODUCTS
+
+  // The 12x12 product is split on the reference's bit 6 to spread it over
+  // two clocks. The lag groups of the lanes are settled here too.
+  logic signed [18:0] m_low [LANES];
+  logic signed [17:0] m_high [LANES];
+  logic [LANES-1:0]   m_first;      // lanes in the lag of the slot base
+  logic [LANES-1:0]   m_second;     // lanes past the lag boundary
+  logic               m_emit;
+  logic [3:0]         m_lag;
+  logic [5:0]         x_boundary;
+
+  assign x_boundary = 6'd32 - {1'b0, x_base[4:0]};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      m_valid <= 1'b0;
+      m_first <= '0;
+      m_second <= '0;
+      m_emit <= 1'b0;
+      m_lag <= '0;
+      for (int j = 0; j < LANES; j++) begin
+        m_low[j] <= '0;
+        m_high[j] <= '0;
+      end
+    end else begin
+      m_valid <= x_valid;
+      m_emit <= x_boundary <= 6'(LANES);
+      m_lag <= x_base[8:5];
+      for (int j = 0; j < LANES; j++) begin
+        m_low[j] <= ring[j] * $signed({1'b0, op_ref[j][5:0]});
+        m_high[j] <= ring[j] * $signed(op_ref[j][11:6]);
+        m_first[j] <= WHOLE_SLOTS || (6'(j) < x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS));
+        m_second[j] <= 6'(j) >= x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS);
+      end
+    end
+  end
+
+  // LANE PAIR SUMS
+
+  localparam int PAIRS = (LANES + 1) / 2;
+
+  logic signed [24:0] t_first [PAIRS];
+  logic signed [24:0] t_second [PAIRS];
+  logic signed [24:0] first_pair [PAIRS];
+  logic signed [24:0] second_pair [PAIRS];
+  logic               t_emit;
+  logic [3:0]         t_lag;
+
+  always_comb begin
+    for (int i = 0; i < PAIRS; i++) begin
+      first_pair[i] = '0;
+      second_pair[i] = '0;
+      for (int j = 2 * i; j < 2 * i + 2 && j < LANES; j++) begin
+        first_pair[i] = first_pair[i]
+                      + (m_first[j] ? 25'($signed({m_high[j], 6'b000000})) : 25'sd0)
+                      + (m_first[j] ? 25'(m_low[j]) : 25'sd0);
+        if (STRADDLE) begin
+          second_pair[i] = second_pair[i]
+                         + (m_second[j] ? 25'($signed({m_high[j], 6'b000000})) : 25'sd0)
+                         + (m_second[j] ? 25'(m_low[j]) : 25'sd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      t_valid <= 1'b0;
+      t_emit <= 1'b0;
+      t_lag <= '0;
+      for (int i = 0; i < PAIRS; i++) begin
+        t_first[i] <= '0;
+        t_second[i] <= '0;
+      end
+    end else begin
+      t_valid <= m_valid;
+      t_emit <= m_emit;
+      t_lag <= m_lag;
+      for (int i = 0; i < PAIRS; i++) begin
+        t_first[i] <= first_pair[i];
+        t_second[i] <= second_pair[i];
+      end
+    end
+  end
+
+  // GROUP SUMS
+
+  logic signed [27:0] first_sum;
+  logic signed [27:0] second_sum;
+  logic signed [27:0] a_first;
+  logic signed [27:0] a_second;
+  logic               a_emit;
+  logic [3:0]         a_lag;
+
+  always_comb begin
+    first_sum = '0;
+    second_sum = '0;
+    for (int i = 0; i < PAIRS; i++) begin
+      first_sum = first_sum + 28'(t_first[i]);
+      if (STRADDLE) begin
+        second_sum = second_sum + 28'(t_second[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      a_first <= '0;
+      a_second <= '0;
+      a_emit <= 1'b0;
+      a_lag <= '0;
+    end else begin
+      a_valid <= t_valid;
+      a_first <= first_sum;
+      a_second <= second_sum;
+      a_emit <= t_emit;
+      a_lag <= t_lag;
+    end
+  end
+
+  // LAG ACCUMULATE
+
+  // One add a clock. At a lag boundary the finished lag leaves through
+  // c_value and the lanes past the boundary open the next one.
+  logic signed [31:0] accumulator;
+  logic signed [31:0] lag_sum;
+  logic signed [31:0] c_value;
+  logic [3:0]         c_lag;
+
+  assign lag_sum = accumulator + 32'(a_first);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      accumulator <= '0;
+      c_valid <= 1'b0;
+      c_value <= '0;
+      c_lag <= '0;
+    end else begin
+      c_valid <= a_valid && a_emit;
+      c_value <= lag_sum;
+      c_lag <= a_lag;
+      if (a_valid) begin
+        accumulator <= a_emit ? 32'(a_second) : lag_sum;
+      end
+    end
+  end
+
+  // PEAK TRACKING
+
+  logic signed [31:0] previous;
+  logic               plus_wait;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      previous <= '0;
+      plus_wait <= 1'b0;
+      peak_lag <= '0;
+      peak_minus <= '0;
+      peak_value <= '0;
+      peak_plus <= '0;
+      peak_valid <= 1'b0;
+    end else begin
+      peak_valid <= c_valid && c_lag == 4'd8;
+      if (c_valid) begin
+        previous <= c_value;
+        if (c_lag == 4'd0 || c_value > $signed(peak_value)) begin
+          peak_value <= c_value;
+          peak_lag <= c_lag;
+          peak_minus <= previous;
+          plus_wait <= 1'b1;
+        end else if (plus_wait) begin
+          peak_plus <= c_value;
+          plus_wait <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
