@@ -71,33 +71,41 @@ fit, gain and write-back of the previous one.
 
 The trigger-to-hit latency is at most 110 core cycles without contention,
 counted from the trigger record's arrival in the core domain (the cycle in
-which the synchronized write pointer shows the record). The critical path:
+which the synchronized write pointer shows the record). The critical path
+at 8 lanes, as built:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - core cycles
+     - cumulative
    * - record arrival to grant
      - 2
-   * - ring read, pair and centre mux registers, tag check and alignment
-     - 5
-   * - interpolation of 13 samples, 10 beats and a 3-stage pipeline
-     - 13
-   * - amplitude, constant-fraction anchor and correlation start
      - 2
-   * - correlation, 36 cycles and a 4-stage pipeline
-     - 40
-   * - peak select and fit operands
-     - 3
-   * - fit divider, 6 steps and operand normalization
-     - 8
-   * - time stamp and hit FIFO write
-     - 3
-   * - hit FIFO read and output register
-     - 3
-   * - total, against the limit of 110
-     - 79
+   * - four ring reads, pair and centre mux registers, tag check of the last word
+     - 7
+     - 9
+   * - window start to the last word of the reference prefetch (16 reads)
+     - 17
+     - 26
+   * - correlation issue, lag 0 waiting for the prefetch, to the last issue cycle
+     - 32
+     - 58
+   * - accumulate pipeline and peak lag with its neighbours
+     - 6
+     - 64
+   * - fit operands, divider and time stamp
+     - 9
+     - 73
+   * - hit record to ``hit_valid`` (hit FIFO empty)
+     - 1
+     - 74
+
+When the hit FIFO already holds records the record passes through the
+memory, which adds 2 cycles. The bound of 110 leaves 36 cycles. In steady
+state a correlation starts every ceil(288 / MAC_LANES) + 1 cycles, 37 at 8
+lanes, and the window path can grant every 18 cycles.
 
 Event processing
 ----------------
