@@ -1,0 +1,48 @@
+// Reference memory, both ports on the core clock, with a bit write mask.
+module ctu_ref_ram (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_en,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  logic write_clk;
+  logic read_clk;
+
+  // CLOCK GATES
+  ctu_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (wen),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  ctu_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (ren),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  // MACRO
+  fakeregfile_128x64 u_mem (
+    .wclk      (write_clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rclk      (read_clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule

@@ -1,0 +1,246 @@
+// Staged and applied settings in the hclk domain, with the apply handshakes.
+module ctu_regfile
+  import ctu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      core_in_reset,
+  input  logic                      adc_in_reset,
+
+  // Register access from the slave
+  input  logic                      write,
+  input  logic [9:0]                write_word,
+  input  logic [29:0]               write_data,
+  input  logic [9:0]                read_word,
+  output logic [31:0]               read_data,
+  output logic                      apply_busy,
+
+  // Apply crossings
+  output logic                      core_apply_toggle,
+  input  logic                      core_apply_ack,
+  output logic [CORE_APPLIED_W-1:0] core_applied_hold,
+  output logic                      adc_apply_toggle,
+  input  logic                      adc_apply_ack,
+  output logic [ADC_APPLIED_W-1:0]  adc_applied_hold
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4354_5531;
+
+  // STAGED REGISTERS
+  logic [7:0]                  channel_enable;
+  logic [7:0]                  learn_enable;
+  logic [3:0]                  base_shift;
+  logic [11:0]                 pre_margin;
+  logic [11:0]                 rise_threshold;
+  logic [11:0]                 amp_min;
+  logic [11:0]                 amp_max;
+  logic [10:0]                 target;
+  logic [3:0]                  weight_shift;
+  logic [5:0]                  cf_position;
+  logic [15:0][TAP_W-1:0]      taps;
+  logic [NUM_CH-1:0][11:0]     thresholds;
+
+  logic write_tap;
+  logic write_threshold;
+  logic apply_write;
+
+  assign write_tap = write && (write_word[9:4] == 6'h02);
+  assign write_threshold = write && (write_word[9:5] == 5'h02) && (write_word[1:0] == 2'd0);
+  assign apply_write = write && (write_word == 10'h002) && write_data[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel_enable <= '0;
+      learn_enable <= '0;
+      base_shift <= DEFAULT_BASE_SHIFT;
+      pre_margin <= DEFAULT_PRE_MARGIN;
+      rise_threshold <= DEFAULT_RISE_THR;
+      amp_min <= DEFAULT_AMP_MIN;
+      amp_max <= DEFAULT_AMP_MAX;
+      target <= DEFAULT_TARGET;
+      weight_shift <= DEFAULT_WSHIFT;
+      cf_position <= DEFAULT_CF_POS;
+    end else if (write) begin
+      case (write_word)
+        10'h001: begin
+          channel_enable <= write_data[7:0];
+          learn_enable <= write_data[15:8];
+        end
+        10'h004: begin
+          base_shift <= write_data[3:0];
+          pre_margin <= write_data[27:16];
+        end
+        10'h005: begin
+          rise_threshold <= write_data[11:0];
+        end
+        10'h006: begin
+          amp_min <= write_data[11:0];
+          amp_max <= write_data[27:16];
+        end
+        10'h007: begin
+          target <= write_data[10:0];
+          weight_shift <= write_data[19:16];
+          cf_position <= write_data[29:24];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taps <= DEFAULT_TAPS;
+    end else if (write_tap) begin
+      taps[write_word[3:0]] <= write_data[TAP_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      thresholds <= {NUM_CH{DEFAULT_THRESHOLD}};
+    end else if (write_threshold) begin
+      thresholds[write_word[4:2]] <= write_data[11:0];
+    end
+  end
+
+  // APPLIED REGISTERS
+  // The applied registers keep their values for four cycles into an hclk
+  // reset. A domain that saw a toggle just before its copy of hrst rose may
+  // still be sampling them, and must never load the defaults.
+  logic [2:0] reset_cycles;
+  logic       applied_rst;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[2]) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assign applied_rst = rst && reset_cycles[2];
+
+  logic [CORE_CFG_W-1:0] staged_cfg;
+
+  always_comb begin
+    staged_cfg = '0;
+    staged_cfg[CFG_AMP_MIN_LSB +: 12] = amp_min;
+    staged_cfg[CFG_AMP_MAX_LSB +: 12] = amp_max;
+    staged_cfg[CFG_TARGET_LSB +: 11] = target;
+    staged_cfg[CFG_WSHIFT_LSB +: 4] = weight_shift;
+    staged_cfg[CFG_CF_POS_LSB +: 6] = cf_position;
+    staged_cfg[CFG_LEARN_EN_LSB +: 8] = learn_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (applied_rst) begin
+      core_applied_hold <= {DEFAULT_TAPS, DEFAULT_CFG, 8'h00};
+      adc_applied_hold <= {DEFAULT_RISE_THR, DEFAULT_PRE_MARGIN, DEFAULT_BASE_SHIFT,
+                           {NUM_CH{DEFAULT_THRESHOLD}}, 8'h00};
+    end else if (apply_write) begin
+      core_applied_hold <= {taps, staged_cfg, channel_enable};
+      adc_applied_hold <= {rise_threshold, pre_margin, base_shift, thresholds, channel_enable};
+    end
+  end
+
+  // APPLY HANDSHAKES
+  logic core_ack_sync;
+  logic core_send;
+  logic core_reload;
+  logic core_busy;
+  logic adc_ack_sync;
+  logic adc_send;
+  logic adc_reload;
+  logic adc_busy;
+
+  ctu_sync_bit u_core_ack_sync (
+    .clk (clk),
+    .rst (rst || core_in_reset),
+    .d   (core_apply_ack),
+    .q   (core_ack_sync)
+  );
+
+  ctu_sync_bit u_adc_ack_sync (
+    .clk (clk),
+    .rst (rst || adc_in_reset),
+    .d   (adc_apply_ack),
+    .q   (adc_ack_sync)
+  );
+
+  // A domain in reset drops its part of an apply and is reloaded once it
+  // leaves reset. A toggle never starts in the cycle that the applied
+  // registers change.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_apply_toggle <= 1'b0;
+      core_send <= 1'b0;
+      core_reload <= 1'b0;
+    end else if (core_in_reset) begin
+      core_apply_toggle <= 1'b0;
+      core_send <= 1'b0;
+      core_reload <= 1'b1;
+    end else if (apply_write) begin
+      core_send <= 1'b1;
+    end else if ((core_send || core_reload) && (core_apply_toggle == core_ack_sync)) begin
+      core_apply_toggle <= !core_apply_toggle;
+      core_send <= 1'b0;
+      core_reload <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adc_apply_toggle <= 1'b0;
+      adc_send <= 1'b0;
+      adc_reload <= 1'b0;
+    end else if (adc_in_reset) begin
+      adc_apply_toggle <= 1'b0;
+      adc_send <= 1'b0;
+      adc_reload <= 1'b1;
+    end else if (apply_write) begin
+      adc_send <= 1'b1;
+    end else if ((adc_send || adc_reload) && (adc_apply_toggle == adc_ack_sync)) begin
+      adc_apply_toggle <= !adc_apply_toggle;
+      adc_send <= 1'b0;
+      adc_reload <= 1'b0;
+    end
+  end
+
+  assign core_busy = !core_in_reset && (core_send || core_reload || (core_apply_toggle != core_ack_sync));
+  assign adc_busy = !adc_in_reset && (adc_send || adc_reload || (adc_apply_toggle != adc_ack_sync));
+  assign apply_busy = core_busy || adc_busy;
+
+  // READ MUX
+  always_comb begin
+    read_data = '0;
+    case (read_word)
+      10'h000: read_data = ID_VALUE;
+      10'h001: read_data[15:0] = {learn_enable, channel_enable};
+      10'h002: read_data[0] = apply_busy;
+      10'h003: read_data[2:0] = {apply_busy, adc_in_reset, core_in_reset};
+      10'h004: begin
+        read_data[3:0] = base_shift;
+        read_data[27:16] = pre_margin;
+      end
+      10'h005: read_data[11:0] = rise_threshold;
+      10'h006: begin
+        read_data[11:0] = amp_min;
+        read_data[27:16] = amp_max;
+      end
+      10'h007: begin
+        read_data[10:0] = target;
+        read_data[19:16] = weight_shift;
+        read_data[29:24] = cf_position;
+      end
+      default: begin
+        if (read_word[9:4] == 6'h02) begin
+          read_data[TAP_W-1:0] = taps[read_word[3:0]];
+        end else if (read_word[9:5] == 5'h02) begin
+          read_data[11:0] = thresholds[read_word[4:2]];
+        end
+      end
+    endcase
+  end
+
+endmodule

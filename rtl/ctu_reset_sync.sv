@@ -1,0 +1,21 @@
+// Reset synchronizer with synchronous assertion and release.
+module ctu_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst
+);
+
+  // These three flops are the only ones in the design without a reset.
+  logic       sync_meta;
+  logic [1:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    sync_meta <= !rst_n_in;
+    sync_q <= {sync_q[0], sync_meta};
+  end
+
+  // Scan capture needs the reset under direct control of the port.
+  assign rst = test_mode ? !rst_n_in : sync_q[1];
+
+endmodule

@@ -1,0 +1,49 @@
+// Two-clock ring memory of one channel, clocks gated to their accesses.
+module ctu_ring_ram (
+  input  logic        wclk,
+  input  logic        wrst,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        rrst,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        test_en
+);
+
+  logic write_clk;
+  logic read_clk;
+
+  // CLOCK GATES
+  ctu_clock_gate u_write_gate (
+    .clk     (wclk),
+    .en      (wen),
+    .rst     (wrst),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  ctu_clock_gate u_read_gate (
+    .clk     (rclk),
+    .en      (ren),
+    .rst     (rrst),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  // MACRO
+  fakeregfile_128x64 u_mem (
+    .wclk      (write_clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
