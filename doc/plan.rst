@@ -44,9 +44,11 @@ registers at different times and can write a macro at a half-cleared address
 or open a clock gate in mid-cycle. ``hresetn`` is released synchronously to
 ``hclk`` by the fabric, as AMBA requires, so it is the hclk domain's
 synchronous reset directly and is timed as an hclk input. A master can start a
-transfer in the first cycle after it rises. Every register outside the reset
-synchronizers has a synchronous reset, because ASAP7 scan flops have no
-asynchronous reset. In ``test_mode`` the synchronizers pass the reset port
+transfer in the first cycle after it rises. Every control register has a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. Data
+registers that are always written before they are read (pipeline operands,
+window and reference stores, mux registers) have none, to keep the reset
+term out of their paths and save area. In ``test_mode`` the synchronizers pass the reset port
 through a mux, so that the reset is controllable during scan capture.
 
 Each domain also receives a synchronized copy of the other domains' reset
