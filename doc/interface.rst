@@ -123,7 +123,11 @@ Resets
 ------
 
 Each reset must be held asserted for at least 100 ns while all three clocks
-run (25 clk_adc, 20 hclk and 100 clk_core cycles). That covers the three-flop
+run (25 clk_adc, 20 hclk and 100 clk_core cycles). A reset port reaches its
+domain's logic at the third edge after it changes, in both directions, since
+assertion is synchronized as well as release. After ``rst_adc_n`` rises, or
+after a channel is enabled, a front end acquires the baseline for 64 words
+and detects no crossing in them. That covers the three-flop
 synchronizer of its own domain, the two-flop copies in the other domains, and
 the clearing of both ends of every crossing. In the shift mode, with all
 clocks at 10 ns, the minimum is 250 ns.
@@ -143,7 +147,8 @@ clocks at 10 ns, the minimum is 250 ns.
    * - ``rst_core_n``
      - The engine, hit FIFO, output register, core shadows and counters return
        to reset values; events in flight and hit records not yet taken are
-       lost; ``hit_valid`` is 0 from the first core edge of the reset; trigger
+       lost; ``hit_valid`` is 0 from the fourth core edge after ``rst_core_n``
+       falls (the assertion passes the three-flop synchronizer); trigger
        FIFOs are emptied at both ends. The reference memory keeps its
        contents, except a write-back that the reset cuts short, which leaves
        that channel's words partly updated. AHB accesses to core-domain
