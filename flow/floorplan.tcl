@@ -1,0 +1,255 @@
+source [file dirname [info script]]/settings.tcl
+
+set netlist $build_dir/1_synth.v
+if {[info exists ::env(SYNTH_NETLIST)]} {
+  set netlist $::env(SYNTH_NETLIST)
+}
+
+# LIBRARIES AND NETLIST
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $lib_files {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+
+# AREA OF THE NETLIST
+# Flops are counted at the size of their scan twin, so that the swap below
+# leaves the starting utilization where it was planned. Synthesis names only
+# the registers after their module, so the front ends' share of the area is
+# taken as their share of the flops.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set frontend_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp $scan_flop_pattern [$master getName] -> drive vt]} {
+    set master [$db findMaster [format $scan_master_format $drive $vt]]
+    incr flops
+    if {[string match $frontend_pattern [$inst getName]]} {
+      incr frontend_flops
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set frontend_area [expr {$flops > 0 ? $cell_area * $frontend_flops / $flops : 0.0}]
+
+# OUTLINE
+# Taps are counted as one cell a tap distance along every row and one at each
+# row end, which also covers the row ends at the macros. Their share of the
+# core is taken at a first guess of the width.
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set tap [$db findMaster $tap_master]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / ($dbu * $dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set guess_width [expr {sqrt($core_area * $die_aspect)}]
+  set tap_share [expr {$tap_area * (1.0 / $tap_distance + 2.0 / $guess_width) / $row_height}]
+  set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
+}
+
+# Die of the given aspect whose core, a margin inside, has that area.
+set m $core_margin
+set b [expr {2.0 * $m * (1.0 + $die_aspect)}]
+set c [expr {4.0 * $m * $m - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
+set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
+set core_width [expr {round(($die_aspect * $die_height - 2.0 * $m) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $m}]
+set die_height [expr {$core_height + 2.0 * $m}]
+set x0 $m
+set y0 $m
+set x1 [expr {$m + $core_width}]
+set y1 [expr {$m + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, front ends %.1f um2" \
+  $cell_area $macro_area $frontend_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+  $die_width $die_height $core_width $core_height]
+
+# MACROS
+set rings {}
+set reference {}
+set hit_fifo {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_ring_([0-9])} $name -> channel]} {
+    lappend rings [list $channel $inst]
+  } elseif {[string match *u_reference* $name]} {
+    set reference $inst
+  } elseif {[string match *u_hit_fifo* $name]} {
+    set hit_fifo $inst
+  }
+}
+if {[llength $rings] != 8 || $reference eq "" || $hit_fifo eq ""} {
+  error "floorplan: expected eight rings, u_reference and u_hit_fifo"
+}
+set rings [lsort -integer -index 0 $rings]
+
+# Macro origins go on the pin layer's track pitch, which puts the pins of
+# unmirrored macros on tracks; the placer shifts mirrored ones to suit.
+set track_pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]) / $dbu}]
+set ring_master [[lindex $rings 0 1] getMaster]
+set ring_width [expr {double([$ring_master getWidth]) / $dbu}]
+set ring_height [expr {double([$ring_master getHeight]) / $dbu}]
+
+# The front ends fill a band under the ring row at their own density.
+set band [expr {$frontend_area / ($core_width * $frontend_density)}]
+set band [expr {max($band, $frontend_band_min)}]
+set band [expr {ceil($band / $row_height) * $row_height}]
+set ring_y [expr {floor(($y0 + $band) / $track_pitch) * $track_pitch}]
+set ring_top [expr {$ring_y + $ring_height}]
+
+# Pairs fill four equal slots and abut back to back. The left ring of a pair
+# is R180 and the right one MX, so both pin edges face the channel between
+# them with their read data at the top.
+set slot [expr {$core_width / 4.0}]
+set channels {}
+foreach entry $rings {
+  lassign $entry channel inst
+  set pair [expr {$channel / 2}]
+  if {$channel % 2 == 0} {
+    set x [expr {$x0 + $pair * $slot}]
+    set orient R180
+  } else {
+    set x [expr {$x0 + ($pair + 1) * $slot - $ring_width}]
+    set x [expr {$x0 + floor(($x - $x0) / $site_width) * $site_width}]
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $ring_y] -orientation $orient
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left [expr {$x0 + $pair * $slot + $ring_width}]
+  set right [expr {$x0 + ($pair + 1) * $slot - $ring_width}]
+  lappend channels [list $left $right]
+}
+
+# The reference stands at the west edge beside the correlator, pins east.
+set reference_height [expr {double([[$reference getMaster] getHeight]) / $dbu}]
+set reference_y [expr {($ring_top + $y1 - $reference_height) / 2.0}]
+set reference_y [expr {floor($reference_y / $track_pitch) * $track_pitch}]
+place_macro -macro_name [$reference getName] -location [list $x0 $reference_y] -orientation MY
+set reference_top [expr {$reference_y + $reference_height}]
+
+# The hit FIFO stands at the north edge west of centre, pins east.
+set fifo_width [expr {double([[$hit_fifo getMaster] getWidth]) / $dbu}]
+set fifo_height [expr {double([[$hit_fifo getMaster] getHeight]) / $dbu}]
+set fifo_x [expr {$die_width / 2.0 - $hit_fifo_offset - $fifo_width}]
+set fifo_x [expr {$x0 + floor(($fifo_x - $x0) / $site_width) * $site_width}]
+set fifo_y [expr {floor(($y1 - $fifo_height) / $track_pitch) * $track_pitch}]
+place_macro -macro_name [$hit_fifo getName] -location [list $fifo_x $fifo_y] -orientation MY
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CHANNELS
+# Other logic is kept thin in the pair channels, which hold the ring write
+# registers, the pair mux register and over 400 macro pins.
+foreach span $channels {
+  lassign $span left right
+  create_blockage -region [list [expr {$left + $macro_halo}] $ring_y \
+    [expr {$right - $macro_halo}] $ring_top] -max_density $channel_density
+}
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo \
+  -row_min_width $tap_row_min
+
+# PINS
+set x_centre [expr {$die_width / 2.0}]
+set y_centre [expr {$die_height / 2.0}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal \
+  -location [list 0 $y_centre] -force_to_die_boundary
+place_pin -pin_name clk_adc -layer $pin_layer_vertical \
+  -location [list $x_centre 0] -force_to_die_boundary
+
+# Channel c's samples sit under its own slot of the south edge.
+set adc_slot [expr {$core_width / 8.0}]
+set adc_pitch [expr {($adc_slot - $adc_channel_gap) / $adc_pins_per_channel}]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set start [expr {$x0 + $channel * $adc_slot + $adc_channel_gap / 2.0}]
+  for {set bit 0} {$bit < $adc_pins_per_channel} {incr bit} {
+    set index [expr {$channel * $adc_pins_per_channel + $bit}]
+    place_pin -pin_name "adc_data\[$index\]" -layer $pin_layer_vertical \
+      -location [list [expr {$start + ($bit + 0.5) * $adc_pitch}] 0] -force_to_die_boundary
+  }
+}
+
+set hit_pins [list hit_ready hit_valid]
+for {set bit 63} {$bit >= 0} {incr bit -1} {
+  lappend hit_pins "hit_data\[$bit\]"
+}
+set start [expr {$x_centre - [llength $hit_pins] * $hit_pin_pitch / 2.0}]
+foreach pin $hit_pins {
+  place_pin -pin_name $pin -layer $pin_layer_vertical \
+    -location [list $start $die_height] -force_to_die_boundary
+  set start [expr {$start + $hit_pin_pitch}]
+}
+
+set half_gap [expr {$adc_channel_gap / 2.0}]
+set_io_pin_constraint -pin_names {adc_sync rst_adc_n} \
+  -region bottom:[expr {$x_centre - $half_gap}]-[expr {$x_centre + $half_gap}]
+set east_pins {}
+set west_pins {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^h(sel|addr|trans|write|size|wdata|ready|readyout|resp|rdata|clk|resetn)} $name]} {
+    lappend east_pins $name
+  } elseif {[regexp {^(rst_core_n|scan_en|test_mode|scan_in|scan_out)} $name]} {
+    lappend west_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $west_pins -region left:$ring_top-$reference_y
+
+# Edges where a macro stands flush with the core take no pins.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_min_distance \
+  -exclude right:$ring_y-$ring_top
+
+# SCAN FLOPS
+source [file dirname [info script]]/scan_swap.tcl
+
+# UTILIZATION
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "floorplan: utilization %.2f%% with taps and scan flops" \
+  [expr {100.0 * $used / ($core_width * $core_height)}]]
+
+# CHECKPOINT
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def
