@@ -108,18 +108,20 @@ module ctu_regfile
   // The applied registers keep their values for four cycles into an hclk
   // reset. A domain that saw a toggle just before its copy of hrst rose may
   // still be sampling them, and must never load the defaults.
-  logic [2:0] reset_cycles;
+  // A shift register rather than a counter, so that it leaves an unknown
+  // start state within four cycles of reset in a four-state simulation.
+  logic [3:0] reset_cycles;
   logic       applied_rst;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       reset_cycles <= '0;
-    end else if (!reset_cycles[2]) begin
-      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= {reset_cycles[2:0], 1'b1};
     end
   end
 
-  assign applied_rst = rst && reset_cycles[2];
+  assign applied_rst = rst && reset_cycles[3];
 
   logic [CORE_CFG_W-1:0] staged_cfg;
 

@@ -36,6 +36,14 @@ module ctu_reset_gen (
   // The fabric releases hresetn on an hclk edge, so it serves as the hclk reset directly.
   assign hrst = !hresetn;
 
+  // The copies in the other domains start from a flop, because the port
+  // carries the whole AHB input delay and cannot also cross within one bound.
+  logic hrst_q;
+
+  always_ff @(posedge hclk) begin
+    hrst_q <= !hresetn;
+  end
+
   // RESET STATE COPIES
   // The copies are never reset themselves. They follow the other domain
   // while their own domain is in reset, so both ends of a crossing are
@@ -50,7 +58,7 @@ module ctu_reset_gen (
   ctu_sync_bit u_hrst_in_core (
     .clk (clk_core),
     .rst (1'b0),
-    .d   (hrst),
+    .d   (hrst_q),
     .q   (hrst_in_core)
   );
 
@@ -64,7 +72,7 @@ module ctu_reset_gen (
   ctu_sync_bit u_hrst_in_adc (
     .clk (clk_adc),
     .rst (1'b0),
-    .d   (hrst),
+    .d   (hrst_q),
     .q   (hrst_in_adc)
   );
 

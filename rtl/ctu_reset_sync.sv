@@ -15,7 +15,12 @@ module ctu_reset_sync (
     sync_q <= {sync_q[0], sync_meta};
   end
 
-  // Scan capture needs the reset under direct control of the port.
-  assign rst = test_mode ? !rst_n_in : sync_q[1];
+  // Scan capture needs the reset under direct control of the port. The bypass
+  // stays a net of its own, so that holding test_mode at 0 cuts the port from
+  // the reset network and synthesis cannot merge it into the gates behind.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode & !rst_n_in;
+  assign rst = bypass | (!test_mode & sync_q[1]);
 
 endmodule
