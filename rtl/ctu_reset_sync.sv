@@ -6,7 +6,7 @@ module ctu_reset_sync (
   output logic rst
 );
 
-  // These three flops are the only ones in the design without a reset.
+  // The synchronizer flops have no reset of their own.
   logic       sync_meta;
   logic [1:0] sync_q;
 
