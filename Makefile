@@ -1,0 +1,187 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# PROJECT
+TOP := parkes_ctu
+BUILD := build
+THREADS := 4
+CONFIG := signoff/$(TOP).toml
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := $(BUILD)
+export TMPDIR ?= /tmp
+
+include tools/tools.mk
+
+# DESIGN
+design = $(shell python3 scripts/design.py $(1))
+RTL_FILES := $(call design,files)
+BENCH_TOP := $(call design,bench.top)
+BENCH_FILES := $(call design,bench.files)
+BENCH_INCLUDES := $(call design,bench.inc)
+CLOCKS := $(call design,clocks.port)
+PERIOD_NS := $(firstword $(call design,clocks.period_ns))
+SIM_MODELS := $(wildcard models/*.v)
+
+export SDC_FUNC := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+SETTINGS := flow/settings.tcl
+
+# STAGE MECHANISM
+# Each stage has a sum of its inputs' content in build/STAGE.sum. The sum is
+# rewritten only when it changes, so a stage is redone when an input's content
+# moves and not when only its date does.
+define update_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs flow/SCRIPT.tcl with the router into the checkpoint of STAGE.
+define run_layout
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: $(2)"
+	@$(RUN_LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
+	$(update_sum)
+
+$(SYNTH_NETLIST): $(BUILD)/1_synth.sum
+	@mkdir -p $(BUILD)/logs $(SYNTH_DIR)
+	@echo "synthesis: $(TOP)"
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
+
+# LAYOUT STAGES
+# A stage's inputs are its script and the files that it sources, the stage
+# before it, the settings, the constraints where it reads them, and its hook.
+hook = $(wildcard $(LAYOUT_HOOKS)/$(1).tcl)
+BACKEND := $(SETTINGS) flow/settings_backend.tcl
+
+$(BUILD)/2_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS) $(call hook,floorplan) FORCE
+	$(update_sum)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
+	$(call run_layout,floorplan,2_floorplan)
+
+$(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETTINGS) $(call hook,pdn) FORCE
+	$(update_sum)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
+	$(call run_layout,pdn,3_pdn)
+
+$(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(call hook,place) FORCE
+	$(update_sum)
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.sum
+	$(call run_layout,place,4_place)
+
+$(BUILD)/5_cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_sinks.tcl $(BACKEND) $(SDC_FUNC) $(call hook,cts) FORCE
+	$(update_sum)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
+	$(call run_layout,cts,5_cts)
+
+# Sign-off reads a stage as DEF, and the equivalence check as Verilog, where
+# the stage itself leaves only its database.
+$(BUILD)/%.def: $(BUILD)/%.odb scripts/export_layout.tcl
+	@echo "export: $@"
+	@STAGE_DB=$< STAGE_DEF=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.def.log 2>&1
+
+$(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
+	@echo "export: $@"
+	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
+
+# TARGETS
+.PHONY: all lint sim cases synth floorplan pdn place cts equiv early flowcheck picture signoff ci signoff-ci
+all: place
+
+lint:
+	@echo "lint: $(TOP)"
+	@$(LINT_RTL) --top $(TOP) $(RTL_FILES)
+	@verilator --lint-only --timing --top-module $(TOP) $(SIM_MODELS) $(RTL_FILES)
+
+# One run of the bench for each entry of its plusargs, in the simulator. A run
+# passes when it exits cleanly and its last line is BENCH PASS.
+sim:
+	@mkdir -p $(BUILD)/sim
+	@failed=0; \
+	while read -r args; do \
+	  log=$(BUILD)/sim/$$(echo "$$args" | tr -d '+' | tr ' =' ',-').log; \
+	  status=0; \
+	  $(SIMULATE) $(addprefix -I,$(BENCH_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  echo "sim $$args: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done < <(python3 scripts/design.py bench.plusargs); \
+	test $$failed -eq 0
+
+cases:
+	python3 model/gen_cases.py
+
+synth: $(SYNTH_NETLIST)
+	@echo "$@: $< is up to date"
+
+floorplan: $(BUILD)/2_floorplan.odb
+	@echo "$@: $< is up to date"
+
+pdn: $(BUILD)/3_pdn.odb
+	@echo "$@: $< is up to date"
+
+place: $(BUILD)/4_place.odb
+	@echo "$@: $< is up to date"
+
+cts: $(BUILD)/5_cts.odb
+	@echo "$@: $< is up to date"
+
+# The last netlist of the flow against the RTL.
+EQUIV_STAGE ?= 4_place
+equiv: $(BUILD)/$(EQUIV_STAGE).v $(SYNTH_NETLIST)
+	$(call check_equivalence,$<)
+
+early: $(BUILD)/4_place.def
+	signoff run $(CONFIG) -j $(THREADS) --early $<
+
+flowcheck: $(BUILD)/4_place.def
+	python3 scripts/check_floorplan.py $<
+
+PICTURE_STAGE ?= 4_place
+picture: $(BUILD)/$(PICTURE_STAGE).def
+	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+signoff-ci:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench$(CI_MUTANTS) --out $(BUILD)/signoff-ci
+
+# The files that the sign-off configuration names.
+SIGNOFF_FILES := $(SYNTH_NETLIST) $(BUILD)/6_final.def $(BUILD)/6_final.gds
+
+signoff: $(SIGNOFF_FILES)
+	signoff run $(CONFIG) -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# Mutants join the sign-off subset once the bench passes: set CI_MUTANTS := ,mutants
+CI_MUTANTS :=
+CI_STEPS := signoff-ci synth place equiv early flowcheck
+
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.summary; \
+	test $$failed -eq 0

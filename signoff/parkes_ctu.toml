@@ -1,0 +1,71 @@
+include = "signoff/parkes_ctu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/1_synth.v"
+def = "build/6_final.def"
+gds = "build/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { HOLD_TEST_PINS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tfifo_*.wptr_gray*", "u_tfifo_*.rptr_gray*", "u_coarse.coarse_gray*"]
+reason = "Gray-coded trigger FIFO pointers and coarse time, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*toggle*", "*apply_ack*"]
+reason = "request, acknowledge and apply toggles of the settings and access handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_gen.*"]
+reason = "reset state of one domain copied into the others through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into the three-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive the reset networks through the bypass mux and are held during shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tfifo_*.fifo_mem*"]
+reason = "trigger FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*_hold*"]
+reason = "held words, sampled into _xcap registers behind a synchronized toggle"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
