@@ -89,7 +89,8 @@
       "+test=learn",
       "+test=settings",
       "+test=flood",
-      "+test=registers"
+      "+test=registers",
+      "+test=disable"
     ]
   },
   "spec": "doc/plan.rst",

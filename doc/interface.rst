@@ -125,9 +125,12 @@ Resets
 Each reset must be held asserted for at least 100 ns while all three clocks
 run (25 clk_adc, 20 hclk and 100 clk_core cycles). A reset port reaches its
 domain's logic at the third edge after it changes, in both directions, since
-assertion is synchronized as well as release. After ``rst_adc_n`` rises, or
-after a channel is enabled, a front end acquires the baseline for 64 words
-and detects no crossing in them. That covers the three-flop
+assertion is synchronized as well as release. After ``rst_adc_n`` rises the
+ADC shadows, channel enables included, reload from the applied registers
+within 12 words of the reset reaching the logic. From the word in which a
+channel's enable takes effect (after that reload, or after an apply that
+enables it) its front end acquires the baseline for 64 words and detects no
+crossing in them. That covers the three-flop
 synchronizer of its own domain, the two-flop copies in the other domains, and
 the clearing of both ends of every crossing. In the shift mode, with all
 clocks at 10 ns, the minimum is 250 ns.

@@ -69,3 +69,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+
+# RESET BENCH
+[[extra_bench]]
+top = "parkes_ctu_reset_tb"
+files = ["tb/parkes_ctu_reset_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=alone +seed=1", "+test=minimum +seed=2", "+test=minimum +seed=3", "+test=sweep +seed=4", "+test=writeback +seed=5"]

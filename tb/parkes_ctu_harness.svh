@@ -427,9 +427,14 @@ logic [63:0] previous_data = '0;
 realtime     last_core_edge = 0.0;
 realtime     offer_edge = 0.0;
 
+// The core logic sees rst_core_n through three flops, in both directions, so
+// the port is judged against a copy of that synchronizer.
+logic [2:0]  core_reset_copy = 3'b000;
+
 always @(posedge clk_core) begin
   last_core_edge = $realtime;
-  reset_at_edge = !rst_core_n;
+  reset_at_edge = !core_reset_copy[2];
+  core_reset_copy = {core_reset_copy[1:0], rst_core_n};
 end
 
 // Outputs are sampled at the falling edge, where they hold the values that
@@ -446,7 +451,7 @@ always @(negedge clk_core) begin
       fail("hit_valid is unknown");
     end else begin
       if (reset_at_edge && hit_valid)
-        fail("hit_valid still set after the first core edge of rst_core_n");
+        fail("hit_valid set while the core logic is in reset");
       if (hit_valid && $isunknown(hit_data))
         fail("hit_data has unknown bits while hit_valid is set");
       if (previous_valid && !previous_taken && !reset_at_edge) begin
@@ -493,6 +498,64 @@ function automatic logic [15:0] window_coarse(input logic [63:0] hit);
   logic [25:0] anchored;
   anchored = hit[25:0] + 26'(32 - 64 * (int'(hit[57:54]) - 4));
   return anchored[25:10];
+endfunction
+
+// FIXED PULSE
+
+// One pulse shape on a zero pedestal. The tail steps to zero below the
+// threshold, to keep the baseline at zero.
+function automatic int pulse_sample(input int index);
+  int shape [24] = '{0, 0, 0, 0, 300, 900, 1500, 1800, 1750, 1600, 1400, 1200,
+                     1000, 840, 700, 580, 480, 400, 330, 270, 220, 180, 145, 115};
+  return index >= 0 && index < 24 ? shape[index] : 0;
+endfunction
+
+// A pulse starts on a word boundary and crosses the default threshold at its
+// fifth sample, so x[j] is sample j and the window offset is 0.
+function automatic int pulse_point(input int point);
+  int acc = 0;
+  int value;
+  int phase = point % 4;
+  int first = point / 4;
+  for (int tap = 0; tap < 4; tap++)
+    acc += default_tap(phase, tap) * pulse_sample(first + tap);
+  value = (acc + 256) >>> 9;
+  return value > 2047 ? 2047 : value < -2048 ? -2048 : value;
+endfunction
+
+function automatic int pulse_amplitude();
+  int peak = pulse_point(0);
+  for (int k = 1; k < 40; k++)
+    if (pulse_point(k) > peak)
+      peak = pulse_point(k);
+  return peak;
+endfunction
+
+// The reference that one fold of the pulse leaves unchanged, for the given
+// cf_pos and target. ref + ((n - ref) >>> w) is ref when n equals ref.
+function automatic logic [31:0] learned_point(input int point, input int cf_pos, input int target);
+  int amplitude = pulse_amplitude();
+  int anchor = 0;
+  longint gain;
+  longint scaled;
+  while (2 * pulse_point(anchor) < amplitude)
+    anchor++;
+  gain = (longint'(target) * 4096) / amplitude;
+  if (gain > 65535)
+    gain = 65535;
+  scaled = (longint'(pulse_point(point + anchor - cf_pos)) * gain) <<< 8;
+  if (scaled > 64'sh7FFF_FFFF)
+    scaled = 64'sh7FFF_FFFF;
+  else if (scaled < -64'sh8000_0000)
+    scaled = -64'sh8000_0000;
+  return 32'(scaled);
+endfunction
+
+// Everything of a hit but its channel and the coarse time of its window.
+function automatic logic [63:0] hit_shape(input logic [63:0] hit);
+  logic [15:0] coarse = window_coarse(hit);
+  logic [25:0] fine = hit[25:0] - {coarse, 10'b0};
+  return {hit[63:61], 3'b000, hit[57:26], fine};
 endfunction
 
 // POWER-UP RESET

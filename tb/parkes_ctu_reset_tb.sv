@@ -31,15 +31,6 @@ realtime excuse_from [EXCUSE_MAX];
 realtime excuse_to [EXCUSE_MAX];
 int      excuse_count = 0;
 
-// Every pulse has one shape on a zero pedestal, so every hit must match the
-// first one except for its channel and the window's coarse time. The tail
-// steps to zero below the threshold, to keep the baseline at zero.
-function automatic int pulse_sample(input int index);
-  int shape [24] = '{0, 0, 0, 0, 300, 900, 1500, 1800, 1750, 1600, 1400, 1200,
-                     1000, 840, 700, 580, 480, 400, 330, 270, 220, 180, 145, 115};
-  return index >= 0 && index < 24 ? shape[index] : 0;
-endfunction
-
 // The reference is the pulse itself at a quarter of its scale. With the
 // short window the peak falls on lag 7, which still has both neighbours.
 function automatic logic [31:0] reference_point(input int point);
@@ -114,6 +105,86 @@ function automatic bit excused(input realtime capture);
   return 1'b0;
 endfunction
 
+// BASELINE ACQUISITION
+
+localparam int ACQUIRE_WORDS = 64;
+localparam int ACQUIRE_MARGIN = 3;
+localparam int RELOAD_WORDS = 12;     // ADC shadow reload after an ADC reset
+localparam int ACQUIRE_MAX = 128;
+localparam int NOT_ACQUIRING = 0;
+localparam int ACQUIRING = 1;
+localparam int ACQUIRE_END = 2;
+
+logic [15:0] ctrl_value = 16'h00FF;   // CTRL of the test
+logic [7:0]  enable_staged = '0;
+logic [7:0]  enable_applied = '0;
+logic [7:0]  enable_in_adc = '0;      // as the front ends hold it
+realtime     acquire_from [ACQUIRE_MAX];
+realtime     acquire_blind [ACQUIRE_MAX];
+realtime     acquire_unsure [ACQUIRE_MAX];
+logic [7:0]  acquire_channels [ACQUIRE_MAX];
+int          acquire_count = 0;
+
+// A crossing captured from earliest to earliest + 61 words gives no record.
+// Up to latest + 67 words either outcome is right.
+task automatic note_acquisition(input logic [7:0] channels, input realtime earliest, input realtime latest);
+  if (channels == '0)
+    return;
+  if (acquire_count >= ACQUIRE_MAX) begin
+    fail("too many baseline acquisitions");
+    return;
+  end
+  acquire_from[acquire_count] = earliest;
+  acquire_blind[acquire_count] = earliest + (ACQUIRE_WORDS - ACQUIRE_MARGIN) * ADC_PERIOD_NS;
+  acquire_unsure[acquire_count] = latest + (ACQUIRE_WORDS + ACQUIRE_MARGIN) * ADC_PERIOD_NS;
+  acquire_channels[acquire_count] = channels;
+  acquire_count++;
+endtask
+
+function automatic int acquisition_state(input int channel, input realtime crossing);
+  int state = NOT_ACQUIRING;
+  for (int i = 0; i < acquire_count; i++)
+    if (acquire_channels[i][channel] && crossing >= acquire_from[i]) begin
+      if (crossing < acquire_blind[i])
+        return ACQUIRING;
+      if (crossing < acquire_unsure[i])
+        state = ACQUIRE_END;
+    end
+  return state;
+endfunction
+
+// The front ends leave reset at the third clk_adc edge after rst_adc_n rises,
+// and their enables return with the shadow reload within 12 words.
+always @(posedge rst_adc_n) begin
+  repeat (3)
+    @(posedge clk_adc);
+  enable_in_adc = enable_applied;
+  note_acquisition(enable_in_adc, $realtime, $realtime + RELOAD_WORDS * ADC_PERIOD_NS);
+end
+
+always @(negedge hresetn) begin
+  enable_staged = '0;
+  enable_applied = '0;
+end
+
+task automatic write_ctrl();
+  write_okay(CTRL_ADDR, 32'(ctrl_value));
+  enable_staged = ctrl_value[7:0];
+endtask
+
+// A channel that the apply enables acquires from the moment the front end
+// takes the setting, which lies between the write and the end of the apply.
+task automatic apply_settings();
+  realtime written = $realtime;
+  logic [7:0] raised;
+  write_okay(APPLY_ADDR, 32'h1);
+  wait_apply();
+  enable_applied = enable_staged;
+  raised = enable_applied & ~enable_in_adc;
+  enable_in_adc = enable_applied;
+  note_acquisition(raised, written, $realtime);
+endtask
+
 // RANDOM POINTS
 
 int unsigned random_state = 32'h1234_5678;
@@ -131,20 +202,34 @@ endtask
 
 // SETTINGS
 
-task automatic program_settings(input bit with_reference);
+localparam int LEARN_CHANNEL = 6;
+localparam int LEARN_CF_POS = 15;
+localparam int LEARN_TARGET = 1024;
+
+bit learning = 1'b0;
+
+// With learning on, cf_pos 15 keeps the peak of the learned reference off
+// the edge lags, and the learning channel starts at that reference.
+function automatic logic [31:0] setup_point(input int channel, input int point);
+  if (learning && channel == LEARN_CHANNEL)
+    return learned_point(point, LEARN_CF_POS, LEARN_TARGET);
+  return reference_point(point);
+endfunction
+
+task automatic program_settings();
   for (int c = 0; c < 8; c++)
     write_okay(thresh_addr(c), 32'h064);
-  if (with_reference)
-    for (int c = 0; c < 8; c++)
-      for (int point = 0; point < 32; point++)
-        write_okay(ref_addr(c, point), reference_point(point));
-  write_okay(CTRL_ADDR, 32'h0000_00FF);
-  write_okay(APPLY_ADDR, 32'h1);
-  wait_apply();
+  if (learning)
+    write_okay(REF_CFG_ADDR, 32'(LEARN_CF_POS << 24 | 6 << 16 | LEARN_TARGET));
+  for (int c = 0; c < 8; c++)
+    for (int point = 0; point < 32; point++)
+      write_okay(ref_addr(c, point), setup_point(c, point));
+  write_ctrl();
+  apply_settings();
 endtask
 
 task automatic expect_reference(input int channel, input int point, input string when);
-  expect_read(ref_addr(channel, point), reference_point(point), 32'hFFFF_FFFF, when);
+  expect_read(ref_addr(channel, point), setup_point(channel, point), 32'hFFFF_FFFF, when);
 endtask
 
 // RESETS
@@ -217,14 +302,15 @@ endtask
 // same cycle. CTRL is written back, because the reset returned it to 0.
 task automatic release_ahb_reset_with_access();
   hresetn = 1'b1;
-  set_transfer(0, 1'b1, CTRL_ADDR, 32'h0000_00FF);
+  set_transfer(0, 1'b1, CTRL_ADDR, 32'(ctrl_value));
   set_transfer(1, 1'b0, CTRL_ADDR);
   set_transfer(2, 1'b0, FE_CFG_ADDR);
   set_transfer(3, 1'b0, ID_ADDR);
   ahb_burst(4, 1'b1);
+  enable_staged = ctrl_value[7:0];
   if (burst_error[0] || !burst_done[0] || burst_cycles[0] != 1)
     fail($sformatf("write in the first cycle after hresetn: error %0d, %0d cycles", burst_error[0], burst_cycles[0]));
-  if (burst_rdata[1][15:0] !== 16'h00FF)
+  if (burst_rdata[1][15:0] !== ctrl_value)
     fail($sformatf("CTRL written in the first cycle after hresetn reads 0x%08h", burst_rdata[1]));
   if (burst_rdata[2] !== 32'h0014_0004)
     fail($sformatf("FE_CFG reads 0x%08h after hresetn, not its default", burst_rdata[2]));
@@ -240,7 +326,7 @@ task automatic errors_while_core_in_reset();
   expect_error(1'b0, drops_addr(6));
   expect_error(1'b0, folds_addr(1));
   expect_read(overflows_addr(3), 32'h0, 32'hFFFF, "core in reset,");
-  expect_read(CTRL_ADDR, 32'h0000_00FF, 32'hFFFF, "core in reset,");
+  expect_read(CTRL_ADDR, 32'(ctrl_value), 32'hFFFF, "core in reset,");
 endtask
 
 task automatic errors_while_adc_in_reset();
@@ -291,8 +377,7 @@ task automatic run_alone();
   if (hits_after < hits_before)
     fail($sformatf("HITS went back from %0d to %0d over hresetn", hits_before, hits_after));
   expect_reference(4, 20, "after hresetn,");
-  write_okay(APPLY_ADDR, 32'h1);
-  wait_apply();
+  apply_settings();
   #1200;
 
   stage = "rst_core_n alone";
@@ -347,8 +432,7 @@ task automatic run_minimum();
     random_wait(600000);
     hold_ahb_reset(int'(MINIMUM_NS / AHB_PERIOD_NS));
     release_ahb_reset_with_access();
-    write_okay(APPLY_ADDR, 32'h1);
-    wait_apply();
+    apply_settings();
     #800;
 
     // Traffic stops at a random point, part way through a pulse, and the
@@ -374,8 +458,7 @@ task automatic run_minimum();
     wait_status(3'b011, 3'b000, 200.0, "core and ADC domains out of reset");
     check_hit_port_idle("after all resets");
     expect_read(HITS_ADDR, 32'h0, 32'hFFFF_FFFF, "after all resets,");
-    write_okay(APPLY_ADDR, 32'h1);
-    wait_apply();
+    apply_settings();
     request_sync();
     #1200;
   end
@@ -481,41 +564,107 @@ task automatic run_sweep();
     hits_seen = burst_rdata[2];
     #(real'(next_random(60000)) / 1000.0);
   end
-  write_okay(CTRL_ADDR, 32'h0000_00FF);
-  write_okay(APPLY_ADDR, 32'h1);
-  wait_apply();
+  write_ctrl();
+  apply_settings();
   #1500;
+endtask
+
+// RESETS DURING A WRITE-BACK
+
+localparam int WRITEBACK_OFFSETS = 48;
+localparam int WRITEBACK_LEAD_CYCLES = 16;
+
+// From the capture of s[n+8] to the offer of the hit, on the next pulse of
+// the learning channel.
+task automatic learning_hit_latency(output realtime latency);
+  int pulse = pulse_count[LEARN_CHANNEL];
+  int first;
+  latency = 0.0;
+  while (pulse_count[LEARN_CHANNEL] == pulse)
+    @(negedge clk_adc);
+  first = hit_count;
+  repeat (1000) begin
+    @(negedge clk_core);
+    for (int i = first; i < hit_count && i < HIT_MAX; i++)
+      if (hit_channel(hit_log[i]) == LEARN_CHANNEL) begin
+        latency = hit_offered[i] - pulse_capture[LEARN_CHANNEL][pulse];
+        return;
+      end
+  end
+  fail("no hit of the learning channel within 1000 core cycles");
+endtask
+
+// The resets step one core cycle at a time against the event, from 16
+// cycles before its hit is offered to 31 after. That span holds the 16
+// writes of the write-back with room on both sides, so that some reset cuts
+// it at every word.
+task automatic run_writeback();
+  realtime latency;
+  realtime target;
+  int pulse;
+
+  stage = "write-back calibration";
+  learning_hit_latency(latency);
+  $display("learning channel %0d: hit offered %0.1f ns after the capture of s[n+8]", LEARN_CHANNEL, latency);
+  #1000;
+  for (int point = 0; point < 32; point++)
+    expect_reference(LEARN_CHANNEL, point, "after folds with no reset,");
+
+  stage = "resets during write-backs";
+  for (int offset = 0; offset < WRITEBACK_OFFSETS; offset++) begin
+    pulse = pulse_count[LEARN_CHANNEL];
+    while (pulse_count[LEARN_CHANNEL] == pulse)
+      @(negedge clk_adc);
+    target = pulse_capture[LEARN_CHANNEL][pulse] + latency + real'(offset - WRITEBACK_LEAD_CYCLES) * core_period_ns;
+    if (target > $realtime)
+      #(target - $realtime);
+    core_reset_begin();
+    #(MINIMUM_NS);
+    core_reset_end();
+    wait_status(3'b001, 3'b000, 200.0, "core domain out of reset");
+  end
+  #2000;
+
+  // Every point of the learning channel is either old or new, and both are
+  // the learned point, so it must read unchanged as well.
+  stage = "references after the resets";
+  for (int c = 0; c < 8; c++)
+    for (int point = 0; point < 32; point++)
+      expect_reference(c, point, $sformatf("after resets during write-backs of channel %0d,", LEARN_CHANNEL));
 endtask
 
 // FINAL CHECKS
 
 task automatic check_pulses();
   logic [63:0] hit;
-  logic [63:0] signature = '0;
-  logic [63:0] key;
-  logic [25:0] fine;
+  logic [63:0] signature [8];
+  bit have_signature [8];
   logic [15:0] coarse;
-  bit have_signature = 1'b0;
   int next_pulse [8];
   int channel;
   int found;
   int lost = 0;
   int excused_lost = 0;
+  int acquiring = 0;
+  int state;
+  realtime crossing;
 
-  for (int c = 0; c < 8; c++)
+  // Each channel keeps the shape of its own first hit, because the learning
+  // channel correlates against another reference.
+  for (int c = 0; c < 8; c++) begin
     next_pulse[c] = 0;
+    have_signature[c] = 1'b0;
+  end
   for (int i = 0; i < hit_count && i < HIT_MAX; i++) begin
     hit = hit_log[i];
     channel = hit_channel(hit);
     coarse = window_coarse(hit);
-    fine = hit[25:0] - {coarse, 10'b0};
-    key = {hit[63:61], hit[57:26], fine};
-    if (!have_signature) begin
-      signature = key;
-      have_signature = 1'b1;
-      $display("first hit %h: amplitude %0d, lag %0d, fine time %0d", hit, $signed(hit[37:26]), hit[57:54], $signed(fine));
-    end else if (key !== signature) begin
-      fail($sformatf("hit %h of channel %0d differs from the first hit", hit, channel));
+    if (!have_signature[channel]) begin
+      signature[channel] = hit_shape(hit);
+      have_signature[channel] = 1'b1;
+      $display("first hit of channel %0d %h: amplitude %0d, lag %0d", channel, hit, $signed(hit[37:26]), hit[57:54]);
+    end else if (hit_shape(hit) !== signature[channel]) begin
+      fail($sformatf("hit %h of channel %0d differs from the first hit of its channel", hit, channel));
     end
     found = -1;
     for (int j = next_pulse[channel]; j < pulse_count[channel]; j++)
@@ -531,9 +680,17 @@ task automatic check_pulses();
     end
   end
 
+  // The crossing sits in the pulse's second word, two words before s[n+8].
   for (int c = 0; c < 8; c++)
-    for (int j = 0; j < pulse_count[c]; j++)
-      if (!pulse_seen[c][j]) begin
+    for (int j = 0; j < pulse_count[c]; j++) begin
+      crossing = pulse_capture[c][j] - 2.0 * ADC_PERIOD_NS;
+      state = acquisition_state(c, crossing);
+      if (state == ACQUIRING) begin
+        acquiring++;
+        if (pulse_seen[c][j])
+          fail($sformatf("pulse of channel %0d at word %0d (crossing captured %0.1f ns) gave a hit during baseline acquisition",
+                         c, pulse_start[c][j], crossing));
+      end else if (state == NOT_ACQUIRING && !pulse_seen[c][j]) begin
         if (excused(pulse_capture[c][j])) begin
           excused_lost++;
         end else begin
@@ -543,20 +700,29 @@ task automatic check_pulses();
                            c, pulse_start[c][j], pulse_start[c][j] - pulse_origin[c][j], pulse_capture[c][j]));
         end
       end
-  $display("%0d hits, %0d pulses lost inside reset windows, %0d outside", hit_count, excused_lost, lost);
+    end
+  $display("%0d hits, %0d pulses lost inside reset windows, %0d outside, %0d crossed during baseline acquisition",
+           hit_count, excused_lost, lost, acquiring);
   if (lost > 24)
     fail($sformatf("%0d pulses lost outside reset windows", lost));
 endtask
 
+// FOLDS counts from the last core release, and only on a learning channel.
 task automatic check_counters();
   logic [31:0] hits;
+  int accepted [8];
+  for (int c = 0; c < 8; c++)
+    accepted[c] = 0;
+  for (int i = hits_before_core_release; i < hit_count && i < HIT_MAX; i++)
+    if (hit_log[i][61])
+      accepted[hit_channel(hit_log[i])]++;
   read_okay(HITS_ADDR, hits);
   if (hits != 32'(hit_count - hits_before_core_release))
     fail($sformatf("HITS reads %0d, %0d records were taken since rst_core_n", hits, hit_count - hits_before_core_release));
   for (int c = 0; c < 8; c++) begin
     expect_read(drops_addr(c), 32'h0, 32'hFFFF, "at the end,");
     expect_read(overflows_addr(c), 32'h0, 32'hFFFF, "at the end,");
-    expect_read(folds_addr(c), 32'h0, 32'hFFFF, "at the end,");
+    expect_read(folds_addr(c), ctrl_value[8 + c] ? 32'(accepted[c]) : 32'h0, 32'hFFFF, "at the end,");
   end
 endtask
 
@@ -569,16 +735,22 @@ initial begin
     random_state ^= 32'(seed) * 32'h9E37_79B9;
   $display("test %s", test_name);
   watchdog_ns = 150000.0;
+  if (test_name == "writeback") begin
+    learning = 1'b1;
+    ctrl_value = 16'(1 << (8 + LEARN_CHANNEL)) | 16'h00FF;
+  end
 
   stage = "reset";
   power_up_reset();
   stage = "setup";
-  program_settings(1'b1);
+  program_settings();
   request_sync();
   #2000;
 
   if (test_name == "alone")
     run_alone();
+  else if (test_name == "writeback")
+    run_writeback();
   else if (test_name == "minimum")
     run_minimum();
   else if (test_name == "sweep")

@@ -111,6 +111,7 @@ int          setup_next = 0;
 logic [31:0] ref_written [256];
 bit          ref_known [256];
 logic [7:0]  learn_staged = '0;
+logic [7:0]  learn_applied = '0;
 
 task automatic run_setup(input bit before_stream);
   logic [31:0] index;
@@ -131,8 +132,10 @@ task automatic run_setup(input bit before_stream);
       ref_written[(address[11:0] - 12'h400) >> 2] = data;
       ref_known[(address[11:0] - 12'h400) >> 2] = 1'b1;
     end
-    if (address[11:0] == APPLY_ADDR && data[0])
+    if (address[11:0] == APPLY_ADDR && data[0]) begin
+      learn_applied = learn_staged;
       wait_apply();
+    end
     setup_next++;
   end
 endtask
@@ -211,7 +214,7 @@ function automatic bit hit_matches(input logic [63:0] hit, input int line, inout
 endfunction
 
 int received [8];
-int received_folded [8];
+int received_accepted [8];
 
 task automatic compare_hits();
   int line;
@@ -221,7 +224,7 @@ task automatic compare_hits();
   int shown;
   for (int c = 0; c < 8; c++) begin
     received[c] = 0;
-    received_folded[c] = 0;
+    received_accepted[c] = 0;
     line = segment_start[c];
     end_line = segment_start[c] + triggers[c];
     switched = 1'b0;
@@ -232,7 +235,7 @@ task automatic compare_hits();
         continue;
       received[c]++;
       if (hit_log[i][61])
-        received_folded[c]++;
+        received_accepted[c]++;
       if (stopped)
         continue;
       if (may_drop) begin
@@ -268,7 +271,7 @@ task automatic check_counters();
   logic [31:0] overflows;
   logic [31:0] folds;
   logic [31:0] hits;
-  int saturated_folds;
+  int expected;
   read_okay(HITS_ADDR, hits);
   if (hits != 32'(hit_count - hits_before_core_release))
     fail($sformatf("HITS reads %0d, %0d records were taken", hits, hit_count - hits_before_core_release));
@@ -276,14 +279,15 @@ task automatic check_counters();
     read_okay(drops_addr(c), drops);
     read_okay(overflows_addr(c), overflows);
     read_okay(folds_addr(c), folds);
-    saturated_folds = received_folded[c] > 65535 ? 65535 : received_folded[c];
+    expected = !learn_applied[c] ? 0 : received_accepted[c] > 65535 ? 65535 : received_accepted[c];
     $display("channel %0d: %0d of %0d hits, DROPS %0d, OVERFLOWS %0d, FOLDS %0d",
              c, received[c], triggers[c], drops[15:0], overflows[15:0], folds[15:0]);
     if (received[c] + int'(drops[15:0]) + int'(overflows[15:0]) != triggers[c])
       fail($sformatf("channel %0d: %0d received + %0d drops + %0d overflows is not %0d triggers",
                      c, received[c], drops[15:0], overflows[15:0], triggers[c]));
-    if (int'(folds[15:0]) != saturated_folds)
-      fail($sformatf("channel %0d: FOLDS %0d, but %0d received hits are folded", c, folds[15:0], saturated_folds));
+    if (int'(folds[15:0]) != expected)
+      fail($sformatf("channel %0d: FOLDS %0d, expected %0d (%0d accepted hits, learning %s)",
+                     c, folds[15:0], expected, received_accepted[c], learn_applied[c] ? "on" : "off"));
     if (check_ref && int'(folds[15:0]) != expected_folds[c])
       fail($sformatf("channel %0d: FOLDS %0d, expected %0d", c, folds[15:0], expected_folds[c]));
   end
@@ -682,6 +686,216 @@ task automatic run_registers();
   expect_read(ref_addr(7, 31), point_value[7 * 32 + 31], 32'hFFFF_FFFF, "after hresetn,");
 endtask
 
+// DISABLE UNDER TRAFFIC
+
+localparam int DISABLE_CHANNEL = 3;
+localparam int DISABLE_ROUNDS = 8;
+localparam int DISABLE_CF_POS = 15;
+localparam int DISABLE_TARGET = 1024;
+localparam int LATE_CYCLES = 200;
+
+bit      pulses_running = 1'b0;
+bit      pulsing [8];
+int      pulse_spacing [8];            // words from one pulse start to the next
+int      pulses_sent [8];
+realtime quiet_from [DISABLE_ROUNDS];  // no hit of the disabled channel may be offered in between
+realtime quiet_to [DISABLE_ROUNDS];
+
+task automatic drive_pulses();
+  logic [383:0] word;
+  int age [8];
+  for (int c = 0; c < 8; c++)
+    age[c] = 1000;
+  while (pulses_running) begin
+    @(negedge clk_adc);
+    word = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (pulsing[c] && age[c] >= pulse_spacing[c]) begin
+        age[c] = 0;
+        pulses_sent[c]++;
+      end
+      if (age[c] < 6)
+        for (int position = 0; position < 4; position++)
+          word[48 * c + 12 * position +: 12] = 12'(pulse_sample(4 * age[c] + position));
+      if (age[c] < 1000)
+        age[c]++;
+    end
+    adc_data = word;
+  end
+  adc_data = '0;
+endtask
+
+task automatic wait_for_hit(input int channel);
+  int first = hit_count;
+  repeat (2000) begin
+    @(negedge clk_core);
+    for (int i = first; i < hit_count && i < HIT_MAX; i++)
+      if (hit_channel(hit_log[i]) == channel)
+        return;
+    first = hit_count;
+  end
+  fail($sformatf("no hit of channel %0d within 2000 core cycles", channel));
+endtask
+
+task automatic apply_and_wait(output realtime written, output realtime done);
+  written = $realtime;
+  write_okay(APPLY_ADDR, 32'h1);
+  wait_apply();
+  done = $realtime;
+endtask
+
+// The channel learns from a reference that its own folds leave as it is, so
+// every hit has one shape before and after each disable.
+task automatic enable_learning_channel(output realtime written);
+  realtime done;
+  for (int point = 0; point < 32; point++)
+    write_okay(ref_addr(DISABLE_CHANNEL, point), learned_point(point, DISABLE_CF_POS, DISABLE_TARGET));
+  write_okay(CTRL_ADDR, 32'h0000_08FF);
+  apply_and_wait(written, done);
+  #(80 * ADC_PERIOD_NS);
+endtask
+
+task automatic rewrite_reference(output logic [31:0] written [32], output int refused);
+  logic error;
+  refused = 0;
+  for (int point = 0; point < 32; point++) begin
+    written[point] = $urandom;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ahb_write(ref_addr(DISABLE_CHANNEL, point), written[point], error);
+      if (!error)
+        break;
+      refused++;
+      if (attempt == 99)
+        fail($sformatf("write to reference %0d.%0d still refused after 100 tries", DISABLE_CHANNEL, point));
+    end
+  end
+endtask
+
+task automatic check_rewritten(input logic [31:0] written [32], input string when);
+  for (int point = 0; point < 32; point++)
+    expect_read(ref_addr(DISABLE_CHANNEL, point), written[point], 32'hFFFF_FFFF, when);
+endtask
+
+task automatic run_disable();
+  logic [31:0] written [32];
+  logic [31:0] drops;
+  logic [31:0] overflows;
+  logic [31:0] folds;
+  logic [63:0] shape;
+  realtime apply_written;
+  realtime apply_done;
+  realtime offered;
+  int refused;
+  int refused_total = 0;
+  int accepted;
+  int channel;
+
+  watchdog_ns = 150000.0;
+  power_up_reset();
+
+  // SETTINGS AND REFERENCES
+  write_okay(REF_CFG_ADDR, 32'(DISABLE_CF_POS << 24 | 6 << 16 | DISABLE_TARGET));
+  for (int c = 0; c < 8; c++)
+    if (c != DISABLE_CHANNEL)
+      for (int point = 0; point < 32; point++)
+        write_okay(ref_addr(c, point), learned_point(point, DISABLE_CF_POS, DISABLE_TARGET));
+  for (int c = 0; c < 8; c++) begin
+    pulsing[c] = 1'b0;
+    pulse_spacing[c] = c == DISABLE_CHANNEL ? 8 : 40 + c;
+    pulses_sent[c] = 0;
+  end
+  enable_learning_channel(apply_written);
+
+  // TRAFFIC ON THE OTHER CHANNELS
+  pulses_running = 1'b1;
+  fork
+    drive_pulses();
+  join_none
+  for (int c = 0; c < 8; c++)
+    pulsing[c] = c != DISABLE_CHANNEL;
+
+  for (int round = 0; round < DISABLE_ROUNDS; round++) begin
+    stage = $sformatf("disable round %0d", round);
+    if (round > 0) begin
+      enable_learning_channel(apply_written);
+      quiet_to[round - 1] = apply_written;
+    end
+
+    // QUEUE RECORDS, THEN DISABLE
+    // Each round waits 37 ns longer after a hit of the channel before the
+    // disable, so that the rounds cover its event rhythm and some apply lands
+    // while one of its events is in flight. The first 40 ns let the last
+    // pulse post its record.
+    pulsing[DISABLE_CHANNEL] = 1'b1;
+    #1000;
+    wait_for_hit(DISABLE_CHANNEL);
+    pulsing[DISABLE_CHANNEL] = 1'b0;
+    #(40.0 + 37.0 * round);
+    write_okay(CTRL_ADDR, 32'h0000_08F7);
+    apply_and_wait(apply_written, apply_done);
+    quiet_from[round] = apply_done + LATE_CYCLES * core_period_ns;
+
+    // REWRITE AND READ BACK
+    rewrite_reference(written, refused);
+    check_rewritten(written, $sformatf("round %0d, rewritten while disabled,", round));
+    $display("round %0d: apply done at %0.1f ns, %0d reference writes refused", round, apply_done, refused);
+    refused_total += refused;
+  end
+  quiet_to[DISABLE_ROUNDS - 1] = $realtime + 1.0e6;
+  $display("%0d reference writes refused over %0d rounds", refused_total, DISABLE_ROUNDS);
+
+  #1000;
+  for (int c = 0; c < 8; c++)
+    pulsing[c] = 1'b0;
+  #(10 * ADC_PERIOD_NS);
+  pulses_running = 1'b0;
+  stage = "drain";
+  last_hit_cycle = core_cycles;
+  while (core_cycles - last_hit_cycle < 1500)
+    @(posedge clk_core);
+
+  // CHECKS
+  stage = "checks";
+  check_rewritten(written, "after the drain,");
+  for (int c = 0; c < 8; c++) begin
+    received[c] = 0;
+    received_accepted[c] = 0;
+  end
+  for (int i = 0; i < hit_count && i < HIT_MAX; i++) begin
+    channel = hit_channel(hit_log[i]);
+    received[channel]++;
+    if (hit_log[i][61])
+      received_accepted[channel]++;
+    if (i == 0) begin
+      shape = hit_shape(hit_log[i]);
+      $display("first hit %h", hit_log[i]);
+    end else if (hit_shape(hit_log[i]) !== shape) begin
+      fail($sformatf("hit %h of channel %0d differs from the first hit", hit_log[i], channel));
+    end
+    offered = hit_offered[i];
+    if (channel == DISABLE_CHANNEL)
+      for (int round = 0; round < DISABLE_ROUNDS; round++)
+        if (offered > quiet_from[round] && offered < quiet_to[round])
+          fail($sformatf("hit %h of disabled channel %0d offered at %0.1f ns, more than %0d cycles after the apply of round %0d",
+                         hit_log[i], channel, offered, LATE_CYCLES, round));
+  end
+  for (int c = 0; c < 8; c++) begin
+    read_okay(drops_addr(c), drops);
+    read_okay(overflows_addr(c), overflows);
+    read_okay(folds_addr(c), folds);
+    $display("channel %0d: %0d of %0d hits, DROPS %0d, OVERFLOWS %0d, FOLDS %0d",
+             c, received[c], pulses_sent[c], drops[15:0], overflows[15:0], folds[15:0]);
+    if (received[c] + int'(drops[15:0]) + int'(overflows[15:0]) != pulses_sent[c])
+      fail($sformatf("channel %0d: %0d received + %0d drops + %0d overflows is not %0d triggers",
+                     c, received[c], drops[15:0], overflows[15:0], pulses_sent[c]));
+    accepted = c == DISABLE_CHANNEL ? received_accepted[c] : 0;
+    if (int'(folds[15:0]) != accepted)
+      fail($sformatf("channel %0d: FOLDS %0d, expected %0d", c, folds[15:0], accepted));
+  end
+  if (received_accepted[DISABLE_CHANNEL] == 0)
+    fail($sformatf("channel %0d folded no event, so the disable was not tested", DISABLE_CHANNEL));
+endtask
+
 // MAIN
 
 initial begin
@@ -690,6 +904,8 @@ initial begin
   $display("test %s", test_name);
   if (test_name == "registers")
     run_registers();
+  else if (test_name == "disable")
+    run_disable();
   else
     run_case();
   finish_bench();
