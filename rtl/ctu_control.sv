@@ -37,6 +37,7 @@ module ctu_control
 
   // Core domain
   output logic [NUM_CH-1:0]     core_ch_en,
+  output logic                  core_ch_en_valid,
   input  logic                  grant,
   input  logic                  retire_valid,
   input  logic                  retire_bank,
@@ -163,6 +164,7 @@ module ctu_control
     .hold_off          (core_access_active),
     .apply_ack         (core_apply_ack),
     .ch_en             (core_ch_en),
+    .ch_en_valid       (core_ch_en_valid),
     .grant             (grant),
     .retire_valid      (retire_valid),
     .retire_bank       (retire_bank),

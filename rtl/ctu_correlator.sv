@@ -108,15 +108,12 @@ module ctu_correlator (
 
   assign ref_base = base[4:0] & ~5'((1 << LOW_ZEROS) - 1);
 
+  // The operands, the point ring and the sums below carry no reset. They are
+  // read only under x_valid and the valid bits that follow it, after the
+  // issue of their event has loaded them.
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      for (int j = 0; j < LANES; j++) begin
-        op_ref[j] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < LANES; j++) begin
-        op_ref[j] <= $signed(ref_top[12*(5'(ref_base + 5'(j))) +: 12]);
-      end
+    for (int j = 0; j < LANES; j++) begin
+      op_ref[j] <= $signed(ref_top[12*(5'(ref_base + 5'(j))) +: 12]);
     end
   end
 
@@ -147,14 +144,16 @@ module ctu_correlator (
       x_base <= '0;
       x_inject <= 1'b0;
       x_inject_lane <= '0;
-      x_inject_point <= '0;
     end else begin
       x_valid <= issue;
       x_base <= base;
       x_inject <= issue && inject;
       x_inject_lane <= inject_lane;
-      x_inject_point <= tail[next_lag <= 4'd8 ? next_lag : 4'd0];
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    x_inject_point <= tail[next_lag <= 4'd8 ? next_lag : 4'd0];
   end
 
   // POINT RING
@@ -162,11 +161,7 @@ module ctu_correlator (
   logic signed [11:0] ring [RING];
 
   always_ff @(posedge ring_clk) begin
-    if (rst) begin
-      for (int q = 0; q < RING; q++) begin
-        ring[q] <= '0;
-      end
-    end else if (ring_load) begin
+    if (ring_load) begin
       for (int q = 0; q < RING; q++) begin
         ring[q] <= $signed(points[12*q +: 12]);
       end
@@ -204,20 +199,21 @@ module ctu_correlator (
       m_second <= '0;
       m_emit <= 1'b0;
       m_lag <= '0;
-      for (int j = 0; j < LANES; j++) begin
-        m_low[j] <= '0;
-        m_high[j] <= '0;
-      end
     end else begin
       m_valid <= x_valid;
       m_emit <= x_boundary <= 6'(LANES);
       m_lag <= x_base[8:5];
       for (int j = 0; j < LANES; j++) begin
-        m_low[j] <= ring[j] * $signed({1'b0, op_ref[j][5:0]});
-        m_high[j] <= ring[j] * $signed(op_ref[j][11:6]);
         m_first[j] <= WHOLE_SLOTS || (6'(j) < x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS));
         m_second[j] <= 6'(j) >= x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS);
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < LANES; j++) begin
+      m_low[j] <= ring[j] * $signed({1'b0, op_ref[j][5:0]});
+      m_high[j] <= ring[j] * $signed(op_ref[j][11:6]);
     end
   end
 
@@ -254,18 +250,17 @@ module ctu_correlator (
       t_valid <= 1'b0;
       t_emit <= 1'b0;
       t_lag <= '0;
-      for (int i = 0; i < PAIRS; i++) begin
-        t_first[i] <= '0;
-        t_second[i] <= '0;
-      end
     end else begin
       t_valid <= m_valid;
       t_emit <= m_emit;
       t_lag <= m_lag;
-      for (int i = 0; i < PAIRS; i++) begin
-        t_first[i] <= first_pair[i];
-        t_second[i] <= second_pair[i];
-      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      t_first[i] <= first_pair[i];
+      t_second[i] <= second_pair[i];
     end
   end
 
@@ -292,17 +287,18 @@ module ctu_correlator (
   always_ff @(posedge gclk) begin
     if (rst) begin
       a_valid <= 1'b0;
-      a_first <= '0;
-      a_second <= '0;
       a_emit <= 1'b0;
       a_lag <= '0;
     end else begin
       a_valid <= t_valid;
-      a_first <= first_sum;
-      a_second <= second_sum;
       a_emit <= t_emit;
       a_lag <= t_lag;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    a_first <= first_sum;
+    a_second <= second_sum;
   end
 
   // LAG ACCUMULATE
@@ -320,16 +316,18 @@ module ctu_correlator (
     if (rst) begin
       accumulator <= '0;
       c_valid <= 1'b0;
-      c_value <= '0;
       c_lag <= '0;
     end else begin
       c_valid <= a_valid && a_emit;
-      c_value <= lag_sum;
       c_lag <= a_lag;
       if (a_valid) begin
         accumulator <= a_emit ? 32'(a_second) : lag_sum;
       end
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    c_value <= lag_sum;
   end
 
   // PEAK TRACKING

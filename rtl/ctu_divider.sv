@@ -35,24 +35,29 @@ module ctu_divider #(
   // division after STEPS clocks, so a caller never waits on it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      remainder <= '0;
-      divisor_q <= '0;
-      shifter <= '0;
       count <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        remainder <= DIVISOR_W'(dividend >> STEPS);
-        divisor_q <= divisor;
-        shifter <= dividend[STEPS-1:0];
         count <= COUNT_W'(STEPS);
       end else if (count != '0) begin
-        remainder <= fits ? trial[DIVISOR_W-1:0] : partial[DIVISOR_W-1:0];
-        shifter <= {shifter[STEPS-2:0], fits};
         count <= count - COUNT_W'(1);
         done <= count == COUNT_W'(1);
       end
+    end
+  end
+
+  // The operands carry no reset. Start loads them, and the quotient is read
+  // only with done.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remainder <= DIVISOR_W'(dividend >> STEPS);
+      divisor_q <= divisor;
+      shifter <= dividend[STEPS-1:0];
+    end else if (count != '0) begin
+      remainder <= fits ? trial[DIVISOR_W-1:0] : partial[DIVISOR_W-1:0];
+      shifter <= {shifter[STEPS-2:0], fits};
     end
   end
 

@@ -71,16 +71,12 @@ module ctu_engine
       slot_pileup <= '0;
       for (int s = 0; s < 2; s++) begin
         slot_ch[s] <= '0;
-        slot_coarse[s] <= '0;
-        slot_offset[s] <= '0;
       end
     end else begin
       if (win_start) begin
         assign_slot <= !assign_slot;
         slot_ch[assign_slot] <= win_ch;
         slot_bank[assign_slot] <= win_bank;
-        slot_coarse[assign_slot] <= win_coarse;
-        slot_offset[assign_slot] <= win_offset;
         slot_pileup[assign_slot] <= win_pileup;
       end
       for (int s = 0; s < 2; s++) begin
@@ -90,6 +86,15 @@ module ctu_engine
           slot_used[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  // The time fields of a slot carry no reset, and neither does its gain below.
+  // Both are loaded for its event before window_done reads them.
+  always_ff @(posedge clk) begin
+    if (win_start) begin
+      slot_coarse[assign_slot] <= win_coarse;
+      slot_offset[assign_slot] <= win_offset;
     end
   end
 
@@ -181,8 +186,6 @@ module ctu_engine
       gain_run <= 1'b0;
       gain_saturate <= 1'b0;
       slot_gain_done <= '0;
-      slot_gain[0] <= '0;
-      slot_gain[1] <= '0;
     end else begin
       if (gain_go) begin
         gain_run <= 1'b1;
@@ -190,7 +193,6 @@ module ctu_engine
       end else if (gain_done) begin
         gain_run <= 1'b0;
         gain_slot <= !gain_slot;
-        slot_gain[gain_slot] <= gain_saturate ? 16'hFFFF : gain_quotient;
       end
       for (int s = 0; s < 2; s++) begin
         if (win_start && assign_slot == 1'(s)) begin
@@ -199,6 +201,12 @@ module ctu_engine
           slot_gain_done[s] <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!gain_go && gain_done) begin
+      slot_gain[gain_slot] <= gain_saturate ? 16'hFFFF : gain_quotient;
     end
   end
 
@@ -298,27 +306,29 @@ module ctu_engine
     if (rst) begin
       end_ch <= '0;
       end_bank <= 1'b0;
-      end_coarse <= '0;
-      end_offset <= '0;
       end_pileup <= 1'b0;
-      end_amp <= '0;
-      end_gain <= '0;
       end_update_offset <= '0;
-      end_shift <= '0;
       end_accept <= 1'b0;
       end_cut <= 1'b0;
     end else if (window_done) begin
       end_ch <= slot_ch[run_slot];
       end_bank <= run_bank;
-      end_coarse <= slot_coarse[run_slot];
-      end_offset <= slot_offset[run_slot];
       end_pileup <= slot_pileup[run_slot];
-      end_amp <= run_amp;
-      end_gain <= slot_gain[run_slot];
       end_update_offset <= run_offset[3:0];
-      end_shift <= run_shift;
       end_accept <= run_accept;
       end_cut <= run_cut;
+    end
+  end
+
+  // The fit takes these at peak_valid and the write-back at update_go, both
+  // after window_done, so they carry no reset.
+  always_ff @(posedge clk) begin
+    if (window_done) begin
+      end_coarse <= slot_coarse[run_slot];
+      end_offset <= slot_offset[run_slot];
+      end_amp <= run_amp;
+      end_gain <= slot_gain[run_slot];
+      end_shift <= run_shift;
     end
   end
 

@@ -55,18 +55,11 @@ module ctu_fit (
                     : (peak_shifted < -32'sd32768) ? 16'h8000
                     : peak_shifted[15:0];
 
+  // The event fields, the operands and the time below carry no reset. Each
+  // is read only in the step that its load opens (operand_valid, the divider
+  // start, divide_done).
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      event_coarse <= '0;
-      event_offset <= '0;
-      event_amplitude <= '0;
-      event_channel <= '0;
-      event_accepted <= 1'b0;
-      event_pileup <= 1'b0;
-      event_edge <= 1'b0;
-      event_lag <= '0;
-      event_peak <= '0;
-    end else if (start) begin
+    if (start) begin
       event_coarse <= coarse;
       event_offset <= offset;
       event_amplitude <= amplitude;
@@ -96,15 +89,15 @@ module ctu_fit (
   always_ff @(posedge gclk) begin
     if (rst) begin
       operand_valid <= 1'b0;
-      abs_num <= '0;
-      num_positive <= 1'b0;
-      operand_half_den <= '0;
     end else begin
       operand_valid <= start;
-      abs_num <= plus_minus > 33'sd0 ? plus_minus : minus_plus;
-      num_positive <= plus_minus > 33'sd0;
-      operand_half_den <= half_den;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    abs_num <= plus_minus > 33'sd0 ? plus_minus : minus_plus;
+    num_positive <= plus_minus > 33'sd0;
+    operand_half_den <= half_den;
   end
 
   // NORMALIZATION
@@ -138,12 +131,7 @@ module ctu_fit (
   // A peak is the first maximum, so den is positive and |num| <= den / 2 for
   // every event that reaches the divider with a neighbour on each side.
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      den_zero <= 1'b0;
-      fraction_zero <= 1'b0;
-      divide_positive <= 1'b0;
-      lag_time <= '0;
-    end else if (operand_valid) begin
+    if (operand_valid) begin
       den_zero <= operand_half_den <= 34'sd0;
       fraction_zero <= event_edge;
       divide_positive <= num_positive;

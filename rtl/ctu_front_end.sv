@@ -193,7 +193,6 @@ module ctu_front_end (
       win_pos <= '0;
       win_peak <= 1'b0;
       win_pile <= 1'b0;
-      win_coarse <= '0;
       acquire_count <= '0;
     end else begin
       if (win_open && !win_last) begin
@@ -206,7 +205,6 @@ module ctu_front_end (
         win_pos <= new_pos;
         win_peak <= new_peak;
         win_pile <= new_pile;
-        win_coarse <= write_tag;
       end else begin
         win_open <= 1'b0;
       end
@@ -216,6 +214,12 @@ module ctu_front_end (
       end else if (!acquired) begin
         acquire_count <= acquire_count + 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (found) begin
+      win_coarse <= write_tag;
     end
   end
 
@@ -241,16 +245,20 @@ module ctu_front_end (
 
   // RING WRITE
 
+  // The written word and its tag need no reset. The ring takes them only with
+  // write_q, and the crossing tests read write_word only once armed, 64 words
+  // after reset or enable.
   always_ff @(posedge gclk) begin
     if (rst) begin
       write_q <= 1'b0;
-      write_word <= '0;
-      write_tag <= '0;
     end else begin
       write_q <= en_work;
-      write_word <= cap_word;
-      write_tag <= coarse;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    write_word <= cap_word;
+    write_tag <= coarse;
   end
 
   assign ring_wen = write_q;
@@ -265,13 +273,15 @@ module ctu_front_end (
     if (rst) begin
       rec_ready <= 1'b0;
       rec_valid <= 1'b0;
-      rec_data <= '0;
     end else begin
       rec_ready <= win_open & win_last;
       rec_valid <= rec_ready;
-      if (win_open && win_last) begin
-        rec_data <= {old_pile, base_int, win_pos, win_coarse};
-      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (win_open && win_last) begin
+      rec_data <= {old_pile, base_int, win_pos, win_coarse};
     end
   end
 

@@ -70,15 +70,17 @@ module ctu_hit_output (
   // An arriving record always finds the skid empty, so the skid data can
   // load from the input whenever it is empty, whatever hit_ready does.
   always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       hit_valid <= 1'b0;
       hit_data <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
     end else begin
-      if (!skid_valid) begin
-        skid_data <= in_data;
-      end
       if (out_free) begin
         hit_valid <= skid_valid || in_valid;
         hit_data <= skid_valid ? skid_data : in_data;

@@ -60,14 +60,12 @@ module ctu_interpolator (
 
   // WINDOW SAMPLES
 
+  // The data path has no reset. Every sample is loaded by the three aligned
+  // words before the first issue, and the points are taken only with pts_valid.
   logic signed [12:0] xs [13];
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      for (int i = 0; i < 13; i++) begin
-        xs[i] <= '0;
-      end
-    end else if (align_valid) begin
+    if (align_valid) begin
       // aligned word 2 also carries x[12]
       for (int i = 0; i < 13; i++) begin
         if (align_index == 2'(i >> 2) || (i == 12 && align_index == 2'd2)) begin
@@ -88,9 +86,7 @@ module ctu_interpolator (
   logic [159:0] tap_q;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      tap_q <= '0;
-    end else if (align_valid && align_index == 2'd0) begin
+    if (align_valid && align_index == 2'd0) begin
       tap_q <= bank ? taps1 : taps0;
     end
   end
@@ -119,13 +115,8 @@ module ctu_interpolator (
 
   always_ff @(posedge gclk) begin
     for (int ph = 0; ph < 4; ph++) begin
-      if (rst) begin
-        lo_q[ph] <= '0;
-        hi_q[ph] <= '0;
-      end else begin
-        lo_q[ph] <= lo_sum[ph];
-        hi_q[ph] <= hi_sum[ph];
-      end
+      lo_q[ph] <= lo_sum[ph];
+      hi_q[ph] <= hi_sum[ph];
     end
   end
 
@@ -146,11 +137,7 @@ module ctu_interpolator (
 
   always_ff @(posedge gclk) begin
     for (int ph = 0; ph < 4; ph++) begin
-      if (rst) begin
-        acc_q[ph] <= '0;
-      end else begin
-        acc_q[ph] <= acc[ph][24:9];
-      end
+      acc_q[ph] <= acc[ph][24:9];
     end
   end
 
@@ -160,9 +147,7 @@ module ctu_interpolator (
 
   always_ff @(posedge gclk) begin
     for (int ph = 0; ph < 4; ph++) begin
-      if (rst) begin
-        pts_q[12*ph +: 12] <= '0;
-      end else if (acc_q[ph] > 16'sd2047) begin
+      if (acc_q[ph] > 16'sd2047) begin
         pts_q[12*ph +: 12] <= 12'h7FF;
       end else if (acc_q[ph] < -16'sd2048) begin
         pts_q[12*ph +: 12] <= 12'h800;

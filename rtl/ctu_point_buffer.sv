@@ -55,6 +55,7 @@ module ctu_point_buffer (
 
   // WINDOW STORAGE
 
+  // A slot is read only once complete, so its beats need no reset.
   logic [479:0] points [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -71,11 +72,7 @@ module ctu_point_buffer (
       );
 
       always_ff @(posedge gclk) begin
-        if (rst) begin
-          beat_q <= '0;
-        end else begin
-          beat_q <= beat_data;
-        end
+        beat_q <= beat_data;
       end
 
       assign points[s][48*m +: 48] = beat_q;

@@ -148,7 +148,6 @@ module ctu_reference (
       rd_ahb <= 1'b0;
       rd_half <= 1'b0;
       ref_done <= 1'b0;
-      ref_rdata <= '0;
     end else begin
       if (pf_go) begin
         if (pf_word == 4'd15) begin
@@ -176,14 +175,21 @@ module ctu_reference (
       rd_ahb <= ahb_read_go;
       rd_half <= ref_addr[0];
       ref_done <= rd_ahb || ahb_write_go;
-      if (rd_ahb) begin
-        ref_rdata <= rd_half ? refram_rdata[63:32] : refram_rdata[31:0];
-      end
+    end
+  end
+
+  // The read data is taken only with ref_done, in the clock after its load.
+  always_ff @(posedge clk) begin
+    if (rd_ahb) begin
+      ref_rdata <= rd_half ? refram_rdata[63:32] : refram_rdata[31:0];
     end
   end
 
   // REFERENCE STORES
 
+  // A store word is read by the correlator only once counted in view_words,
+  // and by the write-back only after the prefetch of its event, so the words
+  // need no reset.
   logic [1023:0] store [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_store
@@ -200,11 +206,7 @@ module ctu_reference (
       );
 
       always_ff @(posedge gclk) begin
-        if (rst) begin
-          word_q <= '0;
-        end else begin
-          word_q <= refram_rdata;
-        end
+        word_q <= refram_rdata;
       end
 
       assign store[s][64*w +: 64] = word_q;
@@ -232,15 +234,11 @@ module ctu_reference (
     .gclk    (copy_clk)
   );
 
+  // The update points are copied at hold_valid, before the write-back that
+  // reads them, so they need no reset.
   always_ff @(posedge copy_clk) begin
-    if (rst) begin
-      for (int k = 0; k < 40; k++) begin
-        update_point[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 40; k++) begin
-        update_point[k] <= hold_points[12*k +: 12];
-      end
+    for (int k = 0; k < 40; k++) begin
+      update_point[k] <= hold_points[12*k +: 12];
     end
   end
 
@@ -257,8 +255,6 @@ module ctu_reference (
       wb_word <= '0;
       wb_index <= '0;
       wb_channel <= '0;
-      wb_gain <= '0;
-      wb_shift <= '0;
     end else begin
       if (hold_valid) begin
         hold_slot_q <= hold_slot;
@@ -277,8 +273,6 @@ module ctu_reference (
         wb_word <= '0;
         wb_index <= 6'(update_offset);
         wb_channel <= update_channel;
-        wb_gain <= update_gain;
-        wb_shift <= update_shift;
       end else if (wb_read) begin
         wb_word <= wb_word + 4'd1;
         wb_index <= wb_index + 6'd2;
@@ -286,6 +280,13 @@ module ctu_reference (
           wb_active <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_go) begin
+      wb_gain <= update_gain;
+      wb_shift <= update_shift;
     end
   end
 
@@ -320,11 +321,6 @@ module ctu_reference (
       s0_valid <= 1'b0;
       s0_last <= 1'b0;
       s0_addr <= '0;
-      s0_point[0] <= '0;
-      s0_point[1] <= '0;
-      s0_ref <= '0;
-      s0_gain <= '0;
-      s0_shift <= '0;
       ctl_valid <= '0;
       ctl_last <= '0;
       for (int stage = 0; stage < 5; stage++) begin
@@ -334,11 +330,6 @@ module ctu_reference (
       s0_valid <= wb_active;
       s0_last <= wb_word == 4'd15;
       s0_addr <= {wb_channel, wb_word};
-      s0_point[0] <= update_point[wb_index];
-      s0_point[1] <= update_point[wb_index + 6'd1];
-      s0_ref <= store[wb_slot][64*wb_word +: 64];
-      s0_gain <= wb_gain;
-      s0_shift <= wb_shift;
       ctl_valid <= {ctl_valid[3:0], s0_valid};
       ctl_last <= {ctl_last[3:0], s0_last};
       ctl_addr[0] <= s0_addr;
@@ -346,6 +337,16 @@ module ctu_reference (
         ctl_addr[stage] <= ctl_addr[stage-1];
       end
     end
+  end
+
+  // The operands carry no reset. Their results are written only under
+  // ctl_valid, which follows s0_valid.
+  always_ff @(posedge wb_clk) begin
+    s0_point[0] <= update_point[wb_index];
+    s0_point[1] <= update_point[wb_index + 6'd1];
+    s0_ref <= store[wb_slot][64*wb_word +: 64];
+    s0_gain <= wb_gain;
+    s0_shift <= wb_shift;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_update

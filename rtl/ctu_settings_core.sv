@@ -10,6 +10,7 @@ module ctu_settings_core
   input  logic                      hold_off,
   output logic                      apply_ack,
   output logic [NUM_CH-1:0]         ch_en,
+  output logic                      ch_en_valid,
 
   // Bank use
   input  logic                      grant,
@@ -68,6 +69,17 @@ module ctu_settings_core
   end
 
   assign ch_en = enable_xcap;
+
+  // After a core reset the enables read 0 until the reload of the applied
+  // registers is taken. An hclk reset sends no reload, and its defaults then
+  // equal the reset values here, so it validates them as well.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ch_en_valid <= 1'b0;
+    end else if (load || hrst_in_core) begin
+      ch_en_valid <= 1'b1;
+    end
+  end
 
   // BANK CHOICE
   logic       cfg_bank;

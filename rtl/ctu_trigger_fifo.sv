@@ -31,13 +31,17 @@ module ctu_trigger_fifo (
     if (wrst) begin
       wptr <= '0;
       wptr_gray <= '0;
-      for (int i = 0; i < 4; i++) begin
-        fifo_mem[i] <= '0;
-      end
     end else if (push && !full) begin
-      fifo_mem[wptr[1:0]] <= wdata;
       wptr <= wptr_next;
       wptr_gray <= wptr_next ^ (wptr_next >> 1);
+    end
+  end
+
+  // The words need no reset, because a word is read only after the write
+  // pointer that covers it has crossed.
+  always_ff @(posedge wclk) begin
+    if (!wrst && push && !full) begin
+      fifo_mem[wptr[1:0]] <= wdata;
     end
   end
 

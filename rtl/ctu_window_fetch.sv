@@ -48,17 +48,21 @@ module ctu_window_fetch (
     if (rst) begin
       grant_q <= 1'b0;
       ev_ch <= '0;
-      ev_rec <= '0;
       ev_bank <= 1'b0;
     end else begin
       grant_q <= pick;
       if (pick) begin
         ev_ch <= pick_ch;
-        ev_rec <= pick_rec;
       end
       if (grant_q) begin
         ev_bank <= cfg_bank_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      ev_rec <= pick_rec;
     end
   end
 
@@ -155,11 +159,10 @@ module ctu_window_fetch (
 
   assign centre_load = active & (phase >= 3'd2) & (phase <= 3'd5);
 
+  // The centre register is read only from phase 3 on, and prev_q only from
+  // phase 4, each after its load for the current window.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      centre_q <= '0;
-      prev_q <= '0;
-    end else if (centre_load) begin
+    if (centre_load) begin
       centre_q <= pair_q[ev_ch[2:1]];
       prev_q <= centre_q[47:0];
     end

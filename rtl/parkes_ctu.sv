@@ -71,11 +71,15 @@ module parkes_ctu
   );
 
   // Both ends of each trigger FIFO are cleared while either domain is in reset.
+  // The read side also waits for the core channel enables to be reloaded after
+  // a core reset. A record seen earlier would meet the reset enables, and be
+  // popped and counted as a drop of a disabled channel.
   logic fifo_write_rst;
   logic fifo_read_rst;
+  logic core_ch_en_valid;
 
   assign fifo_write_rst = adc_rst || core_rst_in_adc;
-  assign fifo_read_rst = core_rst || adc_rst_in_core;
+  assign fifo_read_rst = core_rst || adc_rst_in_core || !core_ch_en_valid;
 
   // SETTINGS, COUNTERS AND AHB
   logic [NUM_CH-1:0]     adc_ch_en;
@@ -138,6 +142,7 @@ module parkes_ctu
     .rise_thr         (rise_thr),
     .overflow         (overflow),
     .core_ch_en       (core_ch_en),
+    .core_ch_en_valid (core_ch_en_valid),
     .grant            (grant),
     .retire_valid     (retire_valid),
     .retire_bank      (retire_bank),
@@ -341,16 +346,23 @@ module parkes_ctu
   );
 
   // TRIGGER FIFOS
+  logic [NUM_CH-1:0]    tf_full;
   logic [NUM_CH-1:0]    tf_empty;
   logic [NUM_CH*31-1:0] tf_head;
   logic [NUM_CH-1:0]    tf_pop;
+
+  // A core reset clears the read pointers before the write sides see their
+  // reset, and the two copies can land on the same clk_adc edge. Full is
+  // masked while the core reset reaches the ADC side, so the old write pointer
+  // against the cleared read pointer never counts a record as an overflow.
+  assign rec_full = tf_full & ~{NUM_CH{core_rst_in_adc}};
 
   ctu_trigger_fifo u_tfifo_0 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[0]),
     .wdata (rec_data[30:0]),
-    .full  (rec_full[0]),
+    .full  (tf_full[0]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[0]),
@@ -363,7 +375,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[1]),
     .wdata (rec_data[61:31]),
-    .full  (rec_full[1]),
+    .full  (tf_full[1]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[1]),
@@ -376,7 +388,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[2]),
     .wdata (rec_data[92:62]),
-    .full  (rec_full[2]),
+    .full  (tf_full[2]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[2]),
@@ -389,7 +401,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[3]),
     .wdata (rec_data[123:93]),
-    .full  (rec_full[3]),
+    .full  (tf_full[3]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[3]),
@@ -402,7 +414,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[4]),
     .wdata (rec_data[154:124]),
-    .full  (rec_full[4]),
+    .full  (tf_full[4]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[4]),
@@ -415,7 +427,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[5]),
     .wdata (rec_data[185:155]),
-    .full  (rec_full[5]),
+    .full  (tf_full[5]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[5]),
@@ -428,7 +440,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[6]),
     .wdata (rec_data[216:186]),
-    .full  (rec_full[6]),
+    .full  (tf_full[6]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[6]),
@@ -441,7 +453,7 @@ module parkes_ctu
     .wrst  (fifo_write_rst),
     .push  (rec_push[7]),
     .wdata (rec_data[247:217]),
-    .full  (rec_full[7]),
+    .full  (tf_full[7]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[7]),
