@@ -56,10 +56,14 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 $(BUILD)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 	$(update_sum)
 
+# Synthesis builds the functional logic, so it holds scan_en and test_mode at
+# 0. With them free, the test-mode reset bypass put thousands of reset pins on
+# one port path and synthesis relaxed the whole core clock. Scan is added and
+# its paths repaired in the layout.
 $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/logs $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
-	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	@HOLD_TEST_PINS=1 SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
 

@@ -1,7 +1,6 @@
 // Running-average update of one reference point, five clocks deep.
 module ctu_ref_update (
   input  logic        clk,
-  input  logic        rst,
   input  logic [11:0] point,
   input  logic [31:0] ref_in,
   input  logic [15:0] gain,
@@ -17,17 +16,10 @@ module ctu_ref_update (
   logic [3:0]         shift_1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      low_product <= '0;
-      high_product <= '0;
-      ref_1 <= '0;
-      shift_1 <= '0;
-    end else begin
-      low_product <= $signed(point) * $signed({1'b0, gain[7:0]});
-      high_product <= $signed(point) * $signed({1'b0, gain[15:8]});
-      ref_1 <= ref_in;
-      shift_1 <= shift;
-    end
+    low_product <= $signed(point) * $signed({1'b0, gain[7:0]});
+    high_product <= $signed(point) * $signed({1'b0, gain[15:8]});
+    ref_1 <= ref_in;
+    shift_1 <= shift;
   end
 
   logic signed [28:0] product;
@@ -35,15 +27,9 @@ module ctu_ref_update (
   logic [3:0]         shift_2;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      product <= '0;
-      ref_2 <= '0;
-      shift_2 <= '0;
-    end else begin
-      product <= $signed({high_product, 8'd0}) + 29'(low_product);
-      ref_2 <= ref_1;
-      shift_2 <= shift_1;
-    end
+    product <= $signed({high_product, 8'd0}) + 29'(low_product);
+    ref_2 <= ref_1;
+    shift_2 <= shift_1;
   end
 
   // SATURATION AND DIFFERENCE
@@ -59,15 +45,9 @@ module ctu_ref_update (
                 : $signed({product[23:0], 8'd0});
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      difference <= '0;
-      ref_3 <= '0;
-      shift_3 <= '0;
-    end else begin
-      difference <= 33'(scaled) - 33'($signed(ref_2));
-      ref_3 <= ref_2;
-      shift_3 <= shift_2;
-    end
+    difference <= 33'(scaled) - 33'($signed(ref_2));
+    ref_3 <= ref_2;
+    shift_3 <= shift_2;
   end
 
   // WEIGHTED STEP
@@ -76,23 +56,14 @@ module ctu_ref_update (
   logic [31:0]        ref_4;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step <= '0;
-      ref_4 <= '0;
-    end else begin
-      step <= difference >>> shift_3;
-      ref_4 <= ref_3;
-    end
+    step <= difference >>> shift_3;
+    ref_4 <= ref_3;
   end
 
   // The new point lies between the old one and the scaled point, so 32 bits
   // hold it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_out <= '0;
-    end else begin
-      ref_out <= 32'(33'($signed(ref_4)) + step);
-    end
+    ref_out <= 32'(33'($signed(ref_4)) + step);
   end
 
 endmodule

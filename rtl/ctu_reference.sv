@@ -352,7 +352,6 @@ module ctu_reference (
   for (genvar h = 0; h < 2; h++) begin : g_update
     ctu_ref_update u_update (
       .clk     (wb_clk),
-      .rst     (rst),
       .point   (s0_point[h]),
       .ref_in  (s0_ref[32*h +: 32]),
       .gain    (s0_gain),
