@@ -71,14 +71,14 @@ First review
      - Both ends of every crossing are cleared by either domain's reset, a
        domain reloads its shadows when it leaves reset, an hclk reset is never
        an apply, and an access to a domain in reset gets ERROR.
-     - ``reset:alone``, ``reset:sweep``
+     - ``reset:alone``, ``reset:minimum``, ``reset:sweep``
    * - R8
      - Behind a synchronizer the AHB slave is still in reset for two edges
        after hresetn rises, so a write there is lost but answered OKAY.
      - serious
      - hresetn is used directly as the hclk synchronous reset.
-     - ``reset:alone`` (a write and read back in the first cycle after
-       hresetn rises)
+     - ``test=registers`` and ``reset:alone`` (a write and read back in the
+       first cycle after hresetn rises)
    * - R9
      - An apply that lands while the interpolator works on a window mixes old
        and new taps in one event.
@@ -90,7 +90,8 @@ First review
        registers keep stale contents.
      - moderate
      - The clock gate wrapper opens the clock while its domain is in reset.
-     - four-state reset simulation
+     - four-state reset simulation (``make reset-xcheck``, every channel
+       disabled)
    * - R11
      - A 350 ps clk_adc tree needs about 190 ps of hold padding on 385 ADC
        inputs.
@@ -151,7 +152,9 @@ Second review
        give a runt pulse.
      - serious
      - Reset assertion is synchronized like its release in every domain.
-     - ``reset:sweep``, four-state reset simulation
+     - ``reset:writeback`` (48 core resets across one channel's
+       write-backs, every other channel's reference read back unchanged),
+       four-state reset simulation
    * - S3
      - After a link stall of 65,556 ADC cycles the 16-bit age and the word tags
        both wrap, so an overwritten window passes both checks.
@@ -169,7 +172,9 @@ Second review
      - A disabled channel is never granted and its queued records are popped
        and counted, and reference writes are accepted only for a disabled
        channel with no event granted.
-     - ``test=learn`` AHB checks (a write to an enabled channel gets ERROR)
+     - ``test=disable`` (eight rounds of disabling a channel with queued
+       records and rewriting its reference; every point reads back as written
+       and no hit of the channel follows the apply)
    * - S5
      - A pulse on the decaying tail of an earlier one has one crossing and
        no second rise, so it is not flagged.

@@ -55,7 +55,10 @@ Each domain also receives a synchronized copy of the other domains' reset
 state. Both ends of every crossing are cleared while either of its domains is
 in reset, and a crossing carries nothing until both sides are out of reset.
 The minimum length of each reset is set in the interface note so that these
-copies and every handshake are cleared.
+copies and every handshake are cleared. The core side of the trigger FIFOs
+stays in reset until the core channel enables have been reloaded after a
+core reset, so a record that arrives first waits in its FIFO instead of
+being taken for one of a disabled channel.
 
 Throughput and latency
 ----------------------
