@@ -1,0 +1,60 @@
+Runs
+====
+
+One row a run, newest last. WNS and TNS are clk_core setup at SS unless the
+row says otherwise; "placement" figures use placement parasitics and ideal
+clocks. A record of each run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01 lane sweep
+     - 9f153f9
+     - synthesis, 6 to 12 lanes
+     - +1 to +10 (estimate)
+     - 
+     - not run
+     - 
+     - 
+     - 10,842 at 8 lanes
+     - r01_lanes.rst
+   * - r02a first placement
+     - e300dea
+     - placement
+     - -1,597 (hresetn), -313 otherwise
+     - -28,258
+     - not run
+     - 0 (trial)
+     - 
+     - 10,858 (synthesis)
+     - r02_first_placement.rst
+   * - r02b hresetn fix
+     - 9f153f9
+     - placement
+     - -52.4
+     - -2,235
+     - not run
+     - not run
+     - 
+     - 12,209 (placed)
+     - r02_first_placement.rst
+   * - r03 data resets out, test pins held in synthesis
+     - e8dfb57
+     - placement
+     - -49.8
+     - -510
+     - not run
+     - not run
+     - 
+     - 12,018 (placed)
+     - r03_data_resets.rst
