@@ -89,6 +89,7 @@
       "+test=learn",
       "+test=settings",
       "+test=flood",
+      "+test=flood0",
       "+test=registers",
       "+test=disable"
     ]

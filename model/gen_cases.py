@@ -213,8 +213,7 @@ def case_learn(rng):
                      every_event_accepted=True)
 
 
-def case_flood(rng):
-    flood_channel = 5
+def case_flood(rng, flood_channel=5, name="flood"):
     settings = base_settings(rng, enable=1 << flood_channel, learn=1 << flood_channel,
                              target=1500, weight_shift=3)
     channels = new_channels(rng)
@@ -229,8 +228,12 @@ def case_flood(rng):
             # next pulse once this tail is under the pre-crossing margin
             time += DECAY_NS * math.log(height / (settings.pre_margin - 5)) + rng.uniform(4.0, 5.0)
         time += rng.uniform(550.0, 700.0)
-    return make_case("flood", settings, channels, pulse_words, 0x4,
-                     "channel 5 alone, bursts of four at the shortest clean spacing, learning on")
+    return make_case(name, settings, channels, pulse_words, 0x4,
+                     f"channel {flood_channel} alone, bursts of four at the shortest clean spacing, learning on")
+
+
+def case_flood0(rng):
+    return case_flood(rng, flood_channel=0, name="flood0")
 
 
 def case_edges(rng):
@@ -325,6 +328,7 @@ CASES = {
     "workload": case_workload,
     "learn": case_learn,
     "flood": case_flood,
+    "flood0": case_flood0,
     "edges": case_edges,
     "pileup": case_pileup,
     "stall": case_stall,

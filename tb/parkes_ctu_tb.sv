@@ -612,6 +612,33 @@ task automatic run_registers();
                        (i + j) / 32, (i + j) % 32, burst_rdata[j], point_value[i + j]));
   end
 
+  // HALF-WORD MASKS
+  // Two points share a memory word, so each half is rewritten alone while the
+  // other holds, and every point is read back after each pass.
+  for (int half = 0; half < 2; half++) begin
+    for (int i = half; i < 256; i += 8) begin
+      for (int j = 0; j < 4; j++) begin
+        point_value[i + 2 * j] = ~point_value[i + 2 * j];
+        set_transfer(j, 1'b1, ref_addr((i + 2 * j) / 32, (i + 2 * j) % 32), point_value[i + 2 * j]);
+      end
+      ahb_burst(4);
+      for (int j = 0; j < 4; j++)
+        if (burst_error[j] || !burst_done[j])
+          fail($sformatf("write to reference %0d.%0d of a disabled channel got ERROR",
+                         (i + 2 * j) / 32, (i + 2 * j) % 32));
+    end
+    for (int i = 0; i < 256; i += 4) begin
+      for (int j = 0; j < 4; j++)
+        set_transfer(j, 1'b0, ref_addr((i + j) / 32, (i + j) % 32));
+      ahb_burst(4);
+      for (int j = 0; j < 4; j++)
+        if (burst_error[j] || burst_rdata[j] !== point_value[i + j])
+          fail($sformatf("reference %0d.%0d reads 0x%08h after the %s halves were rewritten, written 0x%08h",
+                         (i + j) / 32, (i + j) % 32, burst_rdata[j], half == 0 ? "even" : "odd",
+                         point_value[i + j]));
+    end
+  end
+
   // WRITES TO AN ENABLED CHANNEL
   write_okay(CTRL_ADDR, 32'h0000_0008);
   write_okay(APPLY_ADDR, 32'h1);
