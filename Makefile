@@ -175,8 +175,8 @@ signoff: $(SIGNOFF_FILES)
 	signoff run $(CONFIG) -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
-# Mutants join the sign-off subset once the bench passes: set CI_MUTANTS := ,mutants
-CI_MUTANTS :=
+# Coverage and mutants run in CI from the first bench that passed.
+CI_MUTANTS := ,coverage,mutants
 CI_STEPS := signoff-ci synth place equiv early flowcheck
 
 ci:
