@@ -58,3 +58,13 @@ clocks. A record of each run that decided something is beside this file.
      - 
      - 12,018 (placed)
      - r03_data_resets.rst
+   * - r04 coverage and mutants
+     - 27ef659
+     - RTL benches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r04_coverage_mutants.rst
