@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_backend.tcl
-source [file dirname [info script]]/clock_sinks.tcl
+source [file dirname [info script]]/schedule.tcl
 
 set sdc_file constraints/func.sdc
 if {[info exists ::env(SDC_FILE)]} {
@@ -42,6 +42,18 @@ foreach entry [scheduled_pins $schedule] {
 }
 puts "cts: [llength $macro_gates] register-file clock gates taken off the trees"
 
+# CLOCK GATES
+# The gates come from the RTL as the smallest RVT cell, which is slow enough
+# to set the insertion delay of every gated branch. They are upsized here,
+# before the tree is built, so that the tree balances the faster branches.
+set tree_gates [get_cells * -filter "ref_name =~ ICG*"]
+foreach cell $tree_gates {
+  unset_dont_touch $cell
+  replace_cell $cell $tree_gate_cell
+  set_dont_touch $cell
+}
+puts "cts: [llength $tree_gates] clock gates upsized to $tree_gate_cell"
+
 # TREES
 set tree_options {}
 source_hook cts
@@ -52,6 +64,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TAPS AND BRANCHES
 # Buffers of the ungated tree of a clock, root first. Only these may feed a
 # register-file gate, since a tap behind another gate would stop its clock.
 proc tree_buffer_outputs {clock} {
@@ -80,36 +93,40 @@ proc inst_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SCHEDULED OFFSETS
-# A gate hangs on the tree buffer that reaches it latest without passing
-# its target, and delay buffers in front of its clock pin make up the rest.
-# The gate's own delay is taken from its first placing.
-foreach clock [lsort -unique [lmap gate $macro_gates {lindex $gate 2}]] {
-  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
-  set taps($clock) {}
-  foreach output [tree_buffer_outputs $clock] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $output]]]
-    lappend taps($clock) [list [clock_arrival $output] [inst_location $inst] [get_nets -of_objects $output]]
+# Tree buffers of a clock with their arrival and the places of their pins.
+# The root buffer is left out, since a gate on its net slows the whole tree.
+proc clock_taps {clock} {
+  global block
+  set taps {}
+  foreach output [lrange [tree_buffer_outputs $clock] 1 end] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $output]]]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [inst_location [$iterm getInst]]
+    }
+    lappend taps [list [clock_arrival $output] $points [$net getName]]
   }
-  puts [format "cts: %s registers at %.1f ps mean, %.1f to %.1f, %d tree buffers" \
-    $clock $mean($clock) $low $high [llength $taps($clock)]]
+  return $taps
 }
 
-set gate_delay_guess 30.0
-set report [open $build_dir/reports/5_cts_schedule.txt w]
-foreach entry $macro_gates {
-  lassign $entry pin_name offset clock iterm
-  set target [expr {$mean($clock) + $offset}]
-  set gate [$iterm getInst]
-  lassign [inst_location $gate] gate_x gate_y
-
+# The tree net that reaches a group latest without passing the time that it
+# needs. The net must pass near the group and carry no other group.
+proc choose_tap {taps needed location} {
+  global dbu tap_reach tap_taken
+  lassign $location x y
   set best ""
   set best_cost 1e9
-  foreach tap $taps($clock) {
-    lassign $tap arrival location net
-    set distance [expr {(abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y)) / double($dbu)}]
-    set slack [expr {$target - $gate_delay_guess - $arrival - 0.05 * $distance}]
-    if {$slack < -3.0} {
+  foreach tap $taps {
+    lassign $tap arrival points net
+    if {[info exists tap_taken($net)]} {
+      continue
+    }
+    set distance 1e9
+    foreach point $points {
+      set distance [expr {min($distance, (abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu))}]
+    }
+    set slack [expr {$needed - $arrival - 0.1 * $distance}]
+    if {$distance > $tap_reach || $slack < 0} {
       continue
     }
     set cost [expr {$slack + 0.2 * $distance}]
@@ -118,49 +135,134 @@ foreach entry $macro_gates {
       set best $net
     }
   }
-  if {$best eq ""} {
-    error "cts: no tree buffer of $clock early enough for $pin_name"
-  }
-  $iterm connect [$block findNet [get_full_name $best]]
-  estimate_parasitics -placement
+  return $best
+}
 
-  # Delay buffers, each the one that lands nearest the target.
-  set pin [get_pins $pin_name]
-  set gate_pin [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
-  set error [expr {$target - [clock_arrival $pin]}]
-  set count 0
-  while {$error > 0.4 * $schedule_tolerance && $count < 6} {
-    set buffer [insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins $gate_pin \
-      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-      -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay]
-    estimate_parasitics -placement
-    set choice ""
-    set choice_error 1e9
-    foreach cell $delay_buffers {
-      replace_cell $buffer $cell
-      set trial [expr {$target - [clock_arrival $pin]}]
-      if {abs($trial) < abs($choice_error)} {
-        set choice $cell
-        set choice_error $trial
-      }
-    }
-    if {abs($choice_error) >= abs($error)} {
-      if {$buffer ne ""} {
-        remove_buffers [list $buffer]
-      }
-      estimate_parasitics -placement
-      break
-    }
-    replace_cell $buffer $choice
-    incr count
-    set error $choice_error
+# A branch buffer for a group that no tree net near it can serve early
+# enough. It is fed from the clock port and stands beside the root buffer.
+# Its input is small, because every load on the port delays the whole tree.
+# The net takes the group's name and the buffer another, since a SPEF reader
+# can confuse the two where they share one.
+proc make_branch {clock name} {
+  global block branch_cells
+  set root [lindex [tree_buffer_outputs $clock] 0]
+  set root_inst [$block findInst [get_full_name [get_cells -of_objects $root]]]
+  set port [get_ports [get_property [get_clocks $clock] sources]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $branch_cells 0]] ${name}_branch]
+  lassign [$root_inst getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $name
+}
+
+# SCHEDULED OFFSETS
+# The gates are upsized first, since the wrapper's smallest gate gives the
+# register-file pin a slow edge. The gates of a ring pair, or of one macro,
+# form a group, which hangs on a tree net near it or on a branch buffer of
+# its own. A delay buffer at each gate then trims what is left, in rounds,
+# because the means move a little as the gates load the tree.
+array unset group_gates
+foreach entry $macro_gates {
+  lassign $entry pin_name offset clock iterm
+  set gate_cell [get_cells [[$iterm getInst] getName]]
+  unset_dont_touch $gate_cell
+  replace_cell $gate_cell [lindex $macro_gate_cells 0]
+  if {[regexp {^u_ring_([0-9]+)\..*/(\w+)$} $pin_name -> channel pin]} {
+    set group ${clock}_ring_pair[expr {$channel / 2}]_$pin
+  } else {
+    set group ${clock}_[lindex [split $pin_name .] 0]
   }
-  set achieved [expr {[clock_arrival $pin] - $mean($clock)}]
-  puts [format "cts: %-24s %-8s offset %6.1f ps, achieved %6.1f ps, %d delay buffers" \
-    $pin_name $clock $offset $achieved $count]
+  lappend group_gates($group) $entry
+}
+
+foreach clock [lsort -unique [lmap gate $macro_gates {lindex $gate 2}]] {
+  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
+  set taps($clock) [clock_taps $clock]
+}
+
+foreach group [lsort [array names group_gates]] {
+  set xs {}
+  set ys {}
+  foreach entry $group_gates($group) {
+    lassign [inst_location [[lindex $entry 3] getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  lassign [lindex $group_gates($group) 0] pin_name offset clock iterm
+  set needed [expr {$mean($clock) + $offset - $gate_delay_guess}]
+  set tap [choose_tap $taps($clock) $needed $centre]
+  if {$tap eq ""} {
+    set tap [make_branch $clock $group]
+  }
+  set tap_taken($tap) 1
+  foreach entry $group_gates($group) {
+    [lindex $entry 3] connect [$block findNet $tap]
+  }
+  puts [format "cts: %-32s on %-26s needs %6.1f ps" $group $tap $needed]
+}
+foreach entry $macro_gates {
+  set_dont_touch [get_cells [[[lindex $entry 3] getInst] getName]]
+}
+estimate_parasitics -placement
+
+# Each branch takes the size at which the gates of its group land nearest
+# their targets, among those that keep the edge at the gates sharp.
+foreach group [lsort [array names group_gates]] {
+  set branch [get_cells -quiet ${group}_branch]
+  if {$branch eq ""} {
+    continue
+  }
+  set choice ""
+  set choice_error 1e9
+  foreach cell $branch_cells {
+    replace_cell $branch $cell
+    set worst 0.0
+    set slew 0.0
+    foreach entry $group_gates($group) {
+      lassign $entry pin_name offset clock iterm
+      set error [expr {[clock_arrival [get_pins $pin_name]] - $mean($clock) - $offset}]
+      set worst [expr {max($worst, abs($error))}]
+      set gate_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $gate_pin slew_max_rise])}]
+    }
+    if {$slew > $clock_slew_target && $cell ne [lindex $branch_cells end]} {
+      continue
+    }
+    if {$worst < $choice_error} {
+      set choice $cell
+      set choice_error $worst
+    }
+  }
+  replace_cell $branch $choice
+  set_dont_touch $branch
+  puts [format "cts: %-32s branch %s, worst gate %.1f ps off" $group $choice $choice_error]
+}
+
+for {set round 1} {$round <= $schedule_rounds} {incr round} {
+  set worst [trim_schedule $schedule $schedule_tolerance placement]
+  puts [format "cts: round %d, worst schedule error %.1f ps" $round $worst]
+  if {$worst <= 0.3 * $schedule_tolerance} {
+    break
+  }
+}
+
+set report [open $build_dir/reports/5_cts_schedule.txt w]
+foreach clock [array names mean] {
+  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
+}
+foreach entry $macro_gates {
+  lassign $entry pin_name offset clock iterm
+  set achieved [expr {[clock_arrival [get_pins $pin_name]] - $mean($clock)}]
+  puts [format "cts: %-24s %-8s offset %6.1f ps, achieved %6.1f ps" $pin_name $clock $offset $achieved]
   puts $report [format "%s %s %.1f %.1f" $pin_name $clock $offset $achieved]
 }
 close $report
+puts "cts: [llength [get_cells -quiet *_delay*]] delay buffers in front of register-file gates"
 
 # CLOCKS BEFORE REPAIR
 report_clock_latency -corner ss
@@ -176,24 +278,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-set cells_before [llength [$block getInsts]]
+# Hold repair names its buffers hold<n>, which the budget check counts.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-set hold_before [dict create]
-foreach inst [$block getInsts] {
-  dict set hold_before [$inst getName] 1
-}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-set hold_buffers {}
-foreach inst [$block getInsts] {
-  if {![dict exists $hold_before [$inst getName]]} {
-    lappend hold_buffers [$inst getName]
-  }
-}
-set hold_file [open $build_dir/reports/5_cts_hold_buffers.txt w]
-puts $hold_file [join $hold_buffers \n]
-close $hold_file
-puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells from repair,\
-  [llength $hold_buffers] of them for hold"
+puts "cts: [llength [get_cells -quiet hold*]] hold buffers"
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -18,7 +18,37 @@ proc read_corner_libraries {} {
   }
 }
 
-# Options of the router's own are kept with the tools, one hook file a stage.
+# Extraction of the routed wires, which the timer takes through a SPEF file.
+# ASAP7 has one set of rules, which serves every corner.
+proc extract_for_timing {spef} {
+  global platform_dir
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Markers of a router report, counted by their kind lines.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# Options of the router's own are kept with the tools, one hook file a
+# stage, which may add to the stage's option lists.
 proc source_hook {stage} {
   if {![info exists ::env(LAYOUT_HOOKS)]} {
     return
@@ -37,34 +67,54 @@ set sink_cluster_size 20
 set sink_cluster_diameter 40          ;# um
 set clock_insertion_limit 350         ;# ps at SS, clk_core and clk_adc
 set clock_skew_limit 80               ;# ps at SS, each domain
-set adc_capture_latency 170           ;# ps at SS, the registers of adc_data
 
 # SCHEDULED SKEW
 # Offsets at SS from the mean latency of the registers of the same clock.
 # Each entry is a pin pattern of the register files and its offset in ps.
 set schedule {
-  {u_ring_*.u_mem/wclk     -100}
+  {u_ring_*.u_mem/wclk      -85}
   {u_ring_*.u_mem/rclk      -80}
   {u_reference.u_mem/*clk   -60}
   {u_hit_fifo.u_mem/*clk    -60}
 }
 set schedule_tolerance 15             ;# ps at SS
 set schedule_offset_limit 120         ;# ps
-set delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set tree_gate_cell ICGx3_ASAP7_75t_L  ;# gates of register groups
+# Gates of the 25 fF register-file clock pins, strongest first. The weaker
+# ones trim the schedule and still keep the pin edge under 60 ps at SS.
+set macro_gate_cells {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L}
+set delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Branches load the clock port, so their inputs stay small.
+set branch_cells {BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_slew_target 60              ;# ps at SS, at the gates of the schedule
+set gate_delay_guess 50.0             ;# ps, register-file gate with its pin
+set tap_reach 60                      ;# um from a gate to its tap
+set schedule_rounds 5
 
 # TIMING REPAIR
 set setup_margin 0                    ;# ps
 set hold_margin 5                     ;# ps, for the extracted wires to come
+set eco_hold_margin -0.001            ;# ps, the ECO mends misses only
 set hold_buffer_budget 8.0            ;# percent of standard-cell area
 set slvt_budget 32.0                  ;# percent of cells
 
 # GLOBAL ROUTING
 set congestion_iterations 100
+# The kit reserves a quarter of every layer. M5 to M7 keep less, since the
+# grid's straps already take a third of M6 and the upper layers carry
+# little signal wire.
+set layer_adjustments {M2-M4 0.25 M5-M7 0.15}
 
 # FINISHING
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers come in every flavour, since the placer fills a gap beside a cell
+# with one of the same threshold implant.
+set filler_cells {}
 set gds_files {}
 foreach vt $vt_list {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 set klayout_tech $platform_dir/KLayout/asap7.lyt
+set empty_gds_cells {fakeregfile.*}  ;# the register files ship no layout

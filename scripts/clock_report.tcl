@@ -1,0 +1,157 @@
+source flow/settings.tcl
+source flow/settings_backend.tcl
+source flow/schedule.tcl
+
+# One corner a session, as sign-off times it.
+set corner ss
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+}
+set database $build_dir/6_final.odb
+if {[info exists ::env(CHECK_DB)]} {
+  set database $::env(CHECK_DB)
+}
+foreach name {clock_insertion_limit clock_skew_limit schedule_tolerance} {
+  set variable [string toupper $name]
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+
+foreach lib $corner_lib_files($corner) {
+  read_liberty $lib
+}
+read_db $database
+set ::clock_tree_built 1
+set ::env(HOLD_TEST_PINS) 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set misses 0
+set parasitics "placement estimate"
+if {$routed} {
+  set parasitics extracted
+  file mkdir $build_dir/reports
+  if {[catch {extract_for_timing $build_dir/reports/clock_report_$corner.spef} message]} {
+    # A layout that extraction refuses fails the check, and the figures
+    # that follow come from the global routes.
+    puts "clock_report: MISS, no extraction ($message)"
+    incr misses
+    estimate_parasitics -global_routing
+    set parasitics "global route estimate"
+  }
+} else {
+  estimate_parasitics -placement
+}
+puts "clock_report: [file tail $database] at $corner, $parasitics"
+
+proc figure {name value {limit ""} {sense max}} {
+  global misses
+  set line [format "FIGURE %s %.1f" $name $value]
+  if {$limit ne ""} {
+    set missed [expr {$sense eq "max" ? $value > $limit : $value < $limit}]
+    append line [format "   (%s %s)" [expr {$missed ? "MISS, limit" : "limit"}] $limit]
+    if {$missed} {
+      incr misses
+    }
+  }
+  puts $line
+}
+
+# INSERTION AND SKEW
+# Latencies are late arrivals of the rising edge with the derates of the SDC.
+# The scheduled register-file pins are no registers here.
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
+  set insertion_limit [expr {$clock in {clk_core clk_adc} ? $clock_insertion_limit : ""}]
+  figure clock_insertion_${clock}_${corner}_ps $high $insertion_limit
+  figure clock_mean_${clock}_${corner}_ps $mean($clock)
+  figure clock_skew_${clock}_${corner}_ps [expr {$high - $low}] $clock_skew_limit
+}
+
+set adc_registers {}
+foreach pin [get_fanout -from [get_ports {adc_data[*] adc_sync}] -endpoints_only -flat] {
+  lappend adc_registers [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+}
+lassign [arrival_spread $adc_registers] adc_mean adc_low adc_high
+figure adc_capture_latency_${corner}_ps $adc_mean
+figure adc_capture_spread_${corner}_ps [expr {$adc_high - $adc_low}]
+
+# SCHEDULE
+# Targets hold at SS, and the FF values are printed beside them.
+foreach entry [scheduled_pins $schedule] {
+  lassign $entry pin offset
+  set clock [get_name [get_property $pin clocks]]
+  set achieved [expr {[clock_arrival $pin] - $mean($clock)}]
+  set name [string map {. _ / _} [get_full_name $pin]]
+  if {abs($offset) > $schedule_offset_limit} {
+    puts "clock_report: MISS, the offset of [get_full_name $pin] is over $schedule_offset_limit ps"
+    incr misses
+  }
+  if {$corner eq "ss"} {
+    figure schedule_error_${name}_ps [expr {abs($achieved - $offset)}] $schedule_tolerance
+  }
+  figure schedule_${name}_${corner}_ps $achieved
+}
+
+# CLOCK SLEWS
+# Only where the SDC limits the slew on clock paths: every pin of the clock
+# network, buffers, gates and clock pins, against that limit.
+set slew_limit ""
+foreach sdc {constraints/func.sdc constraints/shift.sdc} {
+  set channel [open $sdc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]
+        && [regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> value]} {
+      set slew_limit $value
+    }
+  }
+  close $channel
+}
+if {$slew_limit eq ""} {
+  puts "clock_report: the SDC sets no clock-path max transition, so clock slews are not checked"
+} else {
+  set worst 0.0
+  set worst_pin ""
+  foreach clock [all_clocks] {
+    set nets [get_nets -of_objects [get_ports [get_property $clock sources]]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach pin [get_pins -of_objects $net] {
+          set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+          if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+          }
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          set lib_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+          if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+              || [get_property $lib_cell is_clock_gate]} {
+            lappend next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  puts "clock_report: worst clock slew at $worst_pin"
+  figure clock_slew_${corner}_ps $worst $slew_limit
+}
+
+puts "clock_report: $misses misses"
+if {$misses > 0} {
+  exit 1
+}
