@@ -91,11 +91,57 @@ $(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(S
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
 	$(call run_layout,place,4_place)
 
-$(BUILD)/5_cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_sinks.tcl $(BACKEND) $(SDC_FUNC) $(call hook,cts) FORCE
+$(BUILD)/5_cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/schedule.tcl $(BACKEND) $(SDC_FUNC) $(call hook,cts) FORCE
 	$(update_sum)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
 	$(call run_layout,cts,5_cts)
+
+$(BUILD)/6_route.sum: $(BUILD)/5_cts.odb flow/route.tcl flow/schedule.tcl $(BACKEND) $(SDC_FUNC) $(call hook,route) FORCE
+	$(update_sum)
+
+$(BUILD)/6_route.odb: $(BUILD)/6_route.sum
+	$(call run_layout,route,6_route)
+
+# The last setup and hold misses are mended on the routed database.
+$(BUILD)/6_eco.sum: $(BUILD)/6_route.odb flow/eco.tcl flow/schedule.tcl $(BACKEND) $(SDC_FUNC) $(call hook,eco) FORCE
+	$(update_sum)
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.sum
+	$(call run_layout,eco,6_eco)
+
+# Fill, final checks, the final DEF and the GDS merge.
+$(BUILD)/6_final.sum: $(BUILD)/6_eco.odb flow/finish.tcl scripts/merge_gds.py $(BACKEND) FORCE
+	$(update_sum)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(call run_layout,finish,6_final)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@test -f $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view and each mode's SDC come from a session of their own.
+VIEWS := $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
+  $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
+  $(BUILD)/views/$(TOP)_ss.spef $(BUILD)/views/$(TOP)_ff.spef \
+  $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
+
+$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(update_sum)
+
+$(BUILD)/views/done: $(BUILD)/views.sum
+	@mkdir -p $(BUILD)/views
+	@for corner in ss ff; do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  echo "views: $$mode"; \
+	  VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
+	done
+	@cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
+	@touch $@
 
 # Sign-off reads a stage as DEF, and the equivalence check as Verilog, where
 # the stage itself leaves only its database.
@@ -108,7 +154,8 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts equiv early flowcheck picture signoff ci signoff-ci
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv early flowcheck picture signoff ci signoff-ci \
+  clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
 all: place
 
 lint:
@@ -168,11 +215,76 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 signoff-ci:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench$(CI_MUTANTS) --out $(BUILD)/signoff-ci
 
+# OWN CHECKS ON THE FINAL LAYOUT
+# Each prints FIGURE lines and fails on a miss of its target.
+clock-report: $(BUILD)/6_final.odb
+	@failed=0; \
+	for corner in ss ff; do \
+	  echo "clock report: $$corner"; \
+	  status=0; \
+	  CHECK_DB=$< CLOCK_CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_$$corner.log 2>&1 || status=$$?; \
+	  grep -h "^FIGURE\|MISS\|misses" $(BUILD)/logs/clock_report_$$corner.log || true; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+budget-report: $(BUILD)/6_final.odb
+	@status=0; \
+	CHECK_DB=$< $(RUN_LAYOUT) scripts/budget_report.tcl > $(BUILD)/logs/budget_report.log 2>&1 || status=$$?; \
+	grep -h "^FIGURE\|MISS\|misses" $(BUILD)/logs/budget_report.log || true; \
+	test $$status -eq 0
+
+# The trigger-to-hit latency is measured by the bench's latency run.
+latency-report:
+	@mkdir -p $(BUILD)/logs
+	@status=0; \
+	$(SIMULATE) $(addprefix -I,$(BENCH_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  --top $(BENCH_TOP) +test=latency +period_ns=$(PERIOD_NS) > $(BUILD)/logs/latency.log 2>&1 || status=$$?; \
+	grep -h "FIGURE latency_cycles" $(BUILD)/logs/latency.log || true; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/logs/latency.log)" = "BENCH PASS"
+
+include tools/sim_checks.mk
+
+# The scan shift runs on the final netlist unless SCAN_STAGE names another
+# stage. The reset check runs on the RTL, and also on RESET_NETLIST if set.
+SCAN_STAGE ?= 6_final
+RESET_NETLIST ?=
+
+scan-sim: $(BUILD)/$(SCAN_STAGE).v
+	@echo "scan shift: $<"
+	@python3 scripts/scan_shift.py $< --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/scan
+
+reset-xcheck: $(RESET_NETLIST)
+	@echo "reset check: RTL $(if $(RESET_NETLIST),and $(RESET_NETLIST))"
+	@python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --simulator "$(SIMULATE_RTL)" --work $(BUILD)/reset
+	$(if $(RESET_NETLIST),@python3 scripts/reset_xcheck.py $(RESET_NETLIST) --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/reset)
+
+OWN_CHECKS := flowcheck-final clock-report budget-report latency-report scan-sim reset-xcheck-final
+
+flowcheck-final: $(BUILD)/6_final.def
+	python3 scripts/check_floorplan.py $(BUILD)/4_place.def
+
+reset-xcheck-final: $(BUILD)/6_final.v
+	$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$<
+
 # The files that the sign-off configuration names.
 SIGNOFF_FILES := $(SYNTH_NETLIST) $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
-signoff: $(SIGNOFF_FILES)
-	signoff run $(CONFIG) -j $(THREADS)
+# The sign-off command, then every own check whatever its result; the target
+# fails if any of them failed.
+signoff: $(SIGNOFF_FILES) $(BUILD)/views/done
+	@failed=0; \
+	signoff run $(CONFIG) -j $(THREADS) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+views: $(BUILD)/views/done
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION
 # Coverage and mutants run in CI from the first bench that passed.

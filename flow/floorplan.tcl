@@ -131,18 +131,39 @@ set ring_top [expr {$ring_y + $ring_height}]
 # them with their read data at the top.
 set slot [expr {$core_width / 4.0}]
 set channels {}
+
+# The router leaves spacing faults at a ring's pin column unless the column
+# sits at one of a few offsets from the vertical tracks, so every ring is
+# moved by less than a track to the offset of its orientation. Rings that
+# stand back to back then keep a gap of at least ring_gap_min between them.
+set pin_box [[lindex [[$ring_master findMTerm wdata_in\[0\]] getMPins] 0] getGeometry]
+set pin_box [lindex $pin_box 0]
+set pin_left [expr {double([$pin_box xMin]) / $dbu}]
+set pin_right [expr {double([$pin_box xMax]) / $dbu}]
+
+proc snap_to_offset {x target} {
+  global ring_track_pitch
+  set shift [expr {fmod($target - fmod($x, $ring_track_pitch) + 2.0 * $ring_track_pitch, $ring_track_pitch)}]
+  return $shift
+}
+
+set previous_right -1.0
 foreach entry $rings {
   lassign $entry channel inst
   set pair [expr {$channel / 2}]
   if {$channel % 2 == 0} {
-    set x [expr {$x0 + $pair * $slot}]
     set orient R180
+    set x [expr {max($x0 + $pair * $slot, $previous_right + $ring_gap_min)}]
+    set column [expr {$x + $ring_width - $pin_right}]
+    set x [expr {$x + [snap_to_offset $column $ring_offset_r180]}]
   } else {
-    set x [expr {$x0 + ($pair + 1) * $slot - $ring_width}]
-    set x [expr {$x0 + floor(($x - $x0) / $site_width) * $site_width}]
     set orient MX
+    set x [expr {$x0 + ($pair + 1) * $slot - $ring_width}]
+    set x [expr {$x - $ring_track_pitch + [snap_to_offset [expr {$x + $pin_left}] $ring_offset_mx]}]
   }
+  set x [expr {round($x * 1000.0) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $ring_y] -orientation $orient
+  set previous_right [expr {$x + $ring_width}]
 }
 for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {$x0 + $pair * $slot + $ring_width}]

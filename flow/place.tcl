@@ -36,6 +36,11 @@ source [file dirname [info script]]/scan_stitch.tcl
 # exist only now.
 read_sdc $sdc_file
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the integrator sees
+# the buffer's pin load and drive and not the logic behind it.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # A fanout limit gives scan_en, the resets and the settings their buffer
 # trees.

@@ -29,7 +29,8 @@ model = ["models/fakeregfile_64x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tfifo_*.wptr_gray*", "u_tfifo_*.rptr_gray*", "u_coarse.coarse_gray*"]
-reason = "Gray-coded trigger FIFO pointers and coarse time, one two-flop synchronizer a bit"
+gated_by = ["u_control.u_settings_core.ch_en_valid"]
+reason = "Gray-coded trigger FIFO pointers and coarse time, one two-flop synchronizer a bit; the read side is held in reset until the core enables are reloaded"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,6 +63,12 @@ reason = "trigger FIFO words, read only behind the synchronized Gray write point
 scheme = "qualified"
 from = ["*_hold*"]
 reason = "held words, sampled into _xcap registers behind a synchronized toggle"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from idle and busy by htrans[1] alone, and treats NONSEQ and SEQ alike"
 
 # SCAN
 [[inserted]]
