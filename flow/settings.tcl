@@ -42,11 +42,12 @@ set frontend_pattern {u_fe_*}         ;# instances of the front-end band
 set frontend_density 0.60
 set frontend_band_min 10.8
 set channel_density 50                ;# percent, in the channels of the ring pairs
-# Offsets of a ring's pin column from the 48 nm vertical track grid that the
-# detailed router left clean, found on four rings of each orientation.
-set ring_track_pitch 0.048
-set ring_offset_mx 0.030
-set ring_offset_r180 0.008
+# Offsets of a ring's pin column on the 144 nm grid where the M3 (36 nm) and
+# M5 (48 nm) tracks repeat together. The detailed router left these clean on
+# three rings or more of each orientation, and left columns at 0.104 dirty.
+set ring_track_pitch 0.144
+set ring_offset_mx 0.126
+set ring_offset_r180 0.056
 set ring_gap_min 0.05                 ;# back-to-back rings, beyond M1 to M3 spacing
 set hit_fifo_offset 10.8              ;# its pin edge to the die's centre line
 set tap_master TAPCELL_ASAP7_75t_R
