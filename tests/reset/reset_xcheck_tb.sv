@@ -114,12 +114,14 @@ int unsigned hit_samples = 0;
 always @(negedge clk_core) begin
   if (checking) begin
     samples++;
-    if ($isunknown({hit_valid, hreadyout, hresp, scan_out})) begin
+    // scan_out is counted apart. In the functional mode it shows the last flop
+    // of each chain, which may be a data register without reset.
+    if ($isunknown(scan_out)) unknown_scan_out++;
+    if ($isunknown({hit_valid, hreadyout, hresp})) begin
       unknown_samples++;
       if ($isunknown(hit_valid)) unknown_hit_valid++;
       if ($isunknown(hreadyout)) unknown_hreadyout++;
       if ($isunknown(hresp)) unknown_hresp++;
-      if ($isunknown(scan_out)) unknown_scan_out++;
       if (unknown_samples <= 8)
         $display("%0.2f ns, %s: hit_valid %b, hreadyout %b, hresp %b, scan_out %b",
                  $realtime, phase, hit_valid, hreadyout, hresp, scan_out);
@@ -187,8 +189,9 @@ initial begin
   #(SETTLE_NS);
 
   $display("FIGURE reset_xcheck_samples %0d", samples);
-  $display("unknown samples: hit_valid %0d, hreadyout %0d, hresp %0d, scan_out %0d",
-           unknown_hit_valid, unknown_hreadyout, unknown_hresp, unknown_scan_out);
+  $display("unknown samples: hit_valid %0d, hreadyout %0d, hresp %0d",
+           unknown_hit_valid, unknown_hreadyout, unknown_hresp);
+  $display("FIGURE reset_xcheck_scan_out_unknown_samples %0d (not judged)", unknown_scan_out);
   $display("samples with hit_valid high: %0d", hit_samples);
   if (start_unknowns == 0 || unknown_samples != 0 || hit_samples != 0) begin
     $error("%0d of %0d samples had an unknown control output, %0d a hit",
