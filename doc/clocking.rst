@@ -43,29 +43,33 @@ register files and the clock gates are not counted as registers.
      - 8,591
      - 646
      - 4 to 6
-     - 263 ps
-     - 31 ps
-     - 163 ps
-     - 26 ps
+     - 273 ps
+     - 37 ps
+     - 168 ps
+     - 28 ps
    * - ``clk_adc``
      - 3,303
      - 210
      - 4 to 5
-     - 216 ps
-     - 17 ps
-     - 132 ps
-     - 13 ps
+     - 223 ps
+     - 14 ps
+     - 139 ps
+     - 16 ps
    * - ``hclk``
      - 818
      - 53
      - 3
      - 121 ps
-     - 5 ps
-     - 74 ps
-     - 5 ps
+     - 6 ps
+     - 75 ps
+     - 7 ps
 
-The ADC capture registers receive ``clk_adc`` at 208 ps on average at SS
-(125 ps at FF), not the planned 170 ps. The tree builder alone gave them
+Insertion and skew are from run r05. The sink, buffer and level counts were
+read on an earlier trial of the same flow before the ring offsets were
+settled, and were not read again.
+
+The ADC capture registers receive ``clk_adc`` at 217 ps on average at SS
+(133 ps at FF), not the planned 170 ps. The tree builder alone gave them
 about 195 ps on this placement, and the four register-file branches that
 load the ``clk_adc`` port (below) add about 10 ps to the whole tree. Hold at
 the 384 capture registers on the 200 ps minimum input delay then misses by a
@@ -125,24 +129,24 @@ so the FF value is given as measured.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -80 to -86 ps
-     - -41 to -52 ps
+     - -82.0 to -86.1 ps
+     - -40.6 to -55.9 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -75 to -82 ps
-     - -32 to -50 ps
+     - -79.5 to -83.5 ps
+     - -43.4 to -55.4 ps
      - 218 ps read access into the pair mux registers, and 50 ps hold on the
        read address
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -62 ps
-     - -31 ps
+     - -57.5 to -57.8 ps
+     - -31.8 to -32.0 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -63 ps
-     - -30 ps
+     - -61.0 to -62.2 ps
+     - -32.0 to -32.7 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -154,15 +158,11 @@ the registers. At -100 ps the end pairs missed the target by up to 26 ps,
 while at -85 ps every ring lies within 15 ps. The hold on the write inputs at
 FF is closed by the repair together with the other hold ends.
 
-The achieved values above come from the run ``main_shift``: the placement
-of the current flow with rings 1 and 3 moved 0.018 um west and ring 2 moved
-0.021 um west, because their pin columns otherwise left the router 760
-markers. It was taken through the tree, routing, ECO and finishing, and
-measured on extracted wires one corner at a time. Sign-off's clocks, slack,
-parasitics and routing checks passed on its GDS and DEF, with 31 ps of setup
-slack and 3 ps of hold slack at worst over both modes and all corners. The
-register files have typical-only timing views, so every figure that rests on
-their pins is an estimate.
+The achieved values above come from run r05 (runs/r05_first_full_pass.rst),
+the committed flow at commit 28385d7, with the ring pin columns on
+the track offsets that route clean. They were measured by our clock report on
+extracted wires, one corner at a time. The register files have typical-only
+timing views, so every figure that rests on their pins is an estimate.
 
 Checks
 ------
