@@ -68,3 +68,13 @@ clocks. A record of each run that decided something is beside this file.
      - 
      - 
      - r04_coverage_mutants.rst
+   * - r05 first full pass
+     - 28385d7
+     - GDS, sign-off PASS
+     - +37.0 (all modes and corners)
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,601 cells, 21,628 die
+     - r05_first_full_pass.rst
