@@ -78,3 +78,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 (deck)
      - 9,601 cells, 21,628 die
      - r05_first_full_pass.rst
+   * - r06 make signoff, clean checkout
+     - 7242ba9
+     - GDS, views, sign-off PASS, own checks pass
+     - +37.0
+     - 0
+     - +2.8 ps
+     - 0
+     - 0
+     - 9,601 cells, 21,628 die
+     - r05_first_full_pass.rst

@@ -100,3 +100,22 @@ What is still an estimate or unchecked:
   is met by repair, part of the 1.82% above.
 - The ring ``wclk`` offset target is -85 ps, not the plan's -100 ps (see the
   skew schedule in doc/clocking.rst).
+
+r06: ``make signoff`` from a clean checkout
+-------------------------------------------
+
+A fresh clone of commit 7242ba9, with nothing built, ran ``make signoff`` at
+8 threads in 29 minutes. It rebuilt synthesis through the views, and gave the
+same figures as r05 to the last digit (setup +37.0 ps, hold +2.8 ps,
+51,929 cells, 30.4 mW):
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS parkes_ctu: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The own checks after it (floorplan, clock report at SS and FF, budget
+report, latency, scan shift, four-state reset) all passed, and make exited
+with 0. The CI script passed on a clean clone of the same commit in about
+17 minutes (6 passed, 0 failed).
