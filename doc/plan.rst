@@ -329,11 +329,42 @@ Crossings
 Floorplan
 ---------
 
-The die is a rectangle of 1.25:1 with the long side south, sized from the
-first synthesis at 56% starting utilization (standard cells, taps and macros
-over the core). The plan's estimate, about 6,800 um2 of cells and 2,762 um2
-of macros, gives a core near 146 x 117 um. The figures from the first
-synthesis are in runs/.
+The die is a rectangle of 1.25:1 with the long side south, sized at RTL
+freeze from the frozen netlist at 56% starting utilization (standard cells,
+taps and macros over the core). Since then the outline is a design input,
+set as fixed numbers in the flow settings, and a later change that adds cells
+is absorbed inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells of the frozen netlist, flops at their scan size
+     - 8,880.9 um2
+   * - register files, ten
+     - 2,762.1 um2
+   * - taps, one a tap distance along each row and one at each row end
+     - about 0.4% of the core (1,002 cells)
+   * - core, whole sites (54 nm) and rows (270 nm)
+     - 162.324 x 129.330 um, 20,993 um2
+   * - utilization at the floorplan, with taps
+     - 55.87%
+   * - margin from die edge to core
+     - 1.08 um on each side
+   * - die
+     - 164.484 x 131.490 um, 21,628 um2, 1.251:1
+
+The core area is (cells + macros) / (0.56 - tap share), rounded to whole rows
+and sites. The specification's limit on the die is 21,650 um2.
+
+The requirements estimate about 48,000 cells. At the planned 8 MAC lanes the
+block synthesizes to about 52,000 cells (51,929 at freeze). About 12,700 of
+them are registers, mostly in the two reference stores, the window buffers,
+the trigger FIFOs and the settings banks, which do not scale with the lanes,
+and a sweep of 6 to 12 lanes found no lane count measurably nearer the
+estimate (runs/r01_lanes.rst). The planned size is therefore corrected to
+about 52,000 cells at 8 lanes.
 
 - The front ends occupy a band along the south edge, directly above their ADC
   pins, with the ADC capture registers at the pins. Channel c's 48 pins sit

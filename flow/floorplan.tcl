@@ -47,9 +47,8 @@ foreach inst [$block getInsts] {
 set frontend_area [expr {$flops > 0 ? $cell_area * $frontend_flops / $flops : 0.0}]
 
 # OUTLINE
-# Taps are counted as one cell a tap distance along every row and one at each
-# row end, which also covers the row ends at the macros. Their share of the
-# core is taken at a first guess of the width.
+# The die and core are the fixed numbers of the settings, a whole number of
+# sites and rows inside the margin.
 foreach lib [$db getLibs] {
   set site_master [$lib findSite $site]
   if {$site_master ne "NULL"} {
@@ -58,24 +57,14 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set tap [$db findMaster $tap_master]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / ($dbu * $dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set guess_width [expr {sqrt($core_area * $die_aspect)}]
-  set tap_share [expr {$tap_area * (1.0 / $tap_distance + 2.0 / $guess_width) / $row_height}]
-  set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
-}
-
-# Die of the given aspect whose core, a margin inside, has that area.
 set m $core_margin
-set b [expr {2.0 * $m * (1.0 + $die_aspect)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($die_aspect * $die_height - 2.0 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+set core_width [expr {$die_width - 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not whole sites and rows"
+}
 set x0 $m
 set y0 $m
 set x1 [expr {$m + $core_width}]

@@ -34,9 +34,13 @@ foreach macro $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
-set core_utilization 0.56             ;# cells, taps and macros over the core
-set die_aspect 1.25                   ;# width over height, long side south
+# The outline was fixed at RTL freeze from the frozen netlist, at the planned
+# starting utilization and aspect. A later change is absorbed inside it.
+set die_width 164.484                 ;# um, long side south
+set die_height 131.490
 set core_margin 1.08                  ;# die edge to core, whole rows and sites
+set core_utilization 0.56             ;# cells, taps and macros over the core at the start
+set die_aspect 1.25                   ;# width over height
 set macro_halo 1.08                   ;# rows kept clear around every macro
 set frontend_pattern {u_fe_*}         ;# instances of the front-end band
 set frontend_density 0.60

@@ -18,6 +18,10 @@ SETTINGS = [
 ]
 TOP_LAYER = 7
 
+# Outline fixed at RTL freeze, in um: die, and core as lower left and upper right.
+DIE = (0.0, 0.0, 164.484, 131.490)
+CORE = (1.08, 1.08, 163.404, 130.410)
+
 
 def read_settings():
     script = "source {flow/settings.tcl}\n" + "".join(
@@ -187,6 +191,17 @@ def footprint(component, cells):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_outline(checker, design, cells):
+    die = tuple(design["die"])
+    checker.check(all(abs(a - b) < 0.001 for a, b in zip(die, DIE)),
+                  "die " + " ".join(f"{v:.3f}" for v in die) + " um, fixed at "
+                  + " ".join(f"{v:.3f}" for v in DIE))
+    core = core_box(design, cells)
+    checker.check(all(abs(a - b) < 0.001 for a, b in zip(core, CORE)),
+                  "core " + " ".join(f"{v:.3f}" for v in core) + " um, fixed at "
+                  + " ".join(f"{v:.3f}" for v in CORE))
 
 
 def check_utilization(checker, design, cells, settings):
@@ -406,6 +421,7 @@ def main():
     checker = Checker()
 
     floorplan = read_def(arguments.floorplan)
+    check_outline(checker, floorplan, cells)
     check_utilization(checker, floorplan, cells, settings)
 
     placed = read_def(arguments.placed)

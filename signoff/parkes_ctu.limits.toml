@@ -78,3 +78,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 figure = "event_interval_lane_cycles"   # one event per 40 core cycles at 8 MAC lanes, scaling inversely
 value = "bench_event_interval_cycles * bench_mac_lanes"
 max = 320
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                 # 164.48 x 131.49 um: 56% starting utilization of the frozen netlist at 1.25:1
+max = 21650
