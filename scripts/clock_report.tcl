@@ -87,6 +87,50 @@ lassign [arrival_spread $adc_registers] adc_mean adc_low adc_high
 figure adc_capture_latency_${corner}_ps $adc_mean
 figure adc_capture_spread_${corner}_ps [expr {$adc_high - $adc_low}]
 
+# ADC INPUT REPAIR
+# The capture registers sit later than the 200 ps minimum input delay, so
+# hold repair pads these inputs. Count the buffers that it put between the
+# ports and the registers (through the port buffers), their share of the hold
+# buffer budget, and the hold slack left.
+set adc_hold_buffers 0
+set adc_hold_area 0.0
+set frontier [get_nets -of_objects [get_ports {adc_data[*] adc_sync}]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property [get_property $cell liberty_cell] is_buffer]} {
+        continue
+      }
+      if {[string match hold* [get_name $cell]]} {
+        incr adc_hold_buffers
+        set master [[$block findInst [get_full_name $cell]] getMaster]
+        set adc_hold_area [expr {$adc_hold_area + double([$master getWidth]) * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+      }
+      lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set frontier $next
+}
+# Standard-cell area as the budget report counts it, without fillers and taps.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master isFiller] || [string match FILLER* $name]
+      || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set cell_area [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]
+figure adc_input_hold_buffers $adc_hold_buffers
+figure adc_input_hold_buffer_area_um2 $adc_hold_area
+figure adc_input_hold_budget_share_pct [expr {100.0 * $adc_hold_area / ($hold_buffer_budget / 100.0 * $cell_area)}]
+set adc_path [find_timing_paths -from [get_ports {adc_data[*] adc_sync}] -path_delay min]
+figure adc_input_hold_slack_${corner}_ps [get_property $adc_path slack]
+
 # SCHEDULE
 # Targets hold at SS, and the FF values are printed beside them.
 foreach entry [scheduled_pins $schedule] {
