@@ -91,7 +91,8 @@
       "+test=flood",
       "+test=flood0",
       "+test=registers",
-      "+test=disable"
+      "+test=disable",
+      "+test=adc_sync"
     ]
   },
   "spec": "doc/plan.rst",

@@ -191,3 +191,38 @@ Second review
        bank bit through every core stage.
      - ``test=settings`` (taps and amplitude cut changed together; each hit
        matches one setting, and the accepted bit shows the cut)
+
+After RTL freeze
+----------------
+
+These hazards were found after the RTL freeze, by analysis of the coarse time
+crossing, and each was shown by a failing bench run before the RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``adc_sync`` clears the coarse time, so its Gray copy changes in many
+       bits at once and the core's copy can hold a mix of old and new bits for
+       a cycle (seen in simulation as 71, 120, 0 across one sync). Worse, the
+       ring address is the coarse time, so a record queued across a sync
+       passes the age check in the new time base and reads ring words of the
+       new base whose tags equal its own. With syncs 72 words apart and a
+       link stall, every channel gave one wrong hit built from baseline noise.
+     - serious
+     - The core takes its copy of the coarse time only when two successive
+       synchronized samples agree. Each sync toggles an epoch bit that every
+       trigger record carries, and a record of an earlier epoch is dropped
+       and counted at its FIFO head or at the fetch. doc/interface.rst states
+       what a hit near a sync carries and which records a sync may drop.
+     - ``test=adc_sync`` (ten syncs in mid-traffic at spacings of 64 to 1,416
+       words, a link stall across a pair of syncs), and the same run and
+       ``test=workload`` with the synchronizer delay option of the bench
+       build

@@ -213,6 +213,8 @@ Trigger record (internal)
      - baseline B at the crossing
    * - 30
      - pile-up flag
+   * - 31
+     - sync epoch of the window's first word
 
 The record enters the trigger FIFO at most 3 clk_adc cycles after the edge
 that captures, at the pins, the word holding ``s[n + 8]``. It arrives in the
@@ -361,6 +363,29 @@ A window that ages out
   DROPS, checked every core cycle whether or not the engine is stalled. At
   the fetch the age is checked again and every word's tag must match;
   otherwise the window is dropped and counted.
+
+A sync during traffic
+  The word presented with ``adc_sync`` = 1 has coarse time 0 and starts a
+  new sync epoch, which each trigger record carries. Once the core's copy of
+  the coarse time shows the new epoch, about 4 core cycles after the sync
+  word is captured, a record of the earlier epoch is popped and counted in
+  DROPS at its FIFO head, or dropped at the fetch. An event already past the
+  fetch check finishes, and its hit carries the coarse time of the earlier
+  epoch. So for a sync word W:
+
+  * a record whose window lies wholly at or after W is processed as without
+    a sync, with its coarse time counted from W;
+  * a record whose trigger word lies before W either gives its hit, in the
+    earlier time base, or is dropped and counted in DROPS. A record whose
+    window reaches W is normally dropped, because its word tags do not
+    follow on.
+
+  Every record still either gives a hit or is counted in DROPS or OVERFLOWS.
+  The hit record carries no epoch, so hits of the earlier epoch are told
+  apart by order: with ``hit_ready`` high they leave within the trigger-to-hit
+  latency of W's arrival in the core domain. Syncs must be at least 64 words
+  apart, so that no record of an earlier epoch is still queued when the next
+  sync arrives.
 
 Two writes to a setting in one apply window
   The last write before the apply wins. A write during an apply (APPLY reads

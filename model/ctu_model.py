@@ -8,6 +8,7 @@ REF_POINTS = 32
 LAGS = 9
 CENTRE_LAG = 4
 ACQUIRE_WORDS = 64
+SYNC_REACH_WORDS = 512
 
 # REGISTER MAP
 ADDR_ID = 0x000
@@ -161,14 +162,24 @@ class Trigger:
     baseline: int
     window: list
     pileup_rules: tuple
+    time_base: int = 0           # sync word from which the window's first word is counted
+    sync_may_drop: bool = False
 
     @property
     def first_sample(self):
         return self.crossing - 4
 
     @property
+    def first_word(self):
+        return self.first_sample // SAMPLES_PER_WORD
+
+    @property
+    def trigger_word(self):
+        return self.crossing // SAMPLES_PER_WORD
+
+    @property
     def coarse_first(self):
-        return (self.first_sample // SAMPLES_PER_WORD) & 0xFFFF
+        return (self.first_word - self.time_base) & 0xFFFF
 
     @property
     def offset(self):
@@ -220,7 +231,20 @@ def pileup_rules(samples, crossing, baseline, threshold, pre_margin, rise_thresh
     return tuple(rules)
 
 
-def front_end(samples, channel, settings, acquire_words=ACQUIRE_WORDS):
+# SYNC
+def time_base(word, syncs):
+    earlier = [sync for sync in syncs if sync <= word]
+    return max(earlier) if earlier else 0
+
+
+# A record may be lost to a sync when its window starts before the latest
+# sync, or when a later sync comes at most SYNC_REACH_WORDS after its
+# trigger word. Such a record is delivered in the time base of its first word.
+def sync_may_drop(first_word, trigger_word, syncs):
+    return any(first_word < sync <= trigger_word + SYNC_REACH_WORDS for sync in syncs)
+
+
+def front_end(samples, channel, settings, acquire_words=ACQUIRE_WORDS, syncs=(0,)):
     threshold = settings.thresholds[channel]
     shift = settings.baseline_shift
     words = len(samples) // SAMPLES_PER_WORD
@@ -245,7 +269,10 @@ def front_end(samples, channel, settings, acquire_words=ACQUIRE_WORDS):
                     window = [samples[index - 4 + j] - baseline for j in range(WINDOW_SAMPLES)]
                     rules = pileup_rules(samples, index, baseline, threshold,
                                          settings.pre_margin, settings.rise_threshold)
-                    triggers.append(Trigger(channel, index, baseline, window, rules))
+                    trigger = Trigger(channel, index, baseline, window, rules)
+                    trigger.time_base = time_base(trigger.first_word, syncs)
+                    trigger.sync_may_drop = sync_may_drop(trigger.first_word, trigger.trigger_word, syncs)
+                    triggers.append(trigger)
                 break
 
         # baseline update
@@ -440,8 +467,8 @@ class ChannelResult:
     folds: int
 
 
-def run_channel(samples, channel, front_settings, core_settings, reference):
-    triggers = front_end(samples, channel, front_settings)
+def run_channel(samples, channel, front_settings, core_settings, reference, syncs=(0,)):
+    triggers = front_end(samples, channel, front_settings, syncs=syncs)
     events = []
     folds = 0
     for trigger in triggers:
@@ -451,12 +478,12 @@ def run_channel(samples, channel, front_settings, core_settings, reference):
     return ChannelResult(triggers, events, reference, folds)
 
 
-def run_unit(samples_by_channel, front_settings, core_settings, references):
+def run_unit(samples_by_channel, front_settings, core_settings, references, syncs=(0,)):
     results = []
     for channel in range(CHANNELS):
         if front_settings.enabled(channel):
             result = run_channel(samples_by_channel[channel], channel, front_settings,
-                                 core_settings, list(references[channel]))
+                                 core_settings, list(references[channel]), syncs)
         else:
             result = ChannelResult([], [], list(references[channel]), 0)
         results.append(result)

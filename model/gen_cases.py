@@ -21,6 +21,7 @@ RAMP_WORDS = 200
 LEAD_WORDS = 320
 DRAIN_WORDS = 400
 FULL_SCALE = 4095
+STALL_REACH_WORDS = 150
 
 LINEAR_TAPS = (
     (0, 256, 0, 0),
@@ -85,6 +86,8 @@ class Case:
     description: str
     pulse_span: tuple = (LEAD_WORDS, LEAD_WORDS)
     every_event_accepted: bool = False
+    syncs: tuple = (0,)
+    stall: tuple = ()            # first and last word of hit_ready held low
 
 
 def render(channel, words):
@@ -324,6 +327,55 @@ def case_latency(rng):
                      "isolated pulses, one at a time, learning off")
 
 
+# Sync words after the first, in words from the start of the pulses. The
+# stalled pair is 72 words apart, so a record whose window starts at the
+# first of them is still queued, and young enough to pass the age check, when
+# the second arrives.
+SYNC_OFFSETS = (680, 980, 1236, 1364, 2780, 2852, 3236, 3436, 3500)
+STALLED_PAIR = (2780, 2852)
+STALL_LEAD_WORDS = 900
+STALL_TAIL_WORDS = 12
+QUIET_WORDS = (40, 40)
+
+
+def sync_edges(channels, rng, syncs, heights):
+    # one window across each sync and one that starts at it
+    for number, sync in enumerate(syncs):
+        across = channels[(2 * number) % model.CHANNELS]
+        at = channels[(2 * number + 1) % model.CHANNELS]
+        across.pulses.append((4 * sync - 1.0 + rng.uniform(0.2, 0.8), rng.uniform(*heights)))
+        at.pulses.append((4 * sync + 4.0 + rng.uniform(0.2, 1.5), rng.uniform(*heights)))
+
+
+def case_adc_sync(rng):
+    settings = base_settings(rng)
+    channels = new_channels(rng)
+    syncs = tuple(LEAD_WORDS + offset for offset in SYNC_OFFSETS)
+    first, second = (LEAD_WORDS + offset for offset in STALLED_PAIR)
+    # hit_ready rises once the new time base has rewritten the ring words of the held windows
+    stall = (first - STALL_LEAD_WORDS, second + STALL_TAIL_WORDS)
+    pulse_words = SYNC_OFFSETS[-1] + 700
+    heights = (300.0, 1600.0)
+
+    # Steady traffic well under the engine's rate, denser while hit_ready is
+    # low so that the hit FIFO fills before the first sync of the pair.
+    staggered(channels, rng, LEAD_WORDS, stall[0] - LEAD_WORDS, 60.0, 10.0, heights)
+    staggered(channels, rng, stall[0], first - QUIET_WORDS[0] - stall[0], 35.0, 5.0, heights)
+    restart = second + QUIET_WORDS[1]
+    staggered(channels, rng, restart, LEAD_WORDS + pulse_words - restart, 60.0, 10.0, heights)
+    sync_edges(channels, rng, [sync for sync in syncs if sync not in (first, second)], heights)
+
+    # one window on every channel that starts at the first sync of the pair
+    for channel in channels:
+        channel.pulses.append((4 * first + 4.0 + rng.uniform(0.3, 2.5), rng.uniform(700.0, 1600.0)))
+
+    case = make_case("adc_sync", settings, channels, pulse_words, 0x18,
+                     "eight channels, learning off, adc_sync in mid-traffic, hit_ready low across a sync pair")
+    case.syncs = (0,) + syncs
+    case.stall = stall
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "learn": case_learn,
@@ -334,6 +386,7 @@ CASES = {
     "stall": case_stall,
     "settings": case_settings,
     "latency": case_latency,
+    "adc_sync": case_adc_sync,
 }
 
 
@@ -361,7 +414,7 @@ def replay_setup(setup):
 def evaluate(case, rng):
     first, second, seeds = replay_setup(case.setup)
     samples = [render(channel, case.words) for channel in case.channels]
-    results = model.run_unit(samples, first, first, seeds)
+    results = model.run_unit(samples, first, first, seeds, case.syncs)
 
     # Move the pulse behind each event that misses a cut until none does.
     for _ in range(200):
@@ -380,13 +433,13 @@ def evaluate(case, rng):
                 start, height = channel.pulses[index]
                 channel.pulses[index] = (start + rng.uniform(-0.5, 0.5), height * rng.uniform(0.9, 1.1))
             samples[number] = render(channel, case.words)
-        results = model.run_unit(samples, first, first, seeds)
+        results = model.run_unit(samples, first, first, seeds, case.syncs)
     else:
         raise RuntimeError(f"{case.name}: events still miss a cut")
 
     alternate = []
     if case.flags & 0x2:
-        alternate = model.run_unit(samples, first, second, seeds)
+        alternate = model.run_unit(samples, first, second, seeds, case.syncs)
     return Expected(samples, results, alternate)
 
 
@@ -411,6 +464,30 @@ def check(case, expected):
     if expected.alternate:
         changed = sum(first.accepted != second.accepted for first, second in paired_events(expected))
         assert changed, f"{case.name}: the accepted bit is the same under both settings"
+    if case.name == "adc_sync":
+        check_syncs(case, expected)
+
+
+def check_syncs(case, expected):
+    spacings = [later - earlier for earlier, later in zip(case.syncs, case.syncs[1:])]
+    assert min(spacings) >= 64, f"adc_sync: syncs {spacings} words apart"
+    assert any(spacing % 128 == 0 for spacing in spacings)
+    assert any(200 <= spacing < 512 and spacing % 128 for spacing in spacings)
+    triggers = [trigger for result in expected.results for trigger in result.triggers]
+    flags = [drop_flags(case, trigger) for trigger in triggers]
+    assert 0 in flags and 1 in flags and 2 in flags and 3 in flags, f"adc_sync: drop flags {set(flags)}"
+
+    # every channel queues a window that starts at the first sync of the stalled pair
+    first, second = (LEAD_WORDS + offset for offset in STALLED_PAIR)
+    held = {trigger.channel for trigger in triggers
+            if trigger.first_word == first and trigger.post_word < second and trigger.sync_may_drop}
+    assert held == set(range(model.CHANNELS)), f"adc_sync: windows at word {first} on channels {sorted(held)}"
+    assert case.stall[0] < first and second < case.stall[1]
+
+    across = [trigger for trigger in triggers
+              if trigger.first_word < model.time_base(trigger.trigger_word, case.syncs)]
+    assert across and all(trigger.sync_may_drop for trigger in across)
+    assert any(trigger.coarse_first == 0 and not trigger.sync_may_drop for trigger in triggers)
 
 
 def paired_events(expected):
@@ -430,9 +507,9 @@ def write_lines(path, name, lines):
             handle.write(line + "\n")
 
 
-def adc_lines(samples, words):
+def adc_lines(samples, words, syncs):
     for word in range(words):
-        value = int(word == 0) << 384
+        value = int(word in syncs) << 384
         for channel in range(model.CHANNELS):
             for position in range(model.SAMPLES_PER_WORD):
                 sample = samples[channel][model.SAMPLES_PER_WORD * word + position]
@@ -444,12 +521,20 @@ def hit_lines(results):
     return [f"{event.hit:016x}" for result in results for event in result.events]
 
 
+# Bit 0: the record may be lost to a sync. Bit 1: it may age out behind the stall.
+def drop_flags(case, trigger):
+    flags = int(trigger.sync_may_drop)
+    if case.stall and case.stall[0] <= trigger.post_word <= case.stall[1] + STALL_REACH_WORDS:
+        flags |= 2
+    return flags
+
+
 def write_case(case, expected, folder):
     folder.mkdir(parents=True, exist_ok=True)
     name = case.name
     results = expected.results
 
-    write_lines(folder / "adc.hex", name, adc_lines(expected.samples, case.words))
+    write_lines(folder / "adc.hex", name, adc_lines(expected.samples, case.words, set(case.syncs)))
     write_lines(folder / "setup.hex", name,
                 [f"{word:08x}{address:08x}{data:08x}" for word, address, data in case.setup])
     write_lines(folder / "hits.hex", name, hit_lines(results))
@@ -463,6 +548,11 @@ def write_case(case, expected, folder):
     write_lines(folder / "triggers.hex", name,
                 [f"{trigger.post_word:08x}{trigger.record():08x}"
                  for result in results for trigger in result.triggers])
+    if case.flags & 0x8:
+        write_lines(folder / "drops.hex", name,
+                    [f"{drop_flags(case, trigger):x}" for result in results for trigger in result.triggers])
+    if case.flags & 0x10:
+        write_lines(folder / "stall.hex", name, [f"{word:08x}" for word in case.stall])
 
     counts = [case.words, len(case.setup), sum(len(result.events) for result in results)]
     counts += [len(result.triggers) for result in results]
@@ -502,6 +592,10 @@ def summary(case, expected, folder):
         f"  accepted per channel {[sum(event.accepted for event in result.events) for result in results]}",
         f"  not accepted for one reason only {alone}",
     ]
+    if case.syncs != (0,):
+        flags = [drop_flags(case, trigger) for result in results for trigger in result.triggers]
+        lines.append(f"  syncs at words {list(case.syncs)}, hit_ready low over words {list(case.stall)}")
+        lines.append(f"  records by drop flag {[flags.count(value) for value in range(4)]}")
     if expected.alternate:
         pairs = list(paired_events(expected))
         same = sum(first.hit == second.hit for first, second in pairs)

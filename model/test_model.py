@@ -361,6 +361,54 @@ def test_peak_lag_update_drifts():
     assert max(abs(value) for value in deviations) > DRIFT_LIMIT
 
 
+# SYNC
+PULSE_WORDS = ([0, 0, 10, 150], [400, 500, 450, 400], [350, 300, 260, 230])
+
+
+# The crossing is the last sample of word w, so the window starts in word w - 1.
+def pulses_at(words, length):
+    samples = [0] * (4 * length)
+    for word in words:
+        for offset, values in enumerate(PULSE_WORDS):
+            samples[4 * (word + offset):4 * (word + offset + 1)] = values
+    return samples
+
+
+def test_sync_time_base():
+    settings = model.Settings(enable=1, thresholds=(100,) * 8)
+    syncs = (0, 200, 1000)
+    triggers = front_end(pulses_at([150, 201, 300, 1100], 1200), 0, settings, syncs=syncs)
+    assert [trigger.time_base for trigger in triggers] == [0, 200, 200, 1000]
+    assert [trigger.coarse_first for trigger in triggers] == [149, 0, 99, 99]
+    assert [trigger.record() & 0xFFFF for trigger in triggers] == [149, 0, 99, 99]
+
+    # a window has the same hit whichever sync its coarse time counts from
+    (alone,) = front_end(pulses_at([1], 10), 0, settings)
+    hits = [model.process_event(trigger, [0] * model.REF_POINTS, settings)[0].hit
+            for trigger in [alone] + triggers]
+    assert hits[0] == hits[2]
+    assert hits[3] == hits[4]
+    assert hits[1] != hits[3]
+
+
+def test_sync_drop_flags():
+    settings = model.Settings(enable=1, thresholds=(100,) * 8)
+    syncs = (0, 100, 700)
+    triggers = front_end(pulses_at([50, 100, 187, 400], 800), 0, settings, syncs=syncs)
+    assert [trigger.trigger_word for trigger in triggers] == [50, 100, 187, 400]
+    # 50 precedes the sync at 100, the window of 100 starts before it, 400 is
+    # within 512 words of the sync at 700, and 187 is 513 words before it
+    assert [trigger.sync_may_drop for trigger in triggers] == [True, True, False, True]
+    assert [trigger.coarse_first for trigger in triggers] == [49, 99, 86, 299]
+
+    (late,) = front_end(pulses_at([188], 800), 0, settings, syncs=syncs)
+    assert late.sync_may_drop
+    for word in (101, 701):
+        (start,) = front_end(pulses_at([word], 800), 0, settings, syncs=syncs)
+        assert (start.coarse_first, start.sync_may_drop) == (0, False)
+    assert not any(trigger.sync_may_drop for trigger in front_end(pulses_at([50, 400], 800), 0, settings))
+
+
 # HIT RECORD AND REGISTERS
 def test_hit_packing():
     hit = model.pack_hit(0x1F95, 250, 250000, 6, 3, True, False, False)

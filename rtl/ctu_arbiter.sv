@@ -4,14 +4,15 @@ module ctu_arbiter (
   input  logic         rst,
   input  logic [7:0]   ch_en,
   input  logic [7:0]   tf_empty,
-  input  logic [247:0] tf_head,
+  input  logic [255:0] tf_head,
   output logic [7:0]   tf_pop,
   input  logic [15:0]  coarse_now,
+  input  logic         epoch_now,
   input  logic         win_ready,
   input  logic         path_idle,
   output logic         pick,
   output logic [2:0]   pick_ch,
-  output logic [30:0]  pick_rec,
+  output logic [31:0]  pick_rec,
   input  logic         fetch_drop,
   input  logic [2:0]   fetch_ch,
   input  logic         done_valid,
@@ -32,8 +33,8 @@ module ctu_arbiter (
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      age[c] = coarse_now - tf_head[31*c +: 16];
-      old_now[c] = ~tf_empty[c] & (age[c] > AGE_LIMIT);
+      age[c] = coarse_now - tf_head[32*c +: 16];
+      old_now[c] = ~tf_empty[c] & ((age[c] > AGE_LIMIT) | (tf_head[32*c+31] != epoch_now));
     end
   end
 
@@ -73,7 +74,7 @@ module ctu_arbiter (
   end
 
   assign pick_hot = pick ? 8'(1) << pick_ch : 8'd0;
-  assign pick_rec = tf_head[31*pick_ch +: 31];
+  assign pick_rec = tf_head[32*pick_ch +: 32];
   assign tf_pop = pick_hot | head_drop;
 
   // STATE

@@ -5,6 +5,7 @@ module ctu_front_end (
   input  logic        test_en,
   input  logic [47:0] adc_word,
   input  logic [15:0] coarse,
+  input  logic        epoch,
   input  logic        en,
   input  logic [11:0] threshold,
   input  logic [3:0]  base_shift,
@@ -14,7 +15,7 @@ module ctu_front_end (
   output logic [6:0]  ring_waddr,
   output logic [63:0] ring_wdata,
   output logic        rec_push,
-  output logic [30:0] rec_data,
+  output logic [31:0] rec_data,
   input  logic        rec_full,
   output logic        overflow
 );
@@ -87,6 +88,7 @@ module ctu_front_end (
 
   logic [47:0] write_word;
   logic [15:0] write_tag;
+  logic        write_epoch;
   logic [19:0] base;
   logic [11:0] base_int;
   logic [11:0] sample [4];
@@ -129,6 +131,7 @@ module ctu_front_end (
   logic        win_peak;
   logic        win_pile;
   logic [15:0] win_coarse;
+  logic        win_epoch;
   logic [6:0]  acquire_count;
   logic        acquired;
   logic        armed;
@@ -220,6 +223,7 @@ module ctu_front_end (
   always_ff @(posedge gclk) begin
     if (found) begin
       win_coarse <= write_tag;
+      win_epoch <= write_epoch;
     end
   end
 
@@ -259,6 +263,7 @@ module ctu_front_end (
   always_ff @(posedge gclk) begin
     write_word <= cap_word;
     write_tag <= coarse;
+    write_epoch <= epoch;
   end
 
   assign ring_wen = write_q;
@@ -281,7 +286,7 @@ module ctu_front_end (
 
   always_ff @(posedge gclk) begin
     if (win_open && win_last) begin
-      rec_data <= {old_pile, base_int, win_pos, win_coarse};
+      rec_data <= {win_epoch, old_pile, base_int, win_pos, win_coarse};
     end
   end
 

@@ -10,13 +10,36 @@ module ctu_sync_bit #(
 
   logic              sync_meta;
   logic [STAGES-2:0] sync_q;
+  logic              d_seen;
+
+`ifdef CTU_SYNC_JITTER
+  // Simulation only: a change of d reaches the first flop zero or one cycle
+  // late, as a first stage that samples it near its edge may resolve either
+  // way. The choice comes from a shift register that also takes in d, so
+  // that the bits of one word choose apart.
+  logic        d_late;
+  logic [15:0] jitter;
+
+  always_ff @(posedge clk) begin
+    d_late <= d;
+    if (rst) begin
+      jitter <= 16'hace1;
+    end else begin
+      jitter <= {jitter[14:0], jitter[15] ^ jitter[13] ^ jitter[12] ^ jitter[10] ^ d};
+    end
+  end
+
+  assign d_seen = jitter[0] ? d_late : d;
+`else
+  assign d_seen = d;
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_meta <= 1'b0;
       sync_q <= '0;
     end else begin
-      sync_meta <= d;
+      sync_meta <= d_seen;
       sync_q[0] <= sync_meta;
       for (int stage = 1; stage < STAGES - 1; stage++) begin
         sync_q[stage] <= sync_q[stage-1];

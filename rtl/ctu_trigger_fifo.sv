@@ -3,16 +3,16 @@ module ctu_trigger_fifo (
   input  logic        wclk,
   input  logic        wrst,
   input  logic        push,
-  input  logic [30:0] wdata,
+  input  logic [31:0] wdata,
   output logic        full,
   input  logic        rclk,
   input  logic        rrst,
   input  logic        pop,
-  output logic [30:0] rdata,
+  output logic [31:0] rdata,
   output logic        empty
 );
 
-  logic [30:0] fifo_mem [4];
+  logic [31:0] fifo_mem [4];
   logic [2:0]  wptr;
   logic [2:0]  wptr_gray;
   logic [2:0]  wptr_gray_sync;

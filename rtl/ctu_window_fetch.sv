@@ -3,9 +3,10 @@ module ctu_window_fetch (
   input  logic         clk,
   input  logic         rst,
   input  logic [15:0]  coarse_now,
+  input  logic         epoch_now,
   input  logic         pick,
   input  logic [2:0]   pick_ch,
-  input  logic [30:0]  pick_rec,
+  input  logic [31:0]  pick_rec,
   input  logic         cfg_bank_next,
   input  logic         beats_done,
   output logic         path_idle,
@@ -34,12 +35,14 @@ module ctu_window_fetch (
 
   logic        grant_q;
   logic [2:0]  ev_ch;
-  logic [30:0] ev_rec;
+  logic [31:0] ev_rec;
   logic        ev_bank;
   logic [15:0] ev_coarse;
   logic [1:0]  ev_offset;
   logic [11:0] ev_base;
+  logic        ev_epoch;
 
+  assign ev_epoch = ev_rec[31];
   assign ev_coarse = ev_rec[15:0];
   assign ev_offset = ev_rec[17:16];
   assign ev_base = ev_rec[29:18];
@@ -187,7 +190,7 @@ module ctu_window_fetch (
       exp_tag <= '0;
     end else begin
       if (active && phase == 3'd0) begin
-        age_bad <= (coarse_now - ev_coarse) > AGE_LIMIT;
+        age_bad <= ((coarse_now - ev_coarse) > AGE_LIMIT) | (ev_epoch != epoch_now);
       end
 
       if (pick) begin

@@ -5,9 +5,9 @@ module ctu_window_path (
   input  logic         test_en,
   input  logic [7:0]   ch_en,
   input  logic [7:0]   tf_empty,
-  input  logic [247:0] tf_head,
+  input  logic [255:0] tf_head,
   output logic [7:0]   tf_pop,
-  input  logic [15:0]  coarse_gray,
+  input  logic [16:0]  coarse_gray,
   output logic [7:0]   ring_ren,
   output logic [6:0]   ring_raddr,
   input  logic [511:0] ring_rdata,
@@ -35,11 +35,13 @@ module ctu_window_path (
 
   // COARSE TIME
 
-  logic [15:0] coarse_sync;
-  logic [15:0] coarse_bin;
+  logic [16:0] coarse_sync;
+  logic [16:0] coarse_seen;
+  logic [16:0] coarse_last;
   logic [15:0] coarse_now;
+  logic        epoch_now;
 
-  for (genvar i = 0; i < 16; i++) begin : g_coarse_sync
+  for (genvar i = 0; i < 17; i++) begin : g_coarse_sync
     ctu_sync_bit #(.STAGES(2)) u_sync (
       .clk (clk),
       .rst (rst),
@@ -49,16 +51,25 @@ module ctu_window_path (
   end
 
   always_comb begin
+    coarse_seen[16] = coarse_sync[16];
     for (int i = 0; i < 16; i++) begin
-      coarse_bin[i] = ^(coarse_sync >> i);
+      coarse_seen[i] = ^(coarse_sync[15:0] >> i);
     end
   end
 
+  // A sync changes the epoch and many Gray bits at once, and their copies can
+  // land a cycle apart. The core time follows the copy only when two
+  // successive samples agree, so it never holds a mix of old and new bits.
   always_ff @(posedge clk) begin
     if (rst) begin
+      coarse_last <= '0;
       coarse_now <= '0;
+      epoch_now <= 1'b0;
     end else begin
-      coarse_now <= coarse_bin;
+      coarse_last <= coarse_seen;
+      if (coarse_seen == coarse_last) begin
+        {epoch_now, coarse_now} <= coarse_seen;
+      end
     end
   end
 
@@ -67,7 +78,7 @@ module ctu_window_path (
   logic        path_idle;
   logic        pick;
   logic [2:0]  pick_ch;
-  logic [30:0] pick_rec;
+  logic [31:0] pick_rec;
   logic        fetch_drop;
 
   ctu_arbiter u_arbiter (
@@ -78,6 +89,7 @@ module ctu_window_path (
     .tf_head    (tf_head),
     .tf_pop     (tf_pop),
     .coarse_now (coarse_now),
+    .epoch_now  (epoch_now),
     .win_ready  (win_ready),
     .path_idle  (path_idle),
     .pick       (pick),
@@ -102,6 +114,7 @@ module ctu_window_path (
     .clk           (clk),
     .rst           (rst),
     .coarse_now    (coarse_now),
+    .epoch_now     (epoch_now),
     .pick          (pick),
     .pick_ch       (pick_ch),
     .pick_rec      (pick_rec),

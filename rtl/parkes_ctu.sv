@@ -167,13 +167,15 @@ module parkes_ctu
 
   // COARSE TIME
   logic [15:0] coarse;
-  logic [15:0] coarse_gray;
+  logic        epoch;
+  logic [16:0] coarse_gray;
 
   ctu_coarse_time u_coarse (
     .clk         (clk_adc),
     .rst         (adc_rst),
     .sync_pin    (adc_sync),
     .coarse      (coarse),
+    .epoch       (epoch),
     .coarse_gray (coarse_gray)
   );
 
@@ -182,7 +184,7 @@ module parkes_ctu
   logic [NUM_CH*7-1:0]    ring_waddr;
   logic [NUM_CH*64-1:0]   ring_wdata;
   logic [NUM_CH-1:0]      rec_push;
-  logic [NUM_CH*31-1:0]   rec_data;
+  logic [NUM_CH*32-1:0]   rec_data;
   logic [NUM_CH-1:0]      rec_full;
 
   ctu_front_end u_fe_0 (
@@ -191,6 +193,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[47:0]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[0]),
     .threshold  (threshold[11:0]),
     .base_shift (base_shift),
@@ -200,7 +203,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[6:0]),
     .ring_wdata (ring_wdata[63:0]),
     .rec_push   (rec_push[0]),
-    .rec_data   (rec_data[30:0]),
+    .rec_data   (rec_data[31:0]),
     .rec_full   (rec_full[0]),
     .overflow   (overflow[0])
   );
@@ -211,6 +214,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[95:48]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[1]),
     .threshold  (threshold[23:12]),
     .base_shift (base_shift),
@@ -220,7 +224,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[13:7]),
     .ring_wdata (ring_wdata[127:64]),
     .rec_push   (rec_push[1]),
-    .rec_data   (rec_data[61:31]),
+    .rec_data   (rec_data[63:32]),
     .rec_full   (rec_full[1]),
     .overflow   (overflow[1])
   );
@@ -231,6 +235,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[143:96]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[2]),
     .threshold  (threshold[35:24]),
     .base_shift (base_shift),
@@ -240,7 +245,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[20:14]),
     .ring_wdata (ring_wdata[191:128]),
     .rec_push   (rec_push[2]),
-    .rec_data   (rec_data[92:62]),
+    .rec_data   (rec_data[95:64]),
     .rec_full   (rec_full[2]),
     .overflow   (overflow[2])
   );
@@ -251,6 +256,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[191:144]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[3]),
     .threshold  (threshold[47:36]),
     .base_shift (base_shift),
@@ -260,7 +266,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[27:21]),
     .ring_wdata (ring_wdata[255:192]),
     .rec_push   (rec_push[3]),
-    .rec_data   (rec_data[123:93]),
+    .rec_data   (rec_data[127:96]),
     .rec_full   (rec_full[3]),
     .overflow   (overflow[3])
   );
@@ -271,6 +277,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[239:192]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[4]),
     .threshold  (threshold[59:48]),
     .base_shift (base_shift),
@@ -280,7 +287,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[34:28]),
     .ring_wdata (ring_wdata[319:256]),
     .rec_push   (rec_push[4]),
-    .rec_data   (rec_data[154:124]),
+    .rec_data   (rec_data[159:128]),
     .rec_full   (rec_full[4]),
     .overflow   (overflow[4])
   );
@@ -291,6 +298,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[287:240]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[5]),
     .threshold  (threshold[71:60]),
     .base_shift (base_shift),
@@ -300,7 +308,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[41:35]),
     .ring_wdata (ring_wdata[383:320]),
     .rec_push   (rec_push[5]),
-    .rec_data   (rec_data[185:155]),
+    .rec_data   (rec_data[191:160]),
     .rec_full   (rec_full[5]),
     .overflow   (overflow[5])
   );
@@ -311,6 +319,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[335:288]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[6]),
     .threshold  (threshold[83:72]),
     .base_shift (base_shift),
@@ -320,7 +329,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[48:42]),
     .ring_wdata (ring_wdata[447:384]),
     .rec_push   (rec_push[6]),
-    .rec_data   (rec_data[216:186]),
+    .rec_data   (rec_data[223:192]),
     .rec_full   (rec_full[6]),
     .overflow   (overflow[6])
   );
@@ -331,6 +340,7 @@ module parkes_ctu
     .test_en    (scan_en),
     .adc_word   (adc_data[383:336]),
     .coarse     (coarse),
+    .epoch      (epoch),
     .en         (adc_ch_en[7]),
     .threshold  (threshold[95:84]),
     .base_shift (base_shift),
@@ -340,7 +350,7 @@ module parkes_ctu
     .ring_waddr (ring_waddr[55:49]),
     .ring_wdata (ring_wdata[511:448]),
     .rec_push   (rec_push[7]),
-    .rec_data   (rec_data[247:217]),
+    .rec_data   (rec_data[255:224]),
     .rec_full   (rec_full[7]),
     .overflow   (overflow[7])
   );
@@ -348,7 +358,7 @@ module parkes_ctu
   // TRIGGER FIFOS
   logic [NUM_CH-1:0]    tf_full;
   logic [NUM_CH-1:0]    tf_empty;
-  logic [NUM_CH*31-1:0] tf_head;
+  logic [NUM_CH*32-1:0] tf_head;
   logic [NUM_CH-1:0]    tf_pop;
 
   // A core reset clears the read pointers before the write sides see their
@@ -361,12 +371,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[0]),
-    .wdata (rec_data[30:0]),
+    .wdata (rec_data[31:0]),
     .full  (tf_full[0]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[0]),
-    .rdata (tf_head[30:0]),
+    .rdata (tf_head[31:0]),
     .empty (tf_empty[0])
   );
 
@@ -374,12 +384,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[1]),
-    .wdata (rec_data[61:31]),
+    .wdata (rec_data[63:32]),
     .full  (tf_full[1]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[1]),
-    .rdata (tf_head[61:31]),
+    .rdata (tf_head[63:32]),
     .empty (tf_empty[1])
   );
 
@@ -387,12 +397,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[2]),
-    .wdata (rec_data[92:62]),
+    .wdata (rec_data[95:64]),
     .full  (tf_full[2]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[2]),
-    .rdata (tf_head[92:62]),
+    .rdata (tf_head[95:64]),
     .empty (tf_empty[2])
   );
 
@@ -400,12 +410,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[3]),
-    .wdata (rec_data[123:93]),
+    .wdata (rec_data[127:96]),
     .full  (tf_full[3]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[3]),
-    .rdata (tf_head[123:93]),
+    .rdata (tf_head[127:96]),
     .empty (tf_empty[3])
   );
 
@@ -413,12 +423,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[4]),
-    .wdata (rec_data[154:124]),
+    .wdata (rec_data[159:128]),
     .full  (tf_full[4]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[4]),
-    .rdata (tf_head[154:124]),
+    .rdata (tf_head[159:128]),
     .empty (tf_empty[4])
   );
 
@@ -426,12 +436,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[5]),
-    .wdata (rec_data[185:155]),
+    .wdata (rec_data[191:160]),
     .full  (tf_full[5]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[5]),
-    .rdata (tf_head[185:155]),
+    .rdata (tf_head[191:160]),
     .empty (tf_empty[5])
   );
 
@@ -439,12 +449,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[6]),
-    .wdata (rec_data[216:186]),
+    .wdata (rec_data[223:192]),
     .full  (tf_full[6]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[6]),
-    .rdata (tf_head[216:186]),
+    .rdata (tf_head[223:192]),
     .empty (tf_empty[6])
   );
 
@@ -452,12 +462,12 @@ module parkes_ctu
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
     .push  (rec_push[7]),
-    .wdata (rec_data[247:217]),
+    .wdata (rec_data[255:224]),
     .full  (tf_full[7]),
     .rclk  (clk_core),
     .rrst  (fifo_read_rst),
     .pop   (tf_pop[7]),
-    .rdata (tf_head[247:217]),
+    .rdata (tf_head[255:224]),
     .empty (tf_empty[7])
   );
 

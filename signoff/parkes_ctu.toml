@@ -83,3 +83,14 @@ top = "parkes_ctu_reset_tb"
 files = ["tb/parkes_ctu_reset_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=alone +seed=1", "+test=minimum +seed=2", "+test=minimum +seed=3", "+test=sweep +seed=4", "+test=writeback +seed=5"]
+
+# SYNCHRONIZER DELAY BENCH
+# Each change of a synchronized bit reaches its first flop zero or one cycle
+# late, chosen by a shift register in the wrapper, so the copy of the coarse
+# time can mix old and new bits across an adc_sync.
+[[extra_bench]]
+top = "parkes_ctu_tb"
+files = ["tb/parkes_ctu_tb.sv"]
+inc = ["tb"]
+defines = ["CTU_SYNC_JITTER"]
+plusargs = ["+test=adc_sync +seed=1", "+test=adc_sync +seed=2", "+test=adc_sync +seed=3", "+test=workload +seed=4"]

@@ -19,6 +19,8 @@ logic [95:0] setup_writes [SETUP_MAX];
 logic [63:0] expected_hits [EXPECT_MAX];
 logic [63:0] expected_alt [EXPECT_MAX];
 logic [31:0] expected_ref [256];
+logic [3:0]  drop_flags [EXPECT_MAX];   // 1: may be lost to a sync, 2: may age out behind the stall
+logic [31:0] stall_words [2];
 int          word_count = 0;
 int          setup_count = 0;
 int          expected_count = 0;
@@ -28,6 +30,8 @@ int          segment_start [8];
 bit          may_drop = 1'b0;
 bit          has_alt = 1'b0;
 bit          check_ref = 1'b0;
+bit          has_drops = 1'b0;
+bit          has_stall = 1'b0;
 
 task automatic load_case(output bit loaded);
   int total = 0;
@@ -42,6 +46,8 @@ task automatic load_case(output bit loaded);
   may_drop = counts[19][0];
   has_alt = counts[19][1];
   check_ref = counts[19][2];
+  has_drops = counts[19][3];
+  has_stall = counts[19][4];
   for (int c = 0; c < 8; c++) begin
     triggers[c] = int'(counts[3 + c]);
     expected_folds[c] = int'(counts[11 + c]);
@@ -49,7 +55,7 @@ task automatic load_case(output bit loaded);
     total += triggers[c];
   end
   $display("case %s: %0d words, %0d setup writes, %0d hits, flags %0h",
-           test_name, word_count, setup_count, expected_count, counts[19][2:0]);
+           test_name, word_count, setup_count, expected_count, counts[19][4:0]);
 
   if (word_count < 1 || word_count > WORD_MAX || setup_count > SETUP_MAX || expected_count > EXPECT_MAX) begin
     fail($sformatf("case %s does not fit the bench or is missing", test_name));
@@ -67,6 +73,12 @@ task automatic load_case(output bit loaded);
     $readmemh({case_dir, "/hits_alt.hex"}, expected_alt, 0, expected_count - 1);
   if (check_ref)
     $readmemh({case_dir, "/ref.hex"}, expected_ref);
+  for (int j = 0; j < expected_count; j++)
+    drop_flags[j] = '0;
+  if (has_drops && expected_count > 0)
+    $readmemh({case_dir, "/drops.hex"}, drop_flags, 0, expected_count - 1);
+  if (has_stall)
+    $readmemh({case_dir, "/stall.hex"}, stall_words);
 
   for (int c = 0; c < 8; c++)
     for (int j = segment_start[c]; j < segment_start[c] + triggers[c]; j++)
@@ -180,11 +192,23 @@ task automatic stall_output();
   ready_mode = READY_ALWAYS;
 endtask
 
+task automatic stall_over_words();
+  while (stream_word < int'(stall_words[0]))
+    @(posedge clk_adc);
+  $display("hit_ready held low from word %0d to word %0d, %0.0f ns", stall_words[0], stall_words[1], $realtime);
+  ready_mode = READY_LOW;
+  while (stream_word < int'(stall_words[1]) && !stream_done)
+    @(posedge clk_adc);
+  ready_mode = READY_ALWAYS;
+endtask
+
 task automatic traffic_actions();
   if (test_name == "workload")
     reads_during_traffic();
   else if (test_name == "stall")
     stall_output();
+  else if (has_stall)
+    stall_over_words();
 endtask
 
 // DRAIN
@@ -215,6 +239,44 @@ endfunction
 
 int received [8];
 int received_accepted [8];
+int flagged [2];            // records flagged by a sync, and by the stall
+int flagged_received [2];
+
+function automatic bit may_skip(input int line);
+  return drop_flags[line] != 0;
+endfunction
+
+function automatic int find_hit(input logic [63:0] hit, input int from, input int to);
+  for (int line = from; line < to; line++)
+    if (hit === expected_hits[line])
+      return line;
+  return -1;
+endfunction
+
+// With drop flags, a hit must be the next expected one or follow only
+// records that may be dropped. A hit found further on marks the records that
+// it passes over as lost, and one found nowhere is a wrong hit, which takes
+// no line so that the hits after it are still compared in step.
+task automatic compare_flagged(input int c, input logic [63:0] hit, inout int line, input int end_line,
+                               inout int shown);
+  int found = find_hit(hit, line, end_line);
+  if (found < 0) begin
+    fail($sformatf("channel %0d: hit %h (number %0d) is none of the expected ones that follow",
+                   c, hit, received[c] - 1));
+    shown++;
+    return;
+  end
+  for (int j = line; j < found; j++)
+    if (!may_skip(j)) begin
+      fail($sformatf("channel %0d hit %0d: %h was not received and may not be dropped",
+                     c, j - segment_start[c], expected_hits[j]));
+      shown++;
+    end
+  for (int k = 0; k < 2; k++)
+    if (drop_flags[found][k])
+      flagged_received[k]++;
+  line = found + 1;
+endtask
 
 task automatic compare_hits();
   int line;
@@ -222,6 +284,13 @@ task automatic compare_hits();
   bit switched;
   bit stopped;
   int shown;
+  flagged = '{0, 0};
+  flagged_received = '{0, 0};
+  for (int j = 0; j < expected_count; j++)
+    for (int k = 0; k < 2; k++)
+      if (drop_flags[j][k])
+        flagged[k]++;
+
   for (int c = 0; c < 8; c++) begin
     received[c] = 0;
     received_accepted[c] = 0;
@@ -238,7 +307,11 @@ task automatic compare_hits();
         received_accepted[c]++;
       if (stopped)
         continue;
-      if (may_drop) begin
+      if (has_drops) begin
+        compare_flagged(c, hit_log[i], line, end_line, shown);
+        if (shown >= 4)
+          stopped = 1'b1;
+      end else if (may_drop) begin
         while (line < end_line && !hit_matches(hit_log[i], line, switched))
           line++;
         if (line == end_line) begin
@@ -261,9 +334,17 @@ task automatic compare_hits();
         line++;
       end
     end
-    if (!may_drop && received[c] != triggers[c])
+    if (!may_drop && !has_drops && received[c] != triggers[c])
       fail($sformatf("channel %0d: %0d hits received, %0d expected", c, received[c], triggers[c]));
+    if (has_drops && !stopped)
+      for (int j = line; j < end_line; j++)
+        if (!may_skip(j))
+          fail($sformatf("channel %0d hit %0d: %h was not received and may not be dropped",
+                         c, j - segment_start[c], expected_hits[j]));
   end
+  if (has_drops)
+    $display("received %0d of %0d records flagged by a sync, %0d of %0d flagged by the stall",
+             flagged_received[0], flagged[0], flagged_received[1], flagged[1]);
 endtask
 
 task automatic check_counters();
@@ -923,9 +1004,12 @@ task automatic run_disable();
     fail($sformatf("channel %0d folded no event, so the disable was not tested", DISABLE_CHANNEL));
 endtask
 
+`include "parkes_ctu_more.svh"
+
 // MAIN
 
 initial begin
+  bit handled;
   void'($value$plusargs("test=%s", test_name));
   void'($value$plusargs("cases=%s", case_root));
   $display("test %s", test_name);
@@ -933,8 +1017,11 @@ initial begin
     run_registers();
   else if (test_name == "disable")
     run_disable();
-  else
-    run_case();
+  else begin
+    run_more(test_name, handled);
+    if (!handled)
+      run_case();
+  end
   finish_bench();
 end
 
