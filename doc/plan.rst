@@ -123,7 +123,9 @@ Front end (clk_adc, one per channel)
   A word of four 12-bit unsigned samples arrives each clk_adc cycle, sample 0
   earliest. The coarse time counter counts clk_adc cycles modulo 2^16. The
   word presented together with ``adc_sync`` = 1 has coarse time 0, and every
-  later word the next value. Every word of an enabled channel is written to
+  later word the next value. Each sync also toggles a one-bit sync epoch,
+  which the trigger record carries, so that the core drops records of an
+  earlier time base (doc/interface.rst gives the rule at a sync). Every word of an enabled channel is written to
   its ring at address ``coarse[6:0]`` with its coarse time as a tag, so the
   ring holds the last 128 words (512 ns).
 
@@ -165,9 +167,10 @@ Trigger FIFO and arbiter (clk_core)
   is dropped and counted as an overflow. In the core domain the head record
   of every FIFO is aged every cycle against a Gray-synchronized copy of the
   coarse time counter: ``age = coarse_sync - coarse_first`` (16 bits, modulo).
-  A head record with an age above 116 is popped and counted as a drop, also
-  while the engine is stalled or the channel is busy. A record of a channel
-  that is disabled in the core domain is popped and counted as a drop.
+  A head record with an age above 116, or of an earlier sync epoch than the
+  core's copy, is popped and counted as a drop, also while the engine is
+  stalled or the channel is busy. A record of a channel that is disabled in
+  the core domain is popped and counted as a drop.
 
   The arbiter grants, in round-robin order from the channel after the last
   grant, the next enabled channel that has a record and is not busy, when the
@@ -179,9 +182,9 @@ Trigger FIFO and arbiter (clk_core)
 
 Window fetch
   The four ring words from ``coarse_first`` onwards are read (13 samples at
-  an offset of 0 to 3 span at most 4 words). The age is checked again at the
-  first read, and every word's tag must equal ``coarse_first + w``. Either
-  failure drops the window and counts it. The two rings of a pair share a
+  an offset of 0 to 3 span at most 4 words). The age and the epoch are
+  checked again at the first read, and every word's tag must equal
+  ``coarse_first + w``. Any failure drops the window and counts it. The two rings of a pair share a
   local mux and register, and a 4:1 mux and register follow at the centre.
   The window is aligned to ``x[0]`` and the record's baseline B is
   subtracted.
@@ -307,8 +310,9 @@ Crossings
      - Gray-pointer FIFO per channel, 4 deep
    * - clk_adc
      - clk_core
-     - coarse time, for the age checks
-     - Gray code, two-flop synchronizer
+     - coarse time and sync epoch, for the age and epoch checks
+     - Gray code and epoch bit, two-flop synchronizer a bit, taken only when
+       two successive samples agree
    * - clk_adc
      - clk_core
      - ring data
@@ -390,9 +394,14 @@ Clock trees and scheduled skew
 ------------------------------
 
 The clk_core tree is built from a trunk on M5 and M6 with LVT buffers, for at
-most 350 ps insertion and 80 ps skew at SS. The clk_adc tree stays near
-170 ps at SS at the ADC capture registers, so that they hold the 200 ps
-minimum input delay without padding. The schedule below is the starting
+most 350 ps insertion and 80 ps skew at SS. The clk_adc tree has the same
+bounds. We first aimed the ADC capture registers at 170 ps at SS, so that
+they would hold the 200 ps minimum input delay without padding. The built
+tree puts them near 210 ps, and hold repair then pads only a few of their
+inputs, with a share of the hold buffer budget well under 1% and tens of ps
+of hold slack left at SS and FF (doc/clocking.rst gives the figures). The
+capture registers therefore carry no latency target of their own beyond the
+350 ps limit. The schedule below is the starting
 point. Each offset is set from placed timing, at most 120 ps, and met within
 15 ps at SS. Buffer delays shrink to about 0.55 of SS at FF, so the FF value
 is written beside each.
