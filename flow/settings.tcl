@@ -88,7 +88,7 @@ set v6_cut_pitch {0.08 0.08}          ;# the deck's V6 spacing, wider than the L
 set supply_pin_layer M7
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.60
 set place_seed 1
 set max_fanout 24
 
