@@ -8,32 +8,44 @@ import sys
 
 import klayout.db as db
 
-# The sign-off DRC cuts the die into an even grid of windows of about 10 um and runs the deck on a
-# sample of them. Each window's GDS keeps the shapes that touch it, so its box
-# is the intersection of the boxes of its layers, the die boundary aside. A
-# layer whose few shapes lie just outside that box (a pin label at the edge)
-# would empty it, so layers go from the largest box down and such a layer is
-# passed over.
+# The sign-off DRC cuts the die into an even grid of windows of about 10 um
+# and runs the deck on a sample of them. A window's GDS keeps every shape that
+# touches it, so a long rail or strap spans the die while the cells and vias
+# stand about half a micron beyond the window. The window is placed at the
+# median centre of its layers, each counted by its shapes, over the layers
+# whose extent stays within two windows.
 BOUNDARY = "235/0"
 
 
-def window_box(path):
+def weighted_median(pairs):
+    pairs = sorted(pairs)
+    half = sum(weight for _, weight in pairs) / 2.0
+    running = 0
+    for value, weight in pairs:
+        running += weight
+        if running >= half:
+            return value
+    return None
+
+
+def window_centre(path, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
+    xs = []
+    ys = []
     for index in layout.layer_indexes():
         if str(layout.get_info(index)) == BOUNDARY:
             continue
-        layer_box = top.dbbox_per_layer(index)
-        if not layer_box.empty():
-            boxes.append(layer_box)
-    box = None
-    for layer_box in sorted(boxes, key=lambda b: -b.area()):
-        narrowed = layer_box if box is None else box & layer_box
-        if not narrowed.empty() and narrowed.area() > 0:
-            box = narrowed
-    return box
+        box = top.dbbox_per_layer(index)
+        if box.empty() or box.width() > 2 * pitch_x or box.height() > 2 * pitch_y:
+            continue
+        shapes = top.shapes(index).size()
+        xs.append((box.center().x, shapes))
+        ys.append((box.center().y, shapes))
+    if not xs:
+        return None
+    return weighted_median(xs), weighted_median(ys)
 
 
 def main():
@@ -57,13 +69,13 @@ def main():
             continue
         seen = set()
         for path in paths:
-            box = window_box(path)
-            if box is None or box.empty():
-                print(f"drc windows: {path} has no shapes")
+            centre = window_centre(path, pitch_x, pitch_y)
+            if centre is None:
+                print(f"drc windows: {path} has no shapes to place it by")
                 failed += 1
                 continue
-            column = math.floor(box.center().x / pitch_x)
-            row = math.floor(box.center().y / pitch_y)
+            column = math.floor(centre[0] / pitch_x)
+            row = math.floor(centre[1] / pitch_y)
             seen.add((column, row))
         print(f"{folder}: {len(paths)} windows, {len(seen - covered)} not seen before")
         covered |= seen
