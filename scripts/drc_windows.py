@@ -76,6 +76,10 @@ def main():
                 continue
             column = math.floor(centre[0] / pitch_x)
             row = math.floor(centre[1] / pitch_y)
+            if (column, row) in seen:
+                # One run never samples a window twice, so this one was misplaced.
+                print(f"drc windows: {path} falls on window {column},{row} a second time")
+                failed += 1
             seen.add((column, row))
         print(f"{folder}: {len(paths)} windows, {len(seen - covered)} not seen before")
         covered |= seen
