@@ -121,13 +121,15 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@test -f $@
 
 # HAND-OFF VIEWS
-# Each corner's timing view and each mode's SDC come from a session of their own.
+# Each corner's timing view and each mode's SDC come from a session of their
+# own. A mode's SDC is read back in one more session, which fails if the
+# compact file lost a constraint.
 VIEWS := $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
   $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
   $(BUILD)/views/$(TOP)_ss.spef $(BUILD)/views/$(TOP)_ff.spef \
   $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
 
-$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(update_sum)
 
 $(BUILD)/views/done: $(BUILD)/views.sum
@@ -139,9 +141,45 @@ $(BUILD)/views/done: $(BUILD)/views.sum
 	@for mode in func shift; do \
 	  echo "views: $$mode"; \
 	  VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
+	  VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$${mode}_check.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$${mode}_check.log; exit 1; }; \
+	  grep -h "^views:" $(BUILD)/logs/views_$${mode}_check.log; \
 	done
 	@cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
 	@touch $@
+
+# The views that integration reads are committed in views/. GDS, netlist and
+# SPEF stay build results.
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+
+handoff: $(BUILD)/views/done
+	@mkdir -p views
+	@for view in $(HANDOFF_VIEWS); do \
+	  cp $(BUILD)/views/$$view views/$$view; \
+	  echo "handoff: views/$$view"; \
+	done
+
+# Timing of the hand-off set alone, one session a corner with both modes.
+handoff-timing: $(BUILD)/views/done
+	@mkdir -p $(BUILD)/handoff
+	@failed=0; \
+	for corner in ss ff; do \
+	  echo "hand-off timing: $$corner"; \
+	  status=0; \
+	  TIMING_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/handoff_timing.tcl \
+	    > $(BUILD)/logs/handoff_timing_$$corner.log 2>&1 || status=$$?; \
+	  grep -h "^FIGURE\|^Error" $(BUILD)/logs/handoff_timing_$$corner.log || true; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# Interface figures of the Liberty models beside the port budgets.
+liberty-budgets: $(BUILD)/views/done
+	@python3 scripts/liberty_budgets.py $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
+	  --limits signoff/$(TOP).limits.toml --sdc $(BUILD)/views/$(TOP)_func.sdc
+
+# Outline, pins, supplies and obstructions of the LEF against the final DEF.
+lef-check: $(BUILD)/views/done $(BUILD)/6_final.def
+	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline 164.484 131.490
 
 # Sign-off reads a stage as DEF, and the equivalence check as Verilog, where
 # the stage itself leaves only its database.
@@ -155,6 +193,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv early flowcheck picture signoff ci signoff-ci \
+  handoff handoff-timing liberty-budgets lef-check \
   clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
 all: place
 
@@ -259,7 +298,8 @@ reset-xcheck: $(RESET_NETLIST)
 	@python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --simulator "$(SIMULATE_RTL)" --work $(BUILD)/reset
 	$(if $(RESET_NETLIST),@python3 scripts/reset_xcheck.py $(RESET_NETLIST) --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/reset)
 
-OWN_CHECKS := flowcheck-final clock-report budget-report latency-report scan-sim reset-xcheck-final
+OWN_CHECKS := flowcheck-final clock-report budget-report latency-report scan-sim reset-xcheck-final \
+  lef-check handoff-timing
 
 flowcheck-final: $(BUILD)/6_final.def
 	python3 scripts/check_floorplan.py $(BUILD)/4_place.def

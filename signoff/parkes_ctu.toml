@@ -6,6 +6,21 @@ synth = "build/1_synth.v"
 def = "build/6_final.def"
 gds = "build/6_final.gds"
 
+# HAND-OFF VIEWS
+# views/ holds what chip integration reads, copied from build/views by make
+# handoff. GDS, netlist and SPEF stay build results.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # MODES
 [[mode]]
 name = "func"
