@@ -117,7 +117,9 @@ Ports
      - out
      - shift
      - west
-     - scan chain outputs, low in the RTL until the chains are stitched
+     - scan chain outputs, low in the RTL until the chains are stitched. Each
+       chain ends on a flop that reset clears, so ``scan_out`` is known from
+       reset on.
 
 Resets
 ------

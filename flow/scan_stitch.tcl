@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
   set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
   set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
   lappend domain([get_name $clocks]) [list $inst $x $y]
+  set location($inst) [list $x $y]
 }
 
 # CHAINS PER CLOCK
@@ -42,6 +43,50 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
 if {$given != $scan_chains} {
   error "scan: $given chains for $scan_chains scan ports"
 }
+
+# RESET STATE
+# The reset ports are held asserted and the test pins low. A flop whose D
+# settles is tied to that value, and the next flops settle behind it, until no
+# more do. The clock gates are open in reset, so every flop takes its D.
+foreach {port value} $scan_reset_ports {
+  set_case_analysis $value [get_ports $port]
+}
+set unsettled [array names location]
+array unset reset_value
+while {1} {
+  set settled {}
+  set left {}
+  foreach inst $unsettled {
+    set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
+    if {$value in {0 1}} {
+      set reset_value($inst) $value
+      lappend settled $inst
+    } else {
+      lappend left $inst
+    }
+  }
+  if {[llength $settled] == 0} {
+    break
+  }
+  # Ties are set once a pass, because each one starts the constants anew.
+  foreach inst $settled {
+    set_case_analysis [expr {1 - $reset_value($inst)}] [sta::find_pin "[$inst getName]/QN"]
+  }
+  set unsettled $left
+}
+foreach inst [array names reset_value] {
+  unset_case_analysis [sta::find_pin "[$inst getName]/QN"]
+}
+foreach {port value} $scan_reset_ports {
+  unset_case_analysis [get_ports $port]
+}
+set cleared 0
+foreach inst [array names reset_value] {
+  if {$reset_value($inst) == 0} {
+    incr cleared
+  }
+}
+puts "scan: reset clears $cleared of [array size location] flops"
 
 # REGIONS
 # Each clock's flops are cut in two along the longer side of their spread,
@@ -83,19 +128,6 @@ foreach clock [lsort [array names domain]] {
       lappend keyed [list $band $along $inst]
     }
     set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
-
-    # A chain must not end on the first stage of a synchronizer, whose
-    # output would then reach scan_out straight from the crossing.
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      set name [[lindex $order $last] getName]
-      if {![string match *$scan_first_stage* $name]} {
-        break
-      }
-    }
-    if {$last < 0} {
-      error "scan: a chain of $clock holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set box [[lindex $order 0] getBBox]
     lappend chains [list [expr {[$box yMin] + [$box yMax]}] $clock $order]
   }
@@ -111,12 +143,152 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 set inputs [lsort -integer -index 1 $inputs]
 set chains [lsort -real -index 0 $chains]
+foreach chain $chains entry $inputs {
+  set index [lindex $entry 0]
+  set chain_clock($index) [lindex $chain 1]
+  set chain_order($index) [lindex $chain 2]
+  foreach {port name} {in_location scan_in out_location scan_out} {
+    set box [[$block findBTerm "$name\[$index\]"] getBBox]
+    set ${port}($index) [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] \
+      [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]]
+  }
+}
+
+# CHAIN ENDS
+# In the functional mode scan_out shows the last flop of its chain, so each
+# chain must end on a flop that reset clears. A chain that does not takes the
+# cleared flop of its clock that adds the least wire: one of its own moves to
+# the end, or one of another chain trades places with one of its flops, so
+# that every chain keeps its length. The wire is counted from pin to pin
+# through the flop centres.
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc chain_point {index position} {
+  global chain_order location in_location out_location
+  if {$position < 0} {
+    return $in_location($index)
+  }
+  if {$position >= [llength $chain_order($index)]} {
+    return $out_location($index)
+  }
+  return $location([lindex $chain_order($index) $position])
+}
+
+# Wire added when the flop at position is replaced by a point, or dropped
+# where point is empty
+proc wire_change {index position point} {
+  set before [chain_point $index [expr {$position - 1}]]
+  set here [chain_point $index $position]
+  set after [chain_point $index [expr {$position + 1}]]
+  set change [expr {-[distance $before $here] - [distance $here $after]}]
+  if {$point eq ""} {
+    return [expr {$change + [distance $before $after]}]
+  }
+  return [expr {$change + [distance $before $point] + [distance $point $after]}]
+}
+
+proc chain_wire {index} {
+  global chain_order
+  set wire 0.0
+  for {set position -1} {$position < [llength $chain_order($index)]} {incr position} {
+    set wire [expr {$wire + [distance [chain_point $index $position] [chain_point $index [expr {$position + 1}]]]}]
+  }
+  return $wire
+}
+
+# A synchronizer's first stage may not end a chain, or scan_out would come
+# straight from the crossing.
+proc can_end {inst} {
+  global reset_value scan_first_stage
+  expr {[info exists reset_value($inst)] && $reset_value($inst) == 0
+    && ![string match *$scan_first_stage* [$inst getName]]}
+}
+
+set indices [lsort -integer [array names chain_order]]
+foreach index $indices {
+  set wire_before($index) [chain_wire $index]
+}
+foreach index $indices {
+  set order $chain_order($index)
+  set last [lindex $order end]
+  if {[can_end $last]} {
+    continue
+  }
+  set out $out_location($index)
+
+  # Candidates in order of the detour at the end. The first and last flop of
+  # every chain stay where they are.
+  set candidates {}
+  foreach other $indices {
+    if {$chain_clock($other) ne $chain_clock($index)} {
+      continue
+    }
+    set flops $chain_order($other)
+    for {set position 1} {$position < [llength $flops] - 1} {incr position} {
+      set inst [lindex $flops $position]
+      if {[can_end $inst]} {
+        set point $location($inst)
+        set detour [expr {[distance $location($last) $point] + [distance $point $out] \
+          - [distance $location($last) $out]}]
+        lappend candidates [list $detour $other $position]
+      }
+    }
+  }
+
+  set removal {}
+  for {set partner 0} {$partner < [llength $order]} {incr partner} {
+    lappend removal [wire_change $index $partner ""]
+  }
+  set before_last [chain_point $index [expr {[llength $order] - 2}]]
+
+  # The search stops where the detour alone exceeds the best total, which
+  # leaves out only the small gain from cutting a flop out of its place.
+  set best {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate detour other position
+    if {[llength $best] > 0 && $detour >= [lindex $best 0]} {
+      break
+    }
+    if {$other == $index} {
+      set added [expr {$detour + [lindex $removal $position]}]
+      if {[llength $best] == 0 || $added < [lindex $best 0]} {
+        set best [list $added $other $position $position]
+      }
+      continue
+    }
+    set point $location([lindex $chain_order($other) $position])
+    for {set partner 1} {$partner < [llength $order]} {incr partner} {
+      if {$partner == [llength $order] - 1} {
+        set here [expr {[distance $before_last $point] + [distance $point $out] \
+          - [distance $before_last $location($last)] - [distance $location($last) $out]}]
+      } else {
+        set here [expr {$detour + [lindex $removal $partner]}]
+      }
+      set added [expr {$here + [wire_change $other $position $location([lindex $order $partner])]}]
+      if {[llength $best] == 0 || $added < [lindex $best 0]} {
+        set best [list $added $other $position $partner]
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    error "scan: chain $index has no flop of $chain_clock($index) that reset clears"
+  }
+
+  lassign $best added other position partner
+  set end [lindex $chain_order($other) $position]
+  if {$other != $index} {
+    lset chain_order($other) $position [lindex $order $partner]
+  }
+  set chain_order($index) [concat [lreplace $order $partner $partner] [list $end]]
+}
 
 # STITCH
 set report [open $build_dir/reports/scan_chains.txt w]
-foreach chain $chains entry $inputs {
-  lassign $chain first_y clock order
-  set index [lindex $entry 0]
+foreach index $indices {
+  set clock $chain_clock($index)
+  set order $chain_order($index)
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
@@ -164,7 +336,9 @@ foreach chain $chains entry $inputs {
   }
   $scan_out connect $net
 
-  puts [format "scan: chain %2d on %-8s %5d flops" $index $clock [llength $order]]
+  set wire [chain_wire $index]
+  puts [format "scan: chain %2d on %-8s %5d flops, wire %7.1f um (%+.1f), ends on %s" $index $clock \
+    [llength $order] $wire [expr {$wire - $wire_before($index)}] [[lindex $order end] getName]]
   puts $report "chain $index $clock [llength $order]"
   foreach inst $order {
     puts $report "  [$inst getName]"

@@ -104,3 +104,4 @@ set scan_chains 16
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 set scan_first_stage {sync_meta}      ;# a chain may not end on these
+set scan_reset_ports {rst_core_n 0 rst_adc_n 0 hresetn 0 test_mode 0 scan_en 0}  ;# port values in reset

@@ -108,20 +108,21 @@ int unsigned unknown_hit_valid = 0;
 int unsigned unknown_hreadyout = 0;
 int unsigned unknown_hresp = 0;
 int unsigned unknown_scan_out = 0;
+logic [15:0] unknown_scan_bits = '0;     // chains whose scan_out was ever unknown
 int unsigned hit_samples = 0;
 
 // Every output is sampled on the falling core edge, which no output edge meets.
 always @(negedge clk_core) begin
   if (checking) begin
     samples++;
-    // scan_out is counted apart. In the functional mode it shows the last flop
-    // of each chain, which may be a data register without reset.
-    if ($isunknown(scan_out)) unknown_scan_out++;
-    if ($isunknown({hit_valid, hreadyout, hresp})) begin
+    if ($isunknown({hit_valid, hreadyout, hresp, scan_out})) begin
       unknown_samples++;
       if ($isunknown(hit_valid)) unknown_hit_valid++;
       if ($isunknown(hreadyout)) unknown_hreadyout++;
       if ($isunknown(hresp)) unknown_hresp++;
+      if ($isunknown(scan_out)) unknown_scan_out++;
+      for (int chain = 0; chain < 16; chain++)
+        if ($isunknown(scan_out[chain])) unknown_scan_bits[chain] = 1'b1;
       if (unknown_samples <= 8)
         $display("%0.2f ns, %s: hit_valid %b, hreadyout %b, hresp %b, scan_out %b",
                  $realtime, phase, hit_valid, hreadyout, hresp, scan_out);
@@ -189,9 +190,8 @@ initial begin
   #(SETTLE_NS);
 
   $display("FIGURE reset_xcheck_samples %0d", samples);
-  $display("unknown samples: hit_valid %0d, hreadyout %0d, hresp %0d",
-           unknown_hit_valid, unknown_hreadyout, unknown_hresp);
-  $display("FIGURE reset_xcheck_scan_out_unknown_samples %0d (not judged)", unknown_scan_out);
+  $display("unknown samples: hit_valid %0d, hreadyout %0d, hresp %0d, scan_out %0d (bits %b)",
+           unknown_hit_valid, unknown_hreadyout, unknown_hresp, unknown_scan_out, unknown_scan_bits);
   $display("samples with hit_valid high: %0d", hit_samples);
   if (start_unknowns == 0 || unknown_samples != 0 || hit_samples != 0) begin
     $error("%0d of %0d samples had an unknown control output, %0d a hit",
