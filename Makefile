@@ -6,7 +6,7 @@ SHELL := bash
 # PROJECT
 TOP := parkes_ctu
 BUILD := build
-THREADS := 4
+THREADS := 8
 CONFIG := signoff/$(TOP).toml
 
 export FLOW_HOME ?= /opt/orfs/flow
