@@ -79,6 +79,57 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   figure clock_skew_${clock}_${corner}_ps [expr {$high - $low}] $clock_skew_limit
 }
 
+# TREE STRUCTURE
+# From each clock port through the tree's buffers and the clock gates to the
+# register and register-file clock pins. A level is one buffer or gate on the
+# way to a register, and the ports' own input buffers count as levels too.
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set buffers 0
+  set gates 0
+  set sinks 0
+  set macro_sinks 0
+  set low_level 1000
+  set high_level 0
+  set frontier [list [list [get_nets -of_objects [get_ports $clock]] 0]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net level
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set library_cell [get_property $cell liberty_cell]
+        if {[[$block findInst [get_full_name $cell]] isBlock]} {
+          incr macro_sinks
+        } elseif {[get_property $pin is_register_clock]} {
+          incr sinks
+          set low_level [expr {min($low_level, $level)}]
+          set high_level [expr {max($high_level, $level)}]
+        } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]
+                  || [get_property $library_cell is_clock_gate]} {
+          if {[get_property $library_cell is_clock_gate]} {
+            if {[get_property $pin lib_pin_name] ne "CLK"} {
+              continue
+            }
+            incr gates
+          } else {
+            incr buffers
+          }
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [list [get_nets -of_objects $output] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  figure clock_sinks_$clock $sinks
+  figure clock_register_file_pins_$clock $macro_sinks
+  figure clock_buffers_$clock $buffers
+  figure clock_gates_$clock $gates
+  figure clock_levels_min_$clock $low_level
+  figure clock_levels_max_$clock $high_level
+}
+
 set adc_registers {}
 foreach pin [get_fanout -from [get_ports {adc_data[*] adc_sync}] -endpoints_only -flat] {
   lappend adc_registers [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
