@@ -32,52 +32,64 @@ register files and the clock gates are not counted as registers.
    :header-rows: 1
 
    * - clock
-     - sinks
+     - register sinks
+     - register-file pins
      - buffers
+     - clock gates
      - levels
      - insertion at SS
      - skew at SS
      - insertion at FF
      - skew at FF
    * - ``clk_core``
-     - 8,591
-     - 646
-     - 4 to 6
-     - 273 ps
-     - 37 ps
-     - 168 ps
-     - 28 ps
+     - 8,612
+     - 12
+     - 647
+     - 71
+     - 5 to 6
+     - 262 ps
+     - 36 ps
+     - 154 ps
+     - 22 ps
    * - ``clk_adc``
-     - 3,303
-     - 210
-     - 4 to 5
-     - 223 ps
-     - 14 ps
-     - 139 ps
+     - 3,361
+     - 8
+     - 227
+     - 16
+     - 5
+     - 219 ps
+     - 15 ps
+     - 134 ps
      - 16 ps
    * - ``hclk``
      - 818
-     - 53
+     - 0
+     - 48
+     - 0
      - 3
-     - 121 ps
-     - 6 ps
-     - 75 ps
+     - 139 ps
      - 7 ps
+     - 83 ps
+     - 5 ps
 
-Insertion and skew are from run r05. The sink, buffer and level counts were
-read on an earlier trial of the same flow before the ring offsets were
-settled, and were not read again.
+All figures in this note are from run r08 (runs/r08_release.rst), read by
+our clock report on the final layout. A level is one buffer or clock gate
+between the clock port and a register, the port's own buffer included.
+Buffers count the tree's buffers and inverters, and the branch and delay
+buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 217 ps on average at SS
-(133 ps at FF), not the planned 170 ps. The tree builder alone gave them
-about 195 ps on this placement, and the four register-file branches that
-load the ``clk_adc`` port (below) add about 10 ps to the whole tree. Hold at
-the 384 capture registers on the 200 ps minimum input delay then misses by a
-few ps at SS, and the repair pads their paths. The tree stage adds about one
-buffer a register (377), and the hold margin of the routing stage brings the
-count to 882, a third of all hold buffers. Stronger gates in front of the
-front ends did not help, because their larger clock pins slowed the trunk by
-more than they gained.
+The ADC capture registers receive ``clk_adc`` at 213 ps on average at SS
+(130 ps at FF), where the plan first aimed at 170 ps so that they would hold
+the 200 ps minimum input delay without padding. Hold repair pads these
+inputs with 25 buffers (2.3 um2, 0.3% of the hold buffer budget), and leaves
++59.9 ps of hold slack on them at SS and +97.1 ps at FF. An earlier version of this note
+gave 882 buffers on these inputs, from a trial before run r05 whose count we
+could not reproduce. The clock report now counts them on the final layout,
+from each port through its port buffer, and found 27 in r06 and 25 in r08.
+Meeting 170 ps would need a separate branch from the
+port for the 384 capture registers, which would add load at the root for a
+saving of about two square microns, so we bound these registers by the
+350 ps insertion limit alone and give no separate target.
 
 Register-file clocks
 --------------------
@@ -129,24 +141,24 @@ so the FF value is given as measured.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -82.0 to -86.1 ps
-     - -40.6 to -55.9 ps
+     - -81.1 to -87.5 ps
+     - -40.6 to -55.6 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -79.5 to -83.5 ps
-     - -43.4 to -55.4 ps
+     - -75.7 to -82.1 ps
+     - -33.6 to -48.2 ps
      - 218 ps read access into the pair mux registers, and 50 ps hold on the
        read address
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -57.5 to -57.8 ps
-     - -31.8 to -32.0 ps
+     - -60.9 to -61.8 ps
+     - -34.3 to -35.1 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -61.0 to -62.2 ps
-     - -32.0 to -32.7 ps
+     - -58.1 ps
+     - -32.8 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -158,10 +170,9 @@ the registers. At -100 ps the end pairs missed the target by up to 26 ps,
 while at -85 ps every ring lies within 15 ps. The hold on the write inputs at
 FF is closed by the repair together with the other hold ends.
 
-The achieved values above come from run r05 (runs/r05_first_full_pass.rst),
-the committed flow at commit 28385d7, with the ring pin columns on
-the track offsets that route clean. They were measured by our clock report on
-extracted wires, one corner at a time. The register files have typical-only
+The achieved values above come from run r08 (runs/r08_release.rst). The worst
+error against a target is 4.3 ps at SS. They were measured by our clock
+report on extracted wires, one corner at a time. The register files have typical-only
 timing views, so every figure that rests on their pins is an estimate.
 
 Checks

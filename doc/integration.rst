@@ -4,7 +4,7 @@ Parkes-CTU integration
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
 chip integration needs to place, power and time the block. Every figure in
-it comes from the layout of run r06 unless a row says otherwise.
+it comes from the layout of run r08 unless a row says otherwise.
 
 Hand-off views
 --------------
@@ -20,7 +20,7 @@ results, because they are large and follow the layout exactly.
 
    * - file
      - content
-     - size (r06)
+     - size (r08)
    * - ``views/parkes_ctu.lef``
      - abstract: outline, pins, supply pins, obstructions
      - 90,684 bytes
@@ -131,6 +131,50 @@ Clock entry points
 
 In the shift mode all three clocks run at 10 ns.
 
+Clock insertion delay
+---------------------
+
+The chip balances each clock of the four units against the sibling units at
+the register level, so it needs the latency from the block's clock pin to
+the registers. The table gives the late rising arrival, with the SDC's 5%
+derate, as our clock report reads it on the final layout (run r08). The
+requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean at the registers, SS
+     - latest register, SS
+     - mean at the registers, FF
+     - latest register, FF
+   * - ``clk_core``
+     - 240.8 ps
+     - 262.3 ps
+     - 142.6 ps
+     - 154.2 ps
+   * - ``clk_adc``
+     - 212.3 ps
+     - 218.9 ps
+     - 128.3 ps
+     - 133.6 ps
+   * - ``hclk``
+     - 135.8 ps
+     - 139.4 ps
+     - 80.9 ps
+     - 83.2 ps
+
+The register files are clocked on purpose ahead of the registers of their
+clock. The written schedule, with its targets, reasons and achieved values at
+SS and FF, is the skew schedule in doc/clocking.rst. In r08 the ring
+``wclk`` pins sit 81 to 88 ps ahead of the ``clk_adc`` mean at SS, the ring
+``rclk`` pins 76 to 82 ps ahead of the ``clk_core`` mean, and the pins of
+``u_reference`` and ``u_hit_fifo`` 58 to 62 ps ahead, each within 4.3 ps of
+its target. The ADC capture registers see ``clk_adc`` at 213.2 ps at SS and
+129.5 ps at FF, and the ADC budget counts from the ``clk_adc`` pin, which is
+why the deserializers must abut the south edge with the clock beside the
+data.
+
 Supplies
 --------
 
@@ -173,10 +217,17 @@ The grid inside the block is as follows.
 The LEF obstructs M1 to M7 over the whole outline, so the chip routes over
 the block on M8 and M9 only.
 
+The requirement allows 3% of static IR drop a rail, shared between the block
+and the chip grid. Sign-off reads the block's own static drop with ideal
+supplies at its 30 M7 pins of each net, with 1.5 mW on each register file:
+0.13% on VDD and 0.17% on VSS (1.18 mV) in run r08. That leaves about 2.8%
+of the 3% to the chip grid and the bumps. The register files' power rests on their typical-only views, so this
+figure is an estimate.
+
 ``make lef-check`` reads the built LEF and compares it with the final DEF.
 It fails unless the outline is 164.484 x 131.490 um, every signal pin has the
 layer, shape and edge of the floorplan, both supply pins have the DEF's M7
-straps, and M1 to M7 are obstructed. On r06 it found 0 misses, and it failed
+straps, and M1 to M7 are obstructed. On r08 it found 0 misses, and on r06 it failed
 on a copy of the LEF with one pin moved by a track and the M3 obstruction
 removed.
 
@@ -196,73 +247,56 @@ each mode. The table compares it with the sign-off timing of the same layout.
      - check
      - sign-off (ps)
      - hand-off set (ps)
-     - worst path in the hand-off set
    * - func
      - SS
      - setup
-     - 37.0
-     - 29.9
-     - ``u_window.u_interp.tap_q[137]`` to ``hi_q[3][17]``, the same as sign-off
+     - 37.3
+     - 29.8
    * - func
      - SS
      - hold
-     - 13.4
-     - 9.3
-     - ``scan_in[11]`` to ``u_engine.u_reference.update_point[27][11]``, the
-       same as sign-off
+     - 24.5
+     - 28.2
    * - func
      - FF
      - setup
-     - 339.9
-     - 337.3
-     - ``hit_ready`` to ``u_engine.u_hit_output.hit_data[1]``, the same as
-       sign-off
+     - 320.2
+     - 319.3
    * - func
      - FF
      - hold
-     - 4.6
-     - 2.9
-     - ``scan_in[11]`` to ``update_point[27][11]`` (sign-off: ``scan_in[3]``
-       to a reference word register)
+     - 6.2
+     - 6.4
    * - shift
      - SS
      - setup
-     - 216.1
-     - 208.0
-     - ``u_tfifo_1.fifo_mem[0][0]`` to ``u_window.u_arbiter.too_old_q[1]``
-       under its 1 ns crossing bound, the same as sign-off
+     - 216.5
+     - 210.5
    * - shift
      - SS
      - hold
-     - 13.4
-     - 9.3
-     - ``scan_in[11]`` to ``update_point[27][11]``, the same as sign-off
+     - 24.5
+     - 28.2
    * - shift
      - FF
      - setup
-     - 586.7
-     - 578.9
-     - ``rst_core_n`` to ``u_control.u_core_access.core_read_hold[4]``, the
-       same as sign-off
+     - 595.3
+     - 592.0
    * - shift
      - FF
      - hold
-     - 2.8
-     - 2.9
-     - ``scan_in[11]`` to ``update_point[27][11]`` (sign-off:
-       ``adc_data[297]`` to ``u_fe_6.cap_word[9]``)
+     - 6.2
+     - 6.4
 
-Both sessions pass in every mode and corner, and the hand-off set reads up to
-8 ps less slack than sign-off. Most of the difference is in the wires.
-Sign-off extracts the layout afresh, while the hand-off SPEF is the router's
-own extraction, which gives the nets 60.0 pF in all at SS against 54.2 pF in
-sign-off's. The worst setup path at SS has clock arrivals within 1 ps of
-sign-off's and a data path 6.9 ps longer in the hand-off set. The reference registers
-differ as well. Sign-off picks the register nearest the mean arrival at each
-corner in a session of its own, and the hand-off SDC names one register for
-both corners. At the worst hold path their arrivals differ by 0.3 ps at SS
-and 0.4 ps at FF, so the hold differences also come mostly from the capture
-clock and data wires.
+Both sessions pass in every mode and corner. The hand-off set reads up to
+7.5 ps less setup slack and up to 3.7 ps more hold slack than sign-off, which
+fits heavier wires. Sign-off extracts the layout afresh, while the hand-off
+SPEF is the router's own extraction, which in r06 gave the nets 60.0 pF in
+all at SS against 54.2 pF in sign-off's, with clock arrivals on the worst
+setup path within 1 ps of each other. The reference registers differ as
+well. Sign-off picks the register nearest the mean arrival at each corner in
+a session of its own, and the hand-off SDC names one register for both
+corners, but in r06 their arrivals differed by less than 0.5 ps.
 
 A timer that holds ``scan_en`` at 1 passes no rising clock edge through a
 clock gate whose SE input is constant, and leaves every register behind a
@@ -293,38 +327,38 @@ specification's input or output delay, minimum to maximum, in ps.
      - adc_data[*], adc_sync
      - setup / hold
      - 200 to 1600 on clk_adc, from the pin
-     - 146.6 / 117.1
-     - 58.4 / 90.1
+     - 225.0 / 109.1
+     - 98.4 / 84.2
    * - hit link, ready
      - hit_ready
      - setup / hold
      - 0 to 450 on clk_core, from the mean arrival
-     - 98.5 / 141.0
-     - 39.0 / 95.8
+     - 152.3 / 117.0
+     - 68.6 / 86.5
    * - hit link, record
      - hit_data[*], hit_valid
      - clock to output
      - 0 to 450 on clk_core, from the mean arrival
-     - 334.8 to 437.0
-     - 191.1 to 234.4
+     - 340.9 to 420.4
+     - 194.5 to 226.6
    * - AHB-Lite inputs
      - haddr[*], hsize[*], htrans[*], hwdata[*], hsel, hwrite, hready
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 559.6 / 41.2
-     - 255.6 / 34.3
+     - 841.8 / 30.0
+     - 398.3 / 30.4
    * - AHB-Lite outputs
      - hrdata[*], hreadyout, hresp
      - clock to output
      - 0 to 2500 on hclk, from the mean arrival
-     - 237.0 to 928.3
-     - 128.7 to 452.9
+     - 346.7 to 1390.1
+     - 177.0 to 678.8
    * - AHB-Lite reset
      - hresetn
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 627.3 / 22.2
-     - 296.7 / 21.9
+     - 924.0 / 19.1
+     - 439.3 / 24.2
    * - scan enable
      - scan_en
      - setup / hold
@@ -334,22 +368,21 @@ specification's input or output delay, minimum to maximum, in ps.
    * - scan inputs
      - scan_in[*]
      - setup / hold
-     - 0 to 400 on clk_core, 0 to 2000 on hclk, 0 to 1600 on clk_adc, by the
-       clock of each chain, from the mean arrival
-     - 83.0 / 169.7
-     - 6.9 / 105.9
+     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
+     - 130.4 / 139.4
+     - 30.2 / 92.8
    * - scan outputs
      - scan_out[*]
      - clock to output
-     - as the scan inputs
-     - 367.6 to 500.4
-     - 204.8 to 275.3
+     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
+     - 353.0 to 485.5
+     - 186.7 to 266.2
    * - core and ADC resets
      - rst_core_n, rst_adc_n
      - setup / hold
      - max delay 1000 from the port, no hold
-     - -94.8 / none
-     - -62.2 / none
+     - -78.8 / none
+     - -55.4 / none
    * - test mode
      - test_mode
      - setup / hold
@@ -361,11 +394,11 @@ The model figures count from the block's clock pin, so they include the
 block's clock insertion delay. The ADC budgets count from the pin as well.
 The 1600 ps input delay leaves 2280 ps of the 4 ns period after the 120 ps
 setup uncertainty, and the 200 ps minimum leaves 192 ps after the 8 ps hold
-uncertainty, against 146.6 ps setup and 117.1 ps hold at SS. The other
+uncertainty, against 225.0 ps setup and 109.1 ps hold at SS. The other
 budgets count from the mean arrival at the registers, which must be added
 to the budget before it is set against a model figure. The reference
 registers receive ``clk_core`` at about 0.21 ns and ``hclk`` at about
-0.10 ns at SS (early arrival).
+0.10 ns at SS (early arrival, read in run r06).
 
 The models are written with the functional SDC, so ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. The timer leaves exceptions
@@ -373,3 +406,90 @@ with ``-to`` out of a model, so the crossing bounds are not in it and a model
 can be tighter than the block. The reset ports have only their bounded
 path to the first synchronizer stage, and the negative setup figure means
 that the reset may change after the edge at the pin.
+
+Resets
+------
+
+Each domain has its own active-low reset, and doc/interface.rst gives the
+rules in full. The summary for integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - alone, at the ports
+   * - ``rst_core_n``
+     - ``clk_core``, synchronized in the block in both directions
+     - 100 ns with all three clocks running (250 ns in the shift mode)
+     - ``hit_valid`` falls at the fourth core edge after the port falls, and
+       records not yet taken are lost; AHB accesses to core registers get
+       ERROR while it is asserted
+   * - ``rst_adc_n``
+     - ``clk_adc``, synchronized in the block in both directions
+     - the same
+     - ADC words are not written and queued trigger records are lost; AHB
+       accesses to the overflow counters get ERROR while it is asserted
+   * - ``hresetn``
+     - ``hclk``, released synchronously by the fabric
+     - the same
+     - AHB transfers are not taken, settings return to their defaults, and
+       the engine goes on with the settings it holds
+
+The resets may be applied in any order and alone. The first AHB transfer may
+start in the first ``hclk`` cycle after ``hresetn`` rises. A core or ADC
+reset reaches its logic at the third edge of its clock, and the other domains
+see it two edges after that. After ``rst_adc_n`` rises, each enabled channel
+acquires its baseline for 64 words before it detects a pulse.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` are 0 in the functional mode. In the shift mode
+both are 1 and all three clocks run at 100 MHz (10 ns). With ``test_mode`` at
+1 the reset synchronizers pass their reset port through, so the tester
+controls the resets during capture.
+
+The block has 16 scan chains of scan flops. Each chain stays within one clock,
+so no lockup latch is needed between domains, and each ends on a flop that
+reset clears, so ``scan_out`` is known after reset in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (``scan_in[i]``, ``scan_out[i]``)
+     - clock
+     - flops a chain
+   * - 0, 1, 3, 4, 5, 10 to 15
+     - ``clk_core``
+     - 782 to 783
+   * - 2, 7, 8, 9
+     - ``clk_adc``
+     - 840 to 841
+   * - 6
+     - ``hclk``
+     - 818
+
+The scan ports are timed at 40% of their chain clock's period in both
+modes. The ``scan_en`` network is timed in neither mode: the functional
+mode holds it at 0 and the shift mode at 1. The tester must therefore let
+``scan_en`` settle, at least one shift period, before the capture edge and
+after it. ``make scan-sim`` shifts a pattern through every chain of the
+final netlist at 10 ns.
+
+Known limits
+------------
+
+- The ten register files are stand-in macros with a typical-only timing
+  view and no layout. Every path at a register-file pin, their power and the
+  IR drop rest on these views and are estimates, with a 10% derate on their
+  arcs in our SDC.
+- The correlation is not normalized. A pulse with a long decay can peak at a
+  late lag, and the test cases use a 15 ns decay. A mean-removed reference
+  is an open point of the plan.
+- A sync drops the records of the earlier time base that are still queued,
+  and hits of the earlier epoch can leave after the sync (doc/interface.rst
+  gives the rule). Syncs must be at least 64 words apart.
+- The hit record carries no sync epoch, so the sorter tells the time bases
+  apart by order alone.
