@@ -12,7 +12,12 @@ foreach lef $cell_lefs {
 read_def $build_dir/$stage.def
 
 # VIEW
-save_image -resolution 0.15 \
+# The README's picture is taken at 0.275 um a pixel, 600 pixels wide.
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $build_dir/$stage.png
