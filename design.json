@@ -91,7 +91,7 @@
       "+test=flood",
       "+test=flood0",
       "+test=registers",
-      "+test=disable",
+      "+test=disable +then=banks_fifo",
       "+test=adc_sync"
     ]
   },

@@ -1008,8 +1008,11 @@ endtask
 
 // MAIN
 
+// A run may name a second test with +then=NAME, which follows the first
+// after a fresh power-up reset. The sign-off bench allows twelve runs.
 initial begin
   bit handled;
+  string then_name;
   void'($value$plusargs("test=%s", test_name));
   void'($value$plusargs("cases=%s", case_root));
   $display("test %s", test_name);
@@ -1021,6 +1024,12 @@ initial begin
     run_more(test_name, handled);
     if (!handled)
       run_case();
+  end
+  if ($value$plusargs("then=%s", then_name)) begin
+    $display("test %s", then_name);
+    run_more(then_name, handled);
+    if (!handled)
+      fail($sformatf("no test %s to follow %s", then_name, test_name));
   end
   finish_bench();
 end
