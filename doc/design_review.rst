@@ -223,6 +223,8 @@ changed.
        and counted at its FIFO head or at the fetch. doc/interface.rst states
        what a hit near a sync carries and which records a sync may drop.
      - ``test=adc_sync`` (ten syncs in mid-traffic at spacings of 64 to 1,416
-       words, a link stall across a pair of syncs), and the same run and
+       words, a link stall across a pair of syncs, and a record held at its
+       FIFO head behind a second stall until two words past age 117, which
+       must be dropped and never granted), and the same run and
        ``test=workload`` with the synchronizer delay option of the bench
        build

@@ -9,6 +9,7 @@ LAGS = 9
 CENTRE_LAG = 4
 ACQUIRE_WORDS = 64
 SYNC_REACH_WORDS = 512
+AGE_LIMIT = 116
 
 # REGISTER MAP
 ADDR_ID = 0x000
@@ -164,6 +165,7 @@ class Trigger:
     pileup_rules: tuple
     time_base: int = 0           # sync word from which the window's first word is counted
     sync_may_drop: bool = False
+    must_drop: bool = False      # held at its FIFO head until it ages out
 
     @property
     def first_sample(self):
@@ -242,6 +244,15 @@ def time_base(word, syncs):
 # trigger word. Such a record is delivered in the time base of its first word.
 def sync_may_drop(first_word, trigger_word, syncs):
     return any(first_word < sync <= trigger_word + SYNC_REACH_WORDS for sync in syncs)
+
+
+# AGING
+# The core copy of the coarse time lags the ADC side by the two-flop
+# synchronizer and the agreement stage, under one word. A record held at its
+# FIFO head is therefore popped by the word in which its true age reaches
+# AGE_LIMIT + 2, and is never granted from that word on.
+def aged_out(trigger, word):
+    return word - trigger.first_word >= AGE_LIMIT + 2
 
 
 def front_end(samples, channel, settings, acquire_words=ACQUIRE_WORDS, syncs=(0,)):

@@ -87,7 +87,8 @@ class Case:
     pulse_span: tuple = (LEAD_WORDS, LEAD_WORDS)
     every_event_accepted: bool = False
     syncs: tuple = (0,)
-    stall: tuple = ()            # first and last word of hit_ready held low
+    stalls: tuple = ()           # first and last word of each stretch of hit_ready held low
+    held: tuple = ()             # channel and first word of each record held at its FIFO head
 
 
 def render(channel, words):
@@ -336,6 +337,11 @@ STALLED_PAIR = (2780, 2852)
 STALL_LEAD_WORDS = 900
 STALL_TAIL_WORDS = 12
 QUIET_WORDS = (40, 40)
+FILL_WORDS = 900
+HELD_GAP_WORDS = 160
+HELD_CHANNEL = 5
+HELD_RELEASE_AGE = 119
+HIT_FIFO_RECORDS = 64
 
 
 def sync_edges(channels, rng, syncs, heights):
@@ -369,10 +375,27 @@ def case_adc_sync(rng):
     for channel in channels:
         channel.pulses.append((4 * first + 4.0 + rng.uniform(0.3, 2.5), rng.uniform(700.0, 1600.0)))
 
-    case = make_case("adc_sync", settings, channels, pulse_words, 0x18,
-                     "eight channels, learning off, adc_sync in mid-traffic, hit_ready low across a sync pair")
+    # A second stall fills the hit FIFO with dense traffic. After a quiet gap
+    # that ages out every queued record, one window waits alone at its FIFO
+    # head until hit_ready rises at an age of HELD_RELEASE_AGE words.
+    fill = LEAD_WORDS + pulse_words
+    staggered(channels, rng, fill, FILL_WORDS, 35.0, 5.0, heights)
+    held = fill + FILL_WORDS + HELD_GAP_WORDS
+
+    # Age 117 falls on a coarse time that is a multiple of 8. A core copy that
+    # took the time only in the upper half of each group of eight words would
+    # then still show the record eligible for two words after the release.
+    while (held - syncs[-1] + model.AGE_LIMIT + 1) % 8:
+        held += 1
+    channels[HELD_CHANNEL].pulses.append((4 * held + 4.0 + rng.uniform(0.3, 1.5), rng.uniform(700.0, 1600.0)))
+    release = held + HELD_RELEASE_AGE
+
+    case = make_case("adc_sync", settings, channels, release - LEAD_WORDS, 0x18,
+                     "eight channels, learning off, adc_sync in mid-traffic, hit_ready low across a sync pair, "
+                     "one record held until it ages out")
     case.syncs = (0,) + syncs
-    case.stall = stall
+    case.stalls = (stall, (fill, release))
+    case.held = ((HELD_CHANNEL, held),)
     return case
 
 
@@ -440,7 +463,25 @@ def evaluate(case, rng):
     alternate = []
     if case.flags & 0x2:
         alternate = model.run_unit(samples, first, second, seeds, case.syncs)
+    mark_held(case, results)
     return Expected(samples, results, alternate)
+
+
+def stall_end(case, word):
+    for first, last in case.stalls:
+        if first <= word <= last:
+            return last
+    return None
+
+
+# A held record must be dropped when the model ages it out one word before
+# hit_ready rises.
+def mark_held(case, results):
+    for result in results:
+        for trigger in result.triggers:
+            if (trigger.channel, trigger.first_word) in case.held:
+                release = stall_end(case, trigger.post_word)
+                trigger.must_drop = release is not None and model.aged_out(trigger, release - 1)
 
 
 def check(case, expected):
@@ -466,6 +507,8 @@ def check(case, expected):
         assert changed, f"{case.name}: the accepted bit is the same under both settings"
     if case.name == "adc_sync":
         check_syncs(case, expected)
+    if case.held:
+        check_held(case, expected)
 
 
 def check_syncs(case, expected):
@@ -482,12 +525,33 @@ def check_syncs(case, expected):
     held = {trigger.channel for trigger in triggers
             if trigger.first_word == first and trigger.post_word < second and trigger.sync_may_drop}
     assert held == set(range(model.CHANNELS)), f"adc_sync: windows at word {first} on channels {sorted(held)}"
-    assert case.stall[0] < first and second < case.stall[1]
+    assert case.stalls[0][0] < first and second < case.stalls[0][1]
 
     across = [trigger for trigger in triggers
               if trigger.first_word < model.time_base(trigger.trigger_word, case.syncs)]
     assert across and all(trigger.sync_may_drop for trigger in across)
     assert any(trigger.coarse_first == 0 and not trigger.sync_may_drop for trigger in triggers)
+
+
+def check_held(case, expected):
+    for result in expected.results:
+        triggers = result.triggers
+        for number, trigger in enumerate(triggers):
+            if (trigger.channel, trigger.first_word) not in case.held:
+                continue
+            release = stall_end(case, trigger.post_word)
+            name = f"{case.name}: held record of channel {trigger.channel} at word {trigger.first_word}"
+            assert trigger.must_drop, f"{name} has not aged out a word before the release"
+            assert release - trigger.first_word <= model.AGE_LIMIT + 3, f"{name} is released too late"
+            assert (trigger.coarse_first + model.AGE_LIMIT + 1) % 8 == 0, f"{name}: misplaced in its group of 8"
+            assert number == 0 or model.aged_out(triggers[number - 1], trigger.first_word), \
+                f"{name} queues behind another record"
+            first = next(first for first, last in case.stalls if last == release)
+            filling = [queued for channel in expected.results for queued in channel.triggers
+                       if first <= queued.post_word < trigger.first_word]
+            assert len(filling) > HIT_FIFO_RECORDS + 1, f"{name}: only {len(filling)} records to fill the hit FIFO"
+    marked = [trigger for result in expected.results for trigger in result.triggers if trigger.must_drop]
+    assert len(marked) == len(case.held), f"{case.name}: {len(marked)} records must be dropped"
 
 
 def paired_events(expected):
@@ -521,10 +585,13 @@ def hit_lines(results):
     return [f"{event.hit:016x}" for result in results for event in result.events]
 
 
-# Bit 0: the record may be lost to a sync. Bit 1: it may age out behind the stall.
+# Bit 0: the record may be lost to a sync. Bit 1: it may age out behind a
+# stall. A record held until it ages out carries 4 alone: it must be dropped.
 def drop_flags(case, trigger):
+    if trigger.must_drop:
+        return 4
     flags = int(trigger.sync_may_drop)
-    if case.stall and case.stall[0] <= trigger.post_word <= case.stall[1] + STALL_REACH_WORDS:
+    if any(first <= trigger.post_word <= last + STALL_REACH_WORDS for first, last in case.stalls):
         flags |= 2
     return flags
 
@@ -552,7 +619,7 @@ def write_case(case, expected, folder):
         write_lines(folder / "drops.hex", name,
                     [f"{drop_flags(case, trigger):x}" for result in results for trigger in result.triggers])
     if case.flags & 0x10:
-        write_lines(folder / "stall.hex", name, [f"{word:08x}" for word in case.stall])
+        write_lines(folder / "stall.hex", name, [f"{word:08x}" for stall in case.stalls for word in stall])
 
     counts = [case.words, len(case.setup), sum(len(result.events) for result in results)]
     counts += [len(result.triggers) for result in results]
@@ -594,8 +661,8 @@ def summary(case, expected, folder):
     ]
     if case.syncs != (0,):
         flags = [drop_flags(case, trigger) for result in results for trigger in result.triggers]
-        lines.append(f"  syncs at words {list(case.syncs)}, hit_ready low over words {list(case.stall)}")
-        lines.append(f"  records by drop flag {[flags.count(value) for value in range(4)]}")
+        lines.append(f"  syncs at words {list(case.syncs)}, hit_ready low over words {[list(stall) for stall in case.stalls]}")
+        lines.append(f"  records by drop flag {[flags.count(value) for value in range(5)]}")
     if expected.alternate:
         pairs = list(paired_events(expected))
         same = sum(first.hit == second.hit for first, second in pairs)

@@ -409,6 +409,15 @@ def test_sync_drop_flags():
     assert not any(trigger.sync_may_drop for trigger in front_end(pulses_at([50, 400], 800), 0, settings))
 
 
+def test_held_record_ages_out():
+    settings = model.Settings(enable=1, thresholds=(100,) * 8)
+    (trigger,) = front_end(pulses_at([300], 800), 0, settings)
+    first = trigger.first_word
+    assert not model.aged_out(trigger, first + model.AGE_LIMIT + 1)
+    assert model.aged_out(trigger, first + model.AGE_LIMIT + 2)
+    assert not trigger.must_drop
+
+
 # HIT RECORD AND REGISTERS
 def test_hit_packing():
     hit = model.pack_hit(0x1F95, 250, 250000, 6, 3, True, False, False)

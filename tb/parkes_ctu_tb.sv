@@ -9,6 +9,7 @@ module parkes_ctu_tb;
 localparam int WORD_MAX = 65536;
 localparam int SETUP_MAX = 2048;
 localparam int EXPECT_MAX = 16384;
+localparam int STALL_MAX = 8;
 
 string       test_name = "workload";
 string       case_root = "tests/cases";
@@ -19,8 +20,9 @@ logic [95:0] setup_writes [SETUP_MAX];
 logic [63:0] expected_hits [EXPECT_MAX];
 logic [63:0] expected_alt [EXPECT_MAX];
 logic [31:0] expected_ref [256];
-logic [3:0]  drop_flags [EXPECT_MAX];   // 1: may be lost to a sync, 2: may age out behind the stall
-logic [31:0] stall_words [2];
+logic [3:0]  drop_flags [EXPECT_MAX];   // 1: may be lost to a sync, 2: may age out behind a stall, 4: must age out
+logic [31:0] stall_words [2 * STALL_MAX];   // first and last word of each stall
+int          stall_count = 0;
 int          word_count = 0;
 int          setup_count = 0;
 int          expected_count = 0;
@@ -77,8 +79,14 @@ task automatic load_case(output bit loaded);
     drop_flags[j] = '0;
   if (has_drops && expected_count > 0)
     $readmemh({case_dir, "/drops.hex"}, drop_flags, 0, expected_count - 1);
-  if (has_stall)
+  stall_count = 0;
+  if (has_stall) begin
+    for (int k = 0; k < 2 * STALL_MAX; k++)
+      stall_words[k] = '1;
     $readmemh({case_dir, "/stall.hex"}, stall_words);
+    while (stall_count < STALL_MAX && stall_words[2 * stall_count] != '1)
+      stall_count++;
+  end
 
   for (int c = 0; c < 8; c++)
     for (int j = segment_start[c]; j < segment_start[c] + triggers[c]; j++)
@@ -193,13 +201,16 @@ task automatic stall_output();
 endtask
 
 task automatic stall_over_words();
-  while (stream_word < int'(stall_words[0]))
-    @(posedge clk_adc);
-  $display("hit_ready held low from word %0d to word %0d, %0.0f ns", stall_words[0], stall_words[1], $realtime);
-  ready_mode = READY_LOW;
-  while (stream_word < int'(stall_words[1]) && !stream_done)
-    @(posedge clk_adc);
-  ready_mode = READY_ALWAYS;
+  for (int k = 0; k < stall_count; k++) begin
+    while (stream_word < int'(stall_words[2 * k]) && !stream_done)
+      @(posedge clk_adc);
+    $display("hit_ready held low from word %0d to word %0d, %0.0f ns",
+             stall_words[2 * k], stall_words[2 * k + 1], $realtime);
+    ready_mode = READY_LOW;
+    while (stream_word < int'(stall_words[2 * k + 1]) && !stream_done)
+      @(posedge clk_adc);
+    ready_mode = READY_ALWAYS;
+  end
 endtask
 
 task automatic traffic_actions();
@@ -239,8 +250,8 @@ endfunction
 
 int received [8];
 int received_accepted [8];
-int flagged [2];            // records flagged by a sync, and by the stall
-int flagged_received [2];
+int flagged [3];            // records flagged by a sync, by a stall, and as aged out
+int flagged_received [3];
 
 function automatic bit may_skip(input int line);
   return drop_flags[line] != 0;
@@ -272,9 +283,14 @@ task automatic compare_flagged(input int c, input logic [63:0] hit, inout int li
                      c, j - segment_start[c], expected_hits[j]));
       shown++;
     end
-  for (int k = 0; k < 2; k++)
+  for (int k = 0; k < 3; k++)
     if (drop_flags[found][k])
       flagged_received[k]++;
+  if (drop_flags[found][2]) begin
+    fail($sformatf("channel %0d hit %0d: %h was granted after it must have aged out",
+                   c, found - segment_start[c], hit));
+    shown++;
+  end
   line = found + 1;
 endtask
 
@@ -284,10 +300,10 @@ task automatic compare_hits();
   bit switched;
   bit stopped;
   int shown;
-  flagged = '{0, 0};
-  flagged_received = '{0, 0};
+  flagged = '{0, 0, 0};
+  flagged_received = '{0, 0, 0};
   for (int j = 0; j < expected_count; j++)
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < 3; k++)
       if (drop_flags[j][k])
         flagged[k]++;
 
@@ -343,8 +359,8 @@ task automatic compare_hits();
                          c, j - segment_start[c], expected_hits[j]));
   end
   if (has_drops)
-    $display("received %0d of %0d records flagged by a sync, %0d of %0d flagged by the stall",
-             flagged_received[0], flagged[0], flagged_received[1], flagged[1]);
+    $display("received %0d of %0d records flagged by a sync, %0d of %0d flagged by a stall, %0d of %0d that must age out",
+             flagged_received[0], flagged[0], flagged_received[1], flagged[1], flagged_received[2], flagged[2]);
 endtask
 
 task automatic check_counters();
