@@ -88,3 +88,33 @@ clocks. A record of each run that decided something is beside this file.
      - 0
      - 9,601 cells, 21,628 die
      - r05_first_full_pass.rst
+   * - r07 coarse time across adc_sync
+     - f68e46e, 7555409
+     - bench; GDS (trial at 4 threads)
+     - +36.4 (flow's timing after the ECO)
+     - 0
+     - met (flow's timing)
+     - 3 at density 0.62, 0 at 0.60
+     - 0 (router)
+     - 53,553 cells (synthesis)
+     - r07_sync_epoch.rst
+   * - r08 release layout
+     - efb3aa9
+     - GDS, views, sign-off 28 passed, mutants failed (25 of 30)
+     - +37.3 (all modes and corners)
+     - 0
+     - +6.2 ps
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,666 cells, 21,628 die
+     - r08_release_layout.rst
+   * - r09 release 1.0, clean checkout
+     - 5db6e37
+     - GDS, views, SIGNOFF PASS with and without --release, own checks pass
+     - +37.3 (all modes and corners)
+     - 0
+     - +6.2 ps
+     - 0
+     - 0 (router), 0 (deck, 233 of 238 windows)
+     - 9,666 cells, 21,628 die
+     - r09_release.rst
