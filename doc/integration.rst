@@ -438,7 +438,11 @@ rules in full. The summary for integration:
        the engine goes on with the settings it holds
 
 The resets may be applied in any order and alone. The first AHB transfer may
-start in the first ``hclk`` cycle after ``hresetn`` rises. A core or ADC
+start in the first ``hclk`` cycle after ``hresetn`` rises. STATUS shows the
+core domain (bit 0) and the ADC domain (bit 1) in reset as the ``hclk``
+domain sees them, and the first access to that domain's registers is accepted
+once its bit reads 0; before that it gets ERROR. The reset bench makes that
+first access after each reset (``reset:alone``). A core or ADC
 reset reaches its logic at the third edge of its clock, and the other domains
 see it two edges after that. After ``rst_adc_n`` rises, each enabled channel
 acquires its baseline for 64 words before it detects a pulse.
