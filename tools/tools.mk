@@ -34,3 +34,20 @@ define check_equivalence
 	  eqcheck --config job.yaml > verdict.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" verdict.log || true; exit $$status
 endef
+
+# The synthesized netlist against the RTL of an earlier release (the files in
+# $(2)). A register that the new RTL clocks through a gate is compared as one
+# with an enable.
+define check_release_equivalence
+	@echo "equivalence: $(1) against the RTL in $(2)"
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@python3 scripts/drop_outputs.py $(1) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(addprefix $(2)/,$(RTL_FILES))" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
+	  gatesyn tools/equiv.tcl > $(EQUIV_DIR)/reference.log 2>&1
+	@sed -i 's/^control_rule: off$$/control_rule: off\nclock_gates: as_enables/' $(EQUIV_DIR)/job.yaml
+	@cd "$$(realpath $(EQUIV_DIR))"; status=0; \
+	  eqcheck --config job.yaml > verdict.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" verdict.log || true; exit $$status
+endef
