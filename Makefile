@@ -192,7 +192,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv early flowcheck picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release early flowcheck picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check \
   clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
 all: place
@@ -240,6 +240,15 @@ cts: $(BUILD)/5_cts.odb
 EQUIV_STAGE ?= 4_place
 equiv: $(BUILD)/$(EQUIV_STAGE).v $(SYNTH_NETLIST)
 	$(call check_equivalence,$<)
+
+# The synthesized netlist against the RTL of release 1.0, for changes that
+# are meant to keep the function.
+RELEASE_COMMIT ?= 5db6e37
+RELEASE_RTL := $(BUILD)/release_rtl/$(RELEASE_COMMIT)
+equiv-release: $(SYNTH_NETLIST)
+	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(call check_release_equivalence,$<,$(RELEASE_RTL))
 
 early: $(BUILD)/4_place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $<
