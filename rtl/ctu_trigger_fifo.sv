@@ -2,6 +2,7 @@
 module ctu_trigger_fifo (
   input  logic        wclk,
   input  logic        wrst,
+  input  logic        test_en,
   input  logic        push,
   input  logic [31:0] wdata,
   output logic        full,
@@ -38,10 +39,21 @@ module ctu_trigger_fifo (
   end
 
   // The words need no reset, because a word is read only after the write
-  // pointer that covers it has crossed.
-  always_ff @(posedge wclk) begin
-    if (!wrst && push && !full) begin
-      fifo_mem[wptr[1:0]] <= wdata;
+  // pointer that covers it has crossed. Their gates stay shut in reset, so a
+  // word keeps what it held.
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (wclk),
+      .en      (!wrst && push && !full && wptr[1:0] == 2'(w)),
+      .rst     (1'b0),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      fifo_mem[w] <= wdata;
     end
   end
 

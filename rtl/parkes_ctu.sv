@@ -370,6 +370,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_0 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[0]),
     .wdata (rec_data[31:0]),
     .full  (tf_full[0]),
@@ -383,6 +384,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_1 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[1]),
     .wdata (rec_data[63:32]),
     .full  (tf_full[1]),
@@ -396,6 +398,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_2 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[2]),
     .wdata (rec_data[95:64]),
     .full  (tf_full[2]),
@@ -409,6 +412,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_3 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[3]),
     .wdata (rec_data[127:96]),
     .full  (tf_full[3]),
@@ -422,6 +426,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_4 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[4]),
     .wdata (rec_data[159:128]),
     .full  (tf_full[4]),
@@ -435,6 +440,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_5 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[5]),
     .wdata (rec_data[191:160]),
     .full  (tf_full[5]),
@@ -448,6 +454,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_6 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[6]),
     .wdata (rec_data[223:192]),
     .full  (tf_full[6]),
@@ -461,6 +468,7 @@ module parkes_ctu
   ctu_trigger_fifo u_tfifo_7 (
     .wclk  (clk_adc),
     .wrst  (fifo_write_rst),
+    .test_en (scan_en),
     .push  (rec_push[7]),
     .wdata (rec_data[255:224]),
     .full  (tf_full[7]),
