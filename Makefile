@@ -267,13 +267,14 @@ signoff-ci:
 # Each prints FIGURE lines and fails on a miss of its target.
 clock-report: $(BUILD)/6_final.odb
 	@failed=0; \
-	for corner in ss ff; do \
-	  echo "clock report: $$corner"; \
+	for mode in func shift; do for corner in ss ff; do \
+	  echo "clock report: $$mode $$corner"; \
 	  status=0; \
-	  CHECK_DB=$< CLOCK_CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_$$corner.log 2>&1 || status=$$?; \
-	  grep -h "^FIGURE\|MISS\|misses" $(BUILD)/logs/clock_report_$$corner.log || true; \
+	  log=$(BUILD)/logs/clock_report_$${mode}_$$corner.log; \
+	  CHECK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl > $$log 2>&1 || status=$$?; \
+	  grep -h "^FIGURE\|MISS\|misses\|clock network pins" $$log || true; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
-	done; \
+	done; done; \
 	test $$failed -eq 0
 
 budget-report: $(BUILD)/6_final.odb

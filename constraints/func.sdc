@@ -8,6 +8,12 @@ set_clock_uncertainty -setup 120 [get_clocks clk_adc]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock slew stays within 100 ps at every pin of the trees at SS, a tenth of
+# the core period. Flop clock pins then sit in the middle of the cells'
+# characterized range (5 to 320 ps), and the register files' clock pins well
+# inside their 227 ps tables.
+set_max_transition -clock_path 100 [all_clocks]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
