@@ -192,7 +192,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release early flowcheck picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release area-report early flowcheck picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check \
   clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
 all: place
@@ -240,6 +240,13 @@ cts: $(BUILD)/5_cts.odb
 EQUIV_STAGE ?= 4_place
 equiv: $(BUILD)/$(EQUIV_STAGE).v $(SYNTH_NETLIST)
 	$(call check_equivalence,$<)
+
+# Cells, registers and area of the synthesized netlist by unit and purpose.
+AREA_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib)
+area-report: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
 
 # The synthesized netlist against the RTL of release 1.0, for changes that
 # are meant to keep the function.
