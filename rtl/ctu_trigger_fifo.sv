@@ -13,7 +13,7 @@ module ctu_trigger_fifo (
   output logic        empty
 );
 
-  logic [31:0] fifo_mem [4];
+  logic [31:0] words [4];
   logic [2:0]  wptr;
   logic [2:0]  wptr_gray;
   logic [2:0]  wptr_gray_sync;
@@ -42,7 +42,8 @@ module ctu_trigger_fifo (
   // pointer that covers it has crossed. Their gates stay shut in reset, so a
   // word keeps what it held.
   for (genvar w = 0; w < 4; w++) begin : g_word
-    logic gclk;
+    logic        gclk;
+    logic [31:0] fifo_mem;
 
     ctu_clock_gate u_gate (
       .clk     (wclk),
@@ -53,14 +54,16 @@ module ctu_trigger_fifo (
     );
 
     always_ff @(posedge gclk) begin
-      fifo_mem[w] <= wdata;
+      fifo_mem <= wdata;
     end
+
+    assign words[w] = fifo_mem;
   end
 
   // READ SIDE
 
   assign empty = rptr_gray == wptr_gray_sync;
-  assign rdata = fifo_mem[rptr[1:0]];
+  assign rdata = words[rptr[1:0]];
   assign rptr_next = rptr + 3'd1;
 
   always_ff @(posedge rclk) begin
