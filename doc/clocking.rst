@@ -72,7 +72,7 @@ register files and the clock gates are not counted as registers.
      - 83 ps
      - 5 ps
 
-All figures in this note are from run r08 (runs/r08_release.rst), read by
+All figures in this note are from run r08 (runs/r08_release_layout.rst), read by
 our clock report on the final layout. A level is one buffer or clock gate
 between the clock port and a register, the port's own buffer included.
 Buffers count the tree's buffers and inverters, and the branch and delay
@@ -170,7 +170,7 @@ the registers. At -100 ps the end pairs missed the target by up to 26 ps,
 while at -85 ps every ring lies within 15 ps. The hold on the write inputs at
 FF is closed by the repair together with the other hold ends.
 
-The achieved values above come from run r08 (runs/r08_release.rst). The worst
+The achieved values above come from run r08 (runs/r08_release_layout.rst). The worst
 error against a target is 4.3 ps at SS. They were measured by our clock
 report on extracted wires, one corner at a time. The register files have typical-only
 timing views, so every figure that rests on their pins is an estimate.
