@@ -4,6 +4,7 @@ module ctu_adc_access
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic              hrst_in_adc,
   input  logic              req_toggle,
   input  logic [2:0]        access_channel,
@@ -13,16 +14,28 @@ module ctu_adc_access
 );
 
   // COUNTERS
+  // Each counter is written from its own gated block. The array stays whole,
+  // so that the flops keep their names from release 1.0.
+  // verilator lint_off MULTIDRIVEN
   logic [NUM_CH-1:0][15:0] overflows;
+  // verilator lint_on MULTIDRIVEN
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      overflows <= '0;
-    end else begin
-      for (int channel = 0; channel < NUM_CH; channel++) begin
-        if (overflow[channel] && (overflows[channel] != 16'hFFFF)) begin
-          overflows[channel] <= overflows[channel] + 16'd1;
-        end
+  for (genvar c = 0; c < NUM_CH; c++) begin : g_channel
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (overflow[c] && (overflows[c] != 16'hFFFF)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        overflows[c] <= '0;
+      end else begin
+        overflows[c] <= overflows[c] + 16'd1;
       end
     end
   end
@@ -74,10 +87,20 @@ module ctu_adc_access
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  ctu_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_step),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       adc_read_hold <= '0;
-    end else if (read_step) begin
+    end else begin
       adc_read_hold <= overflows[access_xcap];
     end
   end

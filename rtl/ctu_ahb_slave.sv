@@ -2,6 +2,7 @@
 module ctu_ahb_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        core_in_reset,
   input  logic        adc_in_reset,
 
@@ -209,12 +210,22 @@ module ctu_ahb_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clk;
+
+  ctu_clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (hreadyout && transfer),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (rst) begin
       word_q <= '0;
       write_q <= 1'b0;
       adc_target_q <= 1'b0;
-    end else if (hreadyout && transfer) begin
+    end else begin
       word_q <= word;
       write_q <= hwrite;
       adc_target_q <= adc_target;
@@ -241,15 +252,24 @@ module ctu_ahb_slave (
   );
 
   logic launch;
+  logic access_clk;
 
   assign launch = (state == CROSS_LAUNCH) && !cross_in_reset;
 
+  ctu_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (launch),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (access_clk)
+  );
+
   // The hold register is cleared to a read, so that a toggle seen while
   // the hclk reset spreads can never start a reference write.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       access_hold <= '0;
-    end else if (launch) begin
+    end else begin
       access_hold <= {write_q, word_q[8:0], hwdata};
     end
   end
@@ -271,12 +291,21 @@ module ctu_ahb_slave (
   end
 
   logic [31:0] read_xcap;
+  logic        read_clk;
 
-  always_ff @(posedge clk) begin
+  ctu_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      ((state == CROSS_WAIT) && cross_acked && !cross_in_reset),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       read_xcap <= '0;
       error_xcap <= 1'b0;
-    end else if ((state == CROSS_WAIT) && cross_acked && !cross_in_reset) begin
+    end else begin
       read_xcap <= adc_target_q ? {16'h0000, adc_read_hold} : core_read_hold[31:0];
       error_xcap <= !adc_target_q && core_read_hold[32];
     end

@@ -5,6 +5,7 @@ module ctu_control
   input  logic                  clk_core,
   input  logic                  clk_adc,
   input  logic                  hclk,
+  input  logic                  test_en,
 
   // Resets and their copies
   input  logic                  core_rst,
@@ -82,6 +83,7 @@ module ctu_control
   ctu_ahb_slave u_ahb_slave (
     .clk             (hclk),
     .rst             (hrst),
+    .test_en         (test_en),
     .core_in_reset   (core_rst_in_hclk),
     .adc_in_reset    (adc_rst_in_hclk),
     .hsel            (hsel),
@@ -110,6 +112,7 @@ module ctu_control
   ctu_regfile u_regfile (
     .clk               (hclk),
     .rst               (hrst),
+    .test_en           (test_en),
     .core_in_reset     (core_rst_in_hclk),
     .adc_in_reset      (adc_rst_in_hclk),
     .write             (reg_write),
@@ -130,6 +133,7 @@ module ctu_control
   ctu_settings_adc u_settings_adc (
     .clk              (clk_adc),
     .rst              (adc_rst),
+    .test_en          (test_en),
     .hrst_in_adc      (hrst_in_adc),
     .apply_toggle     (adc_apply_toggle),
     .adc_applied_hold (adc_applied_hold),
@@ -144,6 +148,7 @@ module ctu_control
   ctu_adc_access u_adc_access (
     .clk            (clk_adc),
     .rst            (adc_rst),
+    .test_en        (test_en),
     .hrst_in_adc    (hrst_in_adc),
     .req_toggle     (adc_req_toggle),
     .access_channel (access_hold[36:34]),
@@ -158,6 +163,7 @@ module ctu_control
   ctu_settings_core u_settings_core (
     .clk               (clk_core),
     .rst               (core_rst),
+    .test_en           (test_en),
     .hrst_in_core      (hrst_in_core),
     .apply_toggle      (core_apply_toggle),
     .core_applied_hold (core_applied_hold),
@@ -180,6 +186,7 @@ module ctu_control
   ctu_core_access u_core_access (
     .clk            (clk_core),
     .rst            (core_rst),
+    .test_en        (test_en),
     .hrst_in_core   (hrst_in_core),
     .req_toggle     (core_req_toggle),
     .access_hold    (access_hold),

@@ -4,6 +4,7 @@ module ctu_core_access
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic              hrst_in_core,
 
   // Request from hclk
@@ -32,27 +33,66 @@ module ctu_core_access
 );
 
   // COUNTERS
+  // Each channel counter is written from its own gated block. The arrays stay
+  // whole, so that the flops keep their names from release 1.0.
+  // verilator lint_off MULTIDRIVEN
   logic [NUM_CH-1:0][15:0] drops;
   logic [NUM_CH-1:0][15:0] folds;
+  // verilator lint_on MULTIDRIVEN
   logic [31:0]             hits;
 
-  always_ff @(posedge clk) begin
+  for (genvar c = 0; c < NUM_CH; c++) begin : g_channel
+    logic drop_clk;
+    logic fold_clk;
+
+    ctu_clock_gate u_drop_gate (
+      .clk     (clk),
+      .en      (drop_pulse[c] && (drops[c] != 16'hFFFF)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (drop_clk)
+    );
+
+    ctu_clock_gate u_fold_gate (
+      .clk     (clk),
+      .en      (fold_pulse[c] && (folds[c] != 16'hFFFF)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (fold_clk)
+    );
+
+    always_ff @(posedge drop_clk) begin
+      if (rst) begin
+        drops[c] <= '0;
+      end else begin
+        drops[c] <= drops[c] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge fold_clk) begin
+      if (rst) begin
+        folds[c] <= '0;
+      end else begin
+        folds[c] <= folds[c] + 16'd1;
+      end
+    end
+  end
+
+  logic hit_clk;
+
+  ctu_clock_gate u_hit_gate (
+    .clk     (clk),
+    .en      (hit_pulse),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     if (rst) begin
-      drops <= '0;
-      folds <= '0;
       hits <= '0;
     end else begin
-      for (int channel = 0; channel < NUM_CH; channel++) begin
-        if (drop_pulse[channel] && (drops[channel] != 16'hFFFF)) begin
-          drops[channel] <= drops[channel] + 16'd1;
-        end
-        if (fold_pulse[channel] && (folds[channel] != 16'hFFFF)) begin
-          folds[channel] <= folds[channel] + 16'd1;
-        end
-      end
-      if (hit_pulse) begin
-        hits <= hits + 32'd1;
-      end
+      hits <= hits + 32'd1;
     end
   end
 
@@ -97,11 +137,20 @@ module ctu_core_access
   end
 
   logic [41:0] access_xcap;
+  logic        access_clk;
 
-  always_ff @(posedge clk) begin
+  ctu_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (request),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       access_xcap <= '0;
-    end else if (request) begin
+    end else begin
       access_xcap <= access_hold;
     end
   end
@@ -126,7 +175,6 @@ module ctu_core_access
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      core_read_hold <= '0;
       ref_req <= 1'b0;
     end else begin
       case (state)
@@ -136,11 +184,7 @@ module ctu_core_access
           end
         end
         DECODE: begin
-          if (!reference) begin
-            core_read_hold <= {1'b0, word[6] ? {16'h0000, channel_count} : hits};
-            state <= RESPOND;
-          end else if (refused) begin
-            core_read_hold <= {1'b1, 32'h0000_0000};
+          if (!reference || refused) begin
             state <= RESPOND;
           end else begin
             ref_req <= 1'b1;
@@ -150,7 +194,6 @@ module ctu_core_access
         REFERENCE: begin
           if (ref_done) begin
             ref_req <= 1'b0;
-            core_read_hold <= {1'b0, ref_rdata};
             state <= RESPOND;
           end
         end
@@ -158,6 +201,29 @@ module ctu_core_access
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ANSWER
+  logic read_clk;
+
+  ctu_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (((state == DECODE) && (!reference || refused)) || ((state == REFERENCE) && ref_done)),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      core_read_hold <= '0;
+    end else if (state == REFERENCE) begin
+      core_read_hold <= {1'b0, ref_rdata};
+    end else if (!reference) begin
+      core_read_hold <= {1'b0, word[6] ? {16'h0000, channel_count} : hits};
+    end else begin
+      core_read_hold <= {1'b1, 32'h0000_0000};
     end
   end
 

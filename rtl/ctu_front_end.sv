@@ -40,6 +40,12 @@ module ctu_front_end (
   // The clock runs on until the last ring write and record pulse have returned to 0.
   assign gate_en = en | en_work | write_q | rec_ready | rec_valid;
 
+  // The register groups below take their own gates from clk, each opened only
+  // where this gate is open, so that no gate stands behind another.
+  logic clock_on;
+
+  assign clock_on = gate_en || rst;
+
   ctu_clock_gate u_gate (
     .clk     (clk),
     .en      (gate_en),
@@ -67,15 +73,24 @@ module ctu_front_end (
   logic [11:0] margin_work;
   logic [11:0] rise_work;
   logic        open_next;
+  logic        settings_gclk;
 
-  always_ff @(posedge gclk) begin
+  ctu_clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (clock_on && !open_next),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (settings_gclk)
+  );
+
+  always_ff @(posedge settings_gclk) begin
     if (rst) begin
       en_work <= 1'b0;
       thr_work <= '0;
       shift_work <= '0;
       margin_work <= '0;
       rise_work <= '0;
-    end else if (!open_next) begin
+    end else begin
       en_work <= en;
       thr_work <= threshold;
       shift_work <= base_shift;
@@ -220,11 +235,21 @@ module ctu_front_end (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (found) begin
-      win_coarse <= write_tag;
-      win_epoch <= write_epoch;
-    end
+  // WINDOW STAMP
+
+  logic stamp_gclk;
+
+  ctu_clock_gate u_stamp_gate (
+    .clk     (clk),
+    .en      (clock_on && found),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (stamp_gclk)
+  );
+
+  always_ff @(posedge stamp_gclk) begin
+    win_coarse <= write_tag;
+    win_epoch <= write_epoch;
   end
 
   // BASELINE
@@ -232,6 +257,7 @@ module ctu_front_end (
   logic [13:0]        sum4;
   logic signed [20:0] base_diff;
   logic [19:0]        base_step;
+  logic               base_gclk;
 
   always_comb begin
     sum4 = 14'(sample[0]) + 14'(sample[1]) + 14'(sample[2]) + 14'(sample[3]);
@@ -239,10 +265,18 @@ module ctu_front_end (
     base_step = 20'(base_diff >>> shift_work);
   end
 
-  always_ff @(posedge gclk) begin
+  ctu_clock_gate u_base_gate (
+    .clk     (clk),
+    .en      (clock_on && en_work && (!acquired || (!win_open && above == 4'b0))),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (base_gclk)
+  );
+
+  always_ff @(posedge base_gclk) begin
     if (rst) begin
       base <= '0;
-    end else if (en_work && (!acquired || (!win_open && above == 4'b0))) begin
+    end else begin
       base <= base + base_step;
     end
   end
@@ -284,10 +318,18 @@ module ctu_front_end (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (win_open && win_last) begin
-      rec_data <= {win_epoch, old_pile, base_int, win_pos, win_coarse};
-    end
+  logic record_gclk;
+
+  ctu_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (clock_on && win_open && win_last),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (record_gclk)
+  );
+
+  always_ff @(posedge record_gclk) begin
+    rec_data <= {win_epoch, old_pile, base_int, win_pos, win_coarse};
   end
 
   assign rec_push = rec_valid & ~rec_full;

@@ -4,6 +4,7 @@ module ctu_regfile
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_en,
   input  logic                      core_in_reset,
   input  logic                      adc_in_reset,
 
@@ -37,8 +38,13 @@ module ctu_regfile
   logic [10:0]                 target;
   logic [3:0]                  weight_shift;
   logic [5:0]                  cf_position;
+
+  // Each tap and threshold is written from its own gated block. The arrays
+  // stay whole, so that the flops keep their names from release 1.0.
+  // verilator lint_off MULTIDRIVEN
   logic [15:0][TAP_W-1:0]      taps;
   logic [NUM_CH-1:0][11:0]     thresholds;
+  // verilator lint_on MULTIDRIVEN
 
   logic write_tap;
   logic write_threshold;
@@ -48,59 +54,142 @@ module ctu_regfile
   assign write_threshold = write && (write_word[9:5] == 5'h02) && (write_word[1:0] == 2'd0);
   assign apply_write = write && (write_word == 10'h002) && write_data[0];
 
-  always_ff @(posedge clk) begin
+  // Gates by word address
+  logic word1_clk;
+  logic word4_clk;
+  logic word5_clk;
+  logic word6_clk;
+  logic word7_clk;
+
+  ctu_clock_gate u_word1_gate (
+    .clk     (clk),
+    .en      (write && write_word == 10'h001),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (word1_clk)
+  );
+
+  ctu_clock_gate u_word4_gate (
+    .clk     (clk),
+    .en      (write && write_word == 10'h004),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (word4_clk)
+  );
+
+  ctu_clock_gate u_word5_gate (
+    .clk     (clk),
+    .en      (write && write_word == 10'h005),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (word5_clk)
+  );
+
+  ctu_clock_gate u_word6_gate (
+    .clk     (clk),
+    .en      (write && write_word == 10'h006),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (word6_clk)
+  );
+
+  ctu_clock_gate u_word7_gate (
+    .clk     (clk),
+    .en      (write && write_word == 10'h007),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (word7_clk)
+  );
+
+  always_ff @(posedge word1_clk) begin
     if (rst) begin
       channel_enable <= '0;
       learn_enable <= '0;
+    end else begin
+      channel_enable <= write_data[7:0];
+      learn_enable <= write_data[15:8];
+    end
+  end
+
+  always_ff @(posedge word4_clk) begin
+    if (rst) begin
       base_shift <= DEFAULT_BASE_SHIFT;
       pre_margin <= DEFAULT_PRE_MARGIN;
+    end else begin
+      base_shift <= write_data[3:0];
+      pre_margin <= write_data[27:16];
+    end
+  end
+
+  always_ff @(posedge word5_clk) begin
+    if (rst) begin
       rise_threshold <= DEFAULT_RISE_THR;
+    end else begin
+      rise_threshold <= write_data[11:0];
+    end
+  end
+
+  always_ff @(posedge word6_clk) begin
+    if (rst) begin
       amp_min <= DEFAULT_AMP_MIN;
       amp_max <= DEFAULT_AMP_MAX;
+    end else begin
+      amp_min <= write_data[11:0];
+      amp_max <= write_data[27:16];
+    end
+  end
+
+  always_ff @(posedge word7_clk) begin
+    if (rst) begin
       target <= DEFAULT_TARGET;
       weight_shift <= DEFAULT_WSHIFT;
       cf_position <= DEFAULT_CF_POS;
-    end else if (write) begin
-      case (write_word)
-        10'h001: begin
-          channel_enable <= write_data[7:0];
-          learn_enable <= write_data[15:8];
-        end
-        10'h004: begin
-          base_shift <= write_data[3:0];
-          pre_margin <= write_data[27:16];
-        end
-        10'h005: begin
-          rise_threshold <= write_data[11:0];
-        end
-        10'h006: begin
-          amp_min <= write_data[11:0];
-          amp_max <= write_data[27:16];
-        end
-        10'h007: begin
-          target <= write_data[10:0];
-          weight_shift <= write_data[19:16];
-          cf_position <= write_data[29:24];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      target <= write_data[10:0];
+      weight_shift <= write_data[19:16];
+      cf_position <= write_data[29:24];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taps <= DEFAULT_TAPS;
-    end else if (write_tap) begin
-      taps[write_word[3:0]] <= write_data[TAP_W-1:0];
+  // Taps
+  for (genvar t = 0; t < 16; t++) begin : g_tap
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_tap && write_word[3:0] == 4'(t)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        taps[t] <= DEFAULT_TAPS[TAP_W*t +: TAP_W];
+      end else begin
+        taps[t] <= write_data[TAP_W-1:0];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      thresholds <= {NUM_CH{DEFAULT_THRESHOLD}};
-    end else if (write_threshold) begin
-      thresholds[write_word[4:2]] <= write_data[11:0];
+  // Channel thresholds
+  for (genvar c = 0; c < NUM_CH; c++) begin : g_threshold
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_threshold && write_word[4:2] == 3'(c)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        thresholds[c] <= DEFAULT_THRESHOLD;
+      end else begin
+        thresholds[c] <= write_data[11:0];
+      end
     end
   end
 
@@ -135,12 +224,24 @@ module ctu_regfile
     staged_cfg[CFG_LEARN_EN_LSB +: 8] = learn_enable;
   end
 
-  always_ff @(posedge clk) begin
+  // This gate opens on applied_rst rather than rst, and stays shut for the
+  // first four cycles of an hclk reset.
+  logic hold_clk;
+
+  ctu_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (apply_write),
+    .rst     (applied_rst),
+    .test_en (test_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (applied_rst) begin
       core_applied_hold <= {DEFAULT_TAPS, DEFAULT_CFG, 8'h00};
       adc_applied_hold <= {DEFAULT_RISE_THR, DEFAULT_PRE_MARGIN, DEFAULT_BASE_SHIFT,
                            {NUM_CH{DEFAULT_THRESHOLD}}, 8'h00};
-    end else if (apply_write) begin
+    end else begin
       core_applied_hold <= {taps, staged_cfg, channel_enable};
       adc_applied_hold <= {rise_threshold, pre_margin, base_shift, thresholds, channel_enable};
     end

@@ -4,6 +4,7 @@ module ctu_settings_adc
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_en,
   input  logic                     hrst_in_adc,
   input  logic                     apply_toggle,
   input  logic [ADC_APPLIED_W-1:0] adc_applied_hold,
@@ -49,11 +50,20 @@ module ctu_settings_adc
 
   // SHADOWS
   logic [ADC_APPLIED_W-1:0] adc_settings_xcap;
+  logic                     shadow_clk;
 
-  always_ff @(posedge clk) begin
+  ctu_clock_gate u_shadow_gate (
+    .clk     (clk),
+    .en      (load && !hrst_in_adc),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       adc_settings_xcap <= DEFAULT_SETTINGS;
-    end else if (load && !hrst_in_adc) begin
+    end else begin
       adc_settings_xcap <= adc_applied_hold;
     end
   end

@@ -4,6 +4,7 @@ module ctu_settings_core
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_en,
   input  logic                      hrst_in_core,
   input  logic                      apply_toggle,
   input  logic [CORE_APPLIED_W-1:0] core_applied_hold,
@@ -57,12 +58,21 @@ module ctu_settings_core
   logic [NUM_CH-1:0]    enable_xcap;
   logic [SETTING_W-1:0] pending_xcap;
   logic                 pending_valid;
+  logic                 pending_clk;
 
-  always_ff @(posedge clk) begin
+  ctu_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
       enable_xcap <= '0;
       pending_xcap <= {DEFAULT_TAPS, DEFAULT_CFG};
-    end else if (load) begin
+    end else begin
       enable_xcap <= core_applied_hold[NUM_CH-1:0];
       pending_xcap <= core_applied_hold[CORE_APPLIED_W-1:NUM_CH];
     end
@@ -108,17 +118,39 @@ module ctu_settings_core
   // BANKS
   logic [SETTING_W-1:0] bank0;
   logic [SETTING_W-1:0] bank1;
+  logic                 bank0_clk;
+  logic                 bank1_clk;
 
-  always_ff @(posedge clk) begin
+  // A switch fills the bank that is not in use.
+  ctu_clock_gate u_bank0_gate (
+    .clk     (clk),
+    .en      (grant && switch_bank && cfg_bank),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (bank0_clk)
+  );
+
+  ctu_clock_gate u_bank1_gate (
+    .clk     (clk),
+    .en      (grant && switch_bank && !cfg_bank),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
     if (rst) begin
       bank0 <= {DEFAULT_TAPS, DEFAULT_CFG};
+    end else begin
+      bank0 <= pending_xcap;
+    end
+  end
+
+  always_ff @(posedge bank1_clk) begin
+    if (rst) begin
       bank1 <= {DEFAULT_TAPS, DEFAULT_CFG};
-    end else if (grant && switch_bank) begin
-      if (cfg_bank) begin
-        bank0 <= pending_xcap;
-      end else begin
-        bank1 <= pending_xcap;
-      end
+    end else begin
+      bank1 <= pending_xcap;
     end
   end
 

@@ -13,7 +13,11 @@ module ctu_trigger_fifo (
   output logic        empty
 );
 
-  logic [31:0] words [4];
+  // Each word is written from its own gated block. The array stays whole, so
+  // that the flops keep their names from release 1.0.
+  // verilator lint_off MULTIDRIVEN
+  logic [31:0] fifo_mem [4];
+  // verilator lint_on MULTIDRIVEN
   logic [2:0]  wptr;
   logic [2:0]  wptr_gray;
   logic [2:0]  wptr_gray_sync;
@@ -42,8 +46,7 @@ module ctu_trigger_fifo (
   // pointer that covers it has crossed. Their gates stay shut in reset, so a
   // word keeps what it held.
   for (genvar w = 0; w < 4; w++) begin : g_word
-    logic        gclk;
-    logic [31:0] fifo_mem;
+    logic gclk;
 
     ctu_clock_gate u_gate (
       .clk     (wclk),
@@ -54,16 +57,14 @@ module ctu_trigger_fifo (
     );
 
     always_ff @(posedge gclk) begin
-      fifo_mem <= wdata;
+      fifo_mem[w] <= wdata;
     end
-
-    assign words[w] = fifo_mem;
   end
 
   // READ SIDE
 
   assign empty = rptr_gray == wptr_gray_sync;
-  assign rdata = words[rptr[1:0]];
+  assign rdata = fifo_mem[rptr[1:0]];
   assign rptr_next = rptr + 3'd1;
 
   always_ff @(posedge rclk) begin

@@ -118,6 +118,7 @@ module parkes_ctu
     .clk_core         (clk_core),
     .clk_adc          (clk_adc),
     .hclk             (hclk),
+    .test_en          (scan_en),
     .core_rst         (core_rst),
     .adc_rst          (adc_rst),
     .hrst             (hrst),

@@ -71,7 +71,7 @@ reason = "in test mode the reset ports drive the reset networks through the bypa
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tfifo_*.g_word*.fifo_mem*"]
+from = ["u_tfifo_*.fifo_mem*"]
 reason = "trigger FIFO words, read only behind the synchronized Gray write pointer"
 
 [[crossing]]
