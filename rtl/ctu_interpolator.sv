@@ -62,21 +62,51 @@ module ctu_interpolator (
 
   // The data path has no reset. Every sample is loaded by the three aligned
   // words before the first issue, and the points are taken only with pts_valid.
+  // Each group of samples is written on its own gated clock, which the lint
+  // reports as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [12:0] xs [13];
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge gclk) begin
-    if (align_valid) begin
-      // aligned word 2 also carries x[12]
-      for (int i = 0; i < 13; i++) begin
-        if (align_index == 2'(i >> 2) || (i == 12 && align_index == 2'd2)) begin
-          xs[i] <= $signed(align_x[13*(i == 12 ? 4 : i % 4) +: 13]);
+  // The operand gates are clocked by gclk, whose enable covers theirs, so the
+  // operands share the clock subtree of the products. With gates on clk the
+  // equivalence checker ran out of time on the product sign bits.
+  for (genvar q = 0; q < 3; q++) begin : g_quad
+    logic quad_gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (gclk),
+      .en      (align_valid ? align_index == 2'(q) : issue),
+      .rst     (1'b0),
+      .test_en (test_en),
+      .gclk    (quad_gclk)
+    );
+
+    always_ff @(posedge quad_gclk) begin
+      for (int i = 4*q; i < 4*q + 4; i++) begin
+        if (align_valid) begin
+          xs[i] <= $signed(align_x[13*(i % 4) +: 13]);
+        end else begin
+          xs[i] <= xs[i+1];
         end
       end
-    end else if (issue) begin
-      for (int i = 0; i < 12; i++) begin
-        xs[i] <= xs[i+1];
-      end
     end
+  end
+
+  // The last sample never shifts and comes with aligned word 2. Index 3, which
+  // the fetch never sends, also loads it.
+  logic last_gclk;
+
+  ctu_clock_gate u_last_gate (
+    .clk     (gclk),
+    .en      (align_valid && (align_index == 2'd2 || align_index == 2'd3)),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk) begin
+    xs[12] <= $signed(align_x[52 +: 13]);
   end
 
   // TAPS
@@ -84,11 +114,18 @@ module ctu_interpolator (
   // The event's taps are registered while the window is aligned, which keeps the
   // bank select and its fanout out of the product stage.
   logic [159:0] tap_q;
+  logic         tap_gclk;
 
-  always_ff @(posedge gclk) begin
-    if (align_valid && align_index == 2'd0) begin
-      tap_q <= bank ? taps1 : taps0;
-    end
+  ctu_clock_gate u_tap_gate (
+    .clk     (gclk),
+    .en      (align_valid && align_index == 2'd0),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (tap_gclk)
+  );
+
+  always_ff @(posedge tap_gclk) begin
+    tap_q <= bank ? taps1 : taps0;
   end
 
   // PRODUCTS

@@ -225,18 +225,19 @@ module ctu_regfile
   end
 
   // This gate opens on applied_rst rather than rst, and stays shut for the
-  // first four cycles of an hclk reset.
-  logic hold_clk;
+  // first four cycles of an hclk reset. Its name must not match the crossing
+  // constraints on *_hold* registers, which would end the clock at its pin.
+  logic applied_clk;
 
-  ctu_clock_gate u_hold_gate (
+  ctu_clock_gate u_applied_gate (
     .clk     (clk),
     .en      (apply_write),
     .rst     (applied_rst),
     .test_en (test_en),
-    .gclk    (hold_clk)
+    .gclk    (applied_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge applied_clk) begin
     if (applied_rst) begin
       core_applied_hold <= {DEFAULT_TAPS, DEFAULT_CFG, 8'h00};
       adc_applied_hold <= {DEFAULT_RISE_THR, DEFAULT_PRE_MARGIN, DEFAULT_BASE_SHIFT,

@@ -2,6 +2,7 @@
 module ctu_window_fetch (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
   input  logic [15:0]  coarse_now,
   input  logic         epoch_now,
   input  logic         pick,
@@ -63,10 +64,18 @@ module ctu_window_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      ev_rec <= pick_rec;
-    end
+  logic record_gclk;
+
+  ctu_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (pick),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (record_gclk)
+  );
+
+  always_ff @(posedge record_gclk) begin
+    ev_rec <= pick_rec;
   end
 
   assign grant = grant_q;
@@ -115,17 +124,33 @@ module ctu_window_fetch (
   logic [7:0] ren_q;
   logic [6:0] raddr_q;
 
-  always_ff @(posedge clk) begin
+  logic ren_gclk;
+
+  ctu_clock_gate u_ren_gate (
+    .clk     (clk),
+    .en      (pick || (active && phase == 3'd3)),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (ren_gclk)
+  );
+
+  always_ff @(posedge ren_gclk) begin
     if (rst) begin
       ren_q <= '0;
-      raddr_q <= '0;
     end else if (pick) begin
       ren_q <= 8'(1) << pick_ch;
+    end else begin
+      ren_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raddr_q <= '0;
+    end else if (pick) begin
       raddr_q <= pick_rec[6:0];
     end else if (active && phase <= 3'd2) begin
       raddr_q <= raddr_q + 7'd1;
-    end else if (active && phase == 3'd3) begin
-      ren_q <= '0;
     end
   end
 
@@ -162,13 +187,21 @@ module ctu_window_fetch (
 
   assign centre_load = active & (phase >= 3'd2) & (phase <= 3'd5);
 
+  logic centre_gclk;
+
+  ctu_clock_gate u_centre_gate (
+    .clk     (clk),
+    .en      (centre_load),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (centre_gclk)
+  );
+
   // The centre register is read only from phase 3 on, and prev_q only from
   // phase 4, each after its load for the current window.
-  always_ff @(posedge clk) begin
-    if (centre_load) begin
-      centre_q <= pair_q[ev_ch[2:1]];
-      prev_q <= centre_q[47:0];
-    end
+  always_ff @(posedge centre_gclk) begin
+    centre_q <= pair_q[ev_ch[2:1]];
+    prev_q <= centre_q[47:0];
   end
 
   // AGE AND TAG CHECKS
@@ -187,7 +220,6 @@ module ctu_window_fetch (
     if (rst) begin
       age_bad <= 1'b0;
       tags_ok <= 1'b0;
-      exp_tag <= '0;
     end else begin
       if (active && phase == 3'd0) begin
         age_bad <= ((coarse_now - ev_coarse) > AGE_LIMIT) | (ev_epoch != epoch_now);
@@ -198,12 +230,26 @@ module ctu_window_fetch (
       end else if (tag_check) begin
         tags_ok <= tags_ok & tag_match;
       end
+    end
+  end
 
-      if (active && phase == 3'd2) begin
-        exp_tag <= ev_coarse;
-      end else if (tag_check) begin
-        exp_tag <= exp_tag + 16'd1;
-      end
+  logic tag_gclk;
+
+  ctu_clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      ((active && phase == 3'd2) || tag_check),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (tag_gclk)
+  );
+
+  always_ff @(posedge tag_gclk) begin
+    if (rst) begin
+      exp_tag <= '0;
+    end else if (active && phase == 3'd2) begin
+      exp_tag <= ev_coarse;
+    end else begin
+      exp_tag <= exp_tag + 16'd1;
     end
   end
 

@@ -113,6 +113,7 @@ module ctu_window_path (
   ctu_window_fetch u_fetch (
     .clk           (clk),
     .rst           (rst),
+    .test_en       (test_en),
     .coarse_now    (coarse_now),
     .epoch_now     (epoch_now),
     .pick          (pick),
