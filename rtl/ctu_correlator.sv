@@ -34,6 +34,8 @@ module ctu_correlator (
 
   logic gclk;
   logic ring_clk;
+  logic slot_clk;
+  logic previous_clk;
   logic active;
   logic issue;
   logic ring_load;
@@ -61,16 +63,21 @@ module ctu_correlator (
 
   // ISSUE CONTROL
 
-  logic [SLOT_W-1:0] slot;
-  logic [8:0]        base;          // first product of the slot
-  logic [9:0]        top;
-  logic [4:0]        need_word;
-  logic              last_slot;
+  logic [SLOT_W-1:0]  slot;
+  logic [8:LOW_ZEROS] base;          // first product of the slot, without its zero low bits
+  logic [8:0]         base_full;
+  logic [8:0]         next_base;
+  logic [9:0]         top;
+  logic [4:0]         need_word;
+  logic               last_slot;
+
+  assign base_full = 9'(base) << LOW_ZEROS;
+  assign next_base = base_full + 9'(LANES);
 
   // Lag 0 reads the reference in order, so a slot waits only for the words
   // it reads. Later lags need all 16.
-  assign top = 10'(base) + 10'(LANES - 1);
-  assign need_word = (base < 9'd32 && top < 10'd31) ? 5'(top >> 1) : 5'd15;
+  assign top = 10'(base_full) + 10'(LANES - 1);
+  assign need_word = (base_full < 9'd32 && top < 10'd31) ? 5'(top >> 1) : 5'd15;
   assign issue = active && ref_words > need_word;
   assign last_slot = slot == SLOT_W'(SLOTS - 1);
   assign ring_load = issue && slot == '0;
@@ -79,23 +86,35 @@ module ctu_correlator (
   always_ff @(posedge gclk) begin
     if (rst) begin
       active <= 1'b0;
-      slot <= '0;
-      base <= '0;
       window_done <= 1'b0;
     end else begin
       window_done <= issue && last_slot;
       if (start) begin
         active <= 1'b1;
-      end else if (issue) begin
-        if (last_slot) begin
-          active <= 1'b0;
-          slot <= '0;
-          base <= '0;
-        end else begin
-          slot <= slot + SLOT_W'(1);
-          base <= base + 9'(LANES);
-        end
+      end else if (issue && last_slot) begin
+        active <= 1'b0;
       end
+    end
+  end
+
+  ctu_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (issue && !start),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (rst) begin
+      slot <= '0;
+      base <= '0;
+    end else if (last_slot) begin
+      slot <= '0;
+      base <= '0;
+    end else begin
+      slot <= slot + SLOT_W'(1);
+      base <= next_base[8:LOW_ZEROS];
     end
   end
 
@@ -106,7 +125,7 @@ module ctu_correlator (
   logic [4:0]         ref_base;
   logic signed [11:0] op_ref [LANES];
 
-  assign ref_base = base[4:0] & ~5'((1 << LOW_ZEROS) - 1);
+  assign ref_base = base_full[4:0];
 
   // The operands, the point ring and the sums below carry no reset. They are
   // read only under x_valid and the valid bits that follow it, after the
@@ -123,14 +142,18 @@ module ctu_correlator (
   logic [4:0]         inject_lane;
   logic               inject;
   logic [11:0]        tail [9];
-  logic [8:0]         x_base;
+  logic [8:LOW_ZEROS] x_base;
+  logic [8:0]         x_base_full;
   logic               x_inject;
-  logic [4:0]         x_inject_lane;
+  logic [4:LOW_ZEROS] x_inject_lane;
+  logic [4:0]         x_inject_lane_full;
   logic [11:0]        x_inject_point;
 
-  assign next_lag = base[8:5] + 4'(base[4:0] != 5'd0);
-  assign inject_lane = 5'd0 - base[4:0];
+  assign next_lag = base_full[8:5] + 4'(base_full[4:0] != 5'd0);
+  assign inject_lane = 5'd0 - base_full[4:0];
   assign inject = next_lag <= 4'd8 && inject_lane < 5'(LANES);
+  assign x_base_full = 9'(x_base) << LOW_ZEROS;
+  assign x_inject_lane_full = 5'(x_inject_lane) << LOW_ZEROS;
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
@@ -148,7 +171,7 @@ module ctu_correlator (
       x_valid <= issue;
       x_base <= base;
       x_inject <= issue && inject;
-      x_inject_lane <= inject_lane;
+      x_inject_lane <= inject_lane[4:LOW_ZEROS];
     end
   end
 
@@ -169,7 +192,7 @@ module ctu_correlator (
       for (int q = 0; q < RING; q++) begin
         // Only lanes at multiples of 1 << LOW_ZEROS ever meet the start of a lag.
         if (q >= RING - LANES && ((q - (RING - LANES)) % (1 << LOW_ZEROS)) == 0
-            && x_inject && x_inject_lane == 5'(q - (RING - LANES))) begin
+            && x_inject && x_inject_lane_full == 5'(q - (RING - LANES))) begin
           ring[q] <= $signed(x_inject_point);
         end else begin
           ring[q] <= ring[(q + LANES) % RING];
@@ -185,27 +208,24 @@ module ctu_correlator (
   logic signed [18:0] m_low [LANES];
   logic signed [17:0] m_high [LANES];
   logic [LANES-1:0]   m_first;      // lanes in the lag of the slot base
-  logic [LANES-1:0]   m_second;     // lanes past the lag boundary
   logic               m_emit;
   logic [3:0]         m_lag;
   logic [5:0]         x_boundary;
 
-  assign x_boundary = 6'd32 - {1'b0, x_base[4:0]};
+  assign x_boundary = 6'd32 - {1'b0, x_base_full[4:0]};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       m_valid <= 1'b0;
       m_first <= '0;
-      m_second <= '0;
       m_emit <= 1'b0;
       m_lag <= '0;
     end else begin
       m_valid <= x_valid;
       m_emit <= x_boundary <= 6'(LANES);
-      m_lag <= x_base[8:5];
+      m_lag <= x_base_full[8:5];
       for (int j = 0; j < LANES; j++) begin
-        m_first[j] <= WHOLE_SLOTS || (6'(j) < x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS));
-        m_second[j] <= 6'(j) >= x_boundary && 10'(x_base) + 10'(j) < 10'(PRODUCTS);
+        m_first[j] <= WHOLE_SLOTS || (6'(j) < x_boundary && 10'(x_base_full) + 10'(j) < 10'(PRODUCTS));
       end
     end
   end
@@ -222,25 +242,17 @@ module ctu_correlator (
   localparam int PAIRS = (LANES + 1) / 2;
 
   logic signed [24:0] t_first [PAIRS];
-  logic signed [24:0] t_second [PAIRS];
   logic signed [24:0] first_pair [PAIRS];
-  logic signed [24:0] second_pair [PAIRS];
   logic               t_emit;
   logic [3:0]         t_lag;
 
   always_comb begin
     for (int i = 0; i < PAIRS; i++) begin
       first_pair[i] = '0;
-      second_pair[i] = '0;
       for (int j = 2 * i; j < 2 * i + 2 && j < LANES; j++) begin
         first_pair[i] = first_pair[i]
                       + (m_first[j] ? 25'($signed({m_high[j], 6'b000000})) : 25'sd0)
                       + (m_first[j] ? 25'(m_low[j]) : 25'sd0);
-        if (STRADDLE) begin
-          second_pair[i] = second_pair[i]
-                         + (m_second[j] ? 25'($signed({m_high[j], 6'b000000})) : 25'sd0)
-                         + (m_second[j] ? 25'(m_low[j]) : 25'sd0);
-        end
       end
     end
   end
@@ -260,14 +272,12 @@ module ctu_correlator (
   always_ff @(posedge gclk) begin
     for (int i = 0; i < PAIRS; i++) begin
       t_first[i] <= first_pair[i];
-      t_second[i] <= second_pair[i];
     end
   end
 
   // GROUP SUMS
 
   logic signed [27:0] first_sum;
-  logic signed [27:0] second_sum;
   logic signed [27:0] a_first;
   logic signed [27:0] a_second;
   logic               a_emit;
@@ -275,12 +285,8 @@ module ctu_correlator (
 
   always_comb begin
     first_sum = '0;
-    second_sum = '0;
     for (int i = 0; i < PAIRS; i++) begin
       first_sum = first_sum + 28'(t_first[i]);
-      if (STRADDLE) begin
-        second_sum = second_sum + 28'(t_second[i]);
-      end
     end
   end
 
@@ -298,13 +304,64 @@ module ctu_correlator (
 
   always_ff @(posedge gclk) begin
     a_first <= first_sum;
-    a_second <= second_sum;
+  end
+
+  // SECOND LAG
+
+  // Only a slot that straddles a lag boundary has products past it. With a
+  // lane count that divides 32 none does, and the path is not built.
+  if (WHOLE_SLOTS) begin : g_one_lag
+    assign a_second = '0;
+  end else begin : g_two_lags
+    logic [LANES-1:0]   m_second;     // lanes past the lag boundary
+    logic signed [24:0] second_pair [PAIRS];
+    logic signed [24:0] t_second [PAIRS];
+    logic signed [27:0] second_sum;
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        m_second <= '0;
+      end else begin
+        for (int j = 0; j < LANES; j++) begin
+          m_second[j] <= 6'(j) >= x_boundary && 10'(x_base_full) + 10'(j) < 10'(PRODUCTS);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < PAIRS; i++) begin
+        second_pair[i] = '0;
+        for (int j = 2 * i; j < 2 * i + 2 && j < LANES; j++) begin
+          second_pair[i] = second_pair[i]
+                         + (m_second[j] ? 25'($signed({m_high[j], 6'b000000})) : 25'sd0)
+                         + (m_second[j] ? 25'(m_low[j]) : 25'sd0);
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int i = 0; i < PAIRS; i++) begin
+        t_second[i] <= second_pair[i];
+      end
+    end
+
+    always_comb begin
+      second_sum = '0;
+      for (int i = 0; i < PAIRS; i++) begin
+        second_sum = second_sum + 28'(t_second[i]);
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      a_second <= second_sum;
+    end
   end
 
   // LAG ACCUMULATE
 
   // One add a clock. At a lag boundary the finished lag leaves through
-  // c_value and the lanes past the boundary open the next one.
+  // c_value and the lanes past the boundary open the next one. The add
+  // closes the clock, so the accumulator keeps its hold multiplexer.
   logic signed [31:0] accumulator;
   logic signed [31:0] lag_sum;
   logic signed [31:0] c_value;
@@ -335,9 +392,26 @@ module ctu_correlator (
   logic signed [31:0] previous;
   logic               plus_wait;
 
-  always_ff @(posedge gclk) begin
+  ctu_clock_gate u_previous_gate (
+    .clk     (clk),
+    .en      (c_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (rst) begin
       previous <= '0;
+    end else begin
+      previous <= c_value;
+    end
+  end
+
+  // The peak registers load on the compare of c_value, which settles late in
+  // the clock, so they keep their hold multiplexers.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
       plus_wait <= 1'b0;
       peak_lag <= '0;
       peak_minus <= '0;
@@ -347,7 +421,6 @@ module ctu_correlator (
     end else begin
       peak_valid <= c_valid && c_lag == 4'd8;
       if (c_valid) begin
-        previous <= c_value;
         if (c_lag == 4'd0 || c_value > $signed(peak_value)) begin
           peak_value <= c_value;
           peak_lag <= c_lag;

@@ -55,10 +55,14 @@ module ctu_engine
   logic [1:0]  slot_used;
   logic [2:0]  slot_ch [2];
   logic [1:0]  slot_bank;
+  logic [1:0]  slot_pileup;
+  // Each slot of these loads behind a gate of its own and keeps its register
+  // names, which the linter reports as several drivers.
+  // verilator lint_off MULTIDRIVEN
   logic [15:0] slot_coarse [2];
   logic [1:0]  slot_offset [2];
-  logic [1:0]  slot_pileup;
   logic [15:0] slot_gain [2];
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]  slot_gain_done;
   logic        window_done;
   logic        run_slot;
@@ -91,10 +95,20 @@ module ctu_engine
 
   // The time fields of a slot carry no reset, and neither does its gain below.
   // Both are loaded for its event before window_done reads them.
-  always_ff @(posedge clk) begin
-    if (win_start) begin
-      slot_coarse[assign_slot] <= win_coarse;
-      slot_offset[assign_slot] <= win_offset;
+  for (genvar s = 0; s < 2; s++) begin : g_slot_time
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (win_start && assign_slot == 1'(s)),
+      .rst     (1'b0),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      slot_coarse[s] <= win_coarse;
+      slot_offset[s] <= win_offset;
     end
   end
 
@@ -204,9 +218,19 @@ module ctu_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!gain_go && gain_done) begin
-      slot_gain[gain_slot] <= gain_saturate ? 16'hFFFF : gain_quotient;
+  for (genvar s = 0; s < 2; s++) begin : g_slot_gain
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!gain_go && gain_done && gain_slot == 1'(s)),
+      .rst     (1'b0),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      slot_gain[s] <= gain_saturate ? 16'hFFFF : gain_quotient;
     end
   end
 
@@ -302,7 +326,18 @@ module ctu_engine
                 && run_offset >= 7'sd0 && run_offset <= 7'sd8;
   assign run_cut = run_accept && run_learn[slot_ch[run_slot]];
 
-  always_ff @(posedge clk) begin
+  logic end_clk;
+  logic end_data_clk;
+
+  ctu_clock_gate u_end_gate (
+    .clk     (clk),
+    .en      (window_done),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
     if (rst) begin
       end_ch <= '0;
       end_bank <= 1'b0;
@@ -310,7 +345,7 @@ module ctu_engine
       end_update_offset <= '0;
       end_accept <= 1'b0;
       end_cut <= 1'b0;
-    end else if (window_done) begin
+    end else begin
       end_ch <= slot_ch[run_slot];
       end_bank <= run_bank;
       end_pileup <= slot_pileup[run_slot];
@@ -321,15 +356,22 @@ module ctu_engine
   end
 
   // The fit takes these at peak_valid and the write-back at update_go, both
-  // after window_done, so they carry no reset.
-  always_ff @(posedge clk) begin
-    if (window_done) begin
-      end_coarse <= slot_coarse[run_slot];
-      end_offset <= slot_offset[run_slot];
-      end_amp <= run_amp;
-      end_gain <= slot_gain[run_slot];
-      end_shift <= run_shift;
-    end
+  // after window_done, so they carry no reset. Their gate therefore stays
+  // shut in reset.
+  ctu_clock_gate u_end_data_gate (
+    .clk     (clk),
+    .en      (window_done),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (end_data_clk)
+  );
+
+  always_ff @(posedge end_data_clk) begin
+    end_coarse <= slot_coarse[run_slot];
+    end_offset <= slot_offset[run_slot];
+    end_amp <= run_amp;
+    end_gain <= slot_gain[run_slot];
+    end_shift <= run_shift;
   end
 
   // PEAK DECISION
@@ -428,6 +470,7 @@ module ctu_engine
   ctu_hit_output u_hit_output (
     .clk          (clk),
     .rst          (rst),
+    .test_en      (test_en),
     .record_valid (record_valid),
     .record       (record),
     .fifo_count   (fifo_count),

@@ -58,18 +58,26 @@ module ctu_fit (
   // The event fields, the operands and the time below carry no reset. Each
   // is read only in the step that its load opens (operand_valid, the divider
   // start, divide_done).
-  always_ff @(posedge gclk) begin
-    if (start) begin
-      event_coarse <= coarse;
-      event_offset <= offset;
-      event_amplitude <= amplitude;
-      event_channel <= channel;
-      event_accepted <= accepted;
-      event_pileup <= pileup;
-      event_edge <= edge_hit;
-      event_lag <= peak_lag;
-      event_peak <= peak_field;
-    end
+  logic event_clk;
+
+  ctu_clock_gate u_event_gate (
+    .clk     (clk),
+    .en      (start),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_coarse <= coarse;
+    event_offset <= offset;
+    event_amplitude <= amplitude;
+    event_channel <= channel;
+    event_accepted <= accepted;
+    event_pileup <= pileup;
+    event_edge <= edge_hit;
+    event_lag <= peak_lag;
+    event_peak <= peak_field;
   end
 
   // FIT OPERANDS
@@ -109,8 +117,10 @@ module ctu_fit (
   logic        den_zero;
   logic        fraction_zero;
   logic        divide_positive;
-  logic [25:0] lag_time;
+  logic [25:0] lag_time_full;
+  logic [25:6] lag_time;           // bits 5:0 are always zero
   logic signed [9:0] lag_fine;
+  logic        time_clk;
 
   assign den = {operand_half_den, 1'b0};
 
@@ -127,16 +137,23 @@ module ctu_fit (
   assign den_scaled = 16'(den >> den_shift);
   assign divide_start = operand_valid;
   assign lag_fine = 10'(signed'({1'b0, event_lag})) * 10'sd64 - 10'sd256;
+  assign lag_time_full = {event_coarse, event_offset, 8'd0} + 26'(lag_fine);
+
+  ctu_clock_gate u_time_gate (
+    .clk     (clk),
+    .en      (operand_valid),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (time_clk)
+  );
 
   // A peak is the first maximum, so den is positive and |num| <= den / 2 for
   // every event that reaches the divider with a neighbour on each side.
-  always_ff @(posedge gclk) begin
-    if (operand_valid) begin
-      den_zero <= operand_half_den <= 34'sd0;
-      fraction_zero <= event_edge;
-      divide_positive <= num_positive;
-      lag_time <= {event_coarse, event_offset, 8'd0} + 26'(lag_fine);
-    end
+  always_ff @(posedge time_clk) begin
+    den_zero <= operand_half_den <= 34'sd0;
+    fraction_zero <= event_edge;
+    divide_positive <= num_positive;
+    lag_time <= lag_time_full[25:6];
   end
 
   // DIVIDER
@@ -163,21 +180,34 @@ module ctu_fit (
   logic [5:0]        clamped;
   logic signed [6:0] fraction;
   logic [25:0]       hit_time;
+  logic              record_clk;
 
   assign clamped = (den_zero || fraction_zero) ? 6'd0 : (quotient > 6'd32 ? 6'd32 : quotient);
   assign fraction = divide_positive ? 7'(clamped) : -7'(clamped);
-  assign hit_time = lag_time + 26'(fraction);
+  assign hit_time = {lag_time, 6'd0} + 26'(fraction);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= 1'b0;
-      record <= '0;
     end else begin
       record_valid <= divide_done;
-      if (divide_done) begin
-        record <= {event_edge, event_pileup, event_accepted, event_channel, event_lag,
-                   event_peak, event_amplitude, hit_time};
-      end
+    end
+  end
+
+  ctu_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (divide_done),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (rst) begin
+      record <= '0;
+    end else begin
+      record <= {event_edge, event_pileup, event_accepted, event_channel, event_lag,
+                 event_peak, event_amplitude, hit_time};
     end
   end
 

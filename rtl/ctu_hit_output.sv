@@ -2,6 +2,7 @@
 module ctu_hit_output (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        record_valid,
   input  logic [63:0] record,
   output logic [6:0]  fifo_count,
@@ -62,6 +63,8 @@ module ctu_hit_output (
   logic        in_valid;
   logic [63:0] in_data;
   logic        out_free;
+  logic        skid_clk;
+  logic        data_clk;
 
   assign in_valid = read_pending || bypass;
   assign in_data = read_pending ? hitram_rdata : record;
@@ -69,25 +72,46 @@ module ctu_hit_output (
 
   // An arriving record always finds the skid empty, so the skid data can
   // load from the input whenever it is empty, whatever hit_ready does.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
-    end
+  ctu_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (!skid_valid),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_valid <= 1'b0;
-      hit_data <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (out_free) begin
         hit_valid <= skid_valid || in_valid;
-        hit_data <= skid_valid ? skid_data : in_data;
         skid_valid <= 1'b0;
       end else if (in_valid) begin
         skid_valid <= 1'b1;
       end
+    end
+  end
+
+  // The late hit_ready reaches this enable through out_free alone.
+  ctu_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (out_free),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      hit_data <= '0;
+    end else begin
+      hit_data <= skid_valid ? skid_data : in_data;
     end
   end
 

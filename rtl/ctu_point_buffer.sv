@@ -93,7 +93,11 @@ module ctu_point_buffer (
   logic               max_slot;
   logic               max_first;
   logic               max_last;
-  logic signed [11:0] amp [2];
+  // verilator lint_off MULTIDRIVEN
+  logic signed [11:0] amp [2];      // each slot behind its own gate
+  // verilator lint_on MULTIDRIVEN
+  logic               pair_clk;
+  logic               max_clk;
 
   always_comb begin
     for (int ph = 0; ph < 4; ph++) begin
@@ -103,47 +107,92 @@ module ctu_point_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_max[0] <= '0;
-      pair_max[1] <= '0;
       pair_valid <= 1'b0;
-      pair_slot <= 1'b0;
-      pair_first <= 1'b0;
-      pair_last <= 1'b0;
-      beat_max <= '0;
       max_valid <= 1'b0;
-      max_slot <= 1'b0;
-      max_first <= 1'b0;
-      max_last <= 1'b0;
-      amp[0] <= '0;
-      amp[1] <= '0;
       measured <= '0;
     end else begin
       pair_valid <= beat_take;
-      if (beat_take) begin
-        pair_max[0] <= beat_point[1] > beat_point[0] ? beat_point[1] : beat_point[0];
-        pair_max[1] <= beat_point[3] > beat_point[2] ? beat_point[3] : beat_point[2];
-        pair_slot <= fill_slot;
-        pair_first <= beat_count == 4'd0;
-        pair_last <= last_beat;
-      end
       max_valid <= pair_valid;
-      if (pair_valid) begin
-        beat_max <= pair_max[1] > pair_max[0] ? pair_max[1] : pair_max[0];
-        max_slot <= pair_slot;
-        max_first <= pair_first;
-        max_last <= pair_last;
-      end
       for (int s = 0; s < 2; s++) begin
         if (max_valid && max_slot == 1'(s)) begin
-          if (max_first || beat_max > amp[s]) begin
-            amp[s] <= beat_max;
-          end
           if (max_last) begin
             measured[s] <= 1'b1;
           end
         end else if (release_valid && release_slot == 1'(s)) begin
           measured[s] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Pair maxima
+
+  ctu_clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (beat_take),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (rst) begin
+      pair_max[0] <= '0;
+      pair_max[1] <= '0;
+      pair_slot <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+    end else begin
+      pair_max[0] <= beat_point[1] > beat_point[0] ? beat_point[1] : beat_point[0];
+      pair_max[1] <= beat_point[3] > beat_point[2] ? beat_point[3] : beat_point[2];
+      pair_slot <= fill_slot;
+      pair_first <= beat_count == 4'd0;
+      pair_last <= last_beat;
+    end
+  end
+
+  // Beat maximum
+
+  ctu_clock_gate u_max_gate (
+    .clk     (clk),
+    .en      (pair_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (max_clk)
+  );
+
+  always_ff @(posedge max_clk) begin
+    if (rst) begin
+      beat_max <= '0;
+      max_slot <= 1'b0;
+      max_first <= 1'b0;
+      max_last <= 1'b0;
+    end else begin
+      beat_max <= pair_max[1] > pair_max[0] ? pair_max[1] : pair_max[0];
+      max_slot <= pair_slot;
+      max_first <= pair_first;
+      max_last <= pair_last;
+    end
+  end
+
+  // Slot amplitudes
+
+  for (genvar s = 0; s < 2; s++) begin : g_amp
+    logic gclk;
+
+    ctu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (max_valid && max_slot == 1'(s) && (max_first || beat_max > amp[s])),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        amp[s] <= '0;
+      end else begin
+        amp[s] <= beat_max;
       end
     end
   end

@@ -179,10 +179,18 @@ module ctu_reference (
   end
 
   // The read data is taken only with ref_done, in the clock after its load.
-  always_ff @(posedge clk) begin
-    if (rd_ahb) begin
-      ref_rdata <= rd_half ? refram_rdata[63:32] : refram_rdata[31:0];
-    end
+  logic rdata_clk;
+
+  ctu_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (rd_ahb),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    ref_rdata <= rd_half ? refram_rdata[63:32] : refram_rdata[31:0];
   end
 
   // REFERENCE STORES
@@ -244,6 +252,9 @@ module ctu_reference (
 
   // WRITE-BACK SEQUENCE
 
+  logic step_clk;
+  logic factor_clk;
+
   assign wb_read = wb_active && !wb_stall;
 
   always_ff @(posedge clk) begin
@@ -252,8 +263,6 @@ module ctu_reference (
       hold_slot_q <= 1'b0;
       wb_active <= 1'b0;
       wb_slot <= 1'b0;
-      wb_word <= '0;
-      wb_index <= '0;
       wb_channel <= '0;
     end else begin
       if (hold_valid) begin
@@ -270,12 +279,8 @@ module ctu_reference (
       if (update_go) begin
         wb_active <= 1'b1;
         wb_slot <= hold_slot_q;
-        wb_word <= '0;
-        wb_index <= 6'(update_offset);
         wb_channel <= update_channel;
       end else if (wb_read) begin
-        wb_word <= wb_word + 4'd1;
-        wb_index <= wb_index + 6'd2;
         if (wb_word == 4'd15) begin
           wb_active <= 1'b0;
         end
@@ -283,11 +288,40 @@ module ctu_reference (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_go) begin
-      wb_gain <= update_gain;
-      wb_shift <= update_shift;
+  // Word and point index
+  ctu_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (update_go || wb_read),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      wb_word <= '0;
+      wb_index <= '0;
+    end else if (update_go) begin
+      wb_word <= '0;
+      wb_index <= 6'(update_offset);
+    end else begin
+      wb_word <= wb_word + 4'd1;
+      wb_index <= wb_index + 6'd2;
     end
+  end
+
+  // Gain and weight of the event
+  ctu_clock_gate u_factor_gate (
+    .clk     (clk),
+    .en      (update_go),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    wb_gain <= update_gain;
+    wb_shift <= update_shift;
   end
 
   // UPDATE PIPELINE
