@@ -330,6 +330,95 @@ Crossings
      - reset state of the other domains
      - two-flop synchronizer
 
+Area recovery
+-------------
+
+Release 1.0 synthesized to 53,543 cells and 9,005.9 um2 of standard cells
+with flops at their scan size (runs/r10_area.rst). Release 1.1 takes out the
+area that serves no function and keeps every output bit-exact and
+cycle-exact to 1.0: the same ports, records, register map, reset behaviour,
+lanes, macros and clocks. The items below are ordered by their estimated
+saving at scan size. An estimate counts 0.117 um2 for a hold multiplexer a
+bit and 0.262 um2 for a clock gate; "measured" is the area report of the
+synthesized netlist before and after the item, in which any change of the RTL
+also moves the mapping of unchanged units by about 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - kind
+     - estimate
+     - measured
+   * - clock gates for the settings, register access and AHB registers (2,104 of 2,132 flops held through a multiplexer)
+     - RTL
+     - 220 um2
+     - 195 um2
+   * - clock gates in the engine, and no second-lag path at 8 lanes (136 constant flops and their adders)
+     - RTL
+     - 120 um2
+     - 73 um2
+   * - clock gates for the trigger FIFO words (1,120 flops, the write decode included)
+     - RTL
+     - 115 um2
+     - 159 um2
+   * - clock gates in the front ends (110 of 122 holding flops a channel)
+     - RTL
+     - 94 um2
+     - 72 um2
+   * - mapping at the longest search of the synthesis
+     - flow
+     - 70 um2
+     - 70 um2
+   * - clock gates in the window fetch and interpolator (480 holding flops)
+     - RTL
+     - 56 um2
+     - 45 um2
+   * - cell downsizing with the slack left after closure, on the routed database
+     - flow
+     - none on the die; some placed area
+     - see the run records
+   * - fewer hold buffers by the schedule
+     - flow
+     - none on the die; 1.0 placed 1,727 (1.4%)
+     - see the run records
+
+Effects of the gates:
+
+- Critical paths. A gate takes the hold multiplexer out of the D path of its
+  registers. Its enable now ends at the gate, which sits earlier in the clock
+  tree, so it has less time. We left ungated every register whose enable the
+  synthesis estimate shows late (the correlator's lag accumulate, the
+  divider step, the coarse time copy), and no gated enable is among the
+  worst paths of that estimate.
+- Latency and interval. Unchanged, since the function is cycle-exact. The
+  bench measures both (latency and workload runs).
+- Clock trees. The netlist holds 245 gates against 87 in 1.0. In the
+  interpolator the new gates stand behind the interpolator's own gate, which
+  adds one level to 329 flops there. The tree builder balances gated
+  branches against free ones, and the trees stay within the insertion and
+  skew limits (doc/clocking.rst).
+- Hold. A gated branch reaches its registers through the gate's delay, which
+  the tree balances. Hold buffers are read from the layout against the 8%
+  budget.
+- Scan. Every gate takes scan_en on its test enable, so shift clocks every
+  flop. The chains and their ends are unchanged.
+
+Items that we did not take:
+
+- A reference store of only the correlator's 12 bits (about 470 um2). The
+  fold would read the old point from the macro at write-back, so an AHB write
+  between the prefetch and the write-back would survive the fold, unlike 1.0.
+- A single reference store slot (about 375 um2). The next correlation would
+  wait for the previous event's write-back, about 52 cycles an event, against
+  the limit of 40.
+- The old point carried through the write-back pipeline (256 flops, about
+  93 um2). Reading it from the held store four cycles later would hold back a
+  refill of that word, and we have no proof that no event sees the
+  difference.
+- An interpolator with fewer multipliers, run over more cycles. The hits
+  would come later, which changes the timing at the hit link.
+
 Floorplan
 ---------
 
