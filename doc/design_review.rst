@@ -228,3 +228,65 @@ changed.
        must be dropped and never granted), and the same run and
        ``test=workload`` with the synchronizer delay option of the bench
        build
+
+Review of the area recovery
+---------------------------
+
+The plan of release 1.1 (clock gates in place of hold multiplexers, the
+second-lag path only where the lane count needs it, a new outline) was
+reviewed by one reviewer who had no part in it and got only the requirements
+and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The plan did not say that a gate opens in reset. A staged threshold
+       written to 0x123 sits behind a gate opened only by its write strobe.
+       If that gate stayed shut through ``hresetn``, the register would keep
+       0x123 and the next apply would send it on, where 1.0 returns the
+       default.
+     - serious
+     - The plan now states the rule: the gate wrapper opens while its reset
+       input is high, every gate gets the reset of the registers it feeds,
+       gates of registers without reset get none, and a parent gate covers
+       its children. Every gate instance of the RTL was read against the
+       reset of its registers, and none differs.
+     - equivalence against the 1.0 RTL (resets free), and the reset bench
+       (``reset:alone``, ``reset:minimum``, ``reset:sweep``,
+       ``reset:writeback``)
+   * - A2
+     - The synthesis estimate times an enable with ideal clocks, so an enable
+       that ends at a gate early in the tree looks better than it is.
+     - moderate
+     - The plan says so. The gating checks are timed with the built trees at
+       sign-off.
+     - sign-off slack check, gating items, both modes, SS and FF
+   * - A3
+     - The latency and workload runs check limits, not equality with 1.0, so
+       a hit one cycle later would pass them.
+     - moderate
+     - Cycle-exactness rests on the equivalence check against the 1.0 RTL,
+       with gates taken as enables and every input free.
+     - ``make equiv-release`` and ``make equiv-release-units``
+   * - A4
+     - The plan still named the 1.0 freeze and said that the outline absorbs
+       later changes, while 1.1 changes both.
+     - moderate
+     - The 1.1 freeze is declared in the README and the plan, and the outline
+       is derived anew from the frozen netlist in the floorplan section, with
+       its own goal in the sign-off configuration below the locked limit.
+     - ``goals`` of the release run, the floorplan check of CI
+   * - A5
+     - The outline rule did not say how whole rows and sites are rounded, so
+       it did not reproduce the 1.0 table (3,004 sites against 3,006).
+     - minor
+     - The plan states the order (die height first, rows up, then the width
+       at 1.25:1, sites up) and scripts/outline.py computes it.
+     - scripts/outline.py on the frozen netlist

@@ -385,14 +385,23 @@ also moves the mapping of unchanged units by about 1%.
 
 Effects of the gates:
 
+- Reset. The gate wrapper opens the gate while its ``rst`` input is high,
+  without a register stage, so a synchronous reset reaches every register
+  behind it at the first edge, as in 1.0. A gate gets the same reset as the
+  registers it feeds. A gate whose registers have no reset gets none, and
+  its enable holds the condition "not in reset" where 1.0 did. A gate that
+  stands behind another is opened only where its parent is open, and the
+  parent's enable covers every load of the registers behind the child.
 - Critical paths. A gate takes the hold multiplexer out of the D path of its
   registers. Its enable now ends at the gate, which sits earlier in the clock
-  tree, so it has less time. We left ungated every register whose enable the
-  synthesis estimate shows late (the correlator's lag accumulate, the
-  divider step, the coarse time copy), and no gated enable is among the
-  worst paths of that estimate.
-- Latency and interval. Unchanged, since the function is cycle-exact. The
-  bench measures both (latency and workload runs).
+  tree than its registers, so it has less time than the estimate of the
+  synthesis shows with ideal clocks. We left ungated every register whose
+  enable that estimate shows late (the correlator's lag accumulate, the
+  divider step, the coarse time copy). The gating checks are timed with the
+  built trees at sign-off, in both modes at every corner.
+- Latency and interval. Unchanged, since the function is cycle-exact to 1.0.
+  The equivalence check against the 1.0 RTL shows it, with every gate taken
+  as the enable of its registers and every input, resets included, free.
 - Clock trees. The netlist holds 245 gates against 87 in 1.0. In the
   interpolator the new gates stand behind the interpolator's own gate, which
   adds one level to 329 flops there. The tree builder balances gated
