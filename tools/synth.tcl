@@ -3,8 +3,29 @@ source flow/settings.tcl
 set out_dir $::env(SYNTH_DIR)
 set netlist $::env(SYNTH_NETLIST)
 set rtl_files $::env(RTL_FILES)
-set sdc_file $::env(SDC_FUNC)
 file mkdir $out_dir
+
+# A module synthesized on its own for a comparison needs no constraints, and
+# the modules in SYNTH_BOXES stay black boxes named by their parameters.
+set top $design
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
+set sdc_file {}
+if {[info exists ::env(SDC_FUNC)]} {
+  set sdc_file $::env(SDC_FUNC)
+}
+set box_options {}
+if {[info exists ::env(SYNTH_BOXES)]} {
+  foreach box $::env(SYNTH_BOXES) {
+    if {$box ne $top} {
+      lappend box_options -blackbox $box
+    }
+  }
+}
+if {$box_options ne {}} {
+  lappend box_options -boxes_by_parameters
+}
 
 set_thread_count $::env(THREADS)
 
@@ -25,7 +46,7 @@ foreach lef $cell_lefs {
 }
 
 # DESIGN
-read_rtl -top $design {*}$rtl_files
+read_rtl -top $top {*}$box_options {*}$rtl_files
 
 # Registers stay as written, equal and constant ones included, so that the
 # register-by-register comparison with the RTL can pair every flop.
@@ -39,7 +60,9 @@ link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc_file
+if {$sdc_file ne {}} {
+  read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # BUILD
 # The longest search of the mapper: on this netlist 70 um2 less than the

@@ -1,5 +1,6 @@
 # SYNTHESIS
-# tools/synth.tcl reads SYNTH_DIR, SYNTH_NETLIST, RTL_FILES, SDC_FUNC and THREADS.
+# tools/synth.tcl reads SYNTH_DIR, SYNTH_NETLIST, RTL_FILES, SDC_FUNC and THREADS,
+# and SYNTH_TOP and SYNTH_BOXES where a module is synthesized on its own.
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
@@ -50,4 +51,49 @@ define check_release_equivalence
 	@cd "$$(realpath $(EQUIV_DIR))"; status=0; \
 	  eqcheck --config job.yaml > verdict.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" verdict.log || true; exit $$status
+endef
+
+# Each module of $(1) synthesized on its own and compared with the release's
+# RTL files $(2) at the same top, the modules of $(3) kept as boxes on both
+# sides. The test inputs $(4) are held at 0 where the release module has them
+# and tied low on copies of the netlist and its stages where it has not; the
+# checker drops a stage whose ports differ from the reference's.
+RELEASE_UNITS_DIR = $(BUILD)/release_units
+
+define check_release_units
+	@failed=0; \
+	for unit in $(1); do \
+	  dir=$(RELEASE_UNITS_DIR)/$$unit; \
+	  rm -rf $$dir && mkdir -p $$dir/equiv/in; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  log=; \
+	  SYNTH_TOP=$$unit SYNTH_BOXES="$(3)" SYNTH_DIR=$$dir/synth SYNTH_NETLIST=$$dir/synth/net.v \
+	    RTL_FILES="$(RTL_FILES)" SDC_FUNC= THREADS=$(THREADS) $(SYNTHESIZE) > $$dir/synth.log 2>&1 || status=$$?; \
+	  synthesized=$$(date +%s); \
+	  if [ $$status -ne 0 ]; then \
+	    verdict="synthesis failed"; \
+	    log=$$dir/synth.log; \
+	  elif ! { EQUIV_DIR=$$dir/equiv EQUIV_TOP=$$unit EQUIV_BOXES="$(3)" EQUIV_HELD="$(4)" RTL_FILES="$(2)" CLOCKS= \
+	      THREADS=$(THREADS) gatesyn tools/equiv.tcl > $$dir/equiv/reference.log 2>&1 \
+	    && cp -r $$dir/synth/stages $$dir/equiv/in/stages \
+	    && python3 scripts/tie_inputs.py $$dir/synth/net.v --out $$dir/equiv/in --top $$unit \
+	      --reference $$dir/equiv/in/ref.v $(addprefix --port ,$(4)) > $$dir/equiv/tied.log 2>&1 \
+	    && python3 scripts/tie_inputs.py $$dir/synth/stages/*.v --out $$dir/equiv/in/stages --top $$unit \
+	      --reference $$dir/equiv/in/ref.v $(addprefix --port ,$(4)) >> $$dir/equiv/tied.log 2>&1; }; then \
+	    status=1; \
+	    verdict="no comparison"; \
+	    log=$$dir/equiv; \
+	  else \
+	    sed -i 's/^control_rule: off$$/control_rule: off\nclock_gates: as_enables/' $$dir/equiv/job.yaml; \
+	    (cd "$$(realpath $$dir/equiv)" && eqcheck --config job.yaml > verdict.log 2>&1) || status=$$?; \
+	    verdict=$$(sed -n 's/.*Verdict: \([^:]*\).*/\1/p' $$dir/equiv/verdict.log); \
+	    verdict="$${verdict:-no verdict (exit $$status)}"; \
+	    if [ $$status -ne 0 ]; then log=$$dir/equiv/verdict.log; fi; \
+	  fi; \
+	  end=$$(date +%s); \
+	  echo "release unit $$unit: $$verdict; synthesis $$((synthesized - start)) s, check $$((end - synthesized)) s$${log:+; see $$log}"; \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
 endef
