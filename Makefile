@@ -192,7 +192,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release area-report early flowcheck picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check \
   clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
 all: place
@@ -256,6 +256,22 @@ equiv-release: $(SYNTH_NETLIST)
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
 	$(call check_release_equivalence,$<,$(RELEASE_RTL))
+
+# The same comparison module by module, for each module whose file changed
+# since the release. Modules that did not change stay boxes on both sides,
+# compared at their pins, but for the clock gate wrapper, which stays open
+# because only a library gate in sight can be taken for an enable.
+RELEASE_OPEN ?= ctu_clock_gate
+RELEASE_UNITS ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) changed)
+RELEASE_KEPT ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) kept $(addprefix --open ,$(RELEASE_OPEN)))
+RELEASE_FILES = $(addprefix $(RELEASE_RTL)/,$(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) files))
+# A module's test_en is scan_en at the top, which every comparison holds at 0.
+TEST_INPUTS := scan_en test_en
+
+equiv-release-units:
+	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS))
 
 early: $(BUILD)/4_place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $<
