@@ -193,6 +193,7 @@ foreach group [lsort [array names group_gates]] {
     lappend ys $y
   }
   set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set group_centre($group) $centre
   lassign [lindex $group_gates($group) 0] pin_name offset clock iterm
   set needed [expr {$mean($clock) + $offset - $gate_delay_guess}]
   set tap [choose_tap $taps($clock) $needed $centre]
@@ -241,6 +242,27 @@ foreach group [lsort [array names group_gates]] {
   replace_cell $branch $choice
   set_dont_touch $branch
   puts [format "cts: %-32s branch %s, worst gate %.1f ps off" $group $choice $choice_error]
+
+  # A branch whose strongest cell still leaves the gates near the clock slew
+  # limit, as one from the west root to the east ring pair, gets a repeater
+  # at its group.
+  set slew 0.0
+  foreach entry $group_gates($group) {
+    set iterm [lindex $entry 3]
+    set gate_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $gate_pin slew_max_rise])}]
+  }
+  if {$slew > $branch_slew_limit} {
+    lassign $group_centre($group) x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    unset_dont_touch $branch
+    set repeater [insert_buffer -buffer_cell $repeater_cell -net [get_nets $group] \
+      -location $location -buffer_name ${group}_repeater -net_name ${group}_repeater]
+    set_dont_touch $branch
+    set_dont_touch $repeater
+    estimate_parasitics -placement
+    puts [format "cts: %-32s repeater at the group, edge %.1f ps before" $group $slew]
+  }
 }
 
 for {set round 1} {$round <= $schedule_rounds} {incr round} {

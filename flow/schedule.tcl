@@ -50,7 +50,7 @@ proc scheduled_pins {schedule} {
 # given kind, or none where it is empty, as on extracted wires. Returns the
 # worst error in ps.
 proc trim_schedule {schedule tolerance parasitics} {
-  global delay_buffers macro_gate_cells
+  global delay_buffers delay_stages macro_gate_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set entries [scheduled_pins $schedule]
@@ -89,23 +89,29 @@ proc trim_schedule {schedule tolerance parasitics} {
       set error $choice_error
     }
 
-    set inserted 0
-    if {$error > 0.3 * $tolerance && [llength $buffers] == 0} {
-      unset_dont_touch $gate
-      set gate_pin [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
-      set box [[$block findInst [get_full_name $gate]] getBBox]
-      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-      set buffers [insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins $gate_pin \
-        -location $location -buffer_name [get_full_name $gate]_delay \
-        -net_name [get_full_name $gate]_delay]
-      set_dont_touch $gate
-      if {$parasitics ne ""} {
-        estimate_parasitics -$parasitics
+    # Up to two delay buffers in front of the gate, each sized to the best
+    # fit. The second one serves a pin that is still early behind the
+    # slowest first buffer.
+    for {set stage 0} {$stage < $delay_stages} {incr stage} {
+      set inserted 0
+      if {$error > 0.3 * $tolerance && [llength $buffers] == $stage} {
+        unset_dont_touch $gate
+        set gate_pin [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
+        set box [[$block findInst [get_full_name $gate]] getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        lappend buffers [insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins $gate_pin \
+          -location $location -buffer_name [get_full_name $gate]_delay \
+          -net_name [get_full_name $gate]_delay]
+        set_dont_touch $gate
+        if {$parasitics ne ""} {
+          estimate_parasitics -$parasitics
+        }
+        set inserted 1
       }
-      set inserted 1
-    }
-    if {abs($error) > 0.3 * $tolerance && [llength $buffers] > 0} {
-      set buffer [lindex $buffers end]
+      if {abs($error) <= 0.3 * $tolerance || [llength $buffers] <= $stage} {
+        break
+      }
+      set buffer [lindex $buffers $stage]
       unset_dont_touch $buffer
       set choice [expr {$inserted ? "" : [get_property $buffer ref_name]}]
       set choice_error $error
@@ -124,11 +130,11 @@ proc trim_schedule {schedule tolerance parasitics} {
         if {$parasitics ne ""} {
           estimate_parasitics -$parasitics
         }
-      } else {
-        replace_cell $buffer $choice
-        set_dont_touch $buffer
-        set error $choice_error
+        break
       }
+      replace_cell $buffer $choice
+      set_dont_touch $buffer
+      set error $choice_error
     }
     set worst [expr {max($worst, abs($error))}]
   }
