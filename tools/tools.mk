@@ -57,7 +57,8 @@ endef
 # RTL files $(2) at the same top, the modules of $(3) kept as boxes on both
 # sides. The test inputs $(4) are held at 0 where the release module has them
 # and tied low on copies of the netlist and its stages where it has not; the
-# checker drops a stage whose ports differ from the reference's.
+# checker drops a stage whose ports differ from the reference's. The modules
+# of $(5) are compared from two cycles of their reset rst on.
 RELEASE_UNITS_DIR = $(BUILD)/release_units
 
 define check_release_units
@@ -86,6 +87,7 @@ define check_release_units
 	    log=$$dir/equiv; \
 	  else \
 	    sed -i 's/^control_rule: off$$/control_rule: off\nclock_gates: as_enables/' $$dir/equiv/job.yaml; \
+	    case " $(5) " in *" $$unit "*) printf 'reset: {rst: 1}\nreset_cycles: 2\n' >> $$dir/equiv/job.yaml;; esac; \
 	    (cd "$$(realpath $$dir/equiv)" && eqcheck --config job.yaml > verdict.log 2>&1) || status=$$?; \
 	    verdict=$$(sed -n 's/.*Verdict: \([^:]*\).*/\1/p' $$dir/equiv/verdict.log); \
 	    verdict="$${verdict:-no verdict (exit $$status)}"; \
