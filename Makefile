@@ -262,6 +262,10 @@ equiv-release: $(SYNTH_NETLIST)
 # compared at their pins, but for the clock gate wrapper, which stays open
 # because only a library gate in sight can be taken for an enable.
 RELEASE_OPEN ?= ctu_clock_gate
+# The 1.0 RTL of these units held registers that are constant from reset on
+# (the fit's low time bits, the second-lag path), which 1.1 no longer builds,
+# so their comparison starts from two cycles of reset.
+RELEASE_FROM_RESET ?= ctu_engine ctu_fit
 RELEASE_UNITS ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) changed)
 RELEASE_KEPT ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) kept $(addprefix --open ,$(RELEASE_OPEN)))
 RELEASE_FILES = $(addprefix $(RELEASE_RTL)/,$(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) files))
@@ -271,7 +275,7 @@ TEST_INPUTS := scan_en test_en
 equiv-release-units:
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS))
+	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET))
 
 early: $(BUILD)/4_place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $<
