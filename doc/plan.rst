@@ -431,42 +431,57 @@ Items that we did not take:
 Floorplan
 ---------
 
-The die is a rectangle of 1.25:1 with the long side south, sized at RTL
-freeze from the frozen netlist at 56% starting utilization (standard cells,
-taps and macros over the core). Since then the outline is a design input,
-set as fixed numbers in the flow settings, and a later change that adds cells
-is absorbed inside it.
+The die is a rectangle of 1.25:1 with the long side south, sized at the RTL
+freeze of release 1.1 from the frozen netlist at 56% starting utilization
+(standard cells, taps and macros over the core). From there on the outline is
+a design input, set as fixed numbers in the flow settings, and a later change
+that adds cells is absorbed inside it. scripts/outline.py computes it: the
+core needed is (cells + macros) / (0.56 - tap share), the die height then
+follows from the margins and the 1.25:1 die, the core height is rounded up
+to whole rows, and the core width, from 1.25 times the die height, up to
+whole sites.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - release 1.0
+     - release 1.1
    * - standard cells of the frozen netlist, flops at their scan size
      - 8,880.9 um2
+     - 8,287.7 um2
    * - register files, ten
      - 2,762.1 um2
+     - 2,762.1 um2
    * - taps, one a tap distance along each row and one at each row end
-     - about 0.4% of the core (1,002 cells)
+     - about 0.4% of the core (2,974 cells)
+     - about 0.4% of the core (2,846 cells)
    * - core, whole sites (54 nm) and rows (270 nm)
      - 162.324 x 129.330 um, 20,993 um2
+     - 158.166 x 126.090 um, 19,943 um2
    * - utilization at the floorplan, with taps
      - 55.87%
+     - 55.82%
    * - margin from die edge to core
+     - 1.08 um on each side
      - 1.08 um on each side
    * - die
      - 164.484 x 131.490 um, 21,628 um2, 1.251:1
+     - 160.326 x 128.250 um, 20,562 um2, 1.250:1
 
-The core area is (cells + macros) / (0.56 - tap share), rounded to whole rows
-and sites. The specification's limit on the die is 21,650 um2.
+The specification's limit on the die is 21,650 um2, and the sign-off
+configuration holds release 1.1 to its own outline of 20,562 um2. The 1.1
+netlist has 6.5% less standard-cell area at scan size than the netlist frozen
+for 1.0 and 8.0% less than release 1.0's own (9,005.9 um2, 53,543 cells).
+The goal of 20,200 um2 would need about 8,105 um2, 10% below release 1.0;
+what limits it is in runs/r11_outline.rst.
 
-The requirements estimate about 48,000 cells. At the planned 8 MAC lanes the
-block synthesizes to about 52,000 cells (51,929 at freeze). About 12,700 of
-them are registers, mostly in the two reference stores, the window buffers,
-the trigger FIFOs and the settings banks, which do not scale with the lanes,
-and a sweep of 6 to 12 lanes found no lane count measurably nearer the
-estimate (runs/r01_lanes.rst). The planned size is therefore corrected to
-about 52,000 cells at 8 lanes.
+The requirements estimate about 48,000 cells. At the planned 8 MAC lanes
+release 1.1 synthesizes to 44,513 cells (12,751 registers), below that
+estimate, where release 1.0 had 53,543 after the hold multiplexers of every
+loaded register and a constant second-lag path. A sweep of 6 to 12 lanes on
+the 1.0 RTL found no lane count measurably nearer the estimate
+(runs/r01_lanes.rst).
 
 - The front ends occupy a band along the south edge, directly above their ADC
   pins, with the ADC capture registers at the pins. Channel c's 48 pins sit

@@ -34,10 +34,11 @@ foreach macro $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze from the frozen netlist, at the planned
-# starting utilization and aspect. A later change is absorbed inside it.
-set die_width 164.484                 ;# um, long side south
-set die_height 131.490
+# The outline is fixed at the RTL freeze of release 1.1 from the frozen
+# netlist, at the planned starting utilization and aspect (scripts/outline.py
+# derives it). A later change is absorbed inside it.
+set die_width 160.326                 ;# um, long side south
+set die_height 128.250
 set core_margin 1.08                  ;# die edge to core, whole rows and sites
 set core_utilization 0.56             ;# cells, taps and macros over the core at the start
 set die_aspect 1.25                   ;# width over height

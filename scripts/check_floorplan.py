@@ -18,9 +18,10 @@ SETTINGS = [
 ]
 TOP_LAYER = 7
 
-# Outline fixed at RTL freeze, in um: die, and core as lower left and upper right.
-DIE = (0.0, 0.0, 164.484, 131.490)
-CORE = (1.08, 1.08, 163.404, 130.410)
+# Outline of release 1.1, fixed at its RTL freeze, in um: die, and core as
+# lower left and upper right.
+DIE = (0.0, 0.0, 160.326, 128.250)
+CORE = (1.08, 1.08, 159.246, 127.170)
 
 
 def read_settings():

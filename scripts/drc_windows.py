@@ -51,7 +51,7 @@ def window_centre(path, pitch_x, pitch_y):
 def main():
     parser = argparse.ArgumentParser(description="Windows of the die that sign-off DRC runs covered.")
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
-    parser.add_argument("--die", nargs=2, type=float, default=(164.484, 131.490))
+    parser.add_argument("--die", nargs=2, type=float, default=(160.326, 128.250))
     parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
     arguments = parser.parse_args()
 

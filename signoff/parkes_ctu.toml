@@ -109,3 +109,10 @@ files = ["tb/parkes_ctu_tb.sv"]
 inc = ["tb"]
 defines = ["CTU_SYNC_JITTER"]
 plusargs = ["+test=adc_sync +seed=1", "+test=adc_sync +seed=2", "+test=adc_sync +seed=3", "+test=workload +seed=4"]
+
+# OUTLINE OF RELEASE 1.1
+# 160.326 x 128.250 um: 56% starting utilization of the netlist frozen for
+# release 1.1 at 1.25:1, below the locked bar of release 1.0.
+[[goal]]
+figure = "die_area_um2"
+max = 20562
