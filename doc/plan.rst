@@ -6,8 +6,8 @@ times it against a learned pulse shape to a 3.9 ps LSB. The chip carries four
 of these units for 32 channels. The unit is one flat block, ``parkes_ctu``, in
 ASAP7 with ten register-file macros, closed at 1.0 GHz on the core clock at SS
 (0.63 V, 100 C). This note is the specification. Ports, registers and record
-formats are in the interface note (doc/interface.rst). The RTL is frozen at
-commit e8dfb57.
+formats are in the interface note (doc/interface.rst). The RTL of release 1.1 is
+frozen at commit 2955f1b (release 1.0 at e8dfb57).
 
 Clocks, modes and resets
 ------------------------
