@@ -177,9 +177,11 @@ liberty-budgets: $(BUILD)/views/done
 	@python3 scripts/liberty_budgets.py $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
 	  --limits signoff/$(TOP).limits.toml --sdc $(BUILD)/views/$(TOP)_func.sdc
 
-# Outline, pins, supplies and obstructions of the LEF against the final DEF.
+# Outline, pins, supplies and obstructions of the LEF against the final DEF,
+# and the outline against the one fixed in the settings.
+OUTLINE = $(shell echo 'source flow/settings.tcl; puts "$$die_width $$die_height"' | tclsh)
 lef-check: $(BUILD)/views/done $(BUILD)/6_final.def
-	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline 164.484 131.490
+	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline $(OUTLINE)
 
 # Sign-off reads a stage as DEF, and the equivalence check as Verilog, where
 # the stage itself leaves only its database.
