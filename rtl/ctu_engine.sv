@@ -56,12 +56,13 @@ module ctu_engine
   logic [2:0]  slot_ch [2];
   logic [1:0]  slot_bank;
   logic [1:0]  slot_pileup;
-  // Each slot of these loads behind a gate of its own and keeps its register
-  // names, which the linter reports as several drivers.
+  // Each slot of these loads behind a gate of its own, which the linter
+  // reports as several drivers. The arrays are packed, so that they stay
+  // registers and not memories with a write port a slot.
   // verilator lint_off MULTIDRIVEN
-  logic [15:0] slot_coarse [2];
-  logic [1:0]  slot_offset [2];
-  logic [15:0] slot_gain [2];
+  logic [1:0][15:0] slot_coarse;
+  logic [1:0][1:0]  slot_offset;
+  logic [1:0][15:0] slot_gain;
   // verilator lint_on MULTIDRIVEN
   logic [1:0]  slot_gain_done;
   logic        window_done;

@@ -63,9 +63,11 @@ module ctu_interpolator (
   // The data path has no reset. Every sample is loaded by the three aligned
   // words before the first issue, and the points are taken only with pts_valid.
   // Each group of samples is written on its own gated clock, which the lint
-  // reports as multiple drivers.
+  // reports as multiple drivers. The array is packed, so that it stays
+  // registers and not a memory with a write port a group, and every read
+  // takes it as signed.
   /* verilator lint_off MULTIDRIVEN */
-  logic signed [12:0] xs [13];
+  logic [12:0][12:0]  xs;
   /* verilator lint_on MULTIDRIVEN */
 
   // The operand gates are clocked by gclk, whose enable covers theirs, so the
@@ -144,8 +146,8 @@ module ctu_interpolator (
       hi_sum[ph] = '0;
       for (int t = 0; t < 4; t++) begin
         tap = tap_q[10*(4*ph+t) +: 10];
-        lo_sum[ph] = lo_sum[ph] + xs[t] * $signed({1'b0, tap[4:0]});
-        hi_sum[ph] = hi_sum[ph] + xs[t] * $signed(tap[9:5]);
+        lo_sum[ph] = lo_sum[ph] + $signed(xs[t]) * $signed({1'b0, tap[4:0]});
+        hi_sum[ph] = hi_sum[ph] + $signed(xs[t]) * $signed(tap[9:5]);
       end
     end
   end

@@ -94,7 +94,7 @@ module ctu_point_buffer (
   logic               max_first;
   logic               max_last;
   // verilator lint_off MULTIDRIVEN
-  logic signed [11:0] amp [2];      // each slot behind its own gate
+  logic [1:0][11:0]   amp;          // packed, each slot behind its own gate
   // verilator lint_on MULTIDRIVEN
   logic               pair_clk;
   logic               max_clk;
@@ -182,7 +182,7 @@ module ctu_point_buffer (
 
     ctu_clock_gate u_gate (
       .clk     (clk),
-      .en      (max_valid && max_slot == 1'(s) && (max_first || beat_max > amp[s])),
+      .en      (max_valid && max_slot == 1'(s) && (max_first || beat_max > $signed(amp[s]))),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (gclk)

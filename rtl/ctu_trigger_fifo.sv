@@ -13,10 +13,11 @@ module ctu_trigger_fifo (
   output logic        empty
 );
 
-  // Each word is written from its own gated block. The array stays whole, so
-  // that the flops keep their names from release 1.0.
+  // Each word is written from its own gated block. The array is packed, so
+  // that it stays a set of registers and not a memory with one write port a
+  // word.
   // verilator lint_off MULTIDRIVEN
-  logic [31:0] fifo_mem [4];
+  logic [3:0][31:0] fifo_mem;
   // verilator lint_on MULTIDRIVEN
   logic [2:0]  wptr;
   logic [2:0]  wptr_gray;
