@@ -47,7 +47,33 @@ if {$given != $scan_chains} {
 # RESET STATE
 # The reset ports are held asserted and the test pins low. A flop whose D
 # settles is tied to that value, and the next flops settle behind it, until no
-# more do. The clock gates are open in reset, so every flop takes its D.
+# more do. Only a flop whose clock gates are all open in reset takes its D
+# there. A gate of registers without reset stays shut in reset, so its flops
+# keep what they held.
+proc clock_open_in_reset {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return 1
+    }
+    set cell [get_cells -of_objects $driver]
+    set library_cell [get_property $cell liberty_cell]
+    if {[get_property $library_cell is_clock_gate]} {
+      set enable [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/ENA]]
+      set test [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]]
+      if {$enable ne "1" && $test ne "1"} {
+        return 0
+      }
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      return 1
+    }
+  }
+}
+
 foreach {port value} $scan_reset_ports {
   set_case_analysis $value [get_ports $port]
 }
@@ -58,7 +84,7 @@ while {1} {
   set left {}
   foreach inst $unsettled {
     set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
-    if {$value in {0 1}} {
+    if {$value in {0 1} && [clock_open_in_reset $inst]} {
       set reset_value($inst) $value
       lappend settled $inst
     } else {
@@ -199,11 +225,53 @@ proc chain_wire {index} {
 }
 
 # A synchronizer's first stage may not end a chain, or scan_out would come
-# straight from the crossing.
+# straight from the crossing. Nor may a flop behind a clock gate: after the
+# reset ends, an enable that a four-state simulation cannot resolve makes the
+# gated clock, and so scan_out, unknown, as it did for u_ahb_slave.access_hold.
+proc behind_gate {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set library_cell [get_property [get_cells -of_objects $driver] liberty_cell]
+    if {[get_property $library_cell is_clock_gate]} {
+      return 1
+    }
+    if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} {
+      return 0
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+}
+
+# The last flop must also keep its reset value once the reset ends and the
+# block is idle, so it must hold itself (its own output feeds its D, as with
+# a load condition or a count). A flop that loads every cycle takes unknown
+# data after the reset, as u_points.view_anchor did.
+array set holds {}
+proc holds_itself {inst} {
+  global holds
+  set name [$inst getName]
+  if {![info exists holds($name)]} {
+    set clock_pin [get_full_name [sta::find_pin "$name/CLK"]]
+    set holds($name) 0
+    foreach start [get_fanin -to [sta::find_pin "$name/D"] -startpoints_only -flat] {
+      if {[get_full_name $start] eq $clock_pin} {
+        set holds($name) 1
+        break
+      }
+    }
+  }
+  return $holds($name)
+}
+
 proc can_end {inst} {
   global reset_value scan_first_stage
   expr {[info exists reset_value($inst)] && $reset_value($inst) == 0
-    && ![string match *$scan_first_stage* [$inst getName]]}
+    && ![string match *$scan_first_stage* [$inst getName]] && ![behind_gate $inst]
+    && [holds_itself $inst]}
 }
 
 set indices [lsort -integer [array names chain_order]]
