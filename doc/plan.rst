@@ -7,7 +7,7 @@ of these units for 32 channels. The unit is one flat block, ``parkes_ctu``, in
 ASAP7 with ten register-file macros, closed at 1.0 GHz on the core clock at SS
 (0.63 V, 100 C). This note is the specification. Ports, registers and record
 formats are in the interface note (doc/interface.rst). The RTL of release 1.1 is
-frozen at commit 2955f1b (release 1.0 at e8dfb57).
+frozen at commit 172cec5 (release 1.0 at e8dfb57).
 
 Clocks, modes and resets
 ------------------------
@@ -377,11 +377,11 @@ also moves the mapping of unchanged units by about 1%.
    * - cell downsizing with the slack left after closure, on the routed database
      - flow
      - none on the die; some placed area
-     - see the run records
+     - not taken in 1.1
    * - fewer hold buffers by the schedule
      - flow
      - none on the die; 1.0 placed 1,727 (1.4%)
-     - see the run records
+     - not taken; 1.1 places more (runs/r12_layout.rst)
 
 Effects of the gates:
 
@@ -449,7 +449,7 @@ whole sites.
      - release 1.1
    * - standard cells of the frozen netlist, flops at their scan size
      - 8,880.9 um2
-     - 8,287.7 um2
+     - 8,280.8 um2
    * - register files, ten
      - 2,762.1 um2
      - 2,762.1 um2
@@ -461,7 +461,7 @@ whole sites.
      - 158.166 x 126.090 um, 19,943 um2
    * - utilization at the floorplan, with taps
      - 55.87%
-     - 55.82%
+     - 55.77%
    * - margin from die edge to core
      - 1.08 um on each side
      - 1.08 um on each side
@@ -471,13 +471,13 @@ whole sites.
 
 The specification's limit on the die is 21,650 um2, and the sign-off
 configuration holds release 1.1 to its own outline of 20,562 um2. The 1.1
-netlist has 6.5% less standard-cell area at scan size than the netlist frozen
-for 1.0 and 8.0% less than release 1.0's own (9,005.9 um2, 53,543 cells).
+netlist has 6.8% less standard-cell area at scan size than the netlist frozen
+for 1.0 and 8.1% less than release 1.0's own (9,005.9 um2, 53,543 cells).
 The goal of 20,200 um2 would need about 8,105 um2, 10% below release 1.0;
 what limits it is in runs/r11_outline.rst.
 
 The requirements estimate about 48,000 cells. At the planned 8 MAC lanes
-release 1.1 synthesizes to 44,513 cells (12,751 registers), below that
+release 1.1 synthesizes to 44,378 cells (12,751 registers), below that
 estimate, where release 1.0 had 53,543 after the hold multiplexers of every
 loaded register and a constant second-lag path. A sweep of 6 to 12 lanes on
 the 1.0 RTL found no lane count measurably nearer the estimate

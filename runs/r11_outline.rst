@@ -40,6 +40,11 @@ synthesized netlist.
      - 44,503
      - 8,287.7
      - 160.326 x 128.250 (20,562 um2)
+   * - arrays of several gated blocks packed (the frozen netlist)
+     - 172cec5
+     - 44,368
+     - 8,280.8
+     - 160.326 x 128.250 (20,562 um2)
 
 Attempts:
 
@@ -69,7 +74,7 @@ late), and were left out. The die of release 1.1 is therefore 160.326 x
 128.250 um = 20,562 um2, 4.9% below release 1.0's 21,628, and stands in
 signoff/pending against the 20,200 goal.
 
-The outline: scripts/outline.py on the frozen netlist gives 8,287.7 um2 of
+The outline: scripts/outline.py on the frozen netlist gives 8,280.8 um2 of
 cells and 2,762.1 um2 of register files, a core of 158.166 x 126.090 um
 (2,929 sites, 467 rows, 19,943 um2) and the die of 160.326 x 128.250 um at
 1.2501:1. The floorplan put 2,846 taps and read 55.82% utilization with taps
