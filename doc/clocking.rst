@@ -15,13 +15,21 @@ Tree structure
   clock wire, which is about 2.7 times as resistive. Trunk nets, those that
   reach no register or register-file pin, are routed on M5 and M6. Leaf nets
   use the signal layers.
-- The 87 clock gates of the RTL come as ICGx1 RVT cells. We upsize every one
-  to ICGx3 LVT before the tree is built, because the small gate alone took
-  about 55 ps at SS and set the insertion delay of every gated branch. The
-  tree builder then balances the gated branches against the free ones.
+- The RTL puts its register groups behind clock gates, so the netlist has
+  245 gates (87 in release 1.0, which held most groups with multiplexers).
+  Twenty of them drive the register files. In the interpolator some gates
+  stand behind another gate, so some of its registers see two gates on the
+  way from the port.
+- The gates come as ICGx1 RVT cells. We upsize every one to ICGx3 LVT before
+  the tree is built, because in release 1.0 the small gate alone took about
+  55 ps at SS and set the insertion delay of every gated branch. The tree
+  builder then balances the gated branches against the free ones. The
+  register-file gates are sized again after the tree (see Register-file
+  clocks below).
 - After the tree, the SDC is read again with the tree built, so that the port
   budgets count from the mean arrival at the registers. Setup and hold are
-  repaired at SS and FF together.
+  repaired at SS and FF together. The ECO repairs hold once more on the
+  extracted wires with a margin of 2 ps.
 
 Latencies in this note are late rising arrivals with the SDC's 5% derate.
 Skew is the spread of these arrivals over the registers of one clock, which
@@ -42,54 +50,100 @@ register files and the clock gates are not counted as registers.
      - insertion at FF
      - skew at FF
    * - ``clk_core``
-     - 8,612
+     - 8,572
      - 12
-     - 647
-     - 71
-     - 5 to 6
-     - 262 ps
-     - 36 ps
-     - 154 ps
-     - 22 ps
+     - 640
+     - 122
+     - 4 to 6
+     - 267.7 ps
+     - 40.4 ps
+     - 161.0 ps
+     - 29.1 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 227
-     - 16
-     - 5
-     - 219 ps
-     - 15 ps
-     - 134 ps
-     - 16 ps
+     - 291
+     - 90
+     - 4 to 6
+     - 232.7 ps
+     - 26.2 ps
+     - 143.3 ps
+     - 25.5 ps
    * - ``hclk``
      - 818
      - 0
-     - 48
-     - 0
-     - 3
-     - 139 ps
-     - 7 ps
-     - 83 ps
-     - 5 ps
+     - 70
+     - 33
+     - 3 to 5
+     - 181.5 ps
+     - 25.0 ps
+     - 109.7 ps
+     - 23.6 ps
 
-All figures in this note are from run r08 (runs/r08_release_layout.rst), read by
-our clock report on the final layout. A level is one buffer or clock gate
-between the clock port and a register, the port's own buffer included.
-Buffers count the tree's buffers and inverters, and the branch and delay
-buffers of the schedule.
+Unless a sentence says otherwise, the figures in this note are from run
+r13, read by our clock report on the final layout. Insertion is that of the
+latest register. A level is one buffer or clock gate between the clock port
+and a register, the port's own buffer included. The clock gates include the
+20 of the register files. Buffers count the tree's buffers and inverters,
+and the branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 213 ps on average at SS
-(130 ps at FF), where the plan first aimed at 170 ps so that they would hold
-the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 25 buffers (2.3 um2, 0.3% of the hold buffer budget), and leaves
-+59.9 ps of hold slack on them at SS and +97.1 ps at FF. An earlier version of this note
-gave 882 buffers on these inputs, from a trial before run r05 whose count we
-could not reproduce. The clock report now counts them on the final layout,
-from each port through its port buffer, and found 27 in r06 and 25 in r08.
-Meeting 170 ps would need a separate branch from the
-port for the 384 capture registers, which would add load at the root for a
-saving of about two square microns, so we bound these registers by the
-350 ps insertion limit alone and give no separate target.
+The ADC capture registers receive ``clk_adc`` at 219.6 ps on average at SS
+(132.8 ps at FF), where the plan first aimed at 170 ps so that they would
+hold the 200 ps minimum input delay without padding. Hold repair pads these
+inputs with 25 buffers (1.9 um2, 0.3% of the hold buffer budget), and leaves
++67.6 ps of hold slack on them at SS and +95.3 ps at FF. Meeting 170 ps
+would need a separate branch from the port for the 384 capture registers,
+which would add load at the root for a saving of about two square microns,
+so we bound these registers by the 350 ps insertion limit alone and give no
+separate target.
+
+An earlier version of this note gave 882 buffers on these inputs, from a
+trial before run r05 whose count we could not reproduce. The clock report
+now counts them on the final layout, from each port through its port
+buffer, and found 27 in r06, 25 in r08 and 25 in r13.
+
+Clock slew
+----------
+
+Both SDC files hold every pin of the clock trees to 100 ps of slew
+(``set_max_transition -clock_path 100`` on all three clocks), a tenth of the
+core period. Flop clock pins then sit in the middle of the cells'
+characterized range (5 to 320 ps), and the register-file clock pins well
+inside their 227 ps tables. The trees of both modes are the same, so the
+slews are too.
+
+Our clock report reads the slew at every pin of the clock network (15,263
+pins), from the ports through the buffers and gates to the register and
+register-file clock pins, and found none over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst clock slew
+     - at pin
+   * - func
+     - SS
+     - 78.7 ps
+     - ``clkbuf_1_0__f__013600_/A``
+   * - func
+     - FF
+     - 54.5 ps
+     - ``clk_core_ring_pair3_rclk_repeater4888/A``
+   * - shift
+     - SS
+     - 78.7 ps
+     - ``clkbuf_1_0__f__013600_/A``
+   * - shift
+     - FF
+     - 54.5 ps
+     - ``clk_core_ring_pair3_rclk_repeater4888/A``
+
+Sign-off reads slews of its own. Its clocks check holds the register clock
+pins to 60 ps at TT and found 47.66 ps at worst (``u_fe_3.base[0]`` in both
+modes). Its electrical check holds every pin to the 320 ps of the Liberty
+files, and its worst pin (``_066505_/A``) reads 192.4 ps at SS.
 
 Register-file clocks
 --------------------
@@ -102,26 +156,49 @@ builds a separate macro tree for them. After the tree they are hung back as
 follows.
 
 - Each gate is upsized to ICGx8DC SLVT. A register-file clock pin is 25 fF,
-  and even an ICGx2 gave it an edge of 135 ps at SS. The 20 SLVT gates are a
-  negligible part of the SLVT budget.
+  and even an ICGx2 gave it an edge of 135 ps at SS. The trim below may
+  take a smaller or an LVT gate, and 11 of the 20 stay SLVT in the final
+  layout, a negligible part of the SLVT budget.
 - The gates of a ring pair for one pin (both ``wclk`` or both ``rclk``), or of
   one macro, form a group. A group hangs on the latest tree net within 60 um
   that still reaches it before its target, one group to a net. The root
   buffer's net is never used, because a load there delays the whole tree.
 - A group that no tree net can serve early enough gets a branch buffer of its
   own, fed from the clock port and placed beside the root buffer. Branches
-  are BUFx5 to BUFx12, whose small inputs keep the load on the port low. Each
-  branch takes the size that brings its group nearest the targets while the
-  edge at the gates stays under 60 ps at SS.
+  are BUFx2 to BUFx12, whose small inputs keep the load on the port low. The
+  weak sizes serve a group near the root, which a strong branch reaches too
+  early, as at the west ring pairs of the smaller outline. Each branch takes
+  the size that brings its group nearest the targets while the edge at the
+  gates stays under 60 ps at SS. BUFx12 remains a choice where no size
+  keeps that edge.
+- A branch that still leaves its gates over 90 ps of edge at SS gets a
+  repeater (BUFx8) at the centre of its group, which keeps the gates under
+  the SDC's 100 ps.
 - Each pin is then trimmed by the size of its gate (ICGx8DC or ICGx6p67DC,
-  SLVT or LVT) and, where it is still early, by a delay buffer in front of
-  the gate. The trim runs again on the global routes (``flow/route.tcl``) and
-  on the extracted wires before the ECO's routing (``flow/eco.tcl``), since
-  both move the tree by several ps.
+  SLVT or LVT) and, where it is still early, by up to two delay buffers in
+  front of the gate (BUFx2 to BUFx6f, RVT or LVT), each sized to the best
+  fit. The second buffer serves a pin that is still early behind the slowest
+  first one. The trim runs again on the global routes (``flow/route.tcl``)
+  and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
+  since both move the tree by several ps.
 
-In the last run the ring ``wclk`` and ``rclk`` groups were all on branches,
-and ``u_reference`` and ``u_hit_fifo`` on leaf nets of the ``clk_core`` tree.
-The eight branches are BUFx12, and six pins had a delay buffer.
+In run r13 the ring ``wclk`` and ``rclk`` groups were all on branches, and
+``u_reference`` and ``u_hit_fifo`` on leaf nets of the ``clk_core`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result in run r13
+   * - branches
+     - eight, seven of them BUFx12 and the ``wclk`` branch of ring pair 2
+       BUFx8
+   * - repeaters
+     - two, on the ``rclk`` branches of ring pairs 0 and 3, whose gates saw
+       edges of 99.2 and 127.4 ps before the repeater (tree step)
+   * - delay buffers
+     - 10 after the tree step, and 14 on the final layout, one each in front
+       of 14 register-file gates
 
 Skew schedule
 -------------
@@ -141,55 +218,63 @@ so the FF value is given as measured.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -81.1 to -87.5 ps
-     - -40.6 to -55.6 ps
+     - -79.0 to -86.6 ps
+     - -43.3 to -52.8 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -75.7 to -82.1 ps
-     - -33.6 to -48.2 ps
+     - -69.9 to -81.3 ps
+     - -36.7 to -50.5 ps
      - 218 ps read access into the pair mux registers, and 50 ps hold on the
        read address
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -60.9 to -61.8 ps
-     - -34.3 to -35.1 ps
+     - -64.8 to -65.0 ps
+     - -34.0 to -34.2 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -58.1 ps
-     - -32.8 ps
+     - -59.8 to -60.1 ps
+     - -35.7 to -35.9 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
--100 ps. The branches from the ``clk_adc`` port bring the clock to the write
-gates 73 to 87 ps after the edge at the port, and a gate with its 25 fF pin
-adds 37 to 52 ps, while the ``clk_adc`` registers sit near 208 ps. The
-earliest ``wclk`` that this structure gives is therefore 80 to 95 ps ahead of
-the registers. At -100 ps the end pairs missed the target by up to 26 ps,
-while at -85 ps every ring lies within 15 ps. The hold on the write inputs at
-FF is closed by the repair together with the other hold ends.
+-100 ps. We set it in release 1.0, where the branches from the ``clk_adc``
+port brought the clock to the write gates 73 to 87 ps after the edge at the
+port, a gate with its 25 fF pin added 37 to 52 ps, and the ``clk_adc``
+registers sat near 208 ps. The earliest ``wclk`` that this structure gave
+was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
+missed the target by up to 26 ps, while at -85 ps every ring lay within
+15 ps. In run r13 every ring ``wclk`` pin lies within 6.0 ps of it. The hold
+on the write inputs at FF is closed by the repair together with the other
+hold ends.
 
-The achieved values above come from run r08 (runs/r08_release_layout.rst). The worst
-error against a target is 4.3 ps at SS. They were measured by our clock
-report on extracted wires, one corner at a time. The register files have typical-only
+The achieved values above come from run r13. The worst error against a
+target is 10.1 ps at SS, at the ``rclk`` of ring 6, and the ``rclk`` of
+ring 7 follows at 9.7 ps. They were measured by our clock report on
+extracted wires, one corner at a time. The register files have typical-only
 timing views, so every figure that rests on their pins is an estimate.
 
 Checks
 ------
 
 ``scripts/clock_report.tcl`` reads a database (``CHECK_DB``, by default the
-final one) at one corner (``CLOCK_CORNER``, ``ss`` or ``ff``), extracts it
-and prints ``FIGURE`` lines. It fails on an insertion delay over 350 ps for
-``clk_core`` or ``clk_adc``, a skew over 80 ps in any domain, a scheduled pin
-more than 15 ps from its target at SS, an offset over 120 ps, or a layout
-that extraction refuses. Where the SDC sets a clock-path max transition, it
-also reads the slew at every pin of the clock network and fails on one over
-the limit. The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
+final one) in one mode (``CLOCK_MODE``, ``func`` or ``shift``) at one corner
+(``CLOCK_CORNER``, ``ss`` or ``ff``), extracts it and prints ``FIGURE``
+lines. ``make clock-report`` runs it in both modes at both corners. The tree
+and schedule figures are those of the functional mode. It fails on an
+insertion delay over 350 ps for ``clk_core`` or ``clk_adc``, a skew over
+80 ps in any domain, a scheduled pin more than 15 ps from its target at SS,
+an offset over 120 ps, or a layout that extraction refuses. It also reads
+the SDC's clock-path max transition and the slew at every pin of the clock
+network, and fails on a pin over the limit or on an SDC that sets no limit.
+The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 ``CLOCK_SKEW_LIMIT`` and ``SCHEDULE_TOLERANCE``.
 
 ``scripts/budget_report.tcl`` gives the hold buffer area as a share of
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits.
+``SLVT_BUDGET`` tighten its limits. In run r13 it counts 3,382 hold buffers,
+2.89% of the standard-cell area, and 9.70% SLVT cells, at 59.51%
+utilization.

@@ -3,8 +3,50 @@ Parkes-CTU integration
 
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
-chip integration needs to place, power and time the block. Every figure in
-it comes from the layout of run r08 unless a row says otherwise.
+chip integration needs to place, power and time the block in release 1.1.
+Every figure in it comes from the layout of run r13 unless a row says
+otherwise.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the register map, ports, record formats, reset behaviour
+and function of release 1.0, which the equivalence checker proved against
+the 1.0 RTL. For integration the changes are these:
+
+- The outline is 160.326 x 128.250 um (20,562 um2), against 164.484 x
+  131.490 um (21,628 um2). Pins keep their edges and layers, and the ADC
+  lanes and the hit link keep their order. Their positions follow the
+  smaller outline (Pin map). The pins whose order placement chooses moved
+  among themselves. On the south edge ``adc_sync`` and ``rst_adc_n`` now
+  both lie west of ``clk_adc``, where the 1.0 LEF had ``rst_adc_n`` west and
+  ``adc_sync`` east of it, and the west and east edges have a new order.
+- Each supply net has 29 M7 straps instead of 30, and the straps end at
+  y = 127.179 um.
+- Both SDC files set a clock slew limit of 100 ps on all three clocks
+  (``set_max_transition -clock_path 100``). A chip-level timer that reads
+  them holds every pin of the block's clock trees to it.
+- The RTL puts register groups behind clock gates where 1.0 held them with
+  multiplexers. The trees carry 245 gates against 87, and the ``hclk`` tree
+  has 33 where it had none. The gated branches are longer, so the mean
+  arrival at the registers at SS rose from 135.8 to 170.7 ps for ``hclk``,
+  from 212.3 to 221.4 ps for ``clk_adc`` and from 240.8 to 244.7 ps for
+  ``clk_core``. The latest registers of ``clk_core`` and ``clk_adc`` stay
+  under their 350 ps limit (Clock insertion delay).
+- The models count from the clock pins, so they include the longer trees.
+  At SS the AHB-Lite inputs now need 71.5 ps of hold against 30.0 ps, and
+  ``hresetn`` 53.2 ps against 19.1 ps (Interface figures of the timing
+  models).
+- The scan stitching gives the chains to the scan ports by where their
+  flops lie. In r13 chain 2 runs on ``clk_core``, chain 5 on ``hclk`` and
+  chain 6 on ``clk_adc``, where this note for release 1.0 gave chain 2 on
+  ``clk_adc``, chain 5 on ``clk_core`` and chain 6 on ``hclk``. Each chain
+  now ends on a flop that also stands behind no clock gate and holds itself
+  (Test mode and scan).
+- The view sizes, pin places, insertion delays, model figures, hand-off
+  timing, IR drop and power in this note are those of run r13. The block
+  draws 26.99 mW at TT against 30.276 mW, and the worst static drop is
+  0.21386% on VSS against 0.17% (Supplies).
 
 Hand-off views
 --------------
@@ -20,33 +62,33 @@ results, because they are large and follow the layout exactly.
 
    * - file
      - content
-     - size (r08)
+     - size (r13)
    * - ``views/parkes_ctu.lef``
      - abstract: outline, pins, supply pins, obstructions
-     - 90,684 bytes
+     - 90,762 bytes
    * - ``views/parkes_ctu_ss.lib``
      - timing model at SS (0.63 V, 100 C), times in ps, loads in fF
-     - 1,508,803 bytes
+     - 1,472,945 bytes
    * - ``views/parkes_ctu_ff.lib``
      - timing model at FF
-     - 1,500,580 bytes
+     - 1,480,092 bytes
    * - ``views/parkes_ctu_func.sdc``
      - constraints of the functional mode
-     - 10,602 bytes
+     - 10,622 bytes
    * - ``views/parkes_ctu_shift.sdc``
      - constraints of the scan shift mode
-     - 9,056 bytes
+     - 9,096 bytes
    * - ``build/views/parkes_ctu.gds``, ``.v``, ``_ss.spef``, ``_ff.spef``
      - layout, netlist and extracted wires of each corner
      - not committed
 
-Each SDC stands alone. It holds every clock, uncertainty, derate, port
-budget, case value and exception of its mode, and it reads no other file and
-no environment variable. Times are in ps and loads in fF, the units of the
-kit's Liberty files. The timer writes a mode's constraints object by
-object, which gave about 4 MB and 55,000 pin names a mode, because each
-crossing exception carries the thousands of register clock pins that its
-query found. The hand-off file states the same exceptions by the register
+Each SDC stands alone. It holds every clock, uncertainty, derate, clock slew
+limit, port budget, case value and exception of its mode, and it reads no
+other file and no environment variable. Times are in ps and loads in fF, the
+units of the kit's Liberty files. The timer writes a mode's constraints
+object by object, which gave about 4 MB and 55,000 pin names a mode, because
+each crossing exception carries the thousands of register clock pins that
+its query found. The hand-off file states the same exceptions by the register
 query (``all_registers -clock ... -clock_pins``) and by name patterns of the
 synchronizer stages, and ``make views`` fails unless the file, read alone and
 written out again, gives every constraint of the original line for line.
@@ -63,7 +105,7 @@ timing view, and a timer takes them as black boxes.
 Pin map
 -------
 
-The outline is 164.484 x 131.490 um. Every signal pin is 0.024 um wide and
+The outline is 160.326 x 128.250 um. Every signal pin is 0.024 um wide and
 reaches 0.084 um into the block from its edge. Pins on the south and north
 edges are on M5, pins on the west and east edges on M4. ``views/parkes_ctu.lef``
 gives the exact place of each pin.
@@ -78,25 +120,27 @@ gives the exact place of each pin.
    * - south
      - M5
      - 387: ``adc_data[383:0]``, ``adc_sync``, ``clk_adc``, ``rst_adc_n``
-     - channels 0 to 3 (``adc_data[191:0]``) from x = 1.788 to 81.564, then
-       ``adc_sync`` (81.756), ``clk_adc`` (82.236), ``rst_adc_n`` (82.716),
-       then channels 4 to 7 from x = 82.956 to 162.684. Bits rise from west
+     - channels 0 to 3 (``adc_data[191:0]``) from x = 1.788 to 79.452, then
+       ``adc_sync`` (79.740), ``rst_adc_n`` (79.836), ``clk_adc`` (80.172),
+       then channels 4 to 7 from x = 80.844 to 158.556. Bits rise from west
        to east, 0.384 or 0.432 um apart, and each channel's 48 pins form one
-       group about 1.4 um from the next.
+       group 1.392 um from the next. ``clk_adc`` is fixed at the middle of
+       the edge, and placement chose the places of ``adc_sync`` and
+       ``rst_adc_n`` in the gap.
    * - north
      - M5
      - 66: ``hit_ready``, ``hit_valid``, ``hit_data[63:0]``
-     - ``hit_ready`` at x = 69.564, ``hit_valid`` at 69.948, then
-       ``hit_data[63]`` down to ``hit_data[0]`` at 0.384 um to x = 94.524
+     - ``hit_ready`` at x = 67.500, ``hit_valid`` at 67.884, then
+       ``hit_data[63]`` down to ``hit_data[0]`` at 0.384 um to x = 92.460
    * - west
      - M4
      - 36: ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
-     - y = 48.540 to 72.540, in the order that placement chose
+     - y = 47.964 to 70.620, in the order that placement chose
    * - east
      - M4
      - 88: ``hclk`` and the AHB-Lite ports
-     - y = 63.708 to 77.532, in the order that placement chose, except the
+     - y = 55.932 to 77.532, in the order that placement chose, except the
        unread ``htrans[0]`` at y = 0.732
 
 Channel c's 48 pins sit below its front end, bit 48c at the west end of
@@ -116,17 +160,17 @@ Clock entry points
    * - ``clk_core``
      - west, middle
      - M4
-     - y = 65.724
+     - y = 64.140
      - 1.0 ns
    * - ``clk_adc``
      - south, middle
      - M5
-     - x = 82.236
+     - x = 80.172
      - 4.0 ns
    * - ``hclk``
      - east
      - M4
-     - y = 68.124
+     - y = 58.140
      - 5.0 ns
 
 In the shift mode all three clocks run at 10 ns.
@@ -137,7 +181,7 @@ Clock insertion delay
 The chip balances each clock of the four units against the sibling units at
 the register level, so it needs the latency from the block's clock pin to
 the registers. The table gives the late rising arrival, with the SDC's 5%
-derate, as our clock report reads it on the final layout (run r08). The
+derate, as our clock report reads it on the final layout (run r13). The
 requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
 
 .. list-table::
@@ -149,38 +193,46 @@ requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
      - mean at the registers, FF
      - latest register, FF
    * - ``clk_core``
-     - 240.8 ps
-     - 262.3 ps
-     - 142.6 ps
-     - 154.2 ps
+     - 244.7 ps
+     - 267.7 ps
+     - 145.1 ps
+     - 161.0 ps
    * - ``clk_adc``
-     - 212.3 ps
-     - 218.9 ps
-     - 128.3 ps
-     - 133.6 ps
+     - 221.4 ps
+     - 232.7 ps
+     - 132.7 ps
+     - 143.3 ps
    * - ``hclk``
-     - 135.8 ps
-     - 139.4 ps
-     - 80.9 ps
-     - 83.2 ps
+     - 170.7 ps
+     - 181.5 ps
+     - 101.3 ps
+     - 109.7 ps
+
+The trees carry 245 clock gates, and some registers of the interpolator
+stand behind two of them. The figures above count every register, gated or
+not.
 
 The register files are clocked on purpose ahead of the registers of their
 clock. The written schedule, with its targets, reasons and achieved values at
-SS and FF, is the skew schedule in doc/clocking.rst. In r08 the ring
-``wclk`` pins sit 81 to 88 ps ahead of the ``clk_adc`` mean at SS, the ring
-``rclk`` pins 76 to 82 ps ahead of the ``clk_core`` mean, and the pins of
-``u_reference`` and ``u_hit_fifo`` 58 to 62 ps ahead, each within 4.3 ps of
-its target. The ADC capture registers see ``clk_adc`` at 213.2 ps at SS and
-129.5 ps at FF, and the ADC budget counts from the ``clk_adc`` pin, which is
-why the deserializers must abut the south edge with the clock beside the
-data.
+SS and FF, is in Parkes-CTU clock trees and skew schedule, section Skew
+schedule. In r13 the ring ``wclk`` pins sit 79.0 to 86.6 ps ahead of the
+``clk_adc`` mean at SS, the ring ``rclk`` pins 69.9 to 81.3 ps ahead of the
+``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 59.8 to
+65.0 ps ahead, each within 10.1 ps of its target. The ADC capture registers
+see ``clk_adc`` at 219.6 ps at SS and 132.8 ps at FF, and the ADC budget
+counts from the ``clk_adc`` pin, which is why the deserializers must abut the
+south edge with the clock beside the data.
+
+Every pin of the block's clock trees stays within the 100 ps clock slew
+limit of the SDC. Our clock report reads 78.7 ps at worst at SS and 54.5 ps
+at FF, the same in both modes.
 
 Supplies
 --------
 
 The block has one supply pair, VDD and VSS, with pins on M7 only. Each net
-has 30 vertical M7 straps, 0.544 um wide, running from y = 1.071 to
-130.419 um. VSS straps start at x = 2.808 and VDD straps at x = 5.508, each
+has 29 vertical M7 straps, 0.544 um wide, running from y = 1.071 to
+127.179 um. VSS straps start at x = 2.808 and VDD straps at x = 5.508, each
 net at a pitch of 5.4 um, so the two nets alternate every 2.7 um. The chip
 grid can join them from M8 through V7 vias.
 
@@ -219,17 +271,22 @@ the block on M8 and M9 only.
 
 The requirement allows 3% of static IR drop a rail, shared between the block
 and the chip grid. Sign-off reads the block's own static drop with ideal
-supplies at its 30 M7 pins of each net, with 1.5 mW on each register file:
-0.13% on VDD and 0.17% on VSS (1.18 mV) in run r08. That leaves about 2.8%
-of the 3% to the chip grid and the bumps. The register files' power rests on their typical-only views, so this
-figure is an estimate.
+supplies at its 29 M7 pins of each net, with 1.5 mW on each register file.
+In run r13 it found 0.15686% on VDD (1.1 mV) and 0.21386% on VSS
+(1.497 mV). That leaves about 2.8% of the 3% to the chip grid and the bumps.
+
+Sign-off's power analysis gives the block 26.99 mW in the functional mode at
+TT over the bench's workload, 20.7 mW of it in the register files. The
+register files' power rests on their typical-only views, so the power and
+the IR drop are estimates.
 
 ``make lef-check`` reads the built LEF and compares it with the final DEF.
-It fails unless the outline is 164.484 x 131.490 um, every signal pin has the
-layer, shape and edge of the floorplan, both supply pins have the DEF's M7
-straps, and M1 to M7 are obstructed. On r08 it found 0 misses, and on r06 it failed
-on a copy of the LEF with one pin moved by a track and the M3 obstruction
-removed.
+It fails unless the outline is 160.326 x 128.250 um, every signal pin has
+the layer, shape and edge of the floorplan, both supply pins have the DEF's
+M7 straps, and M1 to M7 are obstructed. On r13 it found 0 misses, with 88
+pins on the east edge, 66 on the north, 387 on the south and 36 on the west,
+and 29 M7 shapes for each supply pin. On r06 it failed on a copy of the LEF
+with one pin moved by a track and the M3 obstruction removed.
 
 Timing of the hand-off set
 --------------------------
@@ -250,47 +307,48 @@ each mode. The table compares it with the sign-off timing of the same layout.
    * - func
      - SS
      - setup
-     - 37.3
-     - 29.8
+     - 29.479
+     - 23.45
    * - func
      - SS
      - hold
-     - 24.5
-     - 28.2
+     - 20.45
+     - 21.58
    * - func
      - FF
      - setup
-     - 320.2
-     - 319.3
+     - 376.278
+     - 375.00
    * - func
      - FF
      - hold
-     - 6.2
-     - 6.4
+     - 7.717
+     - 6.99
    * - shift
      - SS
      - setup
-     - 216.5
-     - 210.5
+     - 208.983
+     - 191.52
    * - shift
      - SS
      - hold
-     - 24.5
-     - 28.2
+     - 20.45
+     - 21.58
    * - shift
      - FF
      - setup
-     - 595.3
-     - 592.0
+     - 612.272
+     - 604.52
    * - shift
      - FF
      - hold
-     - 6.2
-     - 6.4
+     - 6.975
+     - 6.70
 
 Both sessions pass in every mode and corner. The hand-off set reads up to
-7.5 ps less setup slack and up to 3.7 ps more hold slack than sign-off, which
-fits heavier wires. Sign-off extracts the layout afresh, while the hand-off
+17.5 ps less setup slack than sign-off (shift mode at SS), which fits
+heavier wires. Its hold slack is 1.1 ps more than sign-off's at SS and up to
+0.7 ps less at FF. Sign-off extracts the layout afresh, while the hand-off
 SPEF is the router's own extraction, which in r06 gave the nets 60.0 pF in
 all at SS against 54.2 pF in sign-off's, with clock arrivals on the worst
 setup path within 1 ps of each other. The reference registers differ as
@@ -327,38 +385,38 @@ specification's input or output delay, minimum to maximum, in ps.
      - adc_data[*], adc_sync
      - setup / hold
      - 200 to 1600 on clk_adc, from the pin
-     - 225.0 / 109.1
-     - 98.4 / 84.2
+     - 230.0 / 100.6
+     - 91.8 / 85.4
    * - hit link, ready
      - hit_ready
      - setup / hold
      - 0 to 450 on clk_core, from the mean arrival
-     - 152.3 / 117.0
-     - 68.6 / 86.5
+     - 61.3 / 117.2
+     - 11.4 / 86.8
    * - hit link, record
      - hit_data[*], hit_valid
      - clock to output
      - 0 to 450 on clk_core, from the mean arrival
-     - 340.9 to 420.4
-     - 194.5 to 226.6
+     - 336.9 to 428.3
+     - 190.2 to 228.6
    * - AHB-Lite inputs
      - haddr[*], hsize[*], htrans[*], hwdata[*], hsel, hwrite, hready
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 841.8 / 30.0
-     - 398.3 / 30.4
+     - 599.1 / 71.5
+     - 272.4 / 51.3
    * - AHB-Lite outputs
      - hrdata[*], hreadyout, hresp
      - clock to output
      - 0 to 2500 on hclk, from the mean arrival
-     - 346.7 to 1390.1
-     - 177.0 to 678.8
+     - 316.3 to 1196.4
+     - 167.4 to 577.6
    * - AHB-Lite reset
      - hresetn
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 924.0 / 19.1
-     - 439.3 / 24.2
+     - 628.9 / 53.2
+     - 292.2 / 41.3
    * - scan enable
      - scan_en
      - setup / hold
@@ -369,20 +427,20 @@ specification's input or output delay, minimum to maximum, in ps.
      - scan_in[*]
      - setup / hold
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
-     - 130.4 / 139.4
-     - 30.2 / 92.8
+     - 131.0 / 127.5
+     - 27.6 / 90.1
    * - scan outputs
      - scan_out[*]
      - clock to output
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
-     - 353.0 to 485.5
-     - 186.7 to 266.2
+     - 371.6 to 520.3
+     - 210.8 to 292.8
    * - core and ADC resets
      - rst_core_n, rst_adc_n
      - setup / hold
      - max delay 1000 from the port, no hold
-     - -78.8 / none
-     - -55.4 / none
+     - -71.0 / none
+     - -57.0 / none
    * - test mode
      - test_mode
      - setup / hold
@@ -394,11 +452,12 @@ The model figures count from the block's clock pin, so they include the
 block's clock insertion delay. The ADC budgets count from the pin as well.
 The 1600 ps input delay leaves 2280 ps of the 4 ns period after the 120 ps
 setup uncertainty, and the 200 ps minimum leaves 192 ps after the 8 ps hold
-uncertainty, against 225.0 ps setup and 109.1 ps hold at SS. The other
+uncertainty, against 230.0 ps setup and 100.6 ps hold at SS. The other
 budgets count from the mean arrival at the registers, which must be added
-to the budget before it is set against a model figure. The reference
-registers receive ``clk_core`` at about 0.21 ns and ``hclk`` at about
-0.10 ns at SS (early arrival, read in run r06).
+to the budget before it is set against a model figure. Sign-off reads the
+clock at the reference registers at 225.5 ps for ``clk_core`` and 158.2 ps
+for ``hclk`` at SS, and our clock report's late mean arrivals are in the
+table of Clock insertion delay above.
 
 The models are written with the functional SDC, so ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. The timer leaves exceptions
@@ -410,8 +469,8 @@ that the reset may change after the edge at the pin.
 Resets
 ------
 
-Each domain has its own active-low reset, and doc/interface.rst gives the
-rules in full. The summary for integration:
+Each domain has its own active-low reset, and Parkes-CTU interface gives
+the rules in full (section Resets). The summary for integration:
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +514,11 @@ both are 1 and all three clocks run at 100 MHz (10 ns). With ``test_mode`` at
 1 the reset synchronizers pass their reset port through, so the tester
 controls the resets during capture.
 
-The block has 16 scan chains of scan flops. Each chain stays within one clock,
-so no lockup latch is needed between domains, and each ends on a flop that
-reset clears, so ``scan_out`` is known after reset in the functional mode.
+The block has 16 scan chains of scan flops. Each chain stays within one
+clock, so no lockup latch is needed between domains. Each ends on a flop
+that reset clears, that stands behind no clock gate, and that holds itself
+(its output feeds its D). ``scan_out`` is therefore known after reset in the
+functional mode and keeps its value while the block is idle.
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +526,13 @@ reset clears, so ``scan_out`` is known after reset in the functional mode.
    * - chains (``scan_in[i]``, ``scan_out[i]``)
      - clock
      - flops a chain
-   * - 0, 1, 3, 4, 5, 10 to 15
+   * - 0 to 4, 10 to 15
      - ``clk_core``
-     - 782 to 783
-   * - 2, 7, 8, 9
+     - 779 to 780
+   * - 6 to 9
      - ``clk_adc``
      - 840 to 841
-   * - 6
+   * - 5
      - ``hclk``
      - 818
 
@@ -493,7 +554,8 @@ Known limits
   late lag, and the test cases use a 15 ns decay. A mean-removed reference
   is an open point of the plan.
 - A sync drops the records of the earlier time base that are still queued,
-  and hits of the earlier epoch can leave after the sync (doc/interface.rst
-  gives the rule). Syncs must be at least 64 words apart.
+  and hits of the earlier epoch can leave after the sync (Parkes-CTU
+  interface gives the rule in section Shared resources and their outcomes).
+  Syncs must be at least 64 words apart.
 - The hit record carries no sync epoch, so the sorter tells the time bases
   apart by order alone.
