@@ -461,7 +461,7 @@ whole sites.
      - 158.166 x 126.090 um, 19,943 um2
    * - utilization at the floorplan, with taps
      - 55.87%
-     - 55.77%
+     - 55.79% (run r13)
    * - margin from die edge to core
      - 1.08 um on each side
      - 1.08 um on each side

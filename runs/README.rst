@@ -118,3 +118,53 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 (deck, 233 of 238 windows)
      - 9,666 cells, 21,628 die
      - r09_release.rst
+   * - r10 area of release 1.0
+     - 5db6e37
+     - synthesis, area report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,005.9 at scan size, 53,543 cells
+     - r10_area.rst
+   * - r11 netlist and outline of release 1.1
+     - 7588d0c to 172cec5
+     - synthesis, three attempts at the area goal
+     - 0 to +4 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 8,280.8 at scan size, 44,378 cells, 20,562 die
+     - r11_outline.rst
+   * - r12a provisional outline
+     - 857d7be
+     - GDS, sign-off slack and clocks
+     - +31.9 (all modes and corners)
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 (router)
+     - 20,824 die
+     - r12_layout.rst
+   * - r12b to r12g frozen outline
+     - 2955f1b, 172cec5
+     - GDS, sign-off slack, clock report, own checks
+     - +29.5 to +35.2
+     - 0
+     - -0.2 to +7.0 ps
+     - 0
+     - 0 (router)
+     - 20,562 die
+     - r12_layout.rst
+   * - r13 release 1.1, clean checkout
+     - 333e8d4
+     - see the record
+     - +29.5 (all modes and corners)
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 (router)
+     - 9,023 cells, 20,562 die
+     - r13_release.rst

@@ -67,6 +67,15 @@ pin as a path start, which ends the clock there. The gate was renamed
        D), so that it keeps its reset value while the block is idle
      - the four-state reset check passes on the final netlist; this is the
        release layout (run r13)
+   * - i
+     - every pin of the west, east and south groups placed in the order and
+       spacing of the 1.0 LEF about the middle of its edge, squeezed into
+       the west span between the ring row and the reference
+     - all four edges in the 1.0 order, but the ring ``rclk`` of rings 6 and
+       7 came out 18.3 and 17.4 ps late at SS (limit 15); a repeater half
+       way along the east branch, and one at the least late of four places,
+       left ring 0 or rings 6 and 7 late by 9 to 15.5 ps, since the trim can
+       only add delay. Not taken
 
 The ECO's hold margin of 2 ps, against the 0.2 ps by which sign-off's
 extraction read one port path worse than the router's, added 876 hold
