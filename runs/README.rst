@@ -159,8 +159,8 @@ clocks. A record of each run that decided something is beside this file.
      - 20,562 die
      - r12_layout.rst
    * - r13 release 1.1, clean checkout
-     - 333e8d4
-     - see the record
+     - 333e8d4, 9a92a41
+     - GDS, views, SIGNOFF PASS with and without --release after the record, own checks pass
      - +29.5 (all modes and corners)
      - 0
      - +7.0 ps

@@ -23,8 +23,23 @@ The sign-off command passed 29 checks and failed one:
 runs/signoff.csv still held the figures of release 1.0. We recorded the
 figures of this layout with ``--record`` on the same clean build (the size,
 placement, routing, power, exceptions and slack checks) and committed the
-file. The checkout was then moved to that commit, which changes no input of
-any stage, and ran ``make signoff`` and the release run again on its build.
+file (commit 9a92a41). The checkout was then moved to that commit, which
+changes no input of any stage, and ran ``make signoff`` and the release run
+side by side on its build (1,708 s). ``make signoff`` found every stage up to
+date, gave SIGNOFF PASS with 30 passed (record included), and every own check
+passed again. The release run gave:
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS parkes_ctu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The goals check read die_area_um2 at 20,562 (at most 20,562 and at most the
+specification's 21,650) and 296 lane-cycles (at most 320). Excerpts are in
+signoff/excerpts/r13_make_signoff.txt, r13_release.txt and
+r13_worst_paths.txt. The GDS and DEF are those of the first build
+(DEF sha256 6d4cf6e9...). Release 1.1 is commit 9a92a41.
 
 Figures
 -------
