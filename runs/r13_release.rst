@@ -134,8 +134,8 @@ own check passed, and the final DEF is byte for byte that of run r09.
 CI
 --
 
-``bash .ci/run`` on a clean clone of 333e8d4 with an empty HOME gave 6
-passed, 0 failed in 16 min 17 s.
+``bash .ci/run`` on a clean clone with an empty HOME gave 6 passed, 0 failed
+on 333e8d4 (16 min 17 s) and on 9a92a41 (14 min 14 s).
 
 Open
 ----
