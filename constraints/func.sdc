@@ -1,9 +1,17 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The speed grade sets the core period in ps: 833.3 at 1.2 GHz, which the
+# layout is built for, and 1000 at 1.0 GHz. Setup uncertainty is 3% of it,
+# rounded up to 0.1 ps, and the crossings are bounded by one core period.
+set core_period 833.3
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set core_uncertainty [expr {ceil(0.3 * $core_period) / 10.0}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_adc -period 4000 [get_ports clk_adc]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 120 [get_clocks clk_adc]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -109,7 +117,7 @@ foreach {port clock_pin} $scan_ends {
 # it free, passes them through the bypass mux into the reset networks. All these
 # paths are bounded to one core period, with no hold.
 set async_inputs [get_ports {rst_core_n rst_adc_n test_mode}]
-set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # CLOCK CROSSINGS
@@ -130,19 +138,19 @@ foreach clock $clocks {
   }
   set sources [all_registers -clock [lsearch -all -inline -not $clocks $clock] -clock_pins]
   # Foreign bit or Gray word into a synchronizer.
-  set_max_delay 1000 -ignore_clock_latency -from $sources -to $first_stages
+  set_max_delay $core_period -ignore_clock_latency -from $sources -to $first_stages
   set_false_path -hold -from $sources -to $first_stages
 }
 
 # Trigger FIFO words are written on clk_adc and read on clk_core once the Gray
 # write pointer has passed its synchronizer.
 set fifo_words [get_pins -hierarchical *fifo_mem*/CLK]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Held registers are still while the destination samples them after a
 # synchronized toggle.
 set held_words [get_pins -hierarchical *_hold*/CLK]
 set captures [get_pins -hierarchical *_xcap*/D]
-set_max_delay 1000 -ignore_clock_latency -from $held_words -to $captures
+set_max_delay $core_period -ignore_clock_latency -from $held_words -to $captures
 set_false_path -hold -from $held_words -to $captures

@@ -1,4 +1,10 @@
 # CLOCKS
+# The crossings keep the functional bound of one core period of the speed
+# grade, in ps.
+set core_period 833.3
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_adc -period 10000 [get_ports clk_adc]
 create_clock -name hclk -period 10000 [get_ports hclk]
@@ -93,7 +99,7 @@ foreach {port clock_pin} $scan_ends {
 # test_mode is static. All these paths are bounded to one core period, with
 # no hold.
 set async_inputs [get_ports {rst_core_n rst_adc_n test_mode}]
-set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # CLOCK CROSSINGS
@@ -114,17 +120,17 @@ foreach clock $clocks {
   }
   set sources [all_registers -clock [lsearch -all -inline -not $clocks $clock] -clock_pins]
   # Foreign bit or Gray word into a synchronizer.
-  set_max_delay 1000 -ignore_clock_latency -from $sources -to $first_stages
+  set_max_delay $core_period -ignore_clock_latency -from $sources -to $first_stages
   set_false_path -hold -from $sources -to $first_stages
 }
 
 # Trigger FIFO words, written on clk_adc and read on clk_core.
 set fifo_words [get_pins -hierarchical *fifo_mem*/CLK]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Held registers, sampled in another domain after a synchronized toggle.
 set held_words [get_pins -hierarchical *_hold*/CLK]
 set captures [get_pins -hierarchical *_xcap*/D]
-set_max_delay 1000 -ignore_clock_latency -from $held_words -to $captures
+set_max_delay $core_period -ignore_clock_latency -from $held_words -to $captures
 set_false_path -hold -from $held_words -to $captures
