@@ -7,7 +7,28 @@ SHELL := bash
 TOP := parkes_ctu
 BUILD := build
 THREADS := 8
+
+# SPEED GRADES
+# The layout is built for 1.2 GHz on clk_core and signed off at 1.2 and at
+# 1.0 GHz. GRADE picks the sign-off configuration, the design description
+# with its bench period, the core period of the constraints for the checks
+# and the names of the grade's hand-off constraints.
+GRADES := 1200 1000
+GRADE ?= 1200
+LAYOUT_PERIOD := 833.3
+ifeq ($(GRADE),1200)
+CONFIG := signoff/$(TOP)_1200.toml
+export DESIGN := design_1200.json
+CORE_PERIOD := 833.3
+VIEW_SUFFIX := _1200
+else ifeq ($(GRADE),1000)
 CONFIG := signoff/$(TOP).toml
+export DESIGN := design.json
+CORE_PERIOD := 1000
+VIEW_SUFFIX :=
+else
+$(error GRADE is 1200 or 1000)
+endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
@@ -43,7 +64,7 @@ endef
 define run_layout
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: $(2)"
-	@$(RUN_LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(2).log; exit 1; }
+	@CORE_PERIOD=$(LAYOUT_PERIOD) $(RUN_LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
 FORCE:
@@ -63,7 +84,7 @@ $(BUILD)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/logs $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
-	@HOLD_TEST_PINS=1 SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
 
@@ -73,7 +94,7 @@ $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 hook = $(wildcard $(LAYOUT_HOOKS)/$(1).tcl)
 BACKEND := $(SETTINGS) flow/settings_backend.tcl
 
-$(BUILD)/2_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS) $(call hook,floorplan) FORCE
+$(BUILD)/2_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins_release.tcl flow/scan_swap.tcl $(SETTINGS) $(call hook,floorplan) FORCE
 	$(update_sum)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
@@ -121,13 +142,15 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@test -f $@
 
 # HAND-OFF VIEWS
-# Each corner's timing view and each mode's SDC come from a session of their
-# own. A mode's SDC is read back in one more session, which fails if the
-# compact file lost a constraint.
+# Each corner's timing view and each mode's SDC at each grade come from a
+# session of their own. A mode's SDC is read back in one more session, which
+# fails if the compact file lost a constraint. The timing views are written
+# at the layout's grade; the SDC of 1.0 GHz keeps the names of release 1.1.
+VIEW_GRADES := _1200:833.3 :1000
 VIEWS := $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
   $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
   $(BUILD)/views/$(TOP)_ss.spef $(BUILD)/views/$(TOP)_ff.spef \
-  $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
+  $(foreach mode,func shift,$(BUILD)/views/$(TOP)_$(mode).sdc $(BUILD)/views/$(TOP)_1200_$(mode).sdc)
 
 $(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(update_sum)
@@ -136,20 +159,22 @@ $(BUILD)/views/done: $(BUILD)/views.sum
 	@mkdir -p $(BUILD)/views
 	@for corner in ss ff; do \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  CORE_PERIOD=$(LAYOUT_PERIOD) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	@for mode in func shift; do \
-	  echo "views: $$mode"; \
-	  VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
-	  VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$${mode}_check.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$${mode}_check.log; exit 1; }; \
-	  grep -h "^views:" $(BUILD)/logs/views_$${mode}_check.log; \
-	done
+	@for grade in $(VIEW_GRADES); do for mode in func shift; do \
+	  suffix=$${grade%%:*}; period=$${grade##*:}; log=$(BUILD)/logs/views$${suffix}_$$mode; \
+	  echo "views: $$mode at $$period ps"; \
+	  CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
+	  CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $${log}_check.log 2>&1 || { tail -n 20 $${log}_check.log; exit 1; }; \
+	  grep -h "^views:" $${log}_check.log; \
+	done; done
 	@cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
 	@touch $@
 
 # The views that integration reads are committed in views/. GDS, netlist and
 # SPEF stay build results.
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib \
+  $(foreach mode,func shift,$(TOP)_$(mode).sdc $(TOP)_1200_$(mode).sdc)
 
 handoff: $(BUILD)/views/done
 	@mkdir -p views
@@ -158,30 +183,46 @@ handoff: $(BUILD)/views/done
 	  echo "handoff: views/$$view"; \
 	done
 
-# Timing of the hand-off set alone, one session a corner with both modes.
+# Timing of the grade's hand-off set alone, one session a corner with both
+# modes.
 handoff-timing: $(BUILD)/views/done
 	@mkdir -p $(BUILD)/handoff
 	@failed=0; \
 	for corner in ss ff; do \
-	  echo "hand-off timing: $$corner"; \
+	  echo "hand-off timing: $$corner at $(CORE_PERIOD) ps"; \
 	  status=0; \
-	  TIMING_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/handoff_timing.tcl \
-	    > $(BUILD)/logs/handoff_timing_$$corner.log 2>&1 || status=$$?; \
-	  grep -h "^FIGURE\|^Error" $(BUILD)/logs/handoff_timing_$$corner.log || true; \
+	  log=$(BUILD)/logs/handoff_timing$(VIEW_SUFFIX)_$$corner.log; \
+	  VIEW_SUFFIX=$(VIEW_SUFFIX) TIMING_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/handoff_timing.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -h "^FIGURE\|^Error" $$log || true; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
-# Interface figures of the Liberty models beside the port budgets.
+# Interface figures of the Liberty models beside the grade's port budgets.
 liberty-budgets: $(BUILD)/views/done
 	@python3 scripts/liberty_budgets.py $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
-	  --limits signoff/$(TOP).limits.toml --sdc $(BUILD)/views/$(TOP)_func.sdc
+	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --sdc $(BUILD)/views/$(TOP)$(VIEW_SUFFIX)_func.sdc
+
+PIN_RELEASE := 9a92a41
 
 # Outline, pins, supplies and obstructions of the LEF against the final DEF,
 # and the outline against the one fixed in the settings.
 OUTLINE = $(shell echo 'source flow/settings.tcl; puts "$$die_width $$die_height"' | tclsh)
+# The outline and every signal pin stay those of release 1.1.
 lef-check: $(BUILD)/views/done $(BUILD)/6_final.def
-	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline $(OUTLINE)
+	@mkdir -p $(BUILD)/reports
+	@git show $(PIN_RELEASE):views/$(TOP).lef > $(BUILD)/reports/release_pins.lef
+	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline $(OUTLINE) \
+	  --release $(BUILD)/reports/release_pins.lef
+
+# Pin places of the release whose outline and pins the block keeps, from
+# that release's LEF.
+pins-release:
+	@mkdir -p $(BUILD)/reports
+	@git show $(PIN_RELEASE):views/$(TOP).lef > $(BUILD)/reports/release_pins.lef
+	@python3 scripts/lef_pins.py $(BUILD)/reports/release_pins.lef --skip '^(adc_data|hit_|clk_core$$|clk_adc$$)' \
+	  --source "the LEF of release 1.1 (commit $(PIN_RELEASE), views/$(TOP).lef)" --out flow/pins_release.tcl
 
 # Sign-off reads a stage as DEF, and the equivalence check as Verilog, where
 # the stage itself leaves only its database.
@@ -195,8 +236,8 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture signoff ci signoff-ci \
-  handoff handoff-timing liberty-budgets lef-check \
-  clock-report budget-report latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final
+  handoff handoff-timing liberty-budgets lef-check pins-release \
+  clock-report budget-report grade-timing latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
 
 lint:
@@ -279,8 +320,13 @@ equiv-release-units:
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
 	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET))
 
+# The early run at each grade, on the placed design.
 early: $(BUILD)/4_place.def
-	signoff run $(CONFIG) -j $(THREADS) --early $<
+	@failed=0; \
+	for config in signoff/$(TOP)_1200.toml signoff/$(TOP).toml; do \
+	  signoff run $$config -j $(THREADS) --early $< || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 flowcheck: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py $<
@@ -289,18 +335,25 @@ PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).def
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# Sign-off's lock, design and bench checks, with coverage and mutants at the
+# layout's grade, and the design and bench at the other.
 signoff-ci:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench$(CI_MUTANTS) --out $(BUILD)/signoff-ci
+	@failed=0; \
+	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design,bench$(CI_MUTANTS) --out $(BUILD)/signoff-ci \
+	  || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff-ci-1000 || failed=1; \
+	test $$failed -eq 0
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# Each prints FIGURE lines and fails on a miss of its target.
+# Each prints FIGURE lines and fails on a miss of its target. Those that
+# read the constraints run at the core period of GRADE.
 clock-report: $(BUILD)/6_final.odb
 	@failed=0; \
 	for mode in func shift; do for corner in ss ff; do \
-	  echo "clock report: $$mode $$corner"; \
+	  echo "clock report: $$mode $$corner at $(CORE_PERIOD) ps"; \
 	  status=0; \
-	  log=$(BUILD)/logs/clock_report_$${mode}_$$corner.log; \
-	  CHECK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl > $$log 2>&1 || status=$$?; \
+	  log=$(BUILD)/logs/clock_report$(VIEW_SUFFIX)_$${mode}_$$corner.log; \
+	  CORE_PERIOD=$(CORE_PERIOD) CHECK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl > $$log 2>&1 || status=$$?; \
 	  grep -h "^FIGURE\|MISS\|misses\|clock network pins" $$log || true; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; done; \
@@ -308,18 +361,39 @@ clock-report: $(BUILD)/6_final.odb
 
 budget-report: $(BUILD)/6_final.odb
 	@status=0; \
-	CHECK_DB=$< $(RUN_LAYOUT) scripts/budget_report.tcl > $(BUILD)/logs/budget_report.log 2>&1 || status=$$?; \
-	grep -h "^FIGURE\|MISS\|misses" $(BUILD)/logs/budget_report.log || true; \
+	log=$(BUILD)/logs/budget_report$(VIEW_SUFFIX).log; \
+	echo "budget report at $(CORE_PERIOD) ps"; \
+	CORE_PERIOD=$(CORE_PERIOD) CHECK_DB=$< $(RUN_LAYOUT) scripts/budget_report.tcl > $$log 2>&1 || status=$$?; \
+	grep -h "^FIGURE\|MISS\|misses" $$log || true; \
 	test $$status -eq 0
 
-# The trigger-to-hit latency is measured by the bench's latency run.
+# Timing of a routed database by path class at the core period of GRADE,
+# one session a corner.
+GRADE_DB ?= $(BUILD)/6_final.odb
+GRADE_REPORT ?= $(BUILD)/reports/grade_timing$(VIEW_SUFFIX).txt
+grade-timing: $(GRADE_DB)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@for corner in ss ff; do \
+	  echo "grade timing: $$corner at $(CORE_PERIOD) ps"; \
+	  log=$(BUILD)/logs/grade_timing$(VIEW_SUFFIX)_$$corner.log; \
+	  CHECK_DB=$(GRADE_DB) CORE_PERIOD=$(CORE_PERIOD) TIMING_CORNER=$$corner TIMING_TABLE=$(BUILD)/reports/grade$(VIEW_SUFFIX)_$$corner.tsv \
+	    $(RUN_LAYOUT) scripts/grade_timing.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	@python3 scripts/grade_report.py ss=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ss.tsv ff=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ff.tsv \
+	  --period $(CORE_PERIOD) --database $(GRADE_DB) --out $(GRADE_REPORT)
+	@echo "grade timing: $(GRADE_REPORT)"
+
+# The trigger-to-hit latency is measured by the bench's latency run at the
+# grade's period.
 latency-report:
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
+	log=$(BUILD)/logs/latency$(VIEW_SUFFIX).log; \
+	echo "latency at $(PERIOD_NS) ns"; \
 	$(SIMULATE) $(addprefix -I,$(BENCH_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	  --top $(BENCH_TOP) +test=latency +period_ns=$(PERIOD_NS) > $(BUILD)/logs/latency.log 2>&1 || status=$$?; \
-	grep -h "FIGURE latency_cycles" $(BUILD)/logs/latency.log || true; \
-	test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/logs/latency.log)" = "BENCH PASS"
+	  --top $(BENCH_TOP) +test=latency +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	grep -h "FIGURE latency_cycles" $$log || true; \
+	test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS"
 
 include tools/sim_checks.mk
 
@@ -337,8 +411,10 @@ reset-xcheck: $(RESET_NETLIST)
 	@python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --simulator "$(SIMULATE_RTL)" --work $(BUILD)/reset
 	$(if $(RESET_NETLIST),@python3 scripts/reset_xcheck.py $(RESET_NETLIST) --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/reset)
 
-OWN_CHECKS := flowcheck-final clock-report budget-report latency-report scan-sim reset-xcheck-final \
-  lef-check handoff-timing
+# The checks of the layout alone run once; those of the constraints and the
+# bench period run at each grade.
+OWN_CHECKS := flowcheck-final scan-sim reset-xcheck-final lef-check
+GRADE_CHECKS := clock-report budget-report latency-report handoff-timing liberty-budgets
 
 flowcheck-final: $(BUILD)/6_final.def
 	python3 scripts/check_floorplan.py $(BUILD)/4_place.def
@@ -346,19 +422,29 @@ flowcheck-final: $(BUILD)/6_final.def
 reset-xcheck-final: $(BUILD)/6_final.v
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$<
 
-# The files that the sign-off configuration names.
+# The files that the sign-off configurations name.
 SIGNOFF_FILES := $(SYNTH_NETLIST) $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
-# The sign-off command, then every own check whatever its result; the target
-# fails if any of them failed.
+# The sign-off command at each grade, then every own check whatever the
+# results; the target fails if any of them failed.
 signoff: $(SIGNOFF_FILES) $(BUILD)/views/done
 	@failed=0; \
-	signoff run $(CONFIG) -j $(THREADS) || failed=$$((failed + 1)); \
+	for grade in $(GRADES); do \
+	  echo "=== sign-off at grade $$grade"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed=$$((failed + 1)); \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+	  echo "=== $$check at grade $$grade"; \
+	  $(MAKE) --no-print-directory $$check GRADE=$$grade || { failed=$$((failed + 1)); echo "FAILED: $$check at grade $$grade"; }; \
+	done; done; \
 	test $$failed -eq 0
+
+signoff-grade: $(SIGNOFF_FILES) $(BUILD)/views/done
+	signoff run $(CONFIG) -j $(THREADS)
 
 views: $(BUILD)/views/done
 route: $(BUILD)/6_route.odb

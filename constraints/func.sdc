@@ -77,8 +77,9 @@ set_output_delay {*}$outside(hclk) -min 0 $ahb_outputs
 
 # TEST PORTS
 # scan_en reaches registers of all three domains. It is timed on clk_core
-# alone, which leaves at most one core period on every path.
-set_input_delay {*}$outside(clk_core) -max 400 [get_ports scan_en]
+# alone at 40% of the core period, as the scan ports are on their clocks,
+# which leaves 500 ps at 1.2 GHz for its tree across the block.
+set_input_delay {*}$outside(clk_core) -max [expr {0.4 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside(clk_core) -min 0 [get_ports scan_en]
 
 # Each scan chain stays within one clock, so each scan port is timed on the

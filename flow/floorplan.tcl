@@ -227,26 +227,21 @@ foreach pin $hit_pins {
   set start [expr {$start + $hit_pin_pitch}]
 }
 
-set half_gap [expr {$adc_channel_gap / 2.0}]
-set_io_pin_constraint -pin_names {adc_sync rst_adc_n} \
-  -region bottom:[expr {$x_centre - $half_gap}]-[expr {$x_centre + $half_gap}]
-set east_pins {}
-set west_pins {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[regexp {^h(sel|addr|trans|write|size|wdata|ready|readyout|resp|rdata|clk|resetn)} $name]} {
-    lappend east_pins $name
-  } elseif {[regexp {^(rst_core_n|scan_en|test_mode|scan_in|scan_out)} $name]} {
-    lappend west_pins $name
+# The other pins keep the places of release 1.1, so that a chip that placed
+# that release takes this one unchanged. In 1.1 the placer chose them inside
+# the regions of the data flow: adc_sync and rst_adc_n beside clk_adc, AHB-Lite
+# and hclk on the east edge, rst_core_n, test and scan pins on the west edge
+# between the rings and the reference.
+source [file dirname [info script]]/pins_release.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch {POWER GROUND} [$bterm getSigType]] < 0 && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $west_pins -region left:$ring_top-$reference_y
-
-# Edges where a macro stands flush with the core take no pins.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_min_distance \
-  -exclude right:$ring_y-$ring_top
+if {$unplaced ne {}} {
+  error "floorplan: [llength $unplaced] pins have no place: [lrange $unplaced 0 9]"
+}
 
 # SCAN FLOPS
 source [file dirname [info script]]/scan_swap.tcl

@@ -28,6 +28,8 @@ proc stamp_view {path notice} {
 }
 
 # SDC OF A MODE
+# The grade's core period comes with CORE_PERIOD, and its files carry
+# VIEW_SUFFIX in their names.
 # The port budgets count from the register nearest the mean clock arrival at
 # every corner, so a mode's session reads both corners with the extracted
 # wires that the corner sessions wrote before it. The mode's SDC is written
@@ -40,11 +42,15 @@ if {[info exists ::env(VIEW_MODE)]} {
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   set mode $::env(VIEW_MODE)
-  set handoff_sdc $views/${design}_$mode.sdc
-  set full_sdc $build_dir/reports/views_${mode}_full.sdc
+  set suffix {}
+  if {[info exists ::env(VIEW_SUFFIX)]} {
+    set suffix $::env(VIEW_SUFFIX)
+  }
+  set handoff_sdc $views/${design}${suffix}_$mode.sdc
+  set full_sdc $build_dir/reports/views${suffix}_${mode}_full.sdc
   if {[info exists ::env(VIEW_CHECK)]} {
     read_sdc $handoff_sdc
-    set reread_sdc $build_dir/reports/views_${mode}_reread.sdc
+    set reread_sdc $build_dir/reports/views${suffix}_${mode}_reread.sdc
     write_sdc $reread_sdc
     if {![same_constraints $full_sdc $reread_sdc]} {
       error "views: $handoff_sdc has lost or changed a constraint of the $mode mode"

@@ -97,6 +97,7 @@ def main():
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="planned outline in um")
+    parser.add_argument("--release", metavar="LEF", help="a release's LEF whose outline and pins this one keeps")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -155,6 +156,24 @@ def main():
             misses.append(f"no obstruction on {layer}")
     obstructed = [layer for layer in OBSTRUCTED_LAYERS if layer in lef["obstructions"]]
     print(f"check_lef: obstructions on {', '.join(obstructed) or 'no layer'}")
+
+    # PINS OF A RELEASE
+    if args.release:
+        release = read_lef(args.release)
+        if release["size"] != lef["size"]:
+            misses.append(f"outline {width:.3f} x {height:.3f} um, {release['size'][0]:.3f} x "
+                          f"{release['size'][1]:.3f} in {args.release}")
+        release_signals = {name for name, pin in release["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        for name in sorted(release_signals ^ lef_signals):
+            misses.append(f"pin {name} is in only one of the LEF and {args.release}")
+        moved = [name for name in sorted(release_signals & lef_signals)
+                 if release["pins"][name]["shapes"] != lef["pins"][name]["shapes"]
+                 or release["pins"][name]["direction"] != lef["pins"][name]["direction"]]
+        for name in moved:
+            misses.append(f"pin {name} has {lef['pins'][name]['shapes']} in the LEF, "
+                          f"{release['pins'][name]['shapes']} in {args.release}")
+        print(f"check_lef: {len(release_signals & lef_signals) - len(moved)} of {len(release_signals)} signal pins "
+              f"as in {args.release}")
 
     for miss in misses:
         print(f"check_lef: MISS {miss}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -7,7 +8,7 @@ from pathlib import Path
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: design.py KEY[.KEY..]")
-    path = Path(__file__).resolve().parent.parent / "design.json"
+    path = Path(__file__).resolve().parent.parent / os.environ.get("DESIGN", "design.json")
     value = json.loads(path.read_text())
     for key in sys.argv[1].split("."):
         if isinstance(value, list):

@@ -10,6 +10,10 @@ if {[info exists ::env(HANDOFF_DIR)]} {
   set views $::env(HANDOFF_DIR)
 }
 set modes {func shift}
+set suffix {}
+if {[info exists ::env(VIEW_SUFFIX)]} {
+  set suffix $::env(VIEW_SUFFIX)
+}
 
 # HAND-OFF SET
 # Only the kit's Liberty files of the corner and the hand-off netlist, SPEF
@@ -22,7 +26,7 @@ read_verilog $views/$design.v
 link_design $design
 read_spef -name wires_$corner $views/${design}_$corner.spef
 foreach mode $modes {
-  read_sdc -mode $mode $views/${design}_$mode.sdc
+  read_sdc -mode $mode $views/${design}${suffix}_$mode.sdc
 }
 # Scenes are defined once every mode has its SDC, since a scene defined
 # between the two reads was left without paths.
@@ -76,7 +80,7 @@ foreach mode $modes {
 file mkdir $build_dir/handoff
 foreach mode $modes {
   set scene ${mode}_$corner
-  report_checks -scenes $scene -path_delay max -digits 2 > $build_dir/handoff/${scene}_setup.rpt
-  report_checks -scenes $scene -path_delay min -digits 2 > $build_dir/handoff/${scene}_hold.rpt
+  report_checks -scenes $scene -path_delay max -digits 2 > $build_dir/handoff/${scene}${suffix}_setup.rpt
+  report_checks -scenes $scene -path_delay min -digits 2 > $build_dir/handoff/${scene}${suffix}_hold.rpt
 }
 exit $failed
