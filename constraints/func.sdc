@@ -16,11 +16,12 @@ set_clock_uncertainty -setup 120 [get_clocks clk_adc]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Clock slew stays within 100 ps at every pin of the trees at SS, a tenth of
-# the core period. Flop clock pins then sit in the middle of the cells'
-# characterized range (5 to 320 ps), and the register files' clock pins well
-# inside their 227 ps tables.
-set_max_transition -clock_path 100 [all_clocks]
+# Clock slew stays within a tenth of the core period at every pin of the
+# trees: 83.3 ps at 1.2 GHz, 100 ps at 1.0 GHz. The edge at a flop then takes
+# the same share of the cycle at either grade, which bounds what slew adds to
+# clock-to-output and setup on every path, and the register files' clock pins
+# stay well inside their 227 ps tables.
+set_max_transition -clock_path [expr {0.1 * $core_period}] [all_clocks]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

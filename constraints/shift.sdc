@@ -12,8 +12,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The functional mode's clock slew limit, since the trees are the same.
-set_max_transition -clock_path 100 [all_clocks]
+# The functional mode's clock slew limit of the grade, since the trees are
+# the same.
+set_max_transition -clock_path [expr {0.1 * $core_period}] [all_clocks]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -93,7 +93,7 @@ set delay_stages 2                    ;# delay buffers at most in front of a gat
 set branch_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set repeater_cell BUFx8_ASAP7_75t_L   ;# at a group whose branch is too long
-set branch_slew_limit 90              ;# ps at SS at the gates, under the SDC's 100
+set branch_slew_limit 75              ;# ps at SS at the gates, under the SDC's 83.3 at 1.2 GHz
 set clock_slew_target 60              ;# ps at SS, at the gates of the schedule
 set gate_delay_guess 50.0             ;# ps, register-file gate with its pin
 set tap_reach 60                      ;# um from a gate to its tap
@@ -102,7 +102,7 @@ set schedule_rounds 5
 # TIMING REPAIR
 set setup_margin 0                    ;# ps
 set hold_margin 5                     ;# ps, for the extracted wires to come
-set eco_hold_margin 2                 ;# ps; sign-off read a scan port path 0.2 ps worse
+set eco_hold_margin 2                 ;# ps; sign-off reads hold near zero up to 1.5 ps worse at FF
 set hold_buffer_budget 8.0            ;# percent of standard-cell area
 set slvt_budget 32.0                  ;# percent of cells
 
