@@ -237,7 +237,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 # TARGETS
 .PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
-  clock-report budget-report grade-timing latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
+  clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
 
 lint:
@@ -382,6 +382,25 @@ grade-timing: $(GRADE_DB)
 	@python3 scripts/grade_report.py ss=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ss.tsv ff=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ff.tsv \
 	  --period $(CORE_PERIOD) --database $(GRADE_DB) --out $(GRADE_REPORT)
 	@echo "grade timing: $(GRADE_REPORT)"
+
+# Hold slack of every endpoint on the flow's extraction against sign-off's
+# SPEF of the same layout (GAP_SPEF_DIR, a sign-off run's parasitics), which
+# sets the ECO's hold margin.
+GAP_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)_1200/parasitics
+extraction-gap: $(GRADE_DB)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  for side in own other; do \
+	    spef=; if [ $$side = other ]; then spef="TIMING_SPEF=$(GAP_SPEF_DIR)/$$upper.spef"; fi; \
+	    log=$(BUILD)/logs/extraction_gap_$${side}_$$corner.log; \
+	    env $$spef CHECK_DB=$(GRADE_DB) CORE_PERIOD=$(CORE_PERIOD) TIMING_CORNER=$$corner \
+	      TIMING_TABLE=$(BUILD)/reports/gap_$${side}_$$corner.tsv $(RUN_LAYOUT) scripts/grade_timing.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; exit 1; }; \
+	  done; \
+	  python3 scripts/extraction_gap.py $(BUILD)/reports/gap_own_$$corner.tsv $(BUILD)/reports/gap_other_$$corner.tsv \
+	    --corner $$corner || exit 1; \
+	done
 
 # The trigger-to-hit latency is measured by the bench's latency run at the
 # grade's period.

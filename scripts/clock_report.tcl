@@ -211,13 +211,19 @@ if {$mode eq "func"} {
 # CLOCK SLEWS
 # Every pin of the clock network against the SDC's clock-path limit: the
 # buffers, inverters, gates and muxes of the trees, and the clock pins of the
-# registers and register files. A missing limit fails the check.
+# registers and register files. A missing limit fails the check. The limit
+# is read from the constraints as the timer holds them, since the SDC
+# computes it from the core period.
 set slew_limit ""
-set channel [open $sdc_file]
+file mkdir $build_dir/reports
+set written_sdc $build_dir/reports/clock_report_${mode}_$corner.sdc
+write_sdc $written_sdc
+set channel [open $written_sdc]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]
-      && [regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> value]} {
-    set slew_limit $value
+  if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> value]} {
+    if {$slew_limit eq "" || $value < $slew_limit} {
+      set slew_limit $value
+    }
   }
 }
 close $channel
