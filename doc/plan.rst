@@ -4,10 +4,11 @@ Parkes-CTU plan
 Parkes-CTU takes eight ADC channels of SiPM pulses, finds each pulse and
 times it against a learned pulse shape to a 3.9 ps LSB. The chip carries four
 of these units for 32 channels. The unit is one flat block, ``parkes_ctu``, in
-ASAP7 with ten register-file macros, closed at 1.0 GHz on the core clock at SS
-(0.63 V, 100 C). This note is the specification. Ports, registers and record
-formats are in the interface note (doc/interface.rst). The RTL of release 1.1 is
-frozen at commit 172cec5 (release 1.0 at e8dfb57).
+ASAP7 with ten register-file macros, closed on the core clock at SS (0.63 V,
+100 C) at 1.2 GHz, and signed off on the same layout at 1.0 GHz as well (see
+Speed grade of 1.2 GHz). This note is the specification. Ports, registers and
+record formats are in the interface note (doc/interface.rst). The RTL of
+releases 1.1 and 1.2 is frozen at commit 172cec5 (release 1.0 at e8dfb57).
 
 Clocks, modes and resets
 ------------------------
@@ -20,7 +21,7 @@ Clocks, modes and resets
      - source
      - domain
    * - ``clk_core``
-     - 1.0 ns
+     - 1.0 ns, or 0.8333 ns at the 1.2 GHz grade
      - chip PLL
      - arbiter, window fetch, interpolator, correlator, fit, reference, hit FIFO
    * - ``clk_adc``
@@ -428,6 +429,249 @@ Items that we did not take:
 - An interpolator with fewer multipliers, run over more cycles. The hits
   would come later, which changes the timing at the hit link.
 
+Speed grade of 1.2 GHz
+---------------------
+
+Release 1.2 adds a grade with ``clk_core`` at 1.2 GHz (833.3 ps). At the
+same interval in cycles it raises the event rate by a fifth. It keeps the
+outline, macros and every pin of release 1.1, so that a chip that placed 1.1
+takes it unchanged, and one layout serves both grades: it is built for
+1.2 GHz and signed off at each. The function is that of 1.0 and 1.1, bit for
+bit and cycle for cycle, since no RTL file changed.
+
+The grade's limits are ours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz
+     - 1.0 GHz
+   * - ``clk_core`` period
+     - 833.3 ps
+     - 1,000 ps
+   * - setup uncertainty of ``clk_core``, 3% of the period
+     - 25 ps
+     - 30 ps
+   * - crossings and asynchronous inputs, one core period
+     - 833.3 ps
+     - 1,000 ps
+   * - clock-path slew, a tenth of the period
+     - 83.3 ps
+     - 100 ps
+   * - register-file power for the IR estimate
+     - 1.8 mW each
+     - 1.5 mW each
+   * - event interval times MAC lanes, bench at the grade's period
+     - at most 320
+     - at most 320
+   * - trigger-to-hit latency
+     - at most 110 core cycles
+     - at most 110 core cycles
+
+Everything else is the same at both grades: ``clk_adc`` and ``hclk``, the
+shift clocks, the port budgets in ps (the neighbours and wires do not
+change), hold uncertainty, OCV, insertion and skew limits, the schedule rules,
+hold buffer and SLVT budgets, layers, IR limit and the 20,562 um2 outline.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+We first timed the routed database of release 1.1 at 833.3 ps, with the
+constraints of the grade, before any change (run r14, the report of make
+grade-timing in runs/r14_grade_timing_1.1.txt). At SS 587 of 17,624
+``clk_core`` endpoints fail, by 138.5 ps at worst, with 31.0 ns of TNS. Hold
+holds at both corners, and no port, crossing or scan path fails. The failing
+paths are register to register, 14 to 27 cells deep, most of them adder
+chains of full adders in RVT and LVT that synthesis had mapped for 1,000 ps.
+
+The table gives each path class, its figures on the 1.1 layout, what closes
+it and what it costs. "Flow" means synthesis against the 833.3 ps clock with
+every threshold voltage open to the mapper, and repair at 833.3 ps in every
+stage of the layout. The gain is measured: the last column is the class's
+worst slack in the layout of run r14 (attempt b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - 1.1 at 833.3 ps
+     - fix
+     - cost
+     - after
+   * - interpolator tap products (``tap_q`` to ``lo_q``, ``hi_q``)
+     - -138.5 ps, 93 failing
+     - flow
+     - none in cycles or interval
+     - +43.0 ps
+   * - other interpolator paths (``xs`` to the products)
+     - -123.2 ps, 58
+     - flow
+     - none
+     - +54.4 ps
+   * - trigger FIFO age and epoch checks (read pointer to ``too_old_q``)
+     - -129.1 ps, 54
+     - flow
+     - none
+     - +40.1 ps
+   * - fit operands (peak value and neighbours to ``abs_num``, ``operand_half_den``)
+     - -126.3 ps, 45
+     - flow
+     - none
+     - +46.5 ps
+   * - lag accumulate (correlator products into the lag sums)
+     - -125.0 ps, 124
+     - flow
+     - none
+     - +50.7 ps
+   * - reference read-modify-write and fold products
+     - -122.0 ps, 90
+     - flow
+     - none
+     - +40.4 ps
+   * - window fetch (synchronized pointer to the event record)
+     - -105.6 ps, 26
+     - flow
+     - none
+     - +54.0 ps
+   * - control and settings (hit counters of the register access)
+     - -90.8 ps, 9
+     - flow
+     - none
+     - +79.8 ps
+   * - point buffer (``amp`` to ``above``)
+     - -73.4 ps, 47
+     - flow
+     - none
+     - +82.0 ps
+   * - divider step (gain and fit dividers)
+     - -46.8 ps, 22
+     - flow
+     - none
+     - +86.0 ps
+   * - hit output and hit FIFO control
+     - -74.7 ps, 6
+     - flow
+     - none
+     - +128.2 ps
+   * - ring read and window mux (register file to the pair mux registers)
+     - +505.3 ps
+     - none
+     - none
+     - +500 ps or more
+   * - hit link, ``hit_ready`` into the output data gate's enable
+     - +72.4 ps
+     - none
+     - none
+     - +52.4 ps
+   * - crossings at the 833.3 ps bound
+     - +34.2 ps
+     - none
+     - none
+     - +168.0 ps
+   * - scan paths
+     - +118.1 ps
+     - none
+     - none
+     - +149.0 ps
+
+Every class closes by the flow alone, with the RTL of 1.1. The latency, the
+interval, the records and the scan chains therefore stay as they were, and
+no architecture change needs review. We kept the RTL fixes below in reserve,
+in the order we would have taken them, and took none:
+
+- Interpolator tap products: a register between the four tap products and
+  their sum. One cycle more in the window path, whose grant interval of 18
+  cycles lies well inside the correlation's 37, so the interval would not
+  move. About 560 flops (8 phases of 2 sums at 35 bits).
+- Lag accumulate: a carry-save accumulate, sum and carry held apart through
+  the lag, with one full add as the lag closes. One cycle more before the
+  peak search, no interval cost, about 300 flops.
+- Fit operands: a register stage between the peak lag and the fit's operands.
+  One cycle more in the fit.
+- Fold products: a register stage in the fold of the reference update. One
+  cycle more in the write-back, which must still end before the channel's
+  next event reads the reference, as the arbiter holds it.
+- Age and epoch checks: the FIFO word's coarse time compared one cycle
+  earlier, against a registered copy of the core's coarse time. One cycle
+  more from record arrival to grant.
+
+Each would have added one cycle, five in all, to the 74 of the plan's
+latency table, against the bound of 110.
+
+Latency and interval at each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles are those of 1.1 at both grades. The latency table in Throughput
+and latency holds as it stands: 74 cycles by the plan and 72.4 measured by
+the bench's latency run, 36 cycles inside the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 GHz
+     - 1.0 GHz
+   * - trigger-to-hit latency, bench latency run
+     - 72.4 cycles, 60.3 ns
+     - 72.4 cycles, 72.4 ns
+   * - event interval, bench workload
+     - 37 cycles, 30.8 ns
+     - 37 cycles, 37.0 ns
+   * - interval times MAC lanes
+     - 296 (limit 320)
+     - 296
+   * - event rate at saturation
+     - 32.4 M events/s
+     - 27.0 M events/s
+
+The bench measures both at each grade's period (runs r14 and r15).
+
+Constraints and layout at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One SDC a mode. The core period is a variable (833.3 ps unless the grade's
+  configuration sets 1,000), and the setup uncertainty, the crossing and
+  asynchronous-input bounds and the clock-path slew limit follow it. The
+  layout is built at 833.3 ps. Synthesis, each stage and the hand-off views
+  of each grade set it explicitly.
+- Clock-path slew is held to a tenth of the core period, 83.3 ps at 1.2 GHz.
+  The edge at a flop then takes the same share of the cycle as in 1.1, which
+  bounds what slew adds to clock-to-output and setup on every path. The
+  trees of 1.1 reached 78.7 ps, so the limit needs no new tree structure.
+  The schedule's branch slew limit comes down from 90 to 75 ps, under the new
+  limit.
+- ``scan_en`` gets 40% of the core period as its input delay in the
+  functional SDC, as every scan port has on its clock, where 1.1 gave it a
+  fixed 400 ps. Sign-off holds ``scan_en`` at 0 in that mode, so only the
+  layout's repair sees this path. A fixed 400 ps left its tree 433 ps at
+  1.2 GHz, and the repair strung fast buffers across the front-end band,
+  where they overflowed one global-route edge (run r14).
+- Floorplan. No pipeline register was added, so the data flow, the macro
+  places and the front-end band of 1.1 stand. The pins that the placer
+  ordered in 1.1 (``adc_sync`` and ``rst_adc_n`` beside ``clk_adc``, the
+  AHB-Lite group east, reset, test and scan pins west) are placed from the
+  1.1 LEF, so every pin keeps its edge, layer and place.
+- Threshold voltages. Flops, clock gates of register groups and the clock
+  tree stay as in 1.1: scan flops in the flavour of their mapped flop
+  (mostly RVT), ICGx3 LVT group gates, LVT tree buffers, and ICGx8DC or
+  ICGx6p67DC in SLVT or LVT at the register-file clock pins, whose 25 fF
+  need the strong gate. Logic, data buffers and repair cells may take any
+  of the three flavours, so the mapper and the repair can put SLVT on the
+  adder chains of the classes above. Hold buffers are RVT and LVT. The
+  budget is 32% of cells; the layout of run r14 has 16.7%.
+- The skew schedule is derived again at 833.3 ps in doc/clocking.rst. Its
+  offsets serve the hold of the register-file inputs (50 ps at every corner)
+  and the read access, and the setup into the register files at 833.3 ps
+  still has room for them, so the targets of 1.1 stand.
+- ECO hold margin. On the layout of run r14, sign-off's extraction read the
+  hold slack of endpoints within 10 ps of zero at FF at most 1.5 ps worse
+  than the flow's, and none at SS lies within 24 ps. The ECO keeps a margin
+  of 2 ps, this gap rounded up to a whole ps. Most of the ECO's hold buffers
+  come from the router's own padding of narrowly met endpoints, which a
+  margin just under zero would turn off, but that would leave the gap
+  uncovered.
+
 Floorplan
 ---------
 
@@ -543,8 +787,8 @@ Budgets
 -------
 
 - Hold buffers stay under 8% of standard-cell area.
-- SLVT stays at or below 32% of cells. SLVT goes only to the correlator loop,
-  the divider step and the window path.
+- SLVT stays at or below 32% of cells. Logic and repair cells may take it,
+  flops and clock-tree cells do not (see Speed grade of 1.2 GHz).
 - Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and 5% OCV
   is applied at every corner.
 - Static IR drop stays within 3% a rail, counting 1.5 mW more on each macro.
