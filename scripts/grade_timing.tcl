@@ -25,17 +25,8 @@ set ::clock_tree_built 1
 set ::env(HOLD_TEST_PINS) 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-# A SPEF of another extraction may name its hierarchy with another divider.
 if {[info exists ::env(TIMING_SPEF)]} {
-  set spef $::env(TIMING_SPEF)
-  set channel [open $spef]
-  while {[gets $channel line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-  close $channel
-  if {[info exists divider]} {
-    sta::set_path_divider $divider
-  }
-  read_spef $spef
-  sta::set_path_divider /
+  read_spef $::env(TIMING_SPEF)
 } else {
   file mkdir $build_dir/reports
   extract_for_timing $build_dir/reports/grade_timing_$corner.spef
