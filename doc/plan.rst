@@ -489,7 +489,8 @@ The table gives each path class, its figures on the 1.1 layout, what closes
 it and what it costs. "Flow" means synthesis against the 833.3 ps clock with
 every threshold voltage open to the mapper, and repair at 833.3 ps in every
 stage of the layout. The gain is measured: the last column is the class's
-worst slack in the layout of run r14 (attempt b).
+worst slack on the flow's extraction in the release layout of run r14
+(attempt c, runs/r14_grade_timing_1.2.txt).
 
 .. list-table::
    :header-rows: 1
@@ -503,77 +504,77 @@ worst slack in the layout of run r14 (attempt b).
      - -138.5 ps, 93 failing
      - flow
      - none in cycles or interval
-     - +43.0 ps
+     - +35.7 ps
    * - other interpolator paths (``xs`` to the products)
      - -123.2 ps, 58
      - flow
      - none
-     - +54.4 ps
+     - +48.0 ps
    * - trigger FIFO age and epoch checks (read pointer to ``too_old_q``)
      - -129.1 ps, 54
      - flow
      - none
-     - +40.1 ps
+     - +61.6 ps
    * - fit operands (peak value and neighbours to ``abs_num``, ``operand_half_den``)
      - -126.3 ps, 45
      - flow
      - none
-     - +46.5 ps
+     - +43.0 ps
    * - lag accumulate (correlator products into the lag sums)
      - -125.0 ps, 124
      - flow
      - none
-     - +50.7 ps
+     - +42.7 ps
    * - reference read-modify-write and fold products
      - -122.0 ps, 90
      - flow
      - none
-     - +40.4 ps
+     - +50.0 ps
    * - window fetch (synchronized pointer to the event record)
      - -105.6 ps, 26
      - flow
      - none
-     - +54.0 ps
+     - +53.6 ps
    * - control and settings (hit counters of the register access)
      - -90.8 ps, 9
      - flow
      - none
-     - +79.8 ps
+     - +81.9 ps
    * - point buffer (``amp`` to ``above``)
      - -73.4 ps, 47
      - flow
      - none
-     - +82.0 ps
+     - +85.6 ps
    * - divider step (gain and fit dividers)
      - -46.8 ps, 22
      - flow
      - none
-     - +86.0 ps
+     - +85.0 ps
    * - hit output and hit FIFO control
      - -74.7 ps, 6
      - flow
      - none
-     - +128.2 ps
+     - +152.8 ps
    * - ring read and window mux (register file to the pair mux registers)
      - +505.3 ps
      - none
      - none
-     - +500 ps or more
+     - +481.2 ps
    * - hit link, ``hit_ready`` into the output data gate's enable
      - +72.4 ps
      - none
      - none
-     - +52.4 ps
+     - +75.6 ps
    * - crossings at the 833.3 ps bound
      - +34.2 ps
      - none
      - none
-     - +168.0 ps
+     - +151.1 ps
    * - scan paths
      - +118.1 ps
      - none
      - none
-     - +149.0 ps
+     - +162.1 ps
 
 Every class closes by the flow alone, with the RTL of 1.1. The latency, the
 interval, the records and the scan chains therefore stay as they were, and
@@ -652,14 +653,15 @@ Constraints and layout at 1.2 GHz
   ordered in 1.1 (``adc_sync`` and ``rst_adc_n`` beside ``clk_adc``, the
   AHB-Lite group east, reset, test and scan pins west) are placed from the
   1.1 LEF, so every pin keeps its edge, layer and place.
-- Threshold voltages. Flops, clock gates of register groups and the clock
-  tree stay as in 1.1: scan flops in the flavour of their mapped flop
-  (mostly RVT), ICGx3 LVT group gates, LVT tree buffers, and ICGx8DC or
-  ICGx6p67DC in SLVT or LVT at the register-file clock pins, whose 25 fF
-  need the strong gate. Logic, data buffers and repair cells may take any
-  of the three flavours, so the mapper and the repair can put SLVT on the
-  adder chains of the classes above. Hold buffers are RVT and LVT. The
-  budget is 32% of cells; the layout of run r14 has 16.7%.
+- Threshold voltages. The clock trees stay LVT (buffers and the ICGx3 gates
+  of register groups), and the register-file clock pins keep ICGx8DC or
+  ICGx6p67DC gates in SLVT or LVT, whose drive their 25 fF pins need. Flops
+  are mapped RVT, and the repair may swap one on a failing path to LVT or
+  SLVT. Logic, data buffers and repair cells may take any of the three
+  flavours, so the mapper and the repair can put SLVT on the adder chains of
+  the classes above. Hold buffers are RVT. The budget is 32% of cells. In the
+  layout of run r14 15.3% are SLVT: 8,117 logic cells, 159 flops and 7
+  register-file gates.
 - The skew schedule is derived again at 833.3 ps in doc/clocking.rst. Its
   offsets serve the hold of the register-file inputs (50 ps at every corner)
   and the read access, and the setup into the register files at 833.3 ps
@@ -667,10 +669,10 @@ Constraints and layout at 1.2 GHz
 - ECO hold margin. On the layout of run r14, sign-off's extraction read the
   hold slack of endpoints within 10 ps of zero at FF at most 1.5 ps worse
   than the flow's, and none at SS lies within 24 ps. The ECO keeps a margin
-  of 2 ps, this gap rounded up to a whole ps. Most of the ECO's hold buffers
-  come from the router's own padding of narrowly met endpoints, which a
-  margin just under zero would turn off, but that would leave the gap
-  uncovered.
+  of 2 ps, this gap rounded up to a whole ps. The ECO's repair also pads
+  endpoints that meet hold only narrowly, beyond the margin. A margin just
+  under zero would turn that padding off, but it would leave the gap
+  uncovered, so we keep the padding.
 
 Floorplan
 ---------
