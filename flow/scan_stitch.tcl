@@ -160,18 +160,26 @@ foreach clock [lsort [array names domain]] {
 }
 
 # PORTS
-# Chains go to the scan ports in the order of their first flop from south to
-# north, as the ports stand on the west edge.
-set inputs {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-  lappend inputs [list $index [expr {[$box yMin] + [$box yMax]}]]
+# Each clock's chains go to the scan ports of that clock in the order of
+# their first flop from south to north, as the ports stand on the west edge.
+foreach {clock ports} $scan_port_clocks {
+  if {![info exists count($clock)] || $count($clock) != [llength $ports]} {
+    error "scan: $clock has [llength $ports] scan ports for its chains"
+  }
+  set inputs {}
+  foreach index $ports {
+    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    lappend inputs [list $index [expr {[$box yMin] + [$box yMax]}]]
+  }
+  set port_order($clock) [lsort -integer -index 1 $inputs]
 }
-set inputs [lsort -integer -index 1 $inputs]
 set chains [lsort -real -index 0 $chains]
-foreach chain $chains entry $inputs {
+foreach chain $chains {
+  set clock [lindex $chain 1]
+  set entry [lindex $port_order($clock) 0]
+  set port_order($clock) [lrange $port_order($clock) 1 end]
   set index [lindex $entry 0]
-  set chain_clock($index) [lindex $chain 1]
+  set chain_clock($index) $clock
   set chain_order($index) [lindex $chain 2]
   foreach {port name} {in_location scan_in out_location scan_out} {
     set box [[$block findBTerm "$name\[$index\]"] getBBox]

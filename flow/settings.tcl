@@ -102,6 +102,9 @@ set clock_layers M4-M7
 
 # SCAN
 set scan_chains 16
+# Each scan port keeps the clock of its chain in release 1.1, so that test
+# programs and the chip's scan wiring of 1.1 still hold.
+set scan_port_clocks {clk_core {0 1 2 3 4 10 11 12 13 14 15} clk_adc {6 7 8 9} hclk {5}}
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 set scan_first_stage {sync_meta}      ;# a chain may not end on these

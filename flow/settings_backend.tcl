@@ -108,10 +108,13 @@ set slvt_budget 32.0                  ;# percent of cells
 
 # GLOBAL ROUTING
 set congestion_iterations 100
-# The kit reserves a quarter of every layer. M5 to M7 keep less, since the
-# grid's straps already take a third of M6 and the upper layers carry
-# little signal wire.
-set layer_adjustments {M2-M4 0.25 M5-M7 0.15}
+# The kit reserves a quarter of every layer. M2 to M4 keep a fifth: at a
+# quarter, the 1.2 GHz layouts left one gcell edge a run one track over the
+# reserve, with free tracks, at a new place each time, and the detailed
+# router left no marker in any of them. M5 to M7 keep less, since the grid's
+# straps already take a third of M6 and the upper layers carry little
+# signal wire.
+set layer_adjustments {M2-M4 0.20 M5-M7 0.15}
 
 # FINISHING
 # Fillers come in every flavour, since the placer fills a gap beside a cell

@@ -27,9 +27,20 @@ CORE = (1.08, 1.08, 159.246, 127.170)
 def read_settings():
     script = "source {flow/settings.tcl}\n" + "".join(
         f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+    script += 'foreach {clock ports} $scan_port_clocks {puts "scan_port_clock\\t$clock [join $ports ,]"}\n'
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                           cwd=ROOT, check=True).stdout
-    values = dict(line.split("\t", 1) for line in text.splitlines())
+    values = {}
+    port_clocks = {}
+    for line in text.splitlines():
+        name, value = line.split("\t", 1)
+        if name == "scan_port_clock":
+            clock, ports = value.split(" ")
+            for port in ports.split(","):
+                port_clocks[int(port)] = clock
+        else:
+            values[name] = value
+    values["scan_port_clocks"] = port_clocks
     return values
 
 
@@ -401,8 +412,12 @@ def check_scan(checker, design, cells, settings):
             continue
         if first_stage in order[-1]:
             faults.append(f"chain {index} ends on {order[-1]}")
-        lengths.setdefault(clocks.pop(), []).append(len(order))
-    checker.check(not faults, f"{chains} chains from scan_in to scan_out, one clock each"
+        clock = clocks.pop()
+        if settings["scan_port_clocks"].get(index) != clock:
+            faults.append(f"chain {index} runs on {clock}, its port on "
+                          f"{settings['scan_port_clocks'].get(index)}")
+        lengths.setdefault(clock, []).append(len(order))
+    checker.check(not faults, f"{chains} chains from scan_in to scan_out, one clock each, as its port"
                   + (f" ({'; '.join(faults[:3])})" if faults else ""))
     checker.check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops stitched")
     for clock, counts in sorted(lengths.items()):
