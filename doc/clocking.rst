@@ -29,7 +29,9 @@ Tree structure
 - After the tree, the SDC is read again with the tree built, so that the port
   budgets count from the mean arrival at the registers. Setup and hold are
   repaired at SS and FF together. The ECO repairs hold once more on the
-  extracted wires with a margin of 2 ps.
+  extracted wires with a margin of 2 ps, which covers the 1.5 ps by which
+  sign-off's extraction read hold near zero slack worse than the flow's at
+  FF (run r14).
 
 Latencies in this note are late rising arrivals with the SDC's 5% derate.
 Skew is the spread of these arrivals over the registers of one clock, which
@@ -52,46 +54,48 @@ register files and the clock gates are not counted as registers.
    * - ``clk_core``
      - 8,572
      - 12
-     - 640
+     - 678
      - 122
-     - 4 to 6
-     - 267.7 ps
-     - 40.4 ps
-     - 161.0 ps
-     - 29.1 ps
+     - 5 to 7
+     - 286.6 ps
+     - 55.0 ps
+     - 167.9 ps
+     - 32.4 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 291
+     - 301
      - 90
-     - 4 to 6
-     - 232.7 ps
-     - 26.2 ps
-     - 143.3 ps
-     - 25.5 ps
+     - 4 to 5
+     - 221.2 ps
+     - 27.2 ps
+     - 137.6 ps
+     - 20.2 ps
    * - ``hclk``
      - 818
      - 0
-     - 70
+     - 76
      - 33
-     - 3 to 5
-     - 181.5 ps
-     - 25.0 ps
-     - 109.7 ps
-     - 23.6 ps
+     - 5
+     - 207.1 ps
+     - 20.6 ps
+     - 121.7 ps
+     - 17.3 ps
 
-Unless a sentence says otherwise, the figures in this note are from run
-r13, read by our clock report on the final layout. Insertion is that of the
+Unless a sentence says otherwise, the figures in this note are those of
+release 1.2 (runs r14 and r15), read by our clock report on the final
+layout. The trees and their latencies are the same at both grades, since one
+layout serves both. Insertion is that of the
 latest register. A level is one buffer or clock gate between the clock port
 and a register, the port's own buffer included. The clock gates include the
 20 of the register files. Buffers count the tree's buffers and inverters,
 and the branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 219.6 ps on average at SS
-(132.8 ps at FF), where the plan first aimed at 170 ps so that they would
+The ADC capture registers receive ``clk_adc`` at 208.7 ps on average at SS
+(127.5 ps at FF), where the plan first aimed at 170 ps so that they would
 hold the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 25 buffers (1.9 um2, 0.3% of the hold buffer budget), and leaves
-+67.6 ps of hold slack on them at SS and +95.3 ps at FF. Meeting 170 ps
+inputs with 28 buffers (2.1 um2, 0.3% of the hold buffer budget), and leaves
++73.9 ps of hold slack on them at SS and +103.7 ps at FF. Meeting 170 ps
 would need a separate branch from the port for the 384 capture registers,
 which would add load at the root for a saving of about two square microns,
 so we bound these registers by the 350 ps insertion limit alone and give no
@@ -100,21 +104,26 @@ separate target.
 An earlier version of this note gave 882 buffers on these inputs, from a
 trial before run r05 whose count we could not reproduce. The clock report
 now counts them on the final layout, from each port through its port
-buffer, and found 27 in r06, 25 in r08 and 25 in r13.
+buffer, and found 27 in r06, 25 in r08, 25 in r13 and 28 in r14.
 
 Clock slew
 ----------
 
-Both SDC files hold every pin of the clock trees to 100 ps of slew
-(``set_max_transition -clock_path 100`` on all three clocks), a tenth of the
-core period. Flop clock pins then sit in the middle of the cells'
+Both SDC files hold every pin of the clock trees to a tenth of the core
+period (``set_max_transition -clock_path`` on all three clocks): 83.3 ps at
+1.2 GHz and 100 ps at 1.0 GHz. The edge at a flop then takes the same share
+of the cycle at either grade, which bounds what slew adds to clock-to-output
+and setup on every path. Flop clock pins sit in the lower part of the cells'
 characterized range (5 to 320 ps), and the register-file clock pins well
 inside their 227 ps tables. The trees of both modes are the same, so the
-slews are too.
+slews are too. Release 1.1 held 100 ps and reached 78.7 ps. For the tighter
+limit the schedule's branch slew limit came down from 90 to 75 ps, which put
+repeaters on two ``rclk`` branches (see below).
 
-Our clock report reads the slew at every pin of the clock network (15,263
-pins), from the ports through the buffers and gates to the register and
-register-file clock pins, and found none over the limit.
+Our clock report reads the limit from the constraints as the timer holds
+them, and the slew at every pin of the clock network (15,371 pins), from the
+ports through the buffers and gates to the register and register-file clock
+pins. It found none over the limit.
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +134,20 @@ register-file clock pins, and found none over the limit.
      - at pin
    * - func
      - SS
-     - 78.7 ps
-     - ``clkbuf_1_0__f__013600_/A``
+     - 69.8 ps
+     - ``clkbuf_leaf_3__013617_/A``
    * - func
      - FF
-     - 54.5 ps
-     - ``clk_core_ring_pair3_rclk_repeater4888/A``
+     - 61.1 ps
+     - ``clkbuf_leaf_3__013617_/A``
    * - shift
      - SS
-     - 78.7 ps
-     - ``clkbuf_1_0__f__013600_/A``
+     - 69.8 ps
+     - ``clkbuf_leaf_3__013617_/A``
    * - shift
      - FF
-     - 54.5 ps
-     - ``clk_core_ring_pair3_rclk_repeater4888/A``
+     - 61.1 ps
+     - ``clkbuf_leaf_3__013617_/A``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
 pins to 60 ps at TT and found 47.66 ps at worst (``u_fe_3.base[0]`` in both
@@ -182,23 +191,26 @@ follows.
   and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
   since both move the tree by several ps.
 
-In run r13 the ring ``wclk`` and ``rclk`` groups were all on branches, and
-``u_reference`` and ``u_hit_fifo`` on leaf nets of the ``clk_core`` tree.
+In release 1.2 seven groups are on branches: the four ring ``wclk`` pairs and
+the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0 hangs on a tree net near the
+root, and ``u_reference`` and ``u_hit_fifo`` on leaf nets of the ``clk_core``
+tree.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result in run r13
+     - result in release 1.2
    * - branches
-     - eight, seven of them BUFx12 and the ``wclk`` branch of ring pair 2
-       BUFx8
+     - seven: BUFx8, BUFx5, BUFx5 and BUFx12 for the ``wclk`` pairs 0 to 3,
+       BUFx12 for the ``rclk`` pairs 1 to 3
    * - repeaters
-     - two, on the ``rclk`` branches of ring pairs 0 and 3, whose gates saw
-       edges of 99.2 and 127.4 ps before the repeater (tree step)
+     - two, on the ``rclk`` branches of ring pairs 2 and 3, whose gates saw
+       edges of 88.4 and 115.1 ps before the repeater (tree step), over the
+       branch limit of 75 ps
    * - delay buffers
-     - 10 after the tree step, and 14 on the final layout, one each in front
-       of 14 register-file gates
+     - 12 on the final layout, in front of 10 register-file gates, two of
+       them with two
 
 Skew schedule
 -------------
@@ -207,6 +219,46 @@ Offsets are taken from the mean latency of the registers of the same clock,
 negative when the register-file pin is clocked earlier. Each target holds at
 SS within 15 ps, and no offset may exceed 120 ps. Buffer delays shrink at FF,
 so the FF value is given as measured.
+
+We derived the schedule again at 833.3 ps. An offset moves time between the
+inputs of a register file and its outputs. Clocking the pin earlier takes
+setup from the paths into the macro and gives it to the read data, and it
+gives hold to the macro's inputs, which need 50 ps at every corner. The
+table gives, on the release 1.2 layout at 833.3 ps, the slack that bounds
+each offset on either side: setup into the macro at SS, which an earlier
+pin would spend, and hold into it at FF, which a later pin would spend
+(about 0.55 ps at FF for each ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - setup into the pins at SS
+     - hold into the pins at FF
+     - read data setup at SS
+   * - ring ``wclk`` pins
+     - +3,481 ps (write side on the 4 ns ``clk_adc``)
+     - +29.5 ps
+     - no read data
+   * - ring ``rclk`` pins
+     - +375.5 ps
+     - +51.5 ps
+     - +481.2 ps
+   * - ``u_reference`` pins
+     - +93.9 ps (read address), +167.4 ps (write)
+     - +18.3 ps
+     - +430.9 ps
+   * - ``u_hit_fifo`` pins
+     - +237.9 ps (read), +292.0 ps (write)
+     - +17.4 ps
+     - +440.0 ps
+
+At 833.3 ps the read data no longer needs an early ``rclk``: the ring reads
+leave +481 ps into the pair mux registers. Every offset now serves the hold
+of the register-file inputs. Each target lies well inside its window (the
+reference, the tightest, could move about 90 ps earlier or about 30 ps
+later), so the targets of 1.1 stand and the trees stay as they were built.
+Moving them would only spend hold that hold buffers would have to pay back.
 
 .. list-table::
    :header-rows: 1
@@ -218,24 +270,24 @@ so the FF value is given as measured.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -79.0 to -86.6 ps
-     - -43.3 to -52.8 ps
+     - -80.8 to -89.0 ps
+     - -49.7 to -56.1 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -69.9 to -81.3 ps
-     - -36.7 to -50.5 ps
-     - 218 ps read access into the pair mux registers, and 50 ps hold on the
-       read address
+     - -76.7 to -81.4 ps
+     - -43.7 to -53.1 ps
+     - 50 ps hold on the read address and enable; the 218 ps read access
+       has +481 ps into the pair mux registers at 833.3 ps
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -64.8 to -65.0 ps
-     - -34.0 to -34.2 ps
+     - -63.1 to -63.2 ps
+     - -34.4 to -34.5 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -59.8 to -60.1 ps
-     - -35.7 to -35.9 ps
+     - -59.1 to -59.2 ps
+     - -30.0 to -30.1 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -245,15 +297,12 @@ port, a gate with its 25 fF pin added 37 to 52 ps, and the ``clk_adc``
 registers sat near 208 ps. The earliest ``wclk`` that this structure gave
 was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
 missed the target by up to 26 ps, while at -85 ps every ring lay within
-15 ps. In run r13 every ring ``wclk`` pin lies within 6.0 ps of it. The hold
-on the write inputs at FF is closed by the repair together with the other
-hold ends.
+15 ps.
 
-The achieved values above come from run r13. The worst error against a
-target is 10.1 ps at SS, at the ``rclk`` of ring 6, and the ``rclk`` of
-ring 7 follows at 9.7 ps. They were measured by our clock report on
-extracted wires, one corner at a time. The register files have typical-only
-timing views, so every figure that rests on their pins is an estimate.
+The worst error against a target is 4.2 ps at SS on the final layout (the
+``wclk`` of ring 2 at -80.8 ps), measured by our clock report on extracted
+wires, one corner at a time. The register files have typical-only timing
+views, so every figure that rests on their pins is an estimate.
 
 Checks
 ------
@@ -261,13 +310,15 @@ Checks
 ``scripts/clock_report.tcl`` reads a database (``CHECK_DB``, by default the
 final one) in one mode (``CLOCK_MODE``, ``func`` or ``shift``) at one corner
 (``CLOCK_CORNER``, ``ss`` or ``ff``), extracts it and prints ``FIGURE``
-lines. ``make clock-report`` runs it in both modes at both corners. The tree
-and schedule figures are those of the functional mode. It fails on an
+lines. ``make clock-report`` runs it in both modes at both corners, with the
+core period of ``GRADE`` (1200 or 1000). The tree and schedule figures are
+those of the functional mode. It fails on an
 insertion delay over 350 ps for ``clk_core`` or ``clk_adc``, a skew over
 80 ps in any domain, a scheduled pin more than 15 ps from its target at SS,
 an offset over 120 ps, or a layout that extraction refuses. It also reads
-the SDC's clock-path max transition and the slew at every pin of the clock
-network, and fails on a pin over the limit or on an SDC that sets no limit.
+the clock-path max transition from the constraints as the timer holds them,
+and the slew at every pin of the clock network, and fails on a pin over the
+limit or on an SDC that sets no limit.
 The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 ``CLOCK_SKEW_LIMIT`` and ``SCHEDULE_TOLERANCE``.
 
@@ -275,6 +326,6 @@ The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits. In run r13 it counts 3,382 hold buffers,
-2.89% of the standard-cell area, and 9.70% SLVT cells, at 59.51%
-utilization.
+``SLVT_BUDGET`` tighten its limits. On the release 1.2 layout it counts 3,050
+hold buffers, 2.55% of the standard-cell area, and 15.29% SLVT cells, at
+60.42% utilization.

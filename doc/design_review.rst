@@ -290,3 +290,112 @@ and the changed plan.
      - The plan states the order (die height first, rows up, then the width
        at 1.25:1, sites up) and scripts/outline.py computes it.
      - scripts/outline.py on the frozen netlist
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (the same RTL and layout with ``clk_core`` at
+833.3 ps) was reviewed by one reviewer who had no part in it and got only the
+requirements, the changed plan and the interface note. The reviewer worked
+the write-back against the channel's next event, each reset alone in
+mid-pipeline and at the first access after it, an AHB access to the
+reference or a counter, a sync in traffic, the minimum reset lengths, the
+port and crossing budgets, the schedule and the latency and interval at
+both grades. These held, with the key figures: the next event's first
+prefetch read comes at least 8 cycles after the last write-back write, a
+reference access completes in about 12 hclk cycles at 1.2 GHz (14 at
+1.0 GHz) against 24, the core's copy of a new epoch is ready at least 4 ns
+before the first record of that epoch, and the latency is 74 cycles
+(61.7 ns) by the plan's table. The RTL did not change for the grade, so
+each fix is a statement of what the RTL of 1.1 already does, checked
+against its source, or a rule for the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The note gave ERROR for core and ADC registers only while the reset is
+       asserted, but the hclk side sees the reset state through synchronizers
+       for up to about 20 ns (core) and 32 ns (ADC) after the port rises, so
+       an access in the first hclk cycle after the reset gets ERROR.
+     - moderate
+     - The interface note now says that these registers answer ERROR while
+       STATUS shows their domain in reset, which lasts up to 4 hclk cycles
+       after ``rst_core_n`` rises and up to 7 after ``rst_adc_n`` rises.
+     - ``reset:alone`` (an access in the first cycle after each reset), at
+       both grades
+   * - G2
+     - An AHB access waiting on the core or ADC domain when that domain's
+       reset is asserted had no stated end, and an acknowledge cleared by the
+       reset right after it left could be taken twice.
+     - moderate
+     - The slave already ends a waiting transfer with ERROR in the cycle its
+       copy shows the domain in reset, holds its acknowledge synchronizer in
+       reset with the domain, and waits two cycles after an acknowledge
+       before it ends with OKAY, so that a reset of that moment ends it with
+       ERROR. The note now states this outcome.
+     - ``reset:sweep`` (a reference or counter read cut by ``rst_core_n`` at
+       each offset must end, and an OKAY must carry the right data), at both
+       grades
+   * - G3
+     - ``hresetn`` right after an APPLY could return the applied registers
+       to their defaults while the ADC shadows still load them, so the ADC
+       would run the defaults and the core the new values.
+     - moderate
+     - The applied registers already keep their values for four hclk cycles
+       into an ``hresetn``, and the ADC's shadow load is blocked while its
+       copy of ``hresetn`` is high, so no domain loads the defaults. An apply
+       whose crossing is still busy when ``hresetn`` is asserted can still
+       reach one domain and not the other. The note now says so, and that
+       software applies again after ``hresetn``.
+     - reading of the regfile and ADC shadow RTL; the order inside that
+       window is not tested by a bench run
+   * - G4
+     - The note said APPLY reads 1 until both domains have taken it, so with
+       the ADC held in reset a settings write would wait for the whole reset
+       and block the AHB fabric.
+     - moderate
+     - A domain in reset already drops its part of an apply and is reloaded
+       when it leaves reset, and does not count as busy. The note now says
+       so.
+     - reading of the regfile RTL; no bench run holds a domain in reset
+       through an apply
+   * - G5
+     - The minimum reset length of 100 ns was also given as 100 clk_core
+       cycles, which is 83.3 ns at 1.2 GHz.
+     - minor
+     - The note gives 100 ns at both grades, 100 clk_core cycles at 1.0 GHz
+       and 120 at 1.2 GHz. The reviewer's recomputation needs about 24 ns
+       (core), 37 ns (ADC) and 23 ns (``hresetn``).
+     - ``reset:minimum``, at both grades
+   * - G6
+     - At 833.3 ps the hit record leaves 358.3 ps from the clock port after
+       the 450 ps output delay and 25 ps of uncertainty, less than the
+       350 ps insertion limit with 5% OCV, so the port closes only while the
+       tree reaches the output registers early.
+     - minor
+     - The plan states a ceiling of about 270 ps at SS for the clock at the
+       hit output registers, and sign-off's port budget check holds the
+       path at both grades.
+     - sign-off slack and port items, ``func`` at SS, both grades
+   * - G7
+     - A second event of a channel that arrives within 43 core cycles of the
+       first waits for the first one's write-back and misses 110 cycles, and
+       the plan did not say whether that wait is contention.
+     - minor
+     - The plan now says that the wait for the channel's own write-back is
+       contention, as the bound is stated without it.
+     - ``test=latency`` (one event a channel at a time)
+   * - G8
+     - The budgets said that clock cells never take SLVT, while the grade's
+       section allows SLVT gates at the register-file clock pins.
+     - minor
+     - One rule in Budgets, with the register-file gates named as the
+       exception.
+     - ``make budget-report``

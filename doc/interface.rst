@@ -125,7 +125,8 @@ Resets
 ------
 
 Each reset must be held asserted for at least 100 ns while all three clocks
-run (25 clk_adc, 20 hclk and 100 clk_core cycles). A reset port reaches its
+run: 25 clk_adc and 20 hclk cycles, and 100 clk_core cycles at 1.0 GHz or
+120 at 1.2 GHz. A reset port reaches its
 domain's logic at the third edge after it changes, in both directions, since
 assertion is synchronized as well as release. After ``rst_adc_n`` rises the
 ADC shadows, channel enables included, reload from the applied registers
@@ -147,8 +148,9 @@ clocks at 10 ns, the minimum is 250 ns.
        every trigger FIFO is emptied at both ends; queued records are lost
        without being counted. Events already granted in the core complete. The
        ADC shadows reload from the applied registers when the reset ends. AHB
-       accesses to ADC-domain registers (overflow counters) get ERROR while it
-       is asserted.
+       accesses to ADC-domain registers (overflow counters) get ERROR while
+       STATUS[1] shows the ADC domain in reset, which lasts up to 7 hclk
+       cycles after ``rst_adc_n`` rises.
    * - ``rst_core_n``
      - The engine, hit FIFO, output register, core shadows and counters return
        to reset values; events in flight and hit records not yet taken are
@@ -157,12 +159,19 @@ clocks at 10 ns, the minimum is 250 ns.
        FIFOs are emptied at both ends. The reference memory keeps its
        contents, except a write-back that the reset cuts short, which leaves
        that channel's words partly updated. AHB accesses to core-domain
-       registers (counters, reference) get ERROR while it is asserted.
+       registers (counters, reference) get ERROR while STATUS[0] shows the
+       core domain in reset, which lasts up to 4 hclk cycles after
+       ``rst_core_n`` rises.
    * - ``hresetn``
      - Staged and applied settings return to their defaults; the ADC and core
        shadows keep their values, because a reset is never an apply; an AHB
        transfer in progress is abandoned and its crossing handshake is
-       cleared at both ends. Traffic through the engine goes on.
+       cleared at both ends. An apply whose crossing is still busy (APPLY
+       reads 1) can reach one domain and not the other, so software applies
+       again after ``hresetn``. No domain loads the defaults, because the
+       applied registers keep their values for four hclk cycles into the
+       reset and a domain takes no load while its copy of ``hresetn`` is
+       high. Traffic through the engine goes on.
 
 No port accepts a transfer while the logic behind it is in reset: a record
 offered on ``hit_data`` is withdrawn, ADC words are not written, and AHB
@@ -230,7 +239,10 @@ AHB takes word accesses only (``hsize`` = 2); other sizes and unmapped
 addresses get ERROR. Settings registers are in the hclk domain and answer with
 no wait state. Counters and the reference are in other domains and answer
 after a request and acknowledge handshake, with wait states. An access to a
-register of a domain that is in reset gets ERROR at once. While the core
+register of a domain that is in reset gets ERROR at once. An access that is
+waiting on a domain when that domain's reset shows through its copy ends
+with ERROR, and one whose acknowledge came at least two hclk cycles before
+ends with OKAY and its data. While the core
 domain runs, an access to a counter or the reference completes within 24 hclk
 cycles of its address phase, traffic or not. Writes to read-only registers are
 ignored with OKAY.
@@ -257,7 +269,9 @@ ignored with OKAY.
      - APPLY
      - RW
      - 0
-     - write 1 to bit 0 to apply; reads 1 until both domains have taken it
+     - write 1 to bit 0 to apply; reads 1 until each domain out of reset has
+       taken it; a domain in reset drops its part and reloads from the
+       applied registers when its reset ends
    * - 0x00C
      - STATUS
      - RO

@@ -110,7 +110,10 @@ at 8 lanes, as built:
      - 74
 
 When the hit FIFO already holds records the record passes through the
-memory, which adds 2 cycles. The bound of 110 leaves 36 cycles. In steady
+memory, which adds 2 cycles. A second event of a channel waits for the
+first one's reference write-back before it is granted. That wait is
+contention, like a wait for the arbiter or the hit link, and the bound does
+not cover it. The bound of 110 leaves 36 cycles. In steady
 state a correlation starts every ceil(288 / MAC_LANES) + 1 cycles, 37 at 8
 lanes, and the window path can grant every 18 cycles.
 
@@ -648,6 +651,12 @@ Constraints and layout at 1.2 GHz
   layout's repair sees this path. A fixed 400 ps left its tree 433 ps at
   1.2 GHz, and the repair strung fast buffers across the front-end band,
   where they overflowed one global-route edge (run r14).
+- Hit link. At 833.3 ps the hit record has 358.3 ps from the clock port
+  after the 450 ps output delay and the 25 ps uncertainty, less than the
+  insertion limit of 350 ps with its 5% OCV. The clock at the hit output
+  registers must therefore stay under about 270 ps at SS (with about 50 ps
+  of clock-to-output and 25 ps of wire), below the tree's insertion limit.
+  Sign-off's port budget check holds the path at both grades.
 - Floorplan. No pipeline register was added, so the data flow, the macro
   places and the front-end band of 1.1 stand. The pins that the placer
   ordered in 1.1 (``adc_sync`` and ``rst_adc_n`` beside ``clk_adc``, the
@@ -789,8 +798,10 @@ Budgets
 -------
 
 - Hold buffers stay under 8% of standard-cell area.
-- SLVT stays at or below 32% of cells. Logic and repair cells may take it,
-  flops and clock-tree cells do not (see Speed grade of 1.2 GHz).
+- SLVT stays at or below 32% of cells. Logic, data buffers, repair cells
+  and flops on failing paths may take it. Clock-tree buffers and the gates
+  of register groups do not, and the gates of the register-file clock pins
+  may, for the drive of their 25 fF pins (see Speed grade of 1.2 GHz).
 - Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and 5% OCV
   is applied at every corner.
 - Static IR drop stays within 3% a rail, counting 1.5 mW more on each macro.
