@@ -291,9 +291,10 @@ area-report: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
 
-# The synthesized netlist against the RTL of release 1.0, for changes that
-# are meant to keep the function.
-RELEASE_COMMIT ?= 5db6e37
+# The synthesized netlist against the RTL of an earlier release (1.1 unless
+# RELEASE_COMMIT names another), for changes that are meant to keep the
+# function.
+RELEASE_COMMIT ?= 9a92a41
 RELEASE_RTL := $(BUILD)/release_rtl/$(RELEASE_COMMIT)
 equiv-release: $(SYNTH_NETLIST)
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
@@ -305,20 +306,28 @@ equiv-release: $(SYNTH_NETLIST)
 # compared at their pins, but for the clock gate wrapper, which stays open
 # because only a library gate in sight can be taken for an enable.
 RELEASE_OPEN ?= ctu_clock_gate
-# The 1.0 RTL of these units held registers that are constant from reset on
-# (the fit's low time bits, the second-lag path), which 1.1 no longer builds,
-# so their comparison starts from two cycles of reset.
-RELEASE_FROM_RESET ?= ctu_engine ctu_fit
+# Against release 1.0 (5db6e37), give RELEASE_FROM_RESET="ctu_engine ctu_fit":
+# their 1.0 RTL held registers that are constant from reset on (the fit's low
+# time bits, the second-lag path), which 1.1 no longer builds, so their
+# comparison starts from two cycles of reset.
+RELEASE_FROM_RESET ?=
 RELEASE_UNITS ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) changed)
 RELEASE_KEPT ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) kept $(addprefix --open ,$(RELEASE_OPEN)))
 RELEASE_FILES = $(addprefix $(RELEASE_RTL)/,$(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) files))
 # A module's test_en is scan_en at the top, which every comparison holds at 0.
 TEST_INPUTS := scan_en test_en
 
+# With no module changed, every module is the release's own text, which the
+# rule shows by the empty difference of the RTL files.
 equiv-release-units:
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+ifeq ($(strip $(RELEASE_UNITS)),)
+	@diff -r -q $(RELEASE_RTL)/rtl rtl
+	@echo "release units: no module changed since $(RELEASE_COMMIT); the RTL files are equal"
+else
 	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET))
+endif
 
 # The early run at each grade, on the placed design.
 early: $(BUILD)/4_place.def
