@@ -54,36 +54,36 @@ register files and the clock gates are not counted as registers.
    * - ``clk_core``
      - 8,572
      - 12
-     - 678
+     - 689
      - 122
-     - 5 to 7
-     - 286.6 ps
-     - 55.0 ps
-     - 167.9 ps
-     - 32.4 ps
+     - 5 to 6
+     - 283.3 ps
+     - 51.4 ps
+     - 166.2 ps
+     - 32.6 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 301
+     - 274
      - 90
      - 4 to 5
-     - 221.2 ps
-     - 27.2 ps
-     - 137.6 ps
-     - 20.2 ps
+     - 219.9 ps
+     - 22.9 ps
+     - 131.4 ps
+     - 14.4 ps
    * - ``hclk``
      - 818
      - 0
-     - 76
+     - 78
      - 33
-     - 5
-     - 207.1 ps
-     - 20.6 ps
-     - 121.7 ps
-     - 17.3 ps
+     - 4 to 6
+     - 206.7 ps
+     - 15.1 ps
+     - 121.9 ps
+     - 13.0 ps
 
 Unless a sentence says otherwise, the figures in this note are those of
-release 1.2 (runs r14 and r15), read by our clock report on the final
+release 1.2 (run r15), read by our clock report on the final
 layout. The trees and their latencies are the same at both grades, since one
 layout serves both. Insertion is that of the
 latest register. A level is one buffer or clock gate between the clock port
@@ -91,11 +91,11 @@ and a register, the port's own buffer included. The clock gates include the
 20 of the register files. Buffers count the tree's buffers and inverters,
 and the branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 208.7 ps on average at SS
-(127.5 ps at FF), where the plan first aimed at 170 ps so that they would
+The ADC capture registers receive ``clk_adc`` at 205.9 ps on average at SS
+(123.3 ps at FF), where the plan first aimed at 170 ps so that they would
 hold the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 28 buffers (2.1 um2, 0.3% of the hold buffer budget), and leaves
-+73.9 ps of hold slack on them at SS and +103.7 ps at FF. Meeting 170 ps
+inputs with 15 buffers (1.3 um2, 0.2% of the hold buffer budget), and leaves
++73.3 ps of hold slack on them at SS and +105.8 ps at FF. Meeting 170 ps
 would need a separate branch from the port for the 384 capture registers,
 which would add load at the root for a saving of about two square microns,
 so we bound these registers by the 350 ps insertion limit alone and give no
@@ -104,7 +104,7 @@ separate target.
 An earlier version of this note gave 882 buffers on these inputs, from a
 trial before run r05 whose count we could not reproduce. The clock report
 now counts them on the final layout, from each port through its port
-buffer, and found 27 in r06, 25 in r08, 25 in r13 and 28 in r14.
+buffer, and found 27 in r06, 25 in r08, 25 in r13 and 15 in r15.
 
 Clock slew
 ----------
@@ -121,7 +121,7 @@ limit the schedule's branch slew limit came down from 90 to 75 ps, which put
 repeaters on two ``rclk`` branches (see below).
 
 Our clock report reads the limit from the constraints as the timer holds
-them, and the slew at every pin of the clock network (15,371 pins), from the
+them, and the slew at every pin of the clock network (15,343 pins), from the
 ports through the buffers and gates to the register and register-file clock
 pins. It found none over the limit.
 
@@ -134,25 +134,26 @@ pins. It found none over the limit.
      - at pin
    * - func
      - SS
-     - 69.8 ps
-     - ``clkbuf_leaf_3__013617_/A``
+     - 72.0 ps
+     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - func
      - FF
-     - 61.1 ps
-     - ``clkbuf_leaf_3__013617_/A``
+     - 60.9 ps
+     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - shift
      - SS
-     - 69.8 ps
-     - ``clkbuf_leaf_3__013617_/A``
+     - 72.0 ps
+     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - shift
      - FF
-     - 61.1 ps
-     - ``clkbuf_leaf_3__013617_/A``
+     - 60.9 ps
+     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
-pins to 60 ps at TT and found 47.66 ps at worst (``u_fe_3.base[0]`` in both
-modes). Its electrical check holds every pin to the 320 ps of the Liberty
-files, and its worst pin (``_066505_/A``) reads 192.4 ps at SS.
+pins to 60 ps at TT and found 40.18 ps at worst
+(``u_control.u_adc_access.overflows[78]`` in both modes, run r15). Its
+electrical check holds every pin to the 320 ps of the Liberty files, and its
+worst pin (``_067333_/A2``) reads 210.9 ps at SS.
 
 Register-file clocks
 --------------------
@@ -206,11 +207,11 @@ tree.
        BUFx12 for the ``rclk`` pairs 1 to 3
    * - repeaters
      - two, on the ``rclk`` branches of ring pairs 2 and 3, whose gates saw
-       edges of 88.4 and 115.1 ps before the repeater (tree step), over the
+       edges of 82.5 and 108.1 ps before the repeater (tree step), over the
        branch limit of 75 ps
    * - delay buffers
-     - 12 on the final layout, in front of 10 register-file gates, two of
-       them with two
+     - 7 on the final layout, in front of 6 register-file gates, one of them
+       with two
 
 Skew schedule
 -------------
@@ -237,26 +238,26 @@ pin would spend, and hold into it at FF, which a later pin would spend
      - hold into the pins at FF
      - read data setup at SS
    * - ring ``wclk`` pins
-     - +3,481 ps (write side on the 4 ns ``clk_adc``)
-     - +29.5 ps
+     - +3,488 ps (write side on the 4 ns ``clk_adc``)
+     - +29.2 ps
      - no read data
    * - ring ``rclk`` pins
-     - +375.5 ps
-     - +51.5 ps
-     - +481.2 ps
+     - +354.4 ps
+     - +51.8 ps
+     - +473.6 ps
    * - ``u_reference`` pins
-     - +93.9 ps (read address), +167.4 ps (write)
-     - +18.3 ps
-     - +430.9 ps
+     - +78.6 ps (read address), +157.0 ps (write)
+     - +20.1 ps
+     - +440.3 ps
    * - ``u_hit_fifo`` pins
-     - +237.9 ps (read), +292.0 ps (write)
-     - +17.4 ps
-     - +440.0 ps
+     - +231.8 ps (read), +290.8 ps (write)
+     - +22.5 ps
+     - +453.6 ps
 
 At 833.3 ps the read data no longer needs an early ``rclk``: the ring reads
-leave +481 ps into the pair mux registers. Every offset now serves the hold
+leave +474 ps into the pair mux registers. Every offset now serves the hold
 of the register-file inputs. Each target lies well inside its window (the
-reference, the tightest, could move about 90 ps earlier or about 30 ps
+reference, the tightest, could move about 75 ps earlier or about 35 ps
 later), so the targets of 1.1 stand and the trees stay as they were built.
 Moving them would only spend hold that hold buffers would have to pay back.
 
@@ -270,24 +271,24 @@ Moving them would only spend hold that hold buffers would have to pay back.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -80.8 to -89.0 ps
-     - -49.7 to -56.1 ps
+     - -81.9 to -87.1 ps
+     - -45.7 to -52.7 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -76.7 to -81.4 ps
-     - -43.7 to -53.1 ps
+     - -75.6 to -86.7 ps
+     - -40.8 to -50.3 ps
      - 50 ps hold on the read address and enable; the 218 ps read access
-       has +481 ps into the pair mux registers at 833.3 ps
+       has +474 ps into the pair mux registers at 833.3 ps
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -63.1 to -63.2 ps
-     - -34.4 to -34.5 ps
+     - -54.0 to -54.1 ps
+     - -25.7 to -25.8 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -59.1 to -59.2 ps
-     - -30.0 to -30.1 ps
+     - -61.2 to -61.3 ps
+     - -26.0 to -26.1 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -299,8 +300,8 @@ was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
 missed the target by up to 26 ps, while at -85 ps every ring lay within
 15 ps.
 
-The worst error against a target is 4.2 ps at SS on the final layout (the
-``wclk`` of ring 2 at -80.8 ps), measured by our clock report on extracted
+The worst error against a target is 6.7 ps at SS on the final layout (the
+``rclk`` of ring 1 at -86.7 ps), measured by our clock report on extracted
 wires, one corner at a time. The register files have typical-only timing
 views, so every figure that rests on their pins is an estimate.
 
@@ -326,6 +327,6 @@ The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits. On the release 1.2 layout it counts 3,050
-hold buffers, 2.55% of the standard-cell area, and 15.29% SLVT cells, at
-60.42% utilization.
+``SLVT_BUDGET`` tighten its limits. On the release 1.2 layout it counts 3,026
+hold buffers, 2.60% of the standard-cell area, and 14.56% SLVT cells, at
+60.03% utilization.

@@ -3,16 +3,79 @@ Parkes-CTU integration
 
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
-chip integration needs to place, power and time the block in release 1.1.
-Every figure in it comes from the layout of run r13 unless a row says
-otherwise.
+chip integration needs to place, power and time the block in release 1.2.
+One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
+the chip takes the constraints of the grade that it runs. Every figure in it
+comes from the layout of run r15 unless a row says otherwise.
 
-Changes since release 1.0
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 GHz
+     - 1.0 GHz
+   * - ``clk_core`` period
+     - 833.3 ps
+     - 1,000 ps
+   * - functional and shift SDC
+     - ``views/parkes_ctu_1200_func.sdc``, ``views/parkes_ctu_1200_shift.sdc``
+     - ``views/parkes_ctu_func.sdc``, ``views/parkes_ctu_shift.sdc``
+   * - trigger-to-hit latency, no contention (bench)
+     - 73.0 cycles, 60.8 ns
+     - 72.4 cycles, 72.4 ns
+   * - event interval at saturation (bench)
+     - 37 cycles, 30.8 ns, 32.4 M events/s
+     - 37 cycles, 37.0 ns, 27.0 M events/s
+   * - power at TT over the bench workload
+     - 31.37 mW (23.89 mW in the register files)
+     - 27.14 mW (20.71 mW)
+   * - static IR drop, block alone, worst rail
+     - 0.280% (1.8 mW a register file)
+     - 0.233% (1.5 mW a register file)
+   * - worst setup and hold at sign-off
+     - +41.0 ps at SS, +8.5 ps at FF
+     - +202.7 ps at SS, +8.5 ps at FF
+
+The two SDC sets differ only in what follows the core period: the
+``clk_core`` period and its 3% setup uncertainty (25 ps and 30 ps), the bound
+of one core period on crossings and asynchronous inputs, the clock-path slew
+limit of a tenth of the period (83.3 ps and 100 ps), and the ``scan_en``
+input delay of 40% of the period. The LEF, the Liberty models, the netlist
+and the GDS are the same for both grades. The Liberty models were written
+with the 1.2 GHz constraints; their arcs do not depend on the period.
+
+Changes since release 1.1
 -------------------------
 
-Release 1.1 keeps the register map, ports, record formats, reset behaviour
+Release 1.2 has the RTL, register map, ports, record formats, reset
+behaviour and function of release 1.1. A chip that placed 1.1 takes it
+unchanged:
+
+- The LEF is that of 1.1 byte for byte: the outline, all 577 signal pins
+  with their edge, layer and place, the supply straps and the obstructions.
+  ``make lef-check`` compares the built LEF with the 1.1 LEF as well as with
+  the final DEF.
+- Each scan port keeps the clock of its chain in 1.1. Chain lengths are in
+  Test mode and scan.
+- The 1.0 GHz SDC files keep their 1.1 names, and their content differs
+  from 1.1 only in the register that each ``-reference_pin`` names, which
+  the new layout's tree chose. The 1.2 GHz files are new.
+- The layout is new, so the trees, insertion delays, model figures,
+  hand-off timing, power and IR figures of this note are those of run r15.
+  The mean ``clk_core`` arrival at SS rose from 244.7 to 255.0 ps and the
+  latest from 267.7 to 283.3 ps, both under the 350 ps limit.
+- The AHB-Lite inputs need 106.8 ps of hold at SS in the models, against
+  71.5 ps in 1.1, still far inside the 2,500 ps budget.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 kept the register map, ports, record formats, reset behaviour
 and function of release 1.0, which the equivalence checker proved against
-the 1.0 RTL. For integration the changes are these:
+the 1.0 RTL. For integration the changes against 1.0 were these:
 
 - The outline is 160.326 x 128.250 um (20,562 um2), against 164.484 x
   131.490 um (21,628 um2). Pins keep their edges and layers, and the ADC
@@ -34,19 +97,15 @@ the 1.0 RTL. For integration the changes are these:
   ``clk_core``. The latest registers of ``clk_core`` and ``clk_adc`` stay
   under their 350 ps limit (Clock insertion delay).
 - The models count from the clock pins, so they include the longer trees.
-  At SS the AHB-Lite inputs now need 71.5 ps of hold against 30.0 ps, and
-  ``hresetn`` 53.2 ps against 19.1 ps (Interface figures of the timing
-  models).
+  At SS the AHB-Lite inputs needed 71.5 ps of hold against 30.0 ps, and
+  ``hresetn`` 53.2 ps against 19.1 ps.
 - The scan stitching gives the chains to the scan ports by where their
-  flops lie. In r13 chain 2 runs on ``clk_core``, chain 5 on ``hclk`` and
-  chain 6 on ``clk_adc``, where this note for release 1.0 gave chain 2 on
-  ``clk_adc``, chain 5 on ``clk_core`` and chain 6 on ``hclk``. Each chain
-  now ends on a flop that also stands behind no clock gate and holds itself
-  (Test mode and scan).
-- The view sizes, pin places, insertion delays, model figures, hand-off
-  timing, IR drop and power in this note are those of run r13. The block
-  draws 26.99 mW at TT against 30.276 mW, and the worst static drop is
-  0.21386% on VSS against 0.17% (Supplies).
+  flops lay. In r13 chain 2 ran on ``clk_core``, chain 5 on ``hclk`` and
+  chain 6 on ``clk_adc``, where release 1.0 had chain 2 on ``clk_adc``,
+  chain 5 on ``clk_core`` and chain 6 on ``hclk``. Each chain ended on a
+  flop that also stands behind no clock gate and holds itself.
+- In release 1.1 (run r13) the block drew 26.99 mW at TT against
+  30.276 mW, and the worst static drop was 0.21386% on VSS against 0.17%.
 
 Hand-off views
 --------------
@@ -62,22 +121,28 @@ results, because they are large and follow the layout exactly.
 
    * - file
      - content
-     - size (r13)
+     - size (r15)
    * - ``views/parkes_ctu.lef``
      - abstract: outline, pins, supply pins, obstructions
      - 90,762 bytes
    * - ``views/parkes_ctu_ss.lib``
      - timing model at SS (0.63 V, 100 C), times in ps, loads in fF
-     - 1,472,945 bytes
+     - 1,479,676 bytes
    * - ``views/parkes_ctu_ff.lib``
      - timing model at FF
-     - 1,480,092 bytes
+     - 1,487,747 bytes
+   * - ``views/parkes_ctu_1200_func.sdc``
+     - constraints of the functional mode at 1.2 GHz
+     - 10,625 bytes
+   * - ``views/parkes_ctu_1200_shift.sdc``
+     - constraints of the scan shift mode with the 1.2 GHz crossing bounds
+     - 9,100 bytes
    * - ``views/parkes_ctu_func.sdc``
-     - constraints of the functional mode
-     - 10,622 bytes
+     - constraints of the functional mode at 1.0 GHz
+     - 10,610 bytes
    * - ``views/parkes_ctu_shift.sdc``
-     - constraints of the scan shift mode
-     - 9,096 bytes
+     - constraints of the scan shift mode with the 1.0 GHz crossing bounds
+     - 9,092 bytes
    * - ``build/views/parkes_ctu.gds``, ``.v``, ``_ss.spef``, ``_ff.spef``
      - layout, netlist and extracted wires of each corner
      - not committed
@@ -161,7 +226,7 @@ Clock entry points
      - west, middle
      - M4
      - y = 64.140
-     - 1.0 ns
+     - 0.8333 ns or 1.0 ns
    * - ``clk_adc``
      - south, middle
      - M5
@@ -181,7 +246,7 @@ Clock insertion delay
 The chip balances each clock of the four units against the sibling units at
 the register level, so it needs the latency from the block's clock pin to
 the registers. The table gives the late rising arrival, with the SDC's 5%
-derate, as our clock report reads it on the final layout (run r13). The
+derate, as our clock report reads it on the final layout (run r15). The
 requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
 
 .. list-table::
@@ -193,20 +258,20 @@ requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
      - mean at the registers, FF
      - latest register, FF
    * - ``clk_core``
-     - 244.7 ps
-     - 267.7 ps
-     - 145.1 ps
-     - 161.0 ps
+     - 255.0 ps
+     - 283.3 ps
+     - 149.0 ps
+     - 166.2 ps
    * - ``clk_adc``
-     - 221.4 ps
-     - 232.7 ps
-     - 132.7 ps
-     - 143.3 ps
+     - 209.1 ps
+     - 219.9 ps
+     - 123.8 ps
+     - 131.4 ps
    * - ``hclk``
-     - 170.7 ps
-     - 181.5 ps
-     - 101.3 ps
-     - 109.7 ps
+     - 197.2 ps
+     - 206.7 ps
+     - 114.8 ps
+     - 121.9 ps
 
 The trees carry 245 clock gates, and some registers of the interpolator
 stand behind two of them. The figures above count every register, gated or
@@ -215,16 +280,17 @@ not.
 The register files are clocked on purpose ahead of the registers of their
 clock. The written schedule, with its targets, reasons and achieved values at
 SS and FF, is in Parkes-CTU clock trees and skew schedule, section Skew
-schedule. In r13 the ring ``wclk`` pins sit 79.0 to 86.6 ps ahead of the
-``clk_adc`` mean at SS, the ring ``rclk`` pins 69.9 to 81.3 ps ahead of the
-``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 59.8 to
-65.0 ps ahead, each within 10.1 ps of its target. The ADC capture registers
-see ``clk_adc`` at 219.6 ps at SS and 132.8 ps at FF, and the ADC budget
+schedule. In r15 the ring ``wclk`` pins sit 81.9 to 87.1 ps ahead of the
+``clk_adc`` mean at SS, the ring ``rclk`` pins 75.6 to 86.7 ps ahead of the
+``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 54.0 to
+61.3 ps ahead, each within 6.7 ps of its target. The ADC capture registers
+see ``clk_adc`` at 205.9 ps at SS and 123.3 ps at FF, and the ADC budget
 counts from the ``clk_adc`` pin, which is why the deserializers must abut the
 south edge with the clock beside the data.
 
-Every pin of the block's clock trees stays within the 100 ps clock slew
-limit of the SDC. Our clock report reads 78.7 ps at worst at SS and 54.5 ps
+Every pin of the block's clock trees stays within the clock slew limit of
+the SDC, a tenth of the core period (83.3 ps in the 1.2 GHz files, 100 ps in
+the 1.0 GHz ones). Our clock report reads 72.0 ps at worst at SS and 60.9 ps
 at FF, the same in both modes.
 
 Supplies
@@ -271,19 +337,24 @@ the block on M8 and M9 only.
 
 The requirement allows 3% of static IR drop a rail, shared between the block
 and the chip grid. Sign-off reads the block's own static drop with ideal
-supplies at its 29 M7 pins of each net, with 1.5 mW on each register file.
-In run r13 it found 0.15686% on VDD (1.1 mV) and 0.21386% on VSS
-(1.497 mV). That leaves about 2.8% of the 3% to the chip grid and the bumps.
+supplies at its 29 M7 pins of each net, with 1.8 mW on each register file
+at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r15 it found 0.27957% on VDD
+(1.96 mV) and 0.25929% on VSS (1.81 mV) at 1.2 GHz, and 0.23329% and
+0.21629% at 1.0 GHz. That leaves about 2.7% of the 3% to the chip grid and
+the bumps.
 
-Sign-off's power analysis gives the block 26.99 mW in the functional mode at
-TT over the bench's workload, 20.7 mW of it in the register files. The
+Sign-off's power analysis gives the block 31.37 mW in the functional mode at
+TT over the bench's workload at 1.2 GHz, 23.89 mW of it in the register
+files, and 27.14 mW (20.71 mW) at 1.0 GHz. The
 register files' power rests on their typical-only views, so the power and
 the IR drop are estimates.
 
 ``make lef-check`` reads the built LEF and compares it with the final DEF.
 It fails unless the outline is 160.326 x 128.250 um, every signal pin has
 the layer, shape and edge of the floorplan, both supply pins have the DEF's
-M7 straps, and M1 to M7 are obstructed. On r13 it found 0 misses, with 88
+M7 straps, and M1 to M7 are obstructed. It then compares the outline and
+every signal pin with the LEF of release 1.1 (commit 9a92a41). On r15 it
+found 0 misses and 577 of 577 pins as in 1.1, with 88
 pins on the east edge, 66 on the north, 387 on the south and 36 on the west,
 and 29 M7 shapes for each supply pin. On r06 it failed on a copy of the LEF
 with one pin moved by a track and the M3 obstruction removed.
@@ -293,8 +364,9 @@ Timing of the hand-off set
 
 ``make handoff-timing`` runs one timing session a corner with OpenSTA. Each
 reads only the kit's Liberty files of its corner, the hand-off netlist and
-SPEF, and the SDC of both modes, and prints the worst setup and hold slack of
-each mode. The table compares it with the sign-off timing of the same layout.
+SPEF, and the SDC of both modes of one grade (``GRADE=1200`` or ``1000``),
+and prints the worst setup and hold slack of each mode. The table compares
+it with the sign-off timing of the same layout at each grade (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -302,59 +374,76 @@ each mode. The table compares it with the sign-off timing of the same layout.
    * - mode
      - corner
      - check
-     - sign-off (ps)
-     - hand-off set (ps)
+     - sign-off, 1.2 GHz (ps)
+     - hand-off set, 1.2 GHz (ps)
+     - sign-off, 1.0 GHz (ps)
+     - hand-off set, 1.0 GHz (ps)
    * - func
      - SS
      - setup
-     - 29.479
-     - 23.45
+     - 41.0
+     - 35.25
+     - 202.7
+     - 196.95
    * - func
      - SS
      - hold
-     - 20.45
-     - 21.58
+     - 22.7
+     - 22.15
+     - 22.7
+     - 22.15
    * - func
      - FF
      - setup
-     - 376.278
-     - 375.00
+     - 202.6
+     - 201.16
+     - 364.3
+     - 362.86
    * - func
      - FF
      - hold
-     - 7.717
-     - 6.99
+     - 8.5
+     - 8.54
+     - 8.5
+     - 8.54
    * - shift
      - SS
      - setup
-     - 208.983
-     - 191.52
+     - 139.3
+     - 130.86
+     - 306.0
+     - 297.56
    * - shift
      - SS
      - hold
-     - 20.45
-     - 21.58
+     - 22.7
+     - 22.15
+     - 22.7
+     - 22.15
    * - shift
      - FF
      - setup
-     - 612.272
-     - 604.52
+     - 444.8
+     - 438.14
+     - 611.5
+     - 604.84
    * - shift
      - FF
      - hold
-     - 6.975
-     - 6.70
+     - 8.5
+     - 8.54
+     - 8.5
+     - 8.54
 
-Both sessions pass in every mode and corner. The hand-off set reads up to
-17.5 ps less setup slack than sign-off (shift mode at SS), which fits
-heavier wires. Its hold slack is 1.1 ps more than sign-off's at SS and up to
-0.7 ps less at FF. Sign-off extracts the layout afresh, while the hand-off
-SPEF is the router's own extraction, which in r06 gave the nets 60.0 pF in
-all at SS against 54.2 pF in sign-off's, with clock arrivals on the worst
-setup path within 1 ps of each other. The reference registers differ as
-well. Sign-off picks the register nearest the mean arrival at each corner in
-a session of its own, and the hand-off SDC names one register for both
-corners, but in r06 their arrivals differed by less than 0.5 ps.
+Both sessions pass in every mode and corner at both grades. The hand-off set
+reads up to 8.5 ps less setup slack than sign-off (shift mode at SS, both
+grades), which fits heavier wires. Its hold slack is 0.5 ps less than
+sign-off's at SS and 0.04 ps more at FF. Sign-off extracts the layout
+afresh, while the hand-off SPEF is the router's own extraction, which in r06
+gave the nets 60.0 pF in all at SS against 54.2 pF in sign-off's. The
+reference registers differ as well. Sign-off picks the register nearest the
+mean arrival at each corner in a session of its own, and the hand-off SDC
+names one register for both corners.
 
 A timer that holds ``scan_en`` at 1 passes no rising clock edge through a
 clock gate whose SE input is constant, and leaves every register behind a
@@ -385,77 +474,82 @@ specification's input or output delay, minimum to maximum, in ps.
      - adc_data[*], adc_sync
      - setup / hold
      - 200 to 1600 on clk_adc, from the pin
-     - 230.0 / 100.6
-     - 91.8 / 85.4
+     - 185.0 / 96.8
+     - 80.7 / 75.8
    * - hit link, ready
      - hit_ready
      - setup / hold
      - 0 to 450 on clk_core, from the mean arrival
-     - 61.3 / 117.2
-     - 11.4 / 86.8
+     - 89.3 / 93.6
+     - 18.8 / 79.9
    * - hit link, record
      - hit_data[*], hit_valid
      - clock to output
      - 0 to 450 on clk_core, from the mean arrival
-     - 336.9 to 428.3
-     - 190.2 to 228.6
+     - 313.4 to 383.4
+     - 188.5 to 221.8
    * - AHB-Lite inputs
      - haddr[*], hsize[*], htrans[*], hwdata[*], hsel, hwrite, hready
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 599.1 / 71.5
-     - 272.4 / 51.3
+     - 558.4 / 106.8
+     - 250.0 / 69.0
    * - AHB-Lite outputs
      - hrdata[*], hreadyout, hresp
      - clock to output
      - 0 to 2500 on hclk, from the mean arrival
-     - 316.3 to 1196.4
-     - 167.4 to 577.6
+     - 325.1 to 1139.5
+     - 172.3 to 560.9
    * - AHB-Lite reset
      - hresetn
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 628.9 / 53.2
-     - 292.2 / 41.3
+     - 610.0 / 99.3
+     - 290.2 / 62.8
    * - scan enable
      - scan_en
      - setup / hold
-     - 0 to 400 on clk_core, from the mean arrival
+     - 0 to 333 on clk_core, from the mean arrival
      - none / none
      - none / none
    * - scan inputs
      - scan_in[*]
      - setup / hold
-     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
-     - 131.0 / 127.5
-     - 27.6 / 90.1
+     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
+     - 120.4 / 120.8
+     - 32.6 / 85.7
    * - scan outputs
      - scan_out[*]
      - clock to output
-     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 400 on clk_core, from the mean arrival
-     - 371.6 to 520.3
-     - 210.8 to 292.8
+     - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
+     - 399.8 to 509.6
+     - 213.4 to 282.9
    * - core and ADC resets
      - rst_core_n, rst_adc_n
      - setup / hold
-     - max delay 1000 from the port, no hold
-     - -71.0 / none
-     - -57.0 / none
+     - max delay 833 from the port, no hold
+     - -84.2 / none
+     - -54.5 / none
    * - test mode
      - test_mode
      - setup / hold
-     - max delay 1000 from the port, no hold
+     - max delay 833 from the port, no hold
      - none / none
      - none / none
+
+The table is the output at 1.2 GHz. At 1.0 GHz the models and their figures
+are the same, and only the budgets that follow the period change: 0 to 400
+on ``clk_core`` for ``scan_en`` and the scan ports of ``clk_core`` chains,
+and a max delay of 1000 for the reset and test ports.
 
 The model figures count from the block's clock pin, so they include the
 block's clock insertion delay. The ADC budgets count from the pin as well.
 The 1600 ps input delay leaves 2280 ps of the 4 ns period after the 120 ps
 setup uncertainty, and the 200 ps minimum leaves 192 ps after the 8 ps hold
-uncertainty, against 230.0 ps setup and 100.6 ps hold at SS. The other
+uncertainty, against 185.0 ps setup and 96.8 ps hold at SS. The other
 budgets count from the mean arrival at the registers, which must be added
 to the budget before it is set against a model figure. Sign-off reads the
-clock at the reference registers at 225.5 ps for ``clk_core`` and 158.2 ps
+clock at the reference registers at 235.9 ps for ``clk_core`` and 185.7 ps
 for ``hclk`` at SS, and our clock report's late mean arrivals are in the
 table of Clock insertion delay above.
 
@@ -481,15 +575,18 @@ the rules in full (section Resets). The summary for integration:
      - alone, at the ports
    * - ``rst_core_n``
      - ``clk_core``, synchronized in the block in both directions
-     - 100 ns with all three clocks running (250 ns in the shift mode)
+     - 100 ns with all three clocks running, 100 ``clk_core`` cycles at
+       1.0 GHz and 120 at 1.2 GHz (250 ns in the shift mode)
      - ``hit_valid`` falls at the fourth core edge after the port falls, and
        records not yet taken are lost; AHB accesses to core registers get
-       ERROR while it is asserted
+       ERROR until STATUS shows the core out of reset, up to 4 hclk cycles
+       after the port rises
    * - ``rst_adc_n``
      - ``clk_adc``, synchronized in the block in both directions
      - the same
      - ADC words are not written and queued trigger records are lost; AHB
-       accesses to the overflow counters get ERROR while it is asserted
+       accesses to the overflow counters get ERROR until STATUS shows the
+       ADC domain out of reset, up to 7 hclk cycles after the port rises
    * - ``hresetn``
      - ``hclk``, released synchronously by the fabric
      - the same
@@ -518,7 +615,9 @@ The block has 16 scan chains of scan flops. Each chain stays within one
 clock, so no lockup latch is needed between domains. Each ends on a flop
 that reset clears, that stands behind no clock gate, and that holds itself
 (its output feeds its D). ``scan_out`` is therefore known after reset in the
-functional mode and keeps its value while the block is idle.
+functional mode and keeps its value while the block is idle. Each scan
+port keeps the clock of its chain in release 1.1, and the chain lengths are
+those of 1.1 as well (run r15):
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +658,10 @@ Known limits
   Syncs must be at least 64 words apart.
 - The hit record carries no sync epoch, so the sorter tells the time bases
   apart by order alone.
+- An apply whose crossing is still busy when ``hresetn`` is asserted can
+  reach one domain and not the other. Software applies again after
+  ``hresetn``.
+- At 1.2 GHz the hit record leaves only 358.3 ps from the ``clk_core`` pin
+  after its 450 ps output delay, so the clock at the hit output registers
+  must stay near its present arrival. A chip-level change of the block's
+  clock entry or a rebuilt tree needs the port budgets checked again.

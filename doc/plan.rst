@@ -493,7 +493,7 @@ it and what it costs. "Flow" means synthesis against the 833.3 ps clock with
 every threshold voltage open to the mapper, and repair at 833.3 ps in every
 stage of the layout. The gain is measured: the last column is the class's
 worst slack on the flow's extraction in the release layout of run r14
-(attempt c, runs/r14_grade_timing_1.2.txt).
+(attempt d, runs/r14_grade_timing_1.2.txt).
 
 .. list-table::
    :header-rows: 1
@@ -507,77 +507,77 @@ worst slack on the flow's extraction in the release layout of run r14
      - -138.5 ps, 93 failing
      - flow
      - none in cycles or interval
-     - +35.7 ps
+     - +34.4 ps
    * - other interpolator paths (``xs`` to the products)
      - -123.2 ps, 58
      - flow
      - none
-     - +48.0 ps
+     - +54.1 ps
    * - trigger FIFO age and epoch checks (read pointer to ``too_old_q``)
      - -129.1 ps, 54
      - flow
      - none
-     - +61.6 ps
+     - +53.2 ps
    * - fit operands (peak value and neighbours to ``abs_num``, ``operand_half_den``)
      - -126.3 ps, 45
      - flow
      - none
-     - +43.0 ps
+     - +45.8 ps
    * - lag accumulate (correlator products into the lag sums)
      - -125.0 ps, 124
      - flow
      - none
-     - +42.7 ps
+     - +38.3 ps
    * - reference read-modify-write and fold products
      - -122.0 ps, 90
      - flow
      - none
-     - +50.0 ps
+     - +39.9 ps
    * - window fetch (synchronized pointer to the event record)
      - -105.6 ps, 26
      - flow
      - none
-     - +53.6 ps
+     - +53.0 ps
    * - control and settings (hit counters of the register access)
      - -90.8 ps, 9
      - flow
      - none
-     - +81.9 ps
+     - +83.6 ps
    * - point buffer (``amp`` to ``above``)
      - -73.4 ps, 47
      - flow
      - none
-     - +85.6 ps
+     - +59.4 ps
    * - divider step (gain and fit dividers)
      - -46.8 ps, 22
      - flow
      - none
-     - +85.0 ps
+     - +92.0 ps
    * - hit output and hit FIFO control
      - -74.7 ps, 6
      - flow
      - none
-     - +152.8 ps
+     - +163.1 ps
    * - ring read and window mux (register file to the pair mux registers)
      - +505.3 ps
      - none
      - none
-     - +481.2 ps
+     - +473.6 ps
    * - hit link, ``hit_ready`` into the output data gate's enable
      - +72.4 ps
      - none
      - none
-     - +75.6 ps
+     - +35.1 ps
    * - crossings at the 833.3 ps bound
      - +34.2 ps
      - none
      - none
-     - +151.1 ps
+     - +130.6 ps
    * - scan paths
      - +118.1 ps
      - none
      - none
-     - +162.1 ps
+     - +138.8 ps
 
 Every class closes by the flow alone, with the RTL of 1.1. The latency, the
 interval, the records and the scan chains therefore stay as they were, and
@@ -606,9 +606,11 @@ latency table, against the bound of 110.
 Latency and interval at each grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cycles are those of 1.1 at both grades. The latency table in Throughput
-and latency holds as it stands: 74 cycles by the plan and 72.4 measured by
-the bench's latency run, 36 cycles inside the bound.
+The pipeline is that of 1.1 at both grades, and the latency table in
+Throughput and latency holds as it stands: 74 cycles by the plan, 37 inside
+the bound. The bench measures 72.4 cycles at 1.0 GHz and 73.0 at 1.2 GHz,
+since the record's arrival in the core domain falls at another phase of the
+faster core clock.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +619,7 @@ the bench's latency run, 36 cycles inside the bound.
      - 1.2 GHz
      - 1.0 GHz
    * - trigger-to-hit latency, bench latency run
-     - 72.4 cycles, 60.3 ns
+     - 73.0 cycles, 60.8 ns
      - 72.4 cycles, 72.4 ns
    * - event interval, bench workload
      - 37 cycles, 30.8 ns
@@ -629,7 +631,7 @@ the bench's latency run, 36 cycles inside the bound.
      - 32.4 M events/s
      - 27.0 M events/s
 
-The bench measures both at each grade's period (runs r14 and r15).
+The bench measures both at each grade's period (run r15).
 
 Constraints and layout at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,8 +671,7 @@ Constraints and layout at 1.2 GHz
   SLVT. Logic, data buffers and repair cells may take any of the three
   flavours, so the mapper and the repair can put SLVT on the adder chains of
   the classes above. Hold buffers are RVT. The budget is 32% of cells. In the
-  layout of run r14 15.3% are SLVT: 8,117 logic cells, 159 flops and 7
-  register-file gates.
+  release layout 14.56% are SLVT (run r15).
 - The skew schedule is derived again at 833.3 ps in doc/clocking.rst. Its
   offsets serve the hold of the register-file inputs (50 ps at every corner)
   and the read access, and the setup into the register files at 833.3 ps
