@@ -168,3 +168,73 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router)
      - 9,023 cells, 20,562 die
      - r13_release.rst
+   * - r14 1.1 layout at 833.3 ps
+     - 333e8d4
+     - timing by path class, no change
+     - -138.5
+     - -30,952
+     - +6.1 ps
+     - 
+     - 
+     - 9,023 cells
+     - r14_grade.rst
+   * - r14a the 1.1 flow at 833.3 ps
+     - 7687b78
+     - GDS, sign-off slack; 121 pins moved, rejected
+     - +16.2 (flow's extraction)
+     - 0
+     - +7.4 ps
+     - 0
+     - 0 (router)
+     - 20,562 die
+     - r14_grade.rst
+   * - r14 1.1 pins
+     - 07dcfb2
+     - global route, one edge over
+     - 
+     - 
+     - 
+     - 1 edge
+     - 
+     - 
+     - r14_grade.rst
+   * - r14b scan_en at 40% of the period
+     - 07dcfb2
+     - GDS, sign-off slack, bench, coverage
+     - +40.1 (flow's extraction)
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (router)
+     - 9,155 cells
+     - r14_grade.rst
+   * - r14c slew limit of the grade
+     - f60f785
+     - GDS, own checks; scan ports 1 and 5 swapped, rejected
+     - +35.7 (flow's extraction)
+     - 0
+     - +8.7 ps
+     - 0
+     - 0 (router)
+     - 9,205 cells
+     - r14_grade.rst
+   * - r14d scan ports on their 1.1 clocks, M2 to M4 at a fifth
+     - 49e5987
+     - GDS, views, own checks
+     - +34.4 (flow's extraction)
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 (router)
+     - 9,126 cells, 20,562 die
+     - r14_grade.rst
+   * - r15 release 1.2 layout, both grades
+     - 49e5987
+     - sign-off at 1.2 and 1.0 GHz (record only), own checks at both
+     - +41.0 at 1.2 GHz, +202.7 at 1.0 GHz
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 (router)
+     - 9,126 cells, 20,562 die
+     - r15_grades.rst
