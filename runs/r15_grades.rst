@@ -47,7 +47,10 @@ into runs/signoff.csv.
    * - static IR drop, worst rail
      - 0.280% (1.8 mW a register file)
      - 0.233% (1.5 mW a register file)
-   * - coverage, lines and branches
+   * - coverage, lines and branches, top-level bench alone
+     - 98.8% and 97.6%
+     - 98.8% and 97.6%
+   * - coverage with the reset and synchronizer-delay benches
      - 99.09% and 98.03%
      - 99.09% and 98.03%
    * - mutants, all and control
