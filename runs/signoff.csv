@@ -24,6 +24,7 @@ parkes_ctu_1200,bench_mac_lanes,8
 parkes_ctu_1200,cell_area_um2,9126.37
 parkes_ctu_1200,core_area_um2,19943.2
 parkes_ctu_1200,die_area_um2,20561.8
+parkes_ctu_1200,event_interval_lane_cycles,296
 parkes_ctu_1200,excepted_endpoints,9396
 parkes_ctu_1200,exceptions,20
 parkes_ctu_1200,hold_slack_ns,0.008502
@@ -32,4 +33,5 @@ parkes_ctu_1200,period_ns,0.8333
 parkes_ctu_1200,power_mw,31.3737
 parkes_ctu_1200,setup_slack_ns,0.040977
 parkes_ctu_1200,synth_cells,45127
+parkes_ctu_1200,timed_endpoints,53448
 parkes_ctu_1200,wire_length_um,336360
