@@ -433,7 +433,7 @@ Items that we did not take:
   would come later, which changes the timing at the hit link.
 
 Speed grade of 1.2 GHz
----------------------
+----------------------
 
 Release 1.2 adds a grade with ``clk_core`` at 1.2 GHz (833.3 ps). At the
 same interval in cycles it raises the event rate by a fifth. It keeps the
