@@ -238,3 +238,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router)
      - 9,126 cells, 20,562 die
      - r15_grades.rst
+   * - r16 release 1.2, clean checkout
+     - e7bd4b8
+     - GDS, views, SIGNOFF PASS at both grades with make signoff, own checks pass at both, release runs
+     - +41.0 at 1.2 GHz, +202.7 at 1.0 GHz
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 (router), 0 outside stock rules in 214 of 221 DRC windows
+     - 9,126 cells, 20,562 die
+     - r16_release.rst
