@@ -587,10 +587,12 @@ in the order we would have taken them, and took none:
 - Interpolator tap products: a register between the four tap products and
   their sum. One cycle more in the window path, whose grant interval of 18
   cycles lies well inside the correlation's 37, so the interval would not
-  move. About 560 flops (8 phases of 2 sums at 35 bits).
+  move. The cost is a register for every product sum, which we did not
+  size.
 - Lag accumulate: a carry-save accumulate, sum and carry held apart through
   the lag, with one full add as the lag closes. One cycle more before the
-  peak search, no interval cost, about 300 flops.
+  peak search and no interval cost, for a carry register beside each lag
+  sum.
 - Fit operands: a register stage between the peak lag and the fit's operands.
   One cycle more in the fit.
 - Fold products: a register stage in the fold of the reference update. One
