@@ -106,7 +106,7 @@ $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETTINGS) $(call hoo
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
 	$(call run_layout,pdn,3_pdn)
 
-$(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(call hook,place) FORCE
+$(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(call hook,place) FORCE
 	$(update_sum)
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
@@ -235,7 +235,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -343,6 +343,14 @@ flowcheck: $(BUILD)/4_place.def
 PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).def
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Spare cells of the final layout by kind and region, and their picture.
+SPARE_DEF ?= $(BUILD)/6_final.def
+spare-report: $(SPARE_DEF)
+	python3 scripts/spare_report.py $< --list
+
+spare-picture: $(SPARE_DEF)
+	python3 scripts/spare_picture.py $< doc/spares.png
 
 # Sign-off's lock, design and bench checks, with coverage and mutants at the
 # layout's grade, and the design and bench at the other.

@@ -761,6 +761,88 @@ the 1.0 RTL found no lane count measurably nearer the estimate
 - The grid runs M1 and M2 rails, M5 straps across the macros (their supply
   pins are M4), M6, and straps on M7. Signals stay on M1 to M7.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries groups of spare cells, so that a later
+fix can be made in the metal and via masks alone. Each group is one row of
+13 spares beside a tie cell of its own. The spares' inputs, the flop's clock
+and data included, hang on the tie cell, and their outputs stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - for
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - any small function in two levels, such as a decode or an enable of a
+       setting or a handshake
+   * - inv
+     - INVx1
+     - 2
+     - the polarity of a toggle, a reset or an enable
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - a set or clear term added to a register's next state in one cell
+   * - xor2
+     - XOR2x1
+     - 1
+     - toggle handshakes, counter bits and compares
+   * - buf2, buf4
+     - BUFx2, BUFx4
+     - 1 each
+     - a rerouted long net, or hold delay on a patched path
+   * - dff
+     - DFFHQNx1
+     - 1
+     - a new state bit, such as a pending flag or a synchronizer stage
+   * - tiehi
+     - TIEHIx1
+     - 1
+     - a constant 1 for a patch
+
+The changes we expect are of the kind that the design reviews of releases
+1.1 and 1.2 found: control and settings, the crossings and their handshakes,
+counters and the hit link, each a few to a few tens of gates around one or
+two registers. The group covers them with the simplest cells that the
+router can reach from any side. The gates are LVT, so that a patch on a
+clk_core path at 833 ps is not slower than the logic around it, and the flop
+is RVT like every other flop.
+
+We place 63 groups: 819 spares and 63 tie cells, 88.2 um2, which is 0.97%
+of the standard-cell area of release 1.2 (9,126 um2). That is the low end of
+the usual 1 to 2%, because the outline is fixed since the freeze of release
+1.1 and the die goes in dense, and the expected fixes are small. By the
+library's average leakage at SS a group leaks about 0.13 uW, so all spares
+together leak about 8 uW, far below 0.1% of the block's power.
+
+flow/spares.tcl places the groups after the repair of the global placement
+and before legalization, which then moves them by at most a few sites:
+
+- 43 groups on a grid of 20 x 16 um over the core.
+- 10 groups over ``u_control`` (AHB slave, register file, settings and
+  access handshakes, and their core and ADC shadows), at the centres of ten
+  equal slices of its cells from west to east; the three eastmost lie at the
+  AHB pins.
+- 4 groups over the hit output at the north edge.
+- 6 groups over the first stages of the synchronizers.
+- None within 4 um of a macro and none in the band of the ring row, whose
+  channels carry the ring pins' wiring. A focus centre that falls there moves
+  north or south by whole rows to the nearest free place.
+
+The gates and tie cells are dont-touch, so repair neither sizes nor removes
+them. The flops are not, because the tree builder stops at a dont-touch
+flop. The scan chains are stitched before the spares exist, so the spare
+flops stay out of them, and a spare flop that a fix puts to use is not
+scanned. The scan shift check lists flops with a tied clock apart from the
+chains. scripts/spare_report.py counts the spares that are free in a layout
+by kind and region.
+
 Clock trees and scheduled skew
 ------------------------------
 

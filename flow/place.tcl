@@ -49,6 +49,9 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SPARE CELLS
+source [file dirname [info script]]/spares.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -93,6 +93,31 @@ set place_density 0.60
 set place_seed 1
 set max_fanout 24
 
+# SPARE CELLS
+# One group is 13 spares and its tie cell, 1.40 um2. The gates are LVT, so
+# that a patch on a clk_core path keeps the speed of the logic around it.
+set spare_group_cells {
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  inv   INVx1_ASAP7_75t_L    2
+  buf2  BUFx2_ASAP7_75t_L    1
+  buf4  BUFx4_ASAP7_75t_L    1
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L   1
+  dff   DFFHQNx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_L  1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_grid_pitch {20.0 16.0}      ;# um in x and y
+set spare_macro_clearance 4.0         ;# um around every macro
+set spare_ring_pattern {u_ring_*}
+set spare_focus {
+  control u_control.*      10
+  hit     *u_hit_output.*  4
+  sync    *sync_meta*      6
+}
+
 # PARASITICS
 set clock_wire_layer M5               ;# trunks and leaves of the clock trees
 

@@ -21,6 +21,7 @@ FLOP = re.compile(r"^(S?DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE_LOW = re.compile(r"^TIELO")
 
 TOKEN = re.compile(
     r"\\\S+"
@@ -359,12 +360,19 @@ def trace_chains(netlist):
         chains.append({"index": index, "flops": flops, "clock": ",".join(clocks),
                        "inversions": inversions, "parity": parity})
 
+    # Spare flops have their clock on a tie cell and stay out of the chains.
     in_chains = {flop for chain in chains for flop in chain["flops"]}
     all_flops = [inst for inst, cell in netlist.cells.items() if FLOP.match(cell)]
-    outside = [inst for inst in all_flops if inst not in in_chains]
+    spares = [inst for inst in all_flops if tied_low(netlist, netlist.net(inst, "CLK"))]
+    outside = [inst for inst in all_flops if inst not in in_chains and inst not in spares]
     if outside:
         errors.append(f"{len(outside)} flops are in no chain: {', '.join(outside[:6])}")
-    return chains, len(all_flops), errors
+    return chains, len(all_flops), spares, errors
+
+
+def tied_low(netlist, net):
+    driver = netlist.driver.get(net)
+    return driver is not None and TIE_LOW.match(netlist.cells[driver[0]]) is not None
 
 
 # PATTERNS
@@ -425,12 +433,12 @@ def main():
     models = gate_models(info["platform"], work / "cells")
     netlist = Netlist(netlist_path, info["top"])
     netlist.connect(pin_directions(models))
-    chains, flop_count, errors = trace_chains(netlist)
+    chains, flop_count, spares, errors = trace_chains(netlist)
 
     print(f"scan: {netlist_path}")
     print(f"FIGURE scan_chains {sum(1 for chain in chains if chain['flops'])}")
     print(f"FIGURE scan_flops {sum(len(chain['flops']) for chain in chains)}")
-    print(f"scan: {flop_count} flops in the netlist")
+    print(f"scan: {flop_count} flops in the netlist, {len(spares)} of them spares with a tied clock")
     for chain in chains:
         print(f"scan: chain {chain['index']:2d} {len(chain['flops']):5d} flops on {chain['clock']:8s} "
               f"{chain['inversions']:5d} inversions, scan_out {'inverted' if chain['parity'] else 'true'}")
