@@ -248,3 +248,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 outside stock rules in 214 of 221 DRC windows
      - 9,126 cells, 20,562 die
      - r16_release.rst
+   * - r17 base of 1.3, spare cells
+     - b3cd29c
+     - GDS, views, make signoff at both grades (rebuilt and record failed, then recorded), own checks pass at both
+     - +42.8 at 1.2 GHz, +204.5 at 1.0 GHz
+     - 0
+     - +7.5 ps
+     - 0
+     - 0 (router)
+     - 9,340 cells with 88 of spares, 20,562 die
+     - r17_spares.rst
