@@ -23,15 +23,17 @@ LINT_RTL = gatesyn lint --rules chip $(foreach model,$(SIM_MODELS),--ours $(mode
 # reference from the RTL and the job from tools/equiv_job.yaml.
 EQUIV_DIR = $(BUILD)/equiv
 
+# The netlist $(1) against the RTL, or against the RTL files $(2) with the
+# synthesis folder $(3), in the folder $(4) (the ECO's patched copy).
 define check_equivalence
-	@echo "equivalence: $(1) against the RTL"
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
-	@python3 scripts/drop_outputs.py $(1) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
-	  gatesyn tools/equiv.tcl > $(EQUIV_DIR)/reference.log 2>&1
-	@cd "$$(realpath $(EQUIV_DIR))"; status=0; \
+	@echo "equivalence: $(1) against the RTL$(if $(2), of $(firstword $(dir $(2))))"
+	@rm -rf $(or $(4),$(EQUIV_DIR))
+	@mkdir -p $(or $(4),$(EQUIV_DIR))/in
+	@python3 scripts/drop_outputs.py $(1) $(or $(4),$(EQUIV_DIR))/in/net.v --top $(TOP) --port scan_out
+	@cp -r $(or $(3),$(SYNTH_DIR))/stages $(or $(4),$(EQUIV_DIR))/in/stages
+	@EQUIV_DIR=$(or $(4),$(EQUIV_DIR)) RTL_FILES="$(or $(2),$(RTL_FILES))" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
+	  gatesyn tools/equiv.tcl > $(or $(4),$(EQUIV_DIR))/reference.log 2>&1
+	@cd "$$(realpath $(or $(4),$(EQUIV_DIR)))"; status=0; \
 	  eqcheck --config job.yaml > verdict.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" verdict.log || true; exit $$status
 endef
@@ -99,3 +101,8 @@ define check_release_units
 	done; \
 	test $$failed -eq 0
 endef
+
+# ECO MAPPING
+# tools/map_patch.tcl maps the patch module onto the masters that follow
+# its two file words; eco_patch.py adds all three.
+MAP_PATCH = gatesyn tools/map_patch.tcl
