@@ -37,8 +37,17 @@ export TMPDIR ?= /tmp
 include tools/tools.mk
 
 # DESIGN
+# The design's RTL is rtl/ with the patches of eco/ applied to a copy in
+# build/eco/rtl. rtl/ stays the RTL of the base layout, which make rebuilds
+# from it, and the ECO puts the patches into that layout on spare cells.
 design = $(shell python3 scripts/design.py $(1))
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_FILES := $(call design,files)
+BASE_RTL_FILES := $(patsubst $(ECO_DIR)/rtl/%,rtl/%,$(RTL_FILES))
+
+# The released layout is the ECO's, on the base layout in build/.
+FINAL := $(ECO_DIR)
 BENCH_TOP := $(call design,bench.top)
 BENCH_FILES := $(call design,bench.files)
 BENCH_INCLUDES := $(call design,bench.inc)
@@ -70,11 +79,27 @@ endef
 FORCE:
 .PHONY: FORCE
 
+# ECO RTL
+$(ECO_DIR)/rtl.sum: $(BASE_RTL_FILES) $(ECO_PATCHES) FORCE
+	$(update_sum)
+
+$(RTL_FILES) &: $(ECO_DIR)/rtl.sum
+	@rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
+	@cp -r rtl $(ECO_DIR)/src/rtl
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco rtl: $$patch"; \
+	  patch -s -p1 -d $(ECO_DIR)/src < $$patch; \
+	done
+	@rm -rf $(ECO_DIR)/rtl && mv $(ECO_DIR)/src/rtl $(ECO_DIR)/rtl
+	@touch $(RTL_FILES)
+
+eco-rtl: $(RTL_FILES)
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
+$(BUILD)/1_synth.sum: $(BASE_RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 	$(update_sum)
 
 # Synthesis builds the functional logic, so it holds scan_en and test_mode at
@@ -84,7 +109,7 @@ $(BUILD)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/logs $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
-	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(BASE_RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
 
@@ -141,6 +166,104 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 $(BUILD)/6_final.def $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@test -f $@
 
+# FUNCTIONAL ECO
+# The design's RTL, the patched copy in build/eco/rtl, is synthesized with
+# the script and settings of the base, so that the patch comes from the same
+# mapping. Its netlist is the one that sign-off's equiv compares.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
+	$(update_sum)
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/1_synth.sum
+	@mkdir -p $(BUILD)/logs $(ECO_SYNTH_DIR)
+	@echo "synthesis: $(TOP) with the ECO RTL"
+	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(BUILD)/logs/eco_1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/eco_1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/logs/eco_1_synth.log || true
+
+# The base of the ECO is the routed layout that make builds in build/.
+ECO_BASE := $(BUILD)
+SETTING = $(shell echo 'source flow/settings.tcl; source flow/settings_backend.tcl; puts $$$(1)' | tclsh)
+
+# The patch is derived from the base's routed netlist and the new
+# synthesis, with the functions of the kit's Liberty.
+$(ECO_DIR)/patch.sum: $(ECO_BASE)/6_final.v $(ECO_SYNTH_NETLIST) scripts/eco_patch.py tools/map_patch.tcl $(BACKEND) FORCE
+	$(update_sum)
+
+$(ECO_DIR)/patch.json: $(ECO_DIR)/patch.sum
+	@mkdir -p $(BUILD)/logs
+	@echo "eco patch: $(ECO_BASE)/6_final.v to $(ECO_SYNTH_NETLIST)"
+	@python3 scripts/eco_patch.py --base $(ECO_BASE)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(call SETTING,lib_files)) --hold scan_en=0 --hold test_mode=0 --skip-port 'scan_out*' \
+	  --mapper "$(MAP_PATCH)" --work $(ECO_DIR)/patch --out $@ --record $(ECO_DIR)/patch.txt \
+	  > $(BUILD)/logs/eco_patch.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco_patch.log; exit 1; }
+	@grep -h "^eco patch:\|^Gates by kind" $(BUILD)/logs/eco_patch.log
+
+# The same patch on the base's synthesized netlist is the netlist that
+# sign-off's equiv compares with the layout. A full synthesis of the
+# patched RTL builds the multipliers of the reference update differently,
+# and equiv leaves their registers undecided against the base's layout.
+ECO_SYNTH_PATCHED := $(ECO_DIR)/1_synth_patched.v
+
+$(ECO_DIR)/synth_patch.sum: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/apply_patch.py tools/map_patch.tcl $(BACKEND) FORCE
+	$(update_sum)
+
+$(ECO_SYNTH_PATCHED): $(ECO_DIR)/synth_patch.sum
+	@mkdir -p $(BUILD)/logs
+	@echo "eco patch: $(SYNTH_NETLIST) to $(ECO_SYNTH_NETLIST)"
+	@python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(call SETTING,lib_files)) --hold scan_en=0 --hold test_mode=0 --skip-port 'scan_out*' \
+	  --mapper "$(MAP_PATCH)" --work $(ECO_DIR)/synth_patch --out $(ECO_DIR)/synth_patch.json --record $(ECO_DIR)/synth_patch.txt \
+	  > $(BUILD)/logs/eco_synth_patch.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco_synth_patch.log; exit 1; }
+	@python3 scripts/apply_patch.py $(SYNTH_NETLIST) $(ECO_DIR)/synth_patch.json $@
+
+eco-synth-patched: $(ECO_SYNTH_PATCHED)
+
+# The patch goes into the base's routed database on spare cells alone.
+$(ECO_DIR)/6_final.sum: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch.json flow/eco_spares.tcl scripts/merge_gds.py $(BACKEND) $(SDC_FUNC) $(call hook,eco_spares) FORCE
+	$(update_sum)
+
+$(ECO_DIR)/6_final.odb: export ECO_BASE_DB := $(ECO_BASE)/6_final.odb
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sum
+	$(call run_layout,eco_spares,eco_6_final)
+	@grep -h "^eco: .*\(moves from\|routed again in all\|router markers\|for hold\|cells,\)\|^merge_gds" $(BUILD)/logs/eco_6_final.log
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	@test -f $@
+
+# Spares, nets and the mask change list, which fails on any layer but metal
+# and via.
+ECO_REPORT := $(ECO_DIR)/eco_report.txt
+ECO_REPORT_INPUTS := $(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.gds $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds $(ECO_DIR)/patch.json
+eco_report = python3 scripts/eco_report.py --base-def $(ECO_BASE)/6_final.def --eco-def $(ECO_DIR)/6_final.def \
+  --base-gds $(ECO_BASE)/6_final.gds --eco-gds $(1) --patch $(ECO_DIR)/patch.json \
+  $(addprefix --lef ,$(call SETTING,cell_lefs)) --lyp $(call SETTING,platform_dir)/KLayout/asap7.lyp \
+  --threads $(THREADS) --out $(2)
+
+$(ECO_DIR)/eco_report.sum: $(ECO_REPORT_INPUTS) scripts/eco_report.py FORCE
+	$(update_sum)
+
+$(ECO_DIR)/eco_report.done: $(ECO_DIR)/eco_report.sum
+	@echo "eco report: $(ECO_REPORT)"
+	@$(call eco_report,$(ECO_DIR)/6_final.gds,$(ECO_REPORT))
+	@touch $@
+
+# The report must fail on an ECO GDS with one cell moved.
+ECO_CHECK_DIR := $(ECO_DIR)/report_check
+eco-report-check: $(ECO_REPORT_INPUTS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 tests/cases/eco_moved_cell/move_cell.py $(ECO_DIR)/6_final.gds $(ECO_CHECK_DIR)/moved_cell.gds
+	@status=0; $(call eco_report,$(ECO_CHECK_DIR)/moved_cell.gds,$(ECO_CHECK_DIR)/eco_report.txt) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco report check: exit $$status on a moved cell, not 1"; exit 1; fi; \
+	echo "eco report check: the moved cell fails the report, as it must"
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-patch: $(ECO_DIR)/patch.json
+eco-spares: $(ECO_DIR)/6_final.odb
+eco-report: $(ECO_DIR)/eco_report.done
+
 # HAND-OFF VIEWS
 # Each corner's timing view and each mode's SDC at each grade come from a
 # session of their own. A mode's SDC is read back in one more session, which
@@ -152,23 +275,23 @@ VIEWS := $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
   $(BUILD)/views/$(TOP)_ss.spef $(BUILD)/views/$(TOP)_ff.spef \
   $(foreach mode,func shift,$(BUILD)/views/$(TOP)_$(mode).sdc $(BUILD)/views/$(TOP)_1200_$(mode).sdc)
 
-$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(BUILD)/views.sum: $(FINAL)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(update_sum)
 
 $(BUILD)/views/done: $(BUILD)/views.sum
 	@mkdir -p $(BUILD)/views
 	@for corner in ss ff; do \
 	  echo "views: $$corner"; \
-	  CORE_PERIOD=$(LAYOUT_PERIOD) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  FINAL_DB=$(FINAL)/6_final.odb CORE_PERIOD=$(LAYOUT_PERIOD) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for grade in $(VIEW_GRADES); do for mode in func shift; do \
 	  suffix=$${grade%%:*}; period=$${grade##*:}; log=$(BUILD)/logs/views$${suffix}_$$mode; \
 	  echo "views: $$mode at $$period ps"; \
-	  CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
-	  CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $${log}_check.log 2>&1 || { tail -n 20 $${log}_check.log; exit 1; }; \
+	  FINAL_DB=$(FINAL)/6_final.odb CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
+	  FINAL_DB=$(FINAL)/6_final.odb CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $${log}_check.log 2>&1 || { tail -n 20 $${log}_check.log; exit 1; }; \
 	  grep -h "^views:" $${log}_check.log; \
 	done; done
-	@cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
+	@cp $(FINAL)/6_final.gds $(BUILD)/views/$(TOP).gds
 	@touch $@
 
 # The views that integration reads are committed in views/. GDS, netlist and
@@ -210,10 +333,10 @@ PIN_RELEASE := 9a92a41
 # and the outline against the one fixed in the settings.
 OUTLINE = $(shell echo 'source flow/settings.tcl; puts "$$die_width $$die_height"' | tclsh)
 # The outline and every signal pin stay those of release 1.1.
-lef-check: $(BUILD)/views/done $(BUILD)/6_final.def
+lef-check: $(BUILD)/views/done $(FINAL)/6_final.def
 	@mkdir -p $(BUILD)/reports
 	@git show $(PIN_RELEASE):views/$(TOP).lef > $(BUILD)/reports/release_pins.lef
-	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/6_final.def --outline $(OUTLINE) \
+	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(FINAL)/6_final.def --outline $(OUTLINE) \
 	  --release $(BUILD)/reports/release_pins.lef
 
 # Pin places of the release whose outline and pins the block keeps, from
@@ -228,26 +351,29 @@ pins-release:
 # the stage itself leaves only its database.
 $(BUILD)/%.def: $(BUILD)/%.odb scripts/export_layout.tcl
 	@echo "export: $@"
-	@STAGE_DB=$< STAGE_DEF=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.def.log 2>&1
+	@mkdir -p $(BUILD)/logs
+	@STAGE_DB=$< STAGE_DEF=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$(subst /,_,$*).def.log 2>&1
 
 $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 	@echo "export: $@"
-	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$*.v.log 2>&1
+	@mkdir -p $(BUILD)/logs
+	@STAGE_DB=$< STAGE_NETLIST=$@ $(RUN_LAYOUT) scripts/export_layout.tcl > $(BUILD)/logs/$(subst /,_,$*).v.log 2>&1
 
 # TARGETS
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv equiv-release equiv-release-units area-report early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl equiv-release equiv-release-units area-report early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
 
-lint:
+lint: $(RTL_FILES)
 	@echo "lint: $(TOP)"
 	@$(LINT_RTL) --top $(TOP) $(RTL_FILES)
 	@verilator --lint-only --timing --top-module $(TOP) $(SIM_MODELS) $(RTL_FILES)
 
 # One run of the bench for each entry of its plusargs, in the simulator. A run
 # passes when it exits cleanly and its last line is BENCH PASS.
-sim:
+sim: $(RTL_FILES)
 	@mkdir -p $(BUILD)/sim
 	@failed=0; \
 	while read -r args; do \
@@ -279,10 +405,19 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 	@echo "$@: $< is up to date"
 
-# The last netlist of the flow against the RTL.
+# The last netlist of the base's flow against the base's RTL, and the ECO's
+# netlist against the design's RTL.
 EQUIV_STAGE ?= 4_place
 equiv: $(BUILD)/$(EQUIV_STAGE).v $(SYNTH_NETLIST)
-	$(call check_equivalence,$<)
+	$(call check_equivalence,$<,$(BASE_RTL_FILES))
+
+# The checker pairs registers by name, and the ECO keeps the base's names,
+# whose synthesis suffix can differ from the new synthesis: a copy takes the
+# new names of the patched registers.
+eco-equiv: $(FINAL)/6_final.v $(ECO_SYNTH_NETLIST) $(ECO_DIR)/patch.json
+	@mkdir -p $(ECO_DIR)/equiv_names
+	@python3 scripts/rename_registers.py $< $(ECO_DIR)/equiv_names/6_final.v --patch $(ECO_DIR)/patch.json
+	$(call check_equivalence,$(ECO_DIR)/equiv_names/6_final.v,$(RTL_FILES),$(ECO_SYNTH_DIR),$(ECO_DIR)/equiv)
 
 # Cells, registers and area of the synthesized netlist by unit and purpose.
 AREA_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*) \
@@ -291,10 +426,10 @@ area-report: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
 
-# The synthesized netlist against the RTL of an earlier release (1.1 unless
+# The synthesized netlist against the RTL of an earlier release (1.2 unless
 # RELEASE_COMMIT names another), for changes that are meant to keep the
 # function.
-RELEASE_COMMIT ?= 9a92a41
+RELEASE_COMMIT ?= e7bd4b8
 RELEASE_RTL := $(BUILD)/release_rtl/$(RELEASE_COMMIT)
 equiv-release: $(SYNTH_NETLIST)
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
@@ -319,15 +454,10 @@ TEST_INPUTS := scan_en test_en
 
 # With no module changed, every module is the release's own text, which the
 # rule shows by the empty difference of the RTL files.
-equiv-release-units:
+equiv-release-units: $(RTL_FILES)
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-ifeq ($(strip $(RELEASE_UNITS)),)
-	@diff -r -q $(RELEASE_RTL)/rtl rtl
-	@echo "release units: no module changed since $(RELEASE_COMMIT); the RTL files are equal"
-else
-	$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET))
-endif
+	$(if $(strip $(RELEASE_UNITS)),$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET)),@diff -r -q $(RELEASE_RTL)/rtl $(ECO_DIR)/rtl && echo "release units: no module changed since $(RELEASE_COMMIT); the RTL files are equal")
 
 # The early run at each grade, on the placed design.
 early: $(BUILD)/4_place.def
@@ -345,7 +475,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Spare cells of the final layout by kind and region, and their picture.
-SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_DEF ?= $(FINAL)/6_final.def
 spare-report: $(SPARE_DEF)
 	python3 scripts/spare_report.py $< --list
 
@@ -354,7 +484,7 @@ spare-picture: $(SPARE_DEF)
 
 # Sign-off's lock, design and bench checks, with coverage and mutants at the
 # layout's grade, and the design and bench at the other.
-signoff-ci:
+signoff-ci: $(RTL_FILES)
 	@failed=0; \
 	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design,bench$(CI_MUTANTS) --out $(BUILD)/signoff-ci \
 	  || failed=1; \
@@ -364,7 +494,7 @@ signoff-ci:
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each prints FIGURE lines and fails on a miss of its target. Those that
 # read the constraints run at the core period of GRADE.
-clock-report: $(BUILD)/6_final.odb
+clock-report: $(FINAL)/6_final.odb
 	@failed=0; \
 	for mode in func shift; do for corner in ss ff; do \
 	  echo "clock report: $$mode $$corner at $(CORE_PERIOD) ps"; \
@@ -376,7 +506,7 @@ clock-report: $(BUILD)/6_final.odb
 	done; done; \
 	test $$failed -eq 0
 
-budget-report: $(BUILD)/6_final.odb
+budget-report: $(FINAL)/6_final.odb
 	@status=0; \
 	log=$(BUILD)/logs/budget_report$(VIEW_SUFFIX).log; \
 	echo "budget report at $(CORE_PERIOD) ps"; \
@@ -386,7 +516,7 @@ budget-report: $(BUILD)/6_final.odb
 
 # Timing of a routed database by path class at the core period of GRADE,
 # one session a corner.
-GRADE_DB ?= $(BUILD)/6_final.odb
+GRADE_DB ?= $(FINAL)/6_final.odb
 GRADE_REPORT ?= $(BUILD)/reports/grade_timing$(VIEW_SUFFIX).txt
 grade-timing: $(GRADE_DB)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
@@ -421,7 +551,7 @@ extraction-gap: $(GRADE_DB)
 
 # The trigger-to-hit latency is measured by the bench's latency run at the
 # grade's period.
-latency-report:
+latency-report: $(RTL_FILES)
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	log=$(BUILD)/logs/latency$(VIEW_SUFFIX).log; \
@@ -433,33 +563,34 @@ latency-report:
 
 include tools/sim_checks.mk
 
-# The scan shift runs on the final netlist unless SCAN_STAGE names another
-# stage. The reset check runs on the RTL, and also on RESET_NETLIST if set.
-SCAN_STAGE ?= 6_final
+# The scan shift runs on the final netlist unless SCAN_NETLIST names another.
+# The reset check runs on the RTL, and also on RESET_NETLIST if set.
+SCAN_NETLIST ?= $(FINAL)/6_final.v
 RESET_NETLIST ?=
 
-scan-sim: $(BUILD)/$(SCAN_STAGE).v
+scan-sim: $(SCAN_NETLIST)
 	@echo "scan shift: $<"
 	@python3 scripts/scan_shift.py $< --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/scan
 
-reset-xcheck: $(RESET_NETLIST)
+reset-xcheck: $(RESET_NETLIST) $(RTL_FILES)
 	@echo "reset check: RTL $(if $(RESET_NETLIST),and $(RESET_NETLIST))"
 	@python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --simulator "$(SIMULATE_RTL)" --work $(BUILD)/reset
 	$(if $(RESET_NETLIST),@python3 scripts/reset_xcheck.py $(RESET_NETLIST) --simulator "$(SIMULATE_NETLIST)" --work $(BUILD)/reset)
 
 # The checks of the layout alone run once; those of the constraints and the
 # bench period run at each grade.
-OWN_CHECKS := flowcheck-final scan-sim reset-xcheck-final lef-check
+OWN_CHECKS := flowcheck-final scan-sim reset-xcheck-final lef-check eco-report eco-equiv
 GRADE_CHECKS := clock-report budget-report latency-report handoff-timing liberty-budgets
 
-flowcheck-final: $(BUILD)/6_final.def
+flowcheck-final: $(FINAL)/6_final.def
 	python3 scripts/check_floorplan.py $(BUILD)/4_place.def
 
-reset-xcheck-final: $(BUILD)/6_final.v
+reset-xcheck-final: $(FINAL)/6_final.v
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$<
 
 # The files that the sign-off configurations name.
-SIGNOFF_FILES := $(SYNTH_NETLIST) $(BUILD)/6_final.def $(BUILD)/6_final.gds
+# [frozen] compares the ECO's layout with the base's, build/6_final.def.
+SIGNOFF_FILES := $(RTL_FILES) $(ECO_SYNTH_PATCHED) $(FINAL)/6_final.def $(FINAL)/6_final.gds $(BUILD)/6_final.def
 
 # The sign-off command at each grade, then every own check whatever the
 # results; the target fails if any of them failed.

@@ -1,37 +1,37 @@
 {
   "top": "parkes_ctu",
   "files": [
-    "rtl/ctu_pkg.sv",
-    "rtl/ctu_adc_access.sv",
-    "rtl/ctu_ahb_slave.sv",
-    "rtl/ctu_arbiter.sv",
-    "rtl/ctu_clock_gate.sv",
-    "rtl/ctu_coarse_time.sv",
-    "rtl/ctu_control.sv",
-    "rtl/ctu_core_access.sv",
-    "rtl/ctu_correlator.sv",
-    "rtl/ctu_divider.sv",
-    "rtl/ctu_engine.sv",
-    "rtl/ctu_fit.sv",
-    "rtl/ctu_front_end.sv",
-    "rtl/ctu_hit_output.sv",
-    "rtl/ctu_hit_ram.sv",
-    "rtl/ctu_interpolator.sv",
-    "rtl/ctu_point_buffer.sv",
-    "rtl/ctu_ref_ram.sv",
-    "rtl/ctu_ref_update.sv",
-    "rtl/ctu_reference.sv",
-    "rtl/ctu_regfile.sv",
-    "rtl/ctu_reset_gen.sv",
-    "rtl/ctu_reset_sync.sv",
-    "rtl/ctu_ring_ram.sv",
-    "rtl/ctu_settings_adc.sv",
-    "rtl/ctu_settings_core.sv",
-    "rtl/ctu_sync_bit.sv",
-    "rtl/ctu_trigger_fifo.sv",
-    "rtl/ctu_window_fetch.sv",
-    "rtl/ctu_window_path.sv",
-    "rtl/parkes_ctu.sv"
+    "build/eco/rtl/ctu_pkg.sv",
+    "build/eco/rtl/ctu_adc_access.sv",
+    "build/eco/rtl/ctu_ahb_slave.sv",
+    "build/eco/rtl/ctu_arbiter.sv",
+    "build/eco/rtl/ctu_clock_gate.sv",
+    "build/eco/rtl/ctu_coarse_time.sv",
+    "build/eco/rtl/ctu_control.sv",
+    "build/eco/rtl/ctu_core_access.sv",
+    "build/eco/rtl/ctu_correlator.sv",
+    "build/eco/rtl/ctu_divider.sv",
+    "build/eco/rtl/ctu_engine.sv",
+    "build/eco/rtl/ctu_fit.sv",
+    "build/eco/rtl/ctu_front_end.sv",
+    "build/eco/rtl/ctu_hit_output.sv",
+    "build/eco/rtl/ctu_hit_ram.sv",
+    "build/eco/rtl/ctu_interpolator.sv",
+    "build/eco/rtl/ctu_point_buffer.sv",
+    "build/eco/rtl/ctu_ref_ram.sv",
+    "build/eco/rtl/ctu_ref_update.sv",
+    "build/eco/rtl/ctu_reference.sv",
+    "build/eco/rtl/ctu_regfile.sv",
+    "build/eco/rtl/ctu_reset_gen.sv",
+    "build/eco/rtl/ctu_reset_sync.sv",
+    "build/eco/rtl/ctu_ring_ram.sv",
+    "build/eco/rtl/ctu_settings_adc.sv",
+    "build/eco/rtl/ctu_settings_core.sv",
+    "build/eco/rtl/ctu_sync_bit.sv",
+    "build/eco/rtl/ctu_trigger_fifo.sv",
+    "build/eco/rtl/ctu_window_fetch.sv",
+    "build/eco/rtl/ctu_window_path.sv",
+    "build/eco/rtl/parkes_ctu.sv"
   ],
   "inc": [],
   "clocks": [

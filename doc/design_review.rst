@@ -399,3 +399,128 @@ against its source, or a rule for the layout.
      - One rule in Budgets, with the register-file gates named as the
        exception.
      - ``make budget-report``
+
+Review of release 1.3
+---------------------
+
+The fix of G3 in release 1.3 (plan, Apply and hresetn) was reviewed by one
+reviewer who had no part in it and got only the requirements, the changed
+plan and the interface note. The reviewer worked ``hresetn`` in each hclk
+cycle of an apply's crossing to the core and to the ADC side, the same with
+``rst_core_n`` or ``rst_adc_n`` asserted as well, an apply in the first hclk
+cycle after ``hresetn``, AHB accesses waiting during the crossing and the
+completion, and the minimum reset lengths, and recomputed the bounds at both
+grades. These held, with the key figures: the resend after ``hresetn`` ends
+within 8 hclk cycles, set by the ADC side, the defaults of a reset of the
+whole unit are in place 47 to 52 ns after the three resets, inside the 100 ns
+minimum, and every minimum length still clears every copy and handshake. The
+first draft of the plan said only that the reload flags take the busy state
+in reset, so the reviewer took busy as cleared by the reset (H1), and it gave
+no reload to a domain whose own reset ends inside ``hresetn`` (H2). The
+bench of the fix found H2 as well, on the first patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The reload flags take busy in every reset cycle, and the reset clears
+       the toggles and acknowledges, so from the second cycle of ``hresetn``
+       nothing would be sent again and the G3 state returns.
+     - major
+     - Busy includes the reload flag itself, so the flag holds itself through
+       the reset. The plan now says so.
+     - ``apply:sweep`` at both grades, ``hresetn`` at every offset of the
+       crossing
+   * - H2
+     - A domain whose own reset ends while ``hresetn`` is asserted is never
+       reloaded, and keeps its reset values while the other domain runs the
+       last apply.
+     - major
+     - In reset the reload flag also takes 1 while the domain is in reset,
+       and holds through the rest of ``hresetn``. The patch and the note
+       changed.
+     - ``apply:inside``, ``apply:mixed``, at both grades
+   * - H3
+     - If ``hresetn`` cleared the hclk copies of the other resets, a reset of
+       the whole unit would keep the last apply, or ``hresetn`` alone would
+       reset the applied registers.
+     - moderate
+     - The copies are reset only by their own source, as in 1.2. The plan
+       now states it.
+     - ``apply:domain`` (all three resets give the defaults)
+   * - H4
+     - The documents promised only a synchronous release of ``hresetn``; an
+       assertion near the commit edge could split the applied registers.
+     - moderate
+     - The fabric asserts and releases ``hresetn`` on ``hclk``, and the SDC
+       times it as an AHB input at both edges. The plan and note say so.
+     - sign-off ``sdc`` and ``slack`` (the ``hresetn`` input path)
+   * - H5
+     - The plan's Settings paragraph still gave the 1.2 outcome of an hclk
+       reset.
+     - moderate
+     - Rewritten.
+     - reading of the plan
+   * - H6
+     - The domains can differ for the whole of ``hresetn`` while traffic runs.
+     - moderate
+     - Stated in the plan and note: they may differ until the resend after
+       the reset completes.
+     - ``apply:sweep`` (the outcome after the reset)
+   * - H7
+     - APPLY's reset value of 0 conflicts with it reading 1 right after
+       ``hresetn``.
+     - minor
+     - The register table gives the exception.
+     - ``apply:sweep`` (APPLY read in each cycle after ``hresetn``)
+   * - H8
+     - "after its copy of hresetn falls" names the assertion.
+     - minor
+     - "is released".
+     - reading of the note
+   * - H9
+     - No bound was given while a reference access holds the core's load.
+     - minor
+     - About 28 hclk cycles, stated.
+     - not tested by a bench run
+   * - H10
+     - The rule for the applied registers' reset was open (a delay of four
+       cycles or four consecutive cycles).
+     - minor
+     - Four consecutive hclk cycles with ``hresetn`` asserted and both copies
+       high, stated once.
+     - ``apply:domain`` (all three resets)
+   * - H11
+     - The plan resent to the busy part only, the note to both domains, and
+       whether a reload restarts the baseline acquisition was not stated.
+     - minor
+     - Texts aligned on the busy part and the domains in reset; a reload
+       that leaves an enable at 1 does not restart acquisition.
+     - ``apply:sweep`` (a domain that had taken the apply loads it again)
+   * - H12
+     - Whether an APPLY write during the resend waits was not stated.
+     - minor
+     - It waits, as a write to any staged register.
+     - ``apply:mixed``
+   * - H13
+     - The edge at which busy is set relative to the commit was not stated.
+     - minor
+     - APPLY reads 1 from the first cycle after the APPLY write.
+     - ``apply:sweep`` (offset 0 and 1)
+   * - H14
+     - The outcome of a reference write abandoned by ``hresetn`` was not
+       stated.
+     - minor
+     - It may or may not have been written.
+     - not tested by a bench run
+   * - H15
+     - The plan referred to a section Metal-only ECO that it did not hold.
+     - minor
+     - Added.
+     - reading of the plan

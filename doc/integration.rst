@@ -3,10 +3,10 @@ Parkes-CTU integration
 
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
-chip integration needs to place, power and time the block in release 1.2.
+chip integration needs to place, power and time the block in release 1.3.
 One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
 the chip takes the constraints of the grade that it runs. Every figure in it
-comes from the layout of run r15 unless a row says otherwise.
+comes from the layout of run r20 unless a row says otherwise.
 
 Speed grades
 ------------
@@ -47,8 +47,33 @@ input delay of 40% of the period. The LEF, the Liberty models, the netlist
 and the GDS are the same for both grades. The Liberty models were written
 with the 1.2 GHz constraints; their arcs do not depend on the period.
 
-Changes since release 1.1
--------------------------
+Changes in release 1.3
+----------------------
+
+Release 1.3 keeps the outline, pins, LEF, ports, register map, record
+formats and function of release 1.2, except the outcome of ``hresetn`` during
+an apply. Its layout carries spare cells, and the fix is wired from them as
+a metal-only change on the base layout.
+
+- ``hresetn`` alone now keeps the applied settings. An apply whose crossing
+  is still busy when ``hresetn`` is asserted is sent again to both domains
+  once the reset ends, so both end on that apply's values, and APPLY reads 1
+  until they have (at most 10 hclk cycles after ``hresetn`` rises, unless a
+  reference access holds the core's load). Software no longer needs to apply
+  again after ``hresetn``. The applied settings return to their defaults only
+  when all three resets are asserted together. Parkes-CTU interface gives
+  the outcome at each point (sections Apply and hresetn, Apply while a domain
+  is in reset).
+- Spare cells left for later ECOs: 808 of the 819 spares of the base, in
+  its 63 groups (plan, Spare cells; the places are in doc/spares.png): 122
+  nand2, 124 nor2, 124 inv, 61 aoi21, 62 oai21, and all 63 buf2, buf4,
+  xor2, dff and tiehi. runs/r19_eco_report.txt counts them by region.
+- Masks: against the base, the ECO changed the GDS layers M2 to M6 and V1
+  to V5 (ten masks) and nothing else. M1, M7 and every layer below M1 are
+  those of the base.
+
+Changes in release 1.2
+----------------------
 
 Release 1.2 has the RTL, register map, ports, record formats, reset
 behaviour and function of release 1.1. A chip that placed 1.1 takes it
@@ -590,8 +615,9 @@ the rules in full (section Resets). The summary for integration:
    * - ``hresetn``
      - ``hclk``, released synchronously by the fabric
      - the same
-     - AHB transfers are not taken, settings return to their defaults, and
-       the engine goes on with the settings it holds
+     - AHB transfers are not taken, the staged settings return to their
+       defaults, the applied settings stay, an apply cut by the reset
+       completes in both domains after it, and the engine goes on
 
 The resets may be applied in any order and alone. The first AHB transfer may
 start in the first ``hclk`` cycle after ``hresetn`` rises. STATUS shows the

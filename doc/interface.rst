@@ -163,15 +163,21 @@ clocks at 10 ns, the minimum is 250 ns.
        core domain in reset, which lasts up to 4 hclk cycles after
        ``rst_core_n`` rises.
    * - ``hresetn``
-     - Staged and applied settings return to their defaults; the ADC and core
-       shadows keep their values, because a reset is never an apply; an AHB
-       transfer in progress is abandoned and its crossing handshake is
-       cleared at both ends. An apply whose crossing is still busy (APPLY
-       reads 1) can reach one domain and not the other, so software applies
-       again after ``hresetn``. No domain loads the defaults, because the
-       applied registers keep their values for four hclk cycles into the
-       reset and a domain takes no load while its copy of ``hresetn`` is
-       high. Traffic through the engine goes on.
+     - The staged settings return to their defaults. The applied settings
+       keep their values, and so do the ADC and core shadows, so both domains
+       go on with the last apply written before the reset. An apply whose
+       crossing is still busy when ``hresetn`` is asserted completes after it
+       (see Apply and hresetn). An AHB transfer in progress is abandoned and
+       its crossing handshake is cleared at both ends. Traffic through the
+       engine goes on.
+
+The applied settings return to their defaults only in a reset of the whole
+unit: after four consecutive hclk cycles in which ``hresetn`` is asserted and
+STATUS would show both other domains in reset. ``hresetn`` is asserted and
+released synchronously to ``hclk``. All three resets
+asserted together for the minimum length therefore give the defaults in every
+domain. After a reset of one domain alone, that domain reloads the applied
+settings, which then equal the other domain's.
 
 No port accepts a transfer while the logic behind it is in reset: a record
 offered on ``hit_data`` is withdrawn, ADC words are not written, and AHB
@@ -270,7 +276,8 @@ ignored with OKAY.
      - RW
      - 0
      - write 1 to bit 0 to apply; reads 1 until each domain out of reset has
-       taken it; a domain in reset drops its part and reloads from the
+       taken it, and after ``hresetn`` until a cut apply is sent again (Apply
+       and hresetn); a domain in reset drops its part and reloads from the
        applied registers when its reset ends
    * - 0x00C
      - STATUS
@@ -406,3 +413,31 @@ A sync during traffic
 Two writes to a setting in one apply window
   The last write before the apply wins. A write during an apply (APPLY reads
   1) waits with wait states until the apply ends.
+
+Apply and hresetn
+  APPLY and STATUS[2] read 1 from the first hclk cycle after an APPLY write
+  until both domains have taken it. When ``hresetn`` is asserted while a
+  domain's part of the apply is still busy, that domain is sent the applied
+  settings again once ``hresetn`` is released, and it loads them after its
+  copy of ``hresetn`` is released, whether or not it had taken them before the
+  reset. The applied settings still hold that apply's values, so at
+  whatever cycle of the crossing ``hresetn`` is asserted, both domains end on
+  them. While ``hresetn`` is asserted the two domains may differ, and
+  traffic goes on with what each holds. APPLY and STATUS[2] read 1 from the
+  first hclk cycle after ``hresetn`` rises until the resend is complete, at
+  most 8 hclk cycles, or about 28 when a reference access opened in those
+  cycles holds the core's load until it ends. A write to a staged register or
+  to APPLY in that time waits, as during any apply. An APPLY write whose data
+  phase meets ``hresetn`` asserted is abandoned and applies nothing, and a
+  reference write abandoned by ``hresetn`` may or may not have been written.
+  A resend that leaves a channel's enable at 1 does not restart its baseline
+  acquisition.
+
+Apply while a domain is in reset
+  A domain in reset drops its part of the apply, and APPLY does not wait for
+  it. When its reset ends, the domain loads the applied settings and then
+  holds the same values as the other domain. Where its reset ends while
+  ``hresetn`` is asserted, it loads them once ``hresetn`` is released, within
+  8 hclk cycles, as in Apply and hresetn. Only a reset of the whole unit
+  (see Resets) returns the applied settings to their defaults.
+

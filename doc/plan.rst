@@ -43,9 +43,9 @@ are synchronized in both directions: assertion and release both pass a
 three-flop synchronizer of their own domain. We do not assert asynchronously,
 because an unsynchronized assertion reaches the D inputs of synchronous-reset
 registers at different times and can write a macro at a half-cleared address
-or open a clock gate in mid-cycle. ``hresetn`` is released synchronously to
-``hclk`` by the fabric, as AMBA requires, so it is the hclk domain's
-synchronous reset directly and is timed as an hclk input. A master can start a
+or open a clock gate in mid-cycle. ``hresetn`` is asserted and released synchronously to
+``hclk`` by the fabric, so it is the hclk domain's synchronous reset
+directly and is timed as an hclk input, at both edges, by the AHB budget. A master can start a
 transfer in the first cycle after it rises. Every control register has a
 synchronous reset, because ASAP7 scan flops have no asynchronous reset. Data
 registers that are always written before they are read (pipeline operands,
@@ -258,8 +258,8 @@ Settings
   that no event in flight uses, so every event sees one setting from fetch to
   write-back. A front end takes new settings only while no window is open. A
   domain that leaves reset reloads its shadows from the applied registers. An
-  hclk reset returns the staged and applied registers to their defaults but is
-  never an apply.
+  hclk reset returns the staged registers to their defaults and keeps the
+  applied ones, and it is never an apply (see Apply and hresetn).
 
 Memories
 --------
@@ -333,6 +333,58 @@ Crossings
      - any
      - reset state of the other domains
      - two-flop synchronizer
+
+Apply and hresetn
+-----------------
+
+Each apply copies the staged settings into the applied registers in the
+hclk domain and sends one toggle to each domain, which loads its shadows
+from the held applied registers. In release 1.2, ``hresetn`` returned the
+applied registers to their defaults four cycles into the reset and cleared
+the toggles, so an apply still crossing when ``hresetn`` came could reach one
+domain and not the other (review finding G3). Release 1.3 removes that
+window with two changes in the register file, ``u_control.u_regfile``:
+
+- The four-stage shift register that delays the applied registers' reset
+  now shifts in ``core_in_reset && adc_in_reset`` in place of 1, and the
+  applied registers reset while ``hresetn`` is asserted and its last stage is
+  1. They therefore return to their defaults only after four consecutive
+  hclk cycles in which ``hresetn`` is asserted and the hclk copies show both
+  other domains in reset, and ``hresetn`` alone keeps them.
+- Each domain's part of an apply has a send flag, a reload flag and its
+  toggle, and it is busy while the domain is out of reset and the flags are
+  set or the toggle is not yet acknowledged. In reset, the reload flag now
+  takes that busy state, or 1 if the domain is in reset, in place of 0.
+  Because busy includes the reload flag, the flag then holds itself for the
+  rest of the reset. When ``hresetn`` ends, each domain whose part was still
+  busy, and each domain that was in reset during it, is sent the applied
+  registers again, as a domain that leaves its own reset already is.
+
+The hclk copies of the core and ADC reset states, and the other domains'
+copies of ``hresetn``, are reset by nothing but their own source, so
+``hresetn`` does not clear them. Both domains then end on the values of the
+last apply written before ``hresetn``, and a later reload of one domain
+after its own reset gives the same values. While ``hresetn`` is asserted the
+two domains may hold different settings, and traffic goes on with them,
+until the resend has completed after the reset. A reload that leaves a
+channel's enable at 1 does not restart its baseline acquisition, which
+starts only when the enable rises. The interface note states the outcome
+at each point of the crossing (Apply and hresetn, Apply while a domain is
+in reset).
+
+The minimum reset lengths do not change. A reset of the whole unit needs the
+hclk copies of the other two resets, the later of which comes after three
+ADC edges and up to three hclk edges (27 ns), and then four hclk cycles,
+about 47 ns in all, inside the 100 ns minimum. After ``hresetn`` rises, APPLY
+reads 0 again within 8 hclk cycles, set by the ADC side, or within about 28
+cycles when a reference access opened in the first cycles holds the core's
+load until it ends.
+
+The change is a patch in eco/ that make applies to a copy of rtl/, so that
+rtl/ keeps the RTL of the base and make rebuilds the base's layout from it.
+Three registers change their next state, and no register is added. The
+layout takes the change as a metal-only ECO on spare cells (see Spare cells
+and Metal-only ECO).
 
 Area recovery
 -------------
@@ -842,6 +894,61 @@ flops stay out of them, and a spare flop that a fix puts to use is not
 scanned. The scan shift check lists flops with a tied clock apart from the
 chains. scripts/spare_report.py counts the spares that are free in a layout
 by kind and region.
+
+Metal-only ECO
+--------------
+
+A functional fix after the base's masks are made goes into the base's routed
+database as a change of metal and vias alone. No cell of the base is added,
+removed, moved or resized. The fix is an RTL patch in eco/, and make builds
+the ECO in these steps:
+
+- ``make eco-rtl`` copies rtl/ to build/eco/rtl and applies the patches of
+  eco/ in name order. That copy is the design's RTL from release 1.3 on.
+- ``make eco-synth`` synthesizes it with the script and settings of the
+  base (build/eco/1_synth.v), the function that the patch must reach.
+- ``make eco-patch`` (scripts/eco_patch.py) compares the base's routed
+  netlist with the new one register by register on random signatures,
+  takes the fan-in cone of each changed register's next state in the new
+  netlist, cuts it at the nets whose function equals a net of the base,
+  proves each cut and each patched next state exhaustively or by BDD, and
+  maps the rest onto the spare kinds alone (build/eco/patch.json and
+  patch.txt).
+- ``make eco-synth-patched`` derives the same patch for the base's
+  synthesized netlist and writes that netlist with it
+  (build/eco/1_synth_patched.v, by scripts/apply_patch.py). This is the
+  netlist that sign-off's equiv compares with the layout. The full
+  synthesis of the patched RTL builds the reference update's multipliers
+  differently from the base, and equiv left 29 of their registers
+  undecided against the layout (run r19). sign-off's rtl check judges the
+  layout against the patched RTL itself.
+- ``make eco-spares`` (flow/eco_spares.tcl) binds each patch gate to the
+  nearest free spare of its kind, takes its inputs off the tie net,
+  connects it, moves the register pins, routes only the touched nets again
+  (incremental global routing and detailed routing), gives a spare buffer to
+  any moved pin whose hold slack falls under 5 ps, and fails
+  if any cell of the base changed, a patch net has no wire, the router left
+  a marker, or a path through the joined nets fails where the base met.
+- ``make eco-report`` (scripts/eco_report.py) lists each spare used with
+  its kind, place and distance to the logic it joins, the nets routed
+  again, the spares left by kind and region, and the GDS layers that differ
+  from the base's, and fails if one is not a metal or via layer. ``make
+  eco-report-check`` shows that it fails on a GDS with one cell moved.
+
+Both sign-off configurations compare the result with the base's DEF in a
+``[frozen]`` section, which keeps the ports, the placement, the clock tree,
+the base layers, the pins, their order and the outline, and lets M1 to M7
+and their vias change. The clock tree is therefore that of the base, so the
+hit output registers keep the clock arrival that the hit link needs at
+1.2 GHz (see Speed grade of 1.2 GHz), and a later ECO must keep it too: it
+may not touch a clock net or a clock pin of those registers.
+
+The fix of G3 maps to 11 gates and no flop (build/eco/patch.txt, run
+r19): 4 nand2, 2 nor2, 2 inv, 2 aoi21 and 1 oai21. Within 20 um of the
+reload flags lie 9 groups of the base, with 18 free nand2, nor2 and inv and
+9 aoi21 and oai21, and within 20 um of ``reset_cycles[0]`` lie 6 groups. The
+patch thus takes at most a quarter of any kind within reach, and the same
+fix could be made twice over.
 
 Clock trees and scheduled skew
 ------------------------------

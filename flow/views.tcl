@@ -9,6 +9,10 @@ set corner ss
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
 }
+set final_db $build_dir/6_final.odb
+if {[info exists ::env(FINAL_DB)]} {
+  set final_db $::env(FINAL_DB)
+}
 set views $build_dir/views
 file mkdir $views $build_dir/reports
 
@@ -38,7 +42,7 @@ proc stamp_view {path notice} {
 # must agree.
 if {[info exists ::env(VIEW_MODE)]} {
   read_corner_libraries
-  read_db $build_dir/6_final.odb
+  read_db $final_db
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   set mode $::env(VIEW_MODE)
@@ -74,7 +78,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 foreach lib $corner_lib_files($corner) {
   read_liberty $lib
 }
-read_db $build_dir/6_final.odb
+read_db $final_db
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 

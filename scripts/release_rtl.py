@@ -27,10 +27,23 @@ def modules(files):
     return found
 
 
+def release_text(commit, file):
+    # A design file under build/eco/rtl is the patched copy of rtl/.
+    name = "rtl/" + Path(file).name
+    try:
+        return git("show", f"{commit}:{name}")
+    except subprocess.CalledProcessError:
+        return None
+
+
+def differing(commit, files):
+    return [file for file in files if (ROOT / file).read_text() != release_text(commit, file)]
+
+
 def changed(commit, files):
     # A package that changed changes every module that reads it, so those
     # modules count as changed too.
-    diff = git("diff", "--name-only", "--diff-filter=M", commit, "--", *files).split()
+    diff = [file for file in differing(commit, files) if release_text(commit, file) is not None]
     texts = modules(files)
     units = {Path(file).stem for file in diff if Path(file).stem in texts}
     for file in diff:
@@ -41,7 +54,7 @@ def changed(commit, files):
 
 
 def kept(commit, files, open_modules):
-    touched = {Path(file).stem for file in git("diff", "--name-only", commit, "--", *files).split()}
+    touched = {Path(file).stem for file in differing(commit, files)}
     units = set(changed(commit, files))
     return sorted(name for name in modules(files) if name not in touched | units | set(open_modules))
 
