@@ -250,7 +250,7 @@ clocks. A record of each run that decided something is beside this file.
      - r16_release.rst
    * - r17 base of 1.3, spare cells
      - b3cd29c
-     - GDS, views, make signoff at both grades (rebuilt and record failed, then recorded), own checks pass at both
+     - GDS, views, make signoff at both grades (rebuilt and record failed, then recorded), own checks pass at both; then SIGNOFF PASS at both on a clean checkout of 6c5ef82
      - +42.8 at 1.2 GHz, +204.5 at 1.0 GHz
      - 0
      - +7.5 ps
@@ -258,3 +258,23 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router)
      - 9,340 cells with 88 of spares, 20,562 die
      - r17_spares.rst
+   * - r18 apply bench
+     - 159a5c1
+     - bench on the RTL of 1.2 (fails) and of 1.3 (passes), both periods; coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_apply_bench.rst
+   * - r19 metal-only ECO of G3
+     - 159a5c1
+     - ECO on the routed base, report, sign-off frozen, equiv, rtl, slack at 1.2 GHz
+     - +42.8 at 1.2 GHz
+     - 0
+     - +7.5 ps
+     - 0
+     - 0 (router)
+     - 9,340 cells (11 spares used), 20,562 die
+     - r19_eco.rst

@@ -99,6 +99,16 @@ configurations (``--record --only bench,size,placement,routing,power,exceptions,
      - 29 of 30, 17 of 20
      - the same
 
+With the views and the recorded figures committed, the base is commit
+6c5ef82. ``make signoff`` on a clean checkout of it rebuilt every stage in
+4,412 s, to the same DEF (sha256 99df70c1...), and gave SIGNOFF PASS (30
+passed) for both configurations, with every own check passing at both
+grades and make's exit 0::
+
+    SIGNOFF PASS parkes_ctu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS parkes_ctu: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff exit 0
+
 Not checked here: the DRC windows beyond the default draw of the sign-off
 run, and the extraction gap, which is measured on the ECO layout of release
 1.3 (run r19).
