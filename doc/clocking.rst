@@ -29,9 +29,13 @@ Tree structure
 - After the tree, the SDC is read again with the tree built, so that the port
   budgets count from the mean arrival at the registers. Setup and hold are
   repaired at SS and FF together. The ECO repairs hold once more on the
-  extracted wires with a margin of 2 ps, which covers the 1.5 ps by which
+  extracted wires with a margin of 2 ps, which covered the 1.5 ps by which
   sign-off's extraction read hold near zero slack worse than the flow's at
-  FF (run r14).
+  FF in run r14. On the layout of release 1.3 that gap is 4.26 ps among the
+  endpoints within 20 ps of zero (run r19). The base keeps its 2 ps, since
+  a larger margin would rebuild it, and the spare-cell ECO gives a spare
+  buffer to any moved pin under 5 ps of hold instead. Sign-off reads the
+  worst hold at +7.5 ps at FF on both layouts.
 
 Latencies in this note are late rising arrivals with the SDC's 5% derate.
 Skew is the spread of these arrivals over the registers of one clock, which
@@ -54,57 +58,60 @@ register files and the clock gates are not counted as registers.
    * - ``clk_core``
      - 8,572
      - 12
-     - 689
+     - 659
      - 122
      - 5 to 6
-     - 283.3 ps
-     - 51.4 ps
-     - 166.2 ps
-     - 32.6 ps
+     - 281.2 ps
+     - 47.5 ps
+     - 167.0 ps
+     - 31.5 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 274
+     - 266
      - 90
-     - 4 to 5
-     - 219.9 ps
-     - 22.9 ps
-     - 131.4 ps
-     - 14.4 ps
+     - 4 to 6
+     - 216.5 ps
+     - 25.9 ps
+     - 132.3 ps
+     - 21.0 ps
    * - ``hclk``
      - 818
      - 0
-     - 78
+     - 80
      - 33
      - 4 to 6
-     - 206.7 ps
-     - 15.1 ps
-     - 121.9 ps
-     - 13.0 ps
+     - 211.8 ps
+     - 21.5 ps
+     - 123.2 ps
+     - 12.4 ps
 
 Unless a sentence says otherwise, the figures in this note are those of
-release 1.2 (run r15), read by our clock report on the final
-layout. The trees and their latencies are the same at both grades, since one
-layout serves both. Insertion is that of the
-latest register. A level is one buffer or clock gate between the clock port
-and a register, the port's own buffer included. The clock gates include the
+release 1.3, read by our clock report on the final ECO layout in the release
+run r20. The ECO of run r19 changed no cell and no clock net, and the base
+layout of run r17 gave the same figures, except the ``rclk`` of ring 4 at
+-80.7 ps against -80.8 ps. The trees and their latencies are the same at
+both grades, since one layout serves both. Insertion is that of the latest
+register. A level is one buffer or clock gate between the clock port and a
+register, the port's own buffer included. The clock gates include the
 20 of the register files. Buffers count the tree's buffers and inverters,
 and the branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 205.9 ps on average at SS
-(123.3 ps at FF), where the plan first aimed at 170 ps so that they would
+The ADC capture registers receive ``clk_adc`` at 203.8 ps on average at SS
+(122.9 ps at FF), where the plan first aimed at 170 ps so that they would
 hold the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 15 buffers (1.3 um2, 0.2% of the hold buffer budget), and leaves
-+73.3 ps of hold slack on them at SS and +105.8 ps at FF. Meeting 170 ps
+inputs with 39 buffers (2.8 um2, 0.4% of the hold buffer budget), and leaves
++70.0 ps of hold slack on them at SS and +105.1 ps at FF. Meeting 170 ps
 would need a separate branch from the port for the 384 capture registers,
-which would add load at the root for a saving of about two square microns,
+which would add load at the root for a saving of about three square microns,
 so we bound these registers by the 350 ps insertion limit alone and give no
 separate target.
 
 An earlier version of this note gave 882 buffers on these inputs, from a
 trial before run r05 whose count we could not reproduce. The clock report
 now counts them on the final layout, from each port through its port
-buffer, and found 27 in r06, 25 in r08, 25 in r13 and 15 in r15.
+buffer, and found 27 in r06, 25 in r08, 25 in r13, 15 in r15 and 39 in
+r17.
 
 Clock slew
 ----------
@@ -121,7 +128,7 @@ limit the schedule's branch slew limit came down from 90 to 75 ps, which put
 repeaters on two ``rclk`` branches (see below).
 
 Our clock report reads the limit from the constraints as the timer holds
-them, and the slew at every pin of the clock network (15,343 pins), from the
+them, and the slew at every pin of the clock network (15,271 pins), from the
 ports through the buffers and gates to the register and register-file clock
 pins. It found none over the limit.
 
@@ -134,26 +141,26 @@ pins. It found none over the limit.
      - at pin
    * - func
      - SS
-     - 72.0 ps
+     - 76.9 ps
      - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - func
      - FF
-     - 60.9 ps
+     - 71.1 ps
      - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - shift
      - SS
-     - 72.0 ps
+     - 76.9 ps
      - ``u_hit_fifo.u_read_gate.u_icg/CLK``
    * - shift
      - FF
-     - 60.9 ps
+     - 71.1 ps
      - ``u_hit_fifo.u_read_gate.u_icg/CLK``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
-pins to 60 ps at TT and found 40.18 ps at worst
-(``u_control.u_adc_access.overflows[78]`` in both modes, run r15). Its
+pins to 60 ps at TT and found 40.77 ps at worst
+(``u_control.u_adc_access.overflows[78]`` in both modes, run r20). Its
 electrical check holds every pin to the 320 ps of the Liberty files, and its
-worst pin (``_067333_/A2``) reads 210.9 ps at SS.
+worst pin (``_066348_/A1``) reads 212.3 ps at SS.
 
 Register-file clocks
 --------------------
@@ -192,26 +199,25 @@ follows.
   and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
   since both move the tree by several ps.
 
-In release 1.2 seven groups are on branches: the four ring ``wclk`` pairs and
-the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0 hangs on a tree net near the
-root, and ``u_reference`` and ``u_hit_fifo`` on leaf nets of the ``clk_core``
-tree.
+In release 1.3 seven groups are on branches: the four ring ``wclk`` pairs and
+the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0, ``u_reference`` and
+``u_hit_fifo`` hang on leaf nets of the ``clk_core`` tree.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result in release 1.2
+     - result in release 1.3 (tree step of the base, run r17)
    * - branches
-     - seven: BUFx8, BUFx5, BUFx5 and BUFx12 for the ``wclk`` pairs 0 to 3,
+     - seven: BUFx8, BUFx4, BUFx8 and BUFx12 for the ``wclk`` pairs 0 to 3,
        BUFx12 for the ``rclk`` pairs 1 to 3
    * - repeaters
      - two, on the ``rclk`` branches of ring pairs 2 and 3, whose gates saw
-       edges of 82.5 and 108.1 ps before the repeater (tree step), over the
+       edges of 94.9 and 122.7 ps before the repeater (tree step), over the
        branch limit of 75 ps
    * - delay buffers
-     - 7 on the final layout, in front of 6 register-file gates, one of them
-       with two
+     - 6 after the tree step, and 8 on the final layout, in front of 7
+       register-file gates, one of them with two
 
 Skew schedule
 -------------
@@ -225,10 +231,11 @@ We derived the schedule again at 833.3 ps. An offset moves time between the
 inputs of a register file and its outputs. Clocking the pin earlier takes
 setup from the paths into the macro and gives it to the read data, and it
 gives hold to the macro's inputs, which need 50 ps at every corner. The
-table gives, on the release 1.2 layout at 833.3 ps, the slack that bounds
-each offset on either side: setup into the macro at SS, which an earlier
-pin would spend, and hold into it at FF, which a later pin would spend
-(about 0.55 ps at FF for each ps at SS).
+table gives, on the release 1.2 layout (run r15) at 833.3 ps, the slack
+that bounds each offset on either side: setup into the macro at SS, which an
+earlier pin would spend, and hold into it at FF, which a later pin would
+spend (about 0.55 ps at FF for each ps at SS). These windows were not
+measured again on the layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -254,12 +261,13 @@ pin would spend, and hold into it at FF, which a later pin would spend
      - +22.5 ps
      - +453.6 ps
 
-At 833.3 ps the read data no longer needs an early ``rclk``: the ring reads
-leave +474 ps into the pair mux registers. Every offset now serves the hold
-of the register-file inputs. Each target lies well inside its window (the
-reference, the tightest, could move about 75 ps earlier or about 35 ps
-later), so the targets of 1.1 stand and the trees stay as they were built.
-Moving them would only spend hold that hold buffers would have to pay back.
+At 833.3 ps the read data no longer needs an early ``rclk``: on the release
+1.2 layout the ring reads leave +474 ps into the pair mux registers. Every
+offset now serves the hold of the register-file inputs. Each target lies
+well inside its window (the reference, the tightest, could move about 75 ps
+earlier or about 35 ps later), so the targets of 1.1 stand and the trees
+stay as they were built. Moving them would only spend hold that hold
+buffers would have to pay back.
 
 .. list-table::
    :header-rows: 1
@@ -271,24 +279,24 @@ Moving them would only spend hold that hold buffers would have to pay back.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -81.9 to -87.1 ps
-     - -45.7 to -52.7 ps
+     - -78.6 to -89.5 ps
+     - -47.9 to -55.2 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -75.6 to -86.7 ps
-     - -40.8 to -50.3 ps
+     - -75.9 to -80.8 ps
+     - -42.4 to -51.7 ps
      - 50 ps hold on the read address and enable; the 218 ps read access
-       has +474 ps into the pair mux registers at 833.3 ps
+       had +474 ps into the pair mux registers at 833.3 ps in release 1.2
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -54.0 to -54.1 ps
-     - -25.7 to -25.8 ps
+     - -51.2 to -51.3 ps
+     - -26.4 to -26.5 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -61.2 to -61.3 ps
-     - -26.0 to -26.1 ps
+     - -50.1 to -50.3 ps
+     - -21.0 to -21.2 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -300,10 +308,10 @@ was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
 missed the target by up to 26 ps, while at -85 ps every ring lay within
 15 ps.
 
-The worst error against a target is 6.7 ps at SS on the final layout (the
-``rclk`` of ring 1 at -86.7 ps), measured by our clock report on extracted
-wires, one corner at a time. The register files have typical-only timing
-views, so every figure that rests on their pins is an estimate.
+The worst error against a target is 9.9 ps at SS on the final layout (the
+``rclk`` of ``u_hit_fifo`` at -50.1 ps), measured by our clock report on
+extracted wires, one corner at a time. The register files have typical-only
+timing views, so every figure that rests on their pins is an estimate.
 
 Checks
 ------
@@ -327,6 +335,6 @@ The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits. On the release 1.2 layout it counts 3,026
-hold buffers, 2.60% of the standard-cell area, and 14.56% SLVT cells, at
-60.03% utilization.
+``SLVT_BUDGET`` tighten its limits. On the release 1.3 layout (runs r17 and
+r20) it counts 3,619 hold buffers, 3.01% of the standard-cell area, and
+17.27% SLVT cells, at 61.10% utilization.

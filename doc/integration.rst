@@ -6,7 +6,10 @@ edge to the deserializers of its eight ADC channels. This note gives what
 chip integration needs to place, power and time the block in release 1.3.
 One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
 the chip takes the constraints of the grade that it runs. Every figure in it
-comes from the layout of run r20 unless a row says otherwise.
+comes from the ECO layout of release 1.3 in its release run r20, unless a
+sentence, row or section names another run or release. The ECO changed no
+cell and no clock net, and the base layout of run r17 gave the same clock
+figures within 0.1 ps.
 
 Speed grades
 ------------
@@ -30,14 +33,14 @@ Speed grades
      - 37 cycles, 30.8 ns, 32.4 M events/s
      - 37 cycles, 37.0 ns, 27.0 M events/s
    * - power at TT over the bench workload
-     - 31.37 mW (23.89 mW in the register files)
-     - 27.14 mW (20.71 mW)
+     - 31.34 mW (23.87 mW in the register files)
+     - 27.12 mW (20.70 mW)
    * - static IR drop, block alone, worst rail
-     - 0.280% (1.8 mW a register file)
-     - 0.233% (1.5 mW a register file)
+     - 0.233% (1.8 mW a register file)
+     - 0.194% (1.5 mW a register file)
    * - worst setup and hold at sign-off
-     - +41.0 ps at SS, +8.5 ps at FF
-     - +202.7 ps at SS, +8.5 ps at FF
+     - +42.8 ps at SS, +7.5 ps at FF
+     - +204.5 ps at SS, +7.5 ps at FF
 
 The two SDC sets differ only in what follows the core period: the
 ``clk_core`` period and its 3% setup uncertainty (25 ps and 30 ps), the bound
@@ -71,6 +74,14 @@ a metal-only change on the base layout.
 - Masks: against the base, the ECO changed the GDS layers M2 to M6 and V1
   to V5 (ten masks) and nothing else. M1, M7 and every layer below M1 are
   those of the base.
+- The base was placed and routed again with the spare cells, so the trees,
+  insertion delays, model figures, hand-off timing, power and IR figures of
+  this note are new. The mean ``clk_core`` arrival at SS fell from 255.0 to
+  254.4 ps and the latest from 283.3 to 281.2 ps, and the latest ``hclk``
+  register rose from 206.7 to 211.8 ps. In the models at SS the AHB-Lite
+  inputs need 119.8 ps of hold against 106.8 ps, ``hresetn`` 640.0 ps of
+  setup against 610.0 ps, and the hit record leaves 299.3 to 363.1 ps after
+  the clock pin against 313.4 to 383.4 ps.
 
 Changes in release 1.2
 ----------------------
@@ -88,11 +99,11 @@ unchanged:
 - The 1.0 GHz SDC files keep their 1.1 names, and their content differs
   from 1.1 only in the register that each ``-reference_pin`` names, which
   the new layout's tree chose. The 1.2 GHz files are new.
-- The layout is new, so the trees, insertion delays, model figures,
-  hand-off timing, power and IR figures of this note are those of run r15.
-  The mean ``clk_core`` arrival at SS rose from 244.7 to 255.0 ps and the
-  latest from 267.7 to 283.3 ps, both under the 350 ps limit.
-- The AHB-Lite inputs need 106.8 ps of hold at SS in the models, against
+- The layout was new, so the trees, insertion delays, model figures,
+  hand-off timing, power and IR figures of release 1.2 were those of run
+  r15. The mean ``clk_core`` arrival at SS rose from 244.7 to 255.0 ps and
+  the latest from 267.7 to 283.3 ps, both under the 350 ps limit.
+- The AHB-Lite inputs needed 106.8 ps of hold at SS in the models, against
   71.5 ps in 1.1, still far inside the 2,500 ps budget.
 
 Changes in release 1.1
@@ -146,28 +157,28 @@ results, because they are large and follow the layout exactly.
 
    * - file
      - content
-     - size (r15)
+     - size (release 1.3)
    * - ``views/parkes_ctu.lef``
      - abstract: outline, pins, supply pins, obstructions
      - 90,762 bytes
    * - ``views/parkes_ctu_ss.lib``
      - timing model at SS (0.63 V, 100 C), times in ps, loads in fF
-     - 1,479,676 bytes
+     - 1,495,873 bytes
    * - ``views/parkes_ctu_ff.lib``
      - timing model at FF
-     - 1,487,747 bytes
+     - 1,514,108 bytes
    * - ``views/parkes_ctu_1200_func.sdc``
      - constraints of the functional mode at 1.2 GHz
-     - 10,625 bytes
+     - 10,601 bytes
    * - ``views/parkes_ctu_1200_shift.sdc``
      - constraints of the scan shift mode with the 1.2 GHz crossing bounds
-     - 9,100 bytes
+     - 9,096 bytes
    * - ``views/parkes_ctu_func.sdc``
      - constraints of the functional mode at 1.0 GHz
-     - 10,610 bytes
+     - 10,586 bytes
    * - ``views/parkes_ctu_shift.sdc``
      - constraints of the scan shift mode with the 1.0 GHz crossing bounds
-     - 9,092 bytes
+     - 9,088 bytes
    * - ``build/views/parkes_ctu.gds``, ``.v``, ``_ss.spef``, ``_ff.spef``
      - layout, netlist and extracted wires of each corner
      - not committed
@@ -271,8 +282,9 @@ Clock insertion delay
 The chip balances each clock of the four units against the sibling units at
 the register level, so it needs the latency from the block's clock pin to
 the registers. The table gives the late rising arrival, with the SDC's 5%
-derate, as our clock report reads it on the final layout (run r15). The
-requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
+derate, as our clock report reads it on the final layout (run r20, the same
+as on the base of run r17). The requirement bounds insertion at 350 ps for
+``clk_core`` and ``clk_adc``.
 
 .. list-table::
    :header-rows: 1
@@ -283,20 +295,20 @@ requirement bounds insertion at 350 ps for ``clk_core`` and ``clk_adc``.
      - mean at the registers, FF
      - latest register, FF
    * - ``clk_core``
-     - 255.0 ps
-     - 283.3 ps
-     - 149.0 ps
-     - 166.2 ps
+     - 254.4 ps
+     - 281.2 ps
+     - 150.8 ps
+     - 167.0 ps
    * - ``clk_adc``
-     - 209.1 ps
-     - 219.9 ps
-     - 123.8 ps
-     - 131.4 ps
+     - 206.2 ps
+     - 216.5 ps
+     - 122.3 ps
+     - 132.3 ps
    * - ``hclk``
-     - 197.2 ps
-     - 206.7 ps
-     - 114.8 ps
-     - 121.9 ps
+     - 198.7 ps
+     - 211.8 ps
+     - 117.5 ps
+     - 123.2 ps
 
 The trees carry 245 clock gates, and some registers of the interpolator
 stand behind two of them. The figures above count every register, gated or
@@ -305,17 +317,17 @@ not.
 The register files are clocked on purpose ahead of the registers of their
 clock. The written schedule, with its targets, reasons and achieved values at
 SS and FF, is in Parkes-CTU clock trees and skew schedule, section Skew
-schedule. In r15 the ring ``wclk`` pins sit 81.9 to 87.1 ps ahead of the
-``clk_adc`` mean at SS, the ring ``rclk`` pins 75.6 to 86.7 ps ahead of the
-``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 54.0 to
-61.3 ps ahead, each within 6.7 ps of its target. The ADC capture registers
-see ``clk_adc`` at 205.9 ps at SS and 123.3 ps at FF, and the ADC budget
+schedule. In r20 the ring ``wclk`` pins sit 78.6 to 89.5 ps ahead of the
+``clk_adc`` mean at SS, the ring ``rclk`` pins 75.9 to 80.8 ps ahead of the
+``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 50.1 to
+51.3 ps ahead, each within 9.9 ps of its target. The ADC capture registers
+see ``clk_adc`` at 203.8 ps at SS and 122.9 ps at FF, and the ADC budget
 counts from the ``clk_adc`` pin, which is why the deserializers must abut the
 south edge with the clock beside the data.
 
 Every pin of the block's clock trees stays within the clock slew limit of
 the SDC, a tenth of the core period (83.3 ps in the 1.2 GHz files, 100 ps in
-the 1.0 GHz ones). Our clock report reads 72.0 ps at worst at SS and 60.9 ps
+the 1.0 GHz ones). Our clock report reads 76.9 ps at worst at SS and 71.1 ps
 at FF, the same in both modes.
 
 Supplies
@@ -363,14 +375,14 @@ the block on M8 and M9 only.
 The requirement allows 3% of static IR drop a rail, shared between the block
 and the chip grid. Sign-off reads the block's own static drop with ideal
 supplies at its 29 M7 pins of each net, with 1.8 mW on each register file
-at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r15 it found 0.27957% on VDD
-(1.96 mV) and 0.25929% on VSS (1.81 mV) at 1.2 GHz, and 0.23329% and
-0.21629% at 1.0 GHz. That leaves about 2.7% of the 3% to the chip grid and
-the bumps.
+at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r20 it found 0.17586% on VDD
+(1.23 mV) and 0.23314% on VSS (1.63 mV) at 1.2 GHz, and 0.14657% and
+0.19443% at 1.0 GHz, as on the base. That leaves about 2.8% of the 3% to
+the chip grid and the bumps.
 
-Sign-off's power analysis gives the block 31.37 mW in the functional mode at
-TT over the bench's workload at 1.2 GHz, 23.89 mW of it in the register
-files, and 27.14 mW (20.71 mW) at 1.0 GHz. The
+Sign-off's power analysis gives the block 31.34 mW in the functional mode at
+TT over the bench's workload at 1.2 GHz, 23.87 mW of it in the register
+files, and 27.12 mW (20.70 mW) at 1.0 GHz. The
 register files' power rests on their typical-only views, so the power and
 the IR drop are estimates.
 
@@ -378,7 +390,7 @@ the IR drop are estimates.
 It fails unless the outline is 160.326 x 128.250 um, every signal pin has
 the layer, shape and edge of the floorplan, both supply pins have the DEF's
 M7 straps, and M1 to M7 are obstructed. It then compares the outline and
-every signal pin with the LEF of release 1.1 (commit 9a92a41). On r15 it
+every signal pin with the LEF of release 1.1 (commit 9a92a41). On r20 it
 found 0 misses and 577 of 577 pins as in 1.1, with 88
 pins on the east edge, 66 on the north, 387 on the south and 36 on the west,
 and 29 M7 shapes for each supply pin. On r06 it failed on a copy of the LEF
@@ -391,7 +403,8 @@ Timing of the hand-off set
 reads only the kit's Liberty files of its corner, the hand-off netlist and
 SPEF, and the SDC of both modes of one grade (``GRADE=1200`` or ``1000``),
 and prints the worst setup and hold slack of each mode. The table compares
-it with the sign-off timing of the same layout at each grade (run r15).
+it with the sign-off timing of the same layout at each grade (run r20, whose
+hand-off sessions read the same slacks as on the base).
 
 .. list-table::
    :header-rows: 1
@@ -406,64 +419,64 @@ it with the sign-off timing of the same layout at each grade (run r15).
    * - func
      - SS
      - setup
-     - 41.0
-     - 35.25
-     - 202.7
-     - 196.95
+     - 42.8
+     - 37.96
+     - 204.5
+     - 199.66
    * - func
      - SS
      - hold
-     - 22.7
-     - 22.15
-     - 22.7
-     - 22.15
+     - 21.3
+     - 21.76
+     - 21.3
+     - 21.76
    * - func
      - FF
      - setup
-     - 202.6
-     - 201.16
-     - 364.3
-     - 362.86
+     - 205.3
+     - 204.47
+     - 367.0
+     - 366.17
    * - func
      - FF
      - hold
-     - 8.5
-     - 8.54
-     - 8.5
-     - 8.54
+     - 7.5
+     - 7.74
+     - 7.5
+     - 7.74
    * - shift
      - SS
      - setup
-     - 139.3
-     - 130.86
-     - 306.0
-     - 297.56
+     - 178.8
+     - 174.88
+     - 345.5
+     - 341.58
    * - shift
      - SS
      - hold
-     - 22.7
-     - 22.15
-     - 22.7
-     - 22.15
+     - 21.3
+     - 21.76
+     - 21.3
+     - 21.76
    * - shift
      - FF
      - setup
-     - 444.8
-     - 438.14
-     - 611.5
-     - 604.84
+     - 483.7
+     - 479.44
+     - 650.4
+     - 646.14
    * - shift
      - FF
      - hold
-     - 8.5
-     - 8.54
-     - 8.5
-     - 8.54
+     - 7.5
+     - 7.74
+     - 7.5
+     - 7.74
 
 Both sessions pass in every mode and corner at both grades. The hand-off set
-reads up to 8.5 ps less setup slack than sign-off (shift mode at SS, both
-grades), which fits heavier wires. Its hold slack is 0.5 ps less than
-sign-off's at SS and 0.04 ps more at FF. Sign-off extracts the layout
+reads up to 4.8 ps less setup slack than sign-off (functional mode at SS,
+both grades), which fits heavier wires. Its hold slack is 0.5 ps more than
+sign-off's at SS and 0.2 ps more at FF. Sign-off extracts the layout
 afresh, while the hand-off SPEF is the router's own extraction, which in r06
 gave the nets 60.0 pF in all at SS against 54.2 pF in sign-off's. The
 reference registers differ as well. Sign-off picks the register nearest the
@@ -499,38 +512,38 @@ specification's input or output delay, minimum to maximum, in ps.
      - adc_data[*], adc_sync
      - setup / hold
      - 200 to 1600 on clk_adc, from the pin
-     - 185.0 / 96.8
-     - 80.7 / 75.8
+     - 187.4 / 101.1
+     - 82.8 / 76.9
    * - hit link, ready
      - hit_ready
      - setup / hold
      - 0 to 450 on clk_core, from the mean arrival
-     - 89.3 / 93.6
-     - 18.8 / 79.9
+     - 63.4 / 124.1
+     - 14.2 / 87.2
    * - hit link, record
      - hit_data[*], hit_valid
      - clock to output
      - 0 to 450 on clk_core, from the mean arrival
-     - 313.4 to 383.4
-     - 188.5 to 221.8
+     - 299.3 to 363.1
+     - 177.4 to 208.7
    * - AHB-Lite inputs
      - haddr[*], hsize[*], htrans[*], hwdata[*], hsel, hwrite, hready
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 558.4 / 106.8
-     - 250.0 / 69.0
+     - 555.5 / 119.8
+     - 245.5 / 76.9
    * - AHB-Lite outputs
      - hrdata[*], hreadyout, hresp
      - clock to output
      - 0 to 2500 on hclk, from the mean arrival
-     - 325.1 to 1139.5
-     - 172.3 to 560.9
+     - 324.8 to 1165.4
+     - 176.4 to 569.1
    * - AHB-Lite reset
      - hresetn
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 610.0 / 99.3
-     - 290.2 / 62.8
+     - 640.0 / 83.5
+     - 300.2 / 59.3
    * - scan enable
      - scan_en
      - setup / hold
@@ -541,20 +554,20 @@ specification's input or output delay, minimum to maximum, in ps.
      - scan_in[*]
      - setup / hold
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
-     - 120.4 / 120.8
-     - 32.6 / 85.7
+     - -0.5 / 136.5
+     - -20.8 / 91.1
    * - scan outputs
      - scan_out[*]
      - clock to output
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
-     - 399.8 to 509.6
-     - 213.4 to 282.9
+     - 390.2 to 470.6
+     - 210.7 to 260.1
    * - core and ADC resets
      - rst_core_n, rst_adc_n
      - setup / hold
      - max delay 833 from the port, no hold
-     - -84.2 / none
-     - -54.5 / none
+     - -79.4 / none
+     - -52.8 / none
    * - test mode
      - test_mode
      - setup / hold
@@ -562,19 +575,21 @@ specification's input or output delay, minimum to maximum, in ps.
      - none / none
      - none / none
 
-The table is the output at 1.2 GHz. At 1.0 GHz the models and their figures
-are the same, and only the budgets that follow the period change: 0 to 400
-on ``clk_core`` for ``scan_en`` and the scan ports of ``clk_core`` chains,
-and a max delay of 1000 for the reset and test ports.
+The table is the output at 1.2 GHz in run r20, on the views of the ECO
+layout. Against the base, the ECO changed the figures of the AHB-Lite
+outputs and of ``hresetn`` and no other. At 1.0 GHz the models and their
+figures are the same, and only the budgets that follow the period change: 0
+to 400 on ``clk_core`` for ``scan_en`` and the scan ports of ``clk_core``
+chains, and a max delay of 1000 for the reset and test ports.
 
 The model figures count from the block's clock pin, so they include the
 block's clock insertion delay. The ADC budgets count from the pin as well.
 The 1600 ps input delay leaves 2280 ps of the 4 ns period after the 120 ps
 setup uncertainty, and the 200 ps minimum leaves 192 ps after the 8 ps hold
-uncertainty, against 185.0 ps setup and 96.8 ps hold at SS. The other
+uncertainty, against 187.4 ps setup and 101.1 ps hold at SS. The other
 budgets count from the mean arrival at the registers, which must be added
 to the budget before it is set against a model figure. Sign-off reads the
-clock at the reference registers at 235.9 ps for ``clk_core`` and 185.7 ps
+clock at the reference registers at 234.1 ps for ``clk_core`` and 187.3 ps
 for ``hclk`` at SS, and our clock report's late mean arrivals are in the
 table of Clock insertion delay above.
 
@@ -582,8 +597,9 @@ The models are written with the functional SDC, so ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. The timer leaves exceptions
 with ``-to`` out of a model, so the crossing bounds are not in it and a model
 can be tighter than the block. The reset ports have only their bounded
-path to the first synchronizer stage, and the negative setup figure means
-that the reset may change after the edge at the pin.
+path to the first synchronizer stage. A negative setup figure, as on the
+reset ports and the scan inputs, means that the input may change after the
+edge at the pin.
 
 Resets
 ------
@@ -643,7 +659,7 @@ that reset clears, that stands behind no clock gate, and that holds itself
 (its output feeds its D). ``scan_out`` is therefore known after reset in the
 functional mode and keeps its value while the block is idle. Each scan
 port keeps the clock of its chain in release 1.1, and the chain lengths are
-those of 1.1 as well (run r15):
+those of 1.1 as well:
 
 .. list-table::
    :header-rows: 1
@@ -684,9 +700,6 @@ Known limits
   Syncs must be at least 64 words apart.
 - The hit record carries no sync epoch, so the sorter tells the time bases
   apart by order alone.
-- An apply whose crossing is still busy when ``hresetn`` is asserted can
-  reach one domain and not the other. Software applies again after
-  ``hresetn``.
 - At 1.2 GHz the hit record leaves only 358.3 ps from the ``clk_core`` pin
   after its 450 ps output delay, so the clock at the hit output registers
   must stay near its present arrival. A chip-level change of the block's
