@@ -53,17 +53,18 @@ with the 1.2 GHz constraints; their arcs do not depend on the period.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 keeps the outline, pins, LEF, ports, register map, record
-formats and function of release 1.2, except the outcome of ``hresetn`` during
-an apply. Its layout carries spare cells, and the fix is wired from them as
+Release 1.3 keeps the outline, pins, ports, register map, record formats
+and function of release 1.2, except the outcome of ``hresetn`` during an
+apply. Its LEF is that of releases 1.2 and 1.1 byte for byte. Its layout carries spare cells, and the fix is wired from them as
 a metal-only change on the base layout.
 
-- ``hresetn`` alone now keeps the applied settings. An apply whose crossing
-  is still busy when ``hresetn`` is asserted is sent again to both domains
-  once the reset ends, so both end on that apply's values, and APPLY reads 1
-  until they have (at most 10 hclk cycles after ``hresetn`` rises, unless a
-  reference access holds the core's load). Software no longer needs to apply
-  again after ``hresetn``. The applied settings return to their defaults only
+- ``hresetn`` alone now keeps the applied settings. A domain whose part of
+  an apply is still busy when ``hresetn`` is asserted, and a domain that is
+  in reset during it, is sent the applied settings again once the reset
+  ends, so both domains end on that apply's values, and APPLY reads 1 until
+  they have (at most 8 hclk cycles after ``hresetn`` rises, or about 28 while
+  a reference access holds the core's load). Software no longer needs to
+  apply again after ``hresetn``. The applied settings return to their defaults only
   when all three resets are asserted together. Parkes-CTU interface gives
   the outcome at each point (sections Apply and hresetn, Apply while a domain
   is in reset).

@@ -278,3 +278,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router)
      - 9,340 cells (11 spares used), 20,562 die
      - r19_eco.rst
+   * - r20 release 1.3, clean checkout
+     - 159a5c1
+     - base and ECO rebuilt, views, SIGNOFF PASS at both grades with make signoff (frozen included), own checks pass at both, release runs PASS; clean rebuild of 1.2
+     - +42.8 at 1.2 GHz, +204.5 at 1.0 GHz
+     - 0
+     - +7.5 ps
+     - 0
+     - 0 (router), 0 outside stock rules in the default draws
+     - 9,340 cells, 20,562 die
+     - r20_release.rst
