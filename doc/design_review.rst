@@ -279,9 +279,10 @@ and the changed plan.
      - The plan still named the 1.0 freeze and said that the outline absorbs
        later changes, while 1.1 changes both.
      - moderate
-     - The 1.1 freeze is declared in the README and the plan, and the outline
-       is derived anew from the frozen netlist in the floorplan section, with
-       its own goal in the sign-off configuration below the locked limit.
+     - The 1.1 freeze is declared in the plan and in Parkes-CTU releases,
+       and the outline is derived anew from the frozen netlist in the
+       floorplan section, with its own goal in the sign-off configuration
+       below the locked limit.
      - ``goals`` of the release run, the floorplan check of CI
    * - A5
      - The outline rule did not say how whole rows and sites are rounded, so

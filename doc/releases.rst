@@ -1,0 +1,236 @@
+Parkes-CTU releases
+===================
+
+A release of Parkes-CTU is one commit that holds the RTL, the flow settings,
+the hand-off views and the recorded sign-off figures of its layout. Its
+release run starts from a clean checkout of that commit. ``make signoff``
+rebuilds all stages and runs the sign-off command and our checks at each
+grade, and ``signoff run CONFIG --release`` then compares the layout with the
+locked limits, the goals and the recorded figures. The figures of the latest
+release are in the targets table of the README, and those of earlier
+releases are given below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 5db6e37, and run record r09 is its release run. It is
+the first layout of the block, closed at 1.0 GHz on a die of 164.484 x
+131.490 um (21,628 um2). Its RTL was frozen at commit e8dfb57. On that clean
+checkout ``make signoff`` gave SIGNOFF PASS with our checks passing, and the
+release run gave SIGNOFF PASS with 30 checks passed. The goals read 21,628
+um2 (at most 21,650) and 296 lane-cycles (at most 320). Setup was +37.3 ps
+and hold +6.2 ps at worst over both modes and all three corners. Run record
+r13 sets the figures of 1.0 beside those of 1.1.
+
+Clean checkouts of 1.0 have been rebuilt twice with the installed tools. In
+run record r13 the rebuild gave SIGNOFF PASS (30 passed) with the final DEF
+of run record r09. In run record r16 it gave the same DEF, and 29 checks
+passed. The lock check failed there and nothing else did, because the
+checkout predates the locked limits file of the 1.2 GHz grade and the check
+reads that file as missing. Nothing was changed in the checkout to pass it.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 9a92a41, and run record r13 is its release run. It
+keeps the outputs of release 1.0 bit-exact and cycle-exact in a smaller
+outline, with clock gates in place of hold multiplexers (Parkes-CTU plan,
+section Area recovery). Its RTL is frozen at commit 172cec5. On a clean
+checkout of commit 333e8d4, ``make signoff`` failed only the record check,
+because the recorded figures were still those of 1.0. They were recorded
+from that layout and committed as 9a92a41, which changes no input of any
+stage. On that commit ``make signoff`` and the release run both gave SIGNOFF
+PASS (30 passed), with the goals at 20,562 um2 and 296 lane-cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 at 1.0 GHz (run record r13)
+   * - setup and hold, worst mode and corner
+     - +29.5 ps and +7.0 ps
+   * - event interval times MAC lanes
+     - 296
+   * - trigger-to-hit latency
+     - 72.4 cycles
+   * - cells after synthesis
+     - 44,378
+   * - die area
+     - 20,562 um2
+   * - insertion delay, ``clk_core`` and ``clk_adc`` at SS
+     - 268 ps and 233 ps
+   * - skew, ``clk_core``, ``clk_adc`` and ``hclk`` at SS
+     - 40, 26 and 25 ps
+   * - scheduled offsets at SS
+     - -59.8 to -86.6 ps, worst error 10.1 ps
+   * - clock slew, worst pin of the trees
+     - 78.7 ps against 100 ps
+   * - hold buffers, SLVT cells
+     - 2.89%, 9.70%
+   * - routing layers, port budgets
+     - met
+   * - static IR drop, worst rail (estimate)
+     - 0.21% on VSS
+   * - power at TT, bench workload (estimate)
+     - 26.99 mW
+   * - line and branch coverage, top-level bench
+     - 98.8% and 97.6%
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+
+Three items of release 1.1 stay open in the pending list:
+
+- The goal of 20,200 um2 asked for 10% less standard-cell area than 1.0.
+  Three attempts reached 8,280.8 um2 at scan size, 8.1% below 1.0, limited
+  by the flops of the reference stores and counters, and the die stands at
+  20,562 um2 (run record r11).
+- The pins whose order the placer chooses (``rst_adc_n`` and ``adc_sync``
+  beside ``clk_adc``, and the west and east groups) came out in another
+  order than in 1.0, and the scan chains were given to the scan ports by
+  place, which moved chains 2, 5 and 6 to other clocks. A layout with these
+  pins in the 1.0 order left the ring read clocks of the east and west pairs
+  up to 18 ps late against the 15 ps tolerance, and the release keeps the
+  placer's order (run record r13).
+- Against the 1.0 RTL, ``make equiv-release-units`` found the changed
+  modules equivalent except ``ctu_engine``, which ended inconclusive. Packing
+  the slot arrays renamed their flops, and the checker then paired the
+  registers by name wrongly. Before the packing, at commit 2955f1b, the
+  module was equivalent from reset, and the bench gives the 1.0 interval,
+  latency and records (run record r13).
+
+Hold buffers rose from 1.39% of the cell area in 1.0 to 2.89%, most of them
+from the 2 ps margin of the layout's hold ECO (run record r13).
+
+A clean checkout of 1.1 rebuilt its layout in run record r16 with the DEF of
+its release run, and, as with 1.0, only the lock check failed.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit e7bd4b8, and run record r16 is its release run. It is
+the grade of 1.2 GHz on the outline, pins and RTL of release 1.1 (Parkes-CTU
+plan, section Speed grade of 1.2 GHz). Its RTL is that of 1.1, frozen at
+commit 172cec5. No RTL file changed for the grade, and ``make
+equiv-release-units`` finds every module equal to the 1.1 source. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test. Synthesis against the 833.3 ps clock and the layout's repair at that
+period closed all path classes that failed on the 1.1 layout (run record
+r14).
+
+On the clean checkout ``make signoff`` rebuilt all stages and gave SIGNOFF
+PASS (30 passed) for both configurations, with our checks passing at both
+grades. ``signoff run CONFIG --release`` then gave SIGNOFF PASS for both,
+with the goals at 296 lane-cycles and 20,562 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run record r15)
+     - 1.2 at 1.2 GHz
+     - 1.2 at 1.0 GHz
+   * - setup at SS and hold at FF, worst
+     - +41.0 ps and +8.5 ps
+     - +202.7 ps and +8.5 ps
+   * - event interval times MAC lanes
+     - 296
+     - 296
+   * - trigger-to-hit latency
+     - 73.0 cycles
+     - 72.4 cycles
+   * - cells after synthesis, die area
+     - 45,127, 20,562 um2
+     - the same layout
+   * - insertion delay, ``clk_core`` and ``clk_adc`` at SS
+     - 283 ps and 220 ps
+     - the same trees
+   * - skew, ``clk_core``, ``clk_adc`` and ``hclk`` at SS
+     - 51, 23 and 15 ps
+     - the same trees
+   * - worst schedule error at SS
+     - 6.7 ps
+     - the same trees
+   * - clock slew, worst pin of the trees
+     - 72.0 ps against 83.3 ps
+     - against 100 ps
+   * - hold buffers, SLVT cells
+     - 2.60%, 14.56%
+     - the same layout
+   * - routing layers, port budgets
+     - met
+     - met
+   * - static IR drop, worst rail (estimate)
+     - 0.280%
+     - 0.233%
+   * - power at TT, bench workload (estimate)
+     - 31.37 mW
+     - 27.14 mW
+   * - line and branch coverage, top-level bench
+     - 98.8% and 97.6%
+     - 98.8% and 97.6%
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+The DRC check of sign-off reads 45 of the die's 221 windows in each run. With
+the default draw and 21 seeds, 214 windows were checked, and none had a
+marker outside the rules that stock blocks break too. The seven windows left
+lie mostly under the register files, and no draw picked them (run record
+r16).
+
+Release 1.2 keeps the pins of 1.1, and the pin order item of 1.1 stands. A
+clean checkout of 1.2 rebuilt its release DEF in run record r20 and gave
+SIGNOFF PASS (30 passed) for both configurations, with our checks passing.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 159a5c1, and run record r20 is its release run. It
+keeps the outline, pins, LEF, ports and function of release 1.2 except for
+one change. It fixes review finding G3, an apply cut by ``hresetn`` that
+could reach one domain and not the other (Parkes-CTU interface, Apply and
+hresetn, and Design review, section Review of release 1.3).
+
+The release was built in two steps:
+
+- The base is the RTL of 1.2 with 63 spare groups in the layout (Parkes-CTU
+  plan, section Spare cells). It is commit 6c5ef82, and a clean checkout of
+  it gave SIGNOFF PASS (30 passed) at both grades (run record r17).
+- The fix was a patch in eco/ (``g3_apply_reset.patch``) that make applied
+  to a copy of rtl/, so rtl/ stayed the RTL of the base. The layout takes
+  it as a metal-only ECO on the base's routed database. It uses 11 spare
+  gates and routes 29 nets again. No cell is added, removed, moved or
+  resized, and only the masks M2 to M6 and V1 to V5 change (Parkes-CTU
+  plan, section Metal-only ECO, and run record r19).
+
+The apply bench failed on the RTL of 1.2 and passes on that of 1.3 at both
+grades (run record r18). Both sign-off configurations compare the ECO with
+the rebuilt base in a ``[frozen]`` section. The RTL of 1.3, rtl/ with the
+patch, is frozen at the release commit, and ``make equiv-release-units``
+finds all modules but ``ctu_regfile`` equal to the 1.2 source.
+
+On the clean checkout of run record r20, ``make signoff`` rebuilt the base
+and the ECO to the recorded DEFs and gave SIGNOFF PASS (31 passed,
+``frozen`` included) for both configurations, with our checks passing at both
+grades. ``signoff run CONFIG --release`` then gave SIGNOFF PASS for both.
+
+The figures of 1.3 are in the README, section Targets and results. Against
+1.2 the cell area rose by 2.3%, from the 88 um2 of the spares and from the
+repair of a placement that the spares moved, which also raised SLVT cells
+from 14.56% to 17.27% and hold buffers from 2.60% to 3.01% (run record r17).
+
+Integration receives the committed views (the LEF, the Liberty models at SS
+and FF, and the SDC of each mode at each grade) and the GDS, netlist and
+SPEF that ``make views`` writes from a clean checkout. Parkes-CTU
+integration lists them in section Hand-off views and gives the changes
+against 1.2 in section Changes in release 1.3. The skew schedule with its
+achieved latencies is in Parkes-CTU clock trees and skew schedule.
+
+Each sign-off run of 1.3 checked its default draw of 45 DRC windows and
+found no marker outside the rules that stock blocks break too. The other
+windows were not checked for 1.3. Seven of them, mostly under the register
+files, were drawn by no seed of 1 to 98 on the 1.2 layout. The seeds that
+draw them were found on that layout but not run to the end on the layout of
+1.3 (run record r20).
+
+After the release, the fix was folded into rtl/ctu_regfile.sv. rtl/ now
+holds the RTL of 1.3, and eco/ holds no patch.
