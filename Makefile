@@ -361,7 +361,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl equiv-release equiv-release-units area-report early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -425,6 +425,18 @@ AREA_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_S
 area-report: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
+
+# Power of the grade's sign-off run by unit, register file, clock gate and
+# idle register group. It reads the run that make signoff left and the final
+# netlist, and builds neither.
+POWER_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
+POWER_NETLIST ?= $(FINAL)/6_final.v
+POWER_REPORT ?= $(BUILD)/reports/power_breakdown$(VIEW_SUFFIX).txt
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@python3 scripts/power_breakdown.py $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --out $(POWER_REPORT)
+	@echo "power breakdown: $(POWER_REPORT)"
 
 # The synthesized netlist against the RTL of an earlier release (1.2 unless
 # RELEASE_COMMIT names another), for changes that are meant to keep the
