@@ -88,7 +88,7 @@ $(RTL_FILES) &: $(ECO_DIR)/rtl.sum
 	@cp -r rtl $(ECO_DIR)/src/rtl
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco rtl: $$patch"; \
-	  patch -s -p1 -d $(ECO_DIR)/src < $$patch; \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch; \
 	done
 	@rm -rf $(ECO_DIR)/rtl && mv $(ECO_DIR)/src/rtl $(ECO_DIR)/rtl
 	@touch $(RTL_FILES)
@@ -169,7 +169,12 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 # FUNCTIONAL ECO
 # The design's RTL, the patched copy in build/eco/rtl, is synthesized with
 # the script and settings of the base, so that the patch comes from the same
-# mapping. Its netlist is the one that sign-off's equiv compares.
+# mapping. With no patch in eco/ that copy is rtl/ itself, so the ECO takes
+# the base's synthesis and its folder, and no second synthesis runs.
+ifeq ($(ECO_PATCHES),)
+ECO_SYNTH_DIR := $(SYNTH_DIR)
+ECO_SYNTH_NETLIST := $(SYNTH_NETLIST)
+else
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_DIR)/1_synth.v
 
@@ -182,6 +187,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/1_synth.sum
 	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/eco_1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/eco_1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/eco_1_synth.log || true
+endif
 
 # The base of the ECO is the routed layout that make builds in build/.
 ECO_BASE := $(BUILD)
@@ -205,8 +211,17 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/patch.sum
 # sign-off's equiv compares with the layout. A full synthesis of the
 # patched RTL builds the multipliers of the reference update differently,
 # and equiv leaves their registers undecided against the base's layout.
+# With no patch in eco/ it is a copy of the base's synthesis.
 ECO_SYNTH_PATCHED := $(ECO_DIR)/1_synth_patched.v
 
+ifeq ($(ECO_PATCHES),)
+$(ECO_DIR)/synth_patch.sum: $(SYNTH_NETLIST) FORCE
+	$(update_sum)
+
+$(ECO_SYNTH_PATCHED): $(ECO_DIR)/synth_patch.sum
+	@echo "eco patch: no patch in eco/, $@ is a copy of $(SYNTH_NETLIST)"
+	@cp $(SYNTH_NETLIST) $@
+else
 $(ECO_DIR)/synth_patch.sum: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/apply_patch.py tools/map_patch.tcl $(BACKEND) FORCE
 	$(update_sum)
 
@@ -218,17 +233,21 @@ $(ECO_SYNTH_PATCHED): $(ECO_DIR)/synth_patch.sum
 	  --mapper "$(MAP_PATCH)" --work $(ECO_DIR)/synth_patch --out $(ECO_DIR)/synth_patch.json --record $(ECO_DIR)/synth_patch.txt \
 	  > $(BUILD)/logs/eco_synth_patch.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco_synth_patch.log; exit 1; }
 	@python3 scripts/apply_patch.py $(SYNTH_NETLIST) $(ECO_DIR)/synth_patch.json $@
+endif
 
 eco-synth-patched: $(ECO_SYNTH_PATCHED)
 
-# The patch goes into the base's routed database on spare cells alone.
-$(ECO_DIR)/6_final.sum: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch.json flow/eco_spares.tcl scripts/merge_gds.py $(BACKEND) $(SDC_FUNC) $(call hook,eco_spares) FORCE
+# The patch goes into the base's routed database on spare cells alone. An
+# empty patch leaves the base as it is, and the stage copies the base's
+# database, DEF and GDS.
+$(ECO_DIR)/6_final.sum: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.gds $(ECO_DIR)/patch.json \
+  flow/eco_spares.tcl scripts/merge_gds.py $(BACKEND) $(SDC_FUNC) $(call hook,eco_spares) FORCE
 	$(update_sum)
 
 $(ECO_DIR)/6_final.odb: export ECO_BASE_DB := $(ECO_BASE)/6_final.odb
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sum
 	$(call run_layout,eco_spares,eco_6_final)
-	@grep -h "^eco: .*\(moves from\|routed again in all\|router markers\|for hold\|cells,\)\|^merge_gds" $(BUILD)/logs/eco_6_final.log
+	@grep -h "^eco: .*\(moves from\|routed again in all\|router markers\|for hold\|cells,\|nothing to bind\|copied unchanged\)\|^merge_gds" $(BUILD)/logs/eco_6_final.log
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	@test -f $@
@@ -361,7 +380,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -413,8 +432,10 @@ equiv: $(BUILD)/$(EQUIV_STAGE).v $(SYNTH_NETLIST)
 
 # The checker pairs registers by name, and the ECO keeps the base's names,
 # whose synthesis suffix can differ from the new synthesis: a copy takes the
-# new names of the patched registers.
-eco-equiv: $(FINAL)/6_final.v $(ECO_SYNTH_NETLIST) $(ECO_DIR)/patch.json
+# new names of the patched registers. With no patch the ECO's netlist is the
+# base's routed netlist, and it is still proved against the RTL, because
+# make equiv stops at placement.
+eco-equiv: $(FINAL)/6_final.v $(ECO_SYNTH_NETLIST) $(ECO_DIR)/patch.json $(RTL_FILES)
 	@mkdir -p $(ECO_DIR)/equiv_names
 	@python3 scripts/rename_registers.py $< $(ECO_DIR)/equiv_names/6_final.v --patch $(ECO_DIR)/patch.json
 	$(call check_equivalence,$(ECO_DIR)/equiv_names/6_final.v,$(RTL_FILES),$(ECO_SYNTH_DIR),$(ECO_DIR)/equiv)
@@ -438,15 +459,19 @@ power-breakdown:
 	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --out $(POWER_REPORT)
 	@echo "power breakdown: $(POWER_REPORT)"
 
-# The synthesized netlist against the RTL of an earlier release (1.2 unless
+# The synthesized netlist against the RTL of an earlier release (1.3 unless
 # RELEASE_COMMIT names another), for changes that are meant to keep the
-# function.
-RELEASE_COMMIT ?= e7bd4b8
+# function. A release's RTL is its rtl/ with the patches of its eco/
+# applied in name order.
+RELEASE_COMMIT ?= 159a5c1
 RELEASE_RTL := $(BUILD)/release_rtl/$(RELEASE_COMMIT)
-equiv-release: $(SYNTH_NETLIST)
-	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
-	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-	$(call check_release_equivalence,$<,$(RELEASE_RTL))
+release_rtl = python3 scripts/release_rtl.py $(RELEASE_COMMIT) $(1) --dir $(RELEASE_RTL)
+
+release-rtl:
+	@$(call release_rtl,build)
+
+equiv-release: $(SYNTH_NETLIST) release-rtl
+	$(call check_release_equivalence,$<,$(RELEASE_FILES))
 
 # The same comparison module by module, for each module whose file changed
 # since the release. Modules that did not change stay boxes on both sides,
@@ -458,17 +483,17 @@ RELEASE_OPEN ?= ctu_clock_gate
 # time bits, the second-lag path), which 1.1 no longer builds, so their
 # comparison starts from two cycles of reset.
 RELEASE_FROM_RESET ?=
-RELEASE_UNITS ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) changed)
-RELEASE_KEPT ?= $(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) kept $(addprefix --open ,$(RELEASE_OPEN)))
-RELEASE_FILES = $(addprefix $(RELEASE_RTL)/,$(shell python3 scripts/release_rtl.py $(RELEASE_COMMIT) files))
+# The lists are read when the recipe starts, after release-rtl has built
+# the release's folder.
+RELEASE_UNITS ?= $(shell $(call release_rtl,changed))
+RELEASE_KEPT ?= $(shell $(call release_rtl,kept) $(addprefix --open ,$(RELEASE_OPEN)))
+RELEASE_FILES = $(addprefix $(RELEASE_RTL)/,$(shell $(call release_rtl,files)))
 # A module's test_en is scan_en at the top, which every comparison holds at 0.
 TEST_INPUTS := scan_en test_en
 
 # With no module changed, every module is the release's own text, which the
 # rule shows by the empty difference of the RTL files.
-equiv-release-units: $(RTL_FILES)
-	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
-	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+equiv-release-units: $(RTL_FILES) release-rtl
 	$(if $(strip $(RELEASE_UNITS)),$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET)),@diff -r -q $(RELEASE_RTL)/rtl $(ECO_DIR)/rtl && echo "release units: no module changed since $(RELEASE_COMMIT); the RTL files are equal")
 
 # The early run at each grade, on the placed design.
@@ -601,8 +626,7 @@ reset-xcheck-final: $(FINAL)/6_final.v
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$<
 
 # The files that the sign-off configurations name.
-# [frozen] compares the ECO's layout with the base's, build/6_final.def.
-SIGNOFF_FILES := $(RTL_FILES) $(ECO_SYNTH_PATCHED) $(FINAL)/6_final.def $(FINAL)/6_final.gds $(BUILD)/6_final.def
+SIGNOFF_FILES := $(RTL_FILES) $(ECO_SYNTH_PATCHED) $(FINAL)/6_final.def $(FINAL)/6_final.gds
 
 # The sign-off command at each grade, then every own check whatever the
 # results; the target fails if any of them failed.

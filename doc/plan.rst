@@ -380,11 +380,10 @@ reads 0 again within 8 hclk cycles, set by the ADC side, or within about 28
 cycles when a reference access opened in the first cycles holds the core's
 load until it ends.
 
-The change is a patch in eco/ that make applies to a copy of rtl/, so that
-rtl/ keeps the RTL of the base and make rebuilds the base's layout from it.
-Three registers change their next state, and no register is added. The
-layout takes the change as a metal-only ECO on spare cells (see Spare cells
-and Metal-only ECO).
+Three registers change their next state, and no register is added. In
+release 1.3 the change was a patch in eco/ on a copy of rtl/, and the layout
+took it as a metal-only ECO on spare cells (see Spare cells and Metal-only
+ECO). From release 1.4 it is part of rtl/, and eco/ holds no patch.
 
 Area recovery
 -------------
@@ -934,21 +933,30 @@ the ECO in these steps:
   again, the spares left by kind and region, and the GDS layers that differ
   from the base's, and fails if one is not a metal or via layer. ``make
   eco-report-check`` shows that it fails on a GDS with one cell moved.
+- ``make eco-equiv`` proves the ECO's routed netlist equal to the design's
+  RTL.
 
-Both sign-off configurations compare the result with the base's DEF in a
-``[frozen]`` section, which keeps the ports, the placement, the clock tree,
-the base layers, the pins, their order and the outline, and lets M1 to M7
-and their vias change. The clock tree is therefore that of the base, so the
-hit output registers keep the clock arrival that the hit link needs at
-1.2 GHz (see Speed grade of 1.2 GHz), and a later ECO must keep it too: it
-may not touch a clock net or a clock pin of those registers.
+With no patch in eco/ the stage stays in the flow and changes nothing. The
+design's RTL is then a copy of rtl/, so make synthesizes once and takes the
+base's synthesis as the patched one, the derived patch names no register,
+``make eco-spares`` binds no spare and copies the base's database, DEF and
+GDS, and the report shows no spare used and no mask changed.
 
-The fix of G3 maps to 11 gates and no flop (build/eco/patch.txt, run
+For release 1.3 both sign-off configurations compared the result with the
+base's DEF in a ``[frozen]`` section, which kept the ports, the placement,
+the clock tree, the base layers, the pins, their order and the outline, and
+let M1 to M7 and their vias change. Release 1.4 is a new layout and has no
+such section. A later ECO on a frozen layout needs it again. That ECO keeps
+the base's clock tree, so that the hit output registers keep the clock
+arrival that the hit link needs at 1.2 GHz (see Speed grade of 1.2 GHz), and
+it may not touch a clock net or a clock pin of those registers.
+
+The fix of G3 mapped to 11 gates and no flop (build/eco/patch.txt, run
 r19): 4 nand2, 2 nor2, 2 inv, 2 aoi21 and 1 oai21. Within 20 um of the
 reload flags lie 9 groups of the base, with 18 free nand2, nor2 and inv and
 9 aoi21 and oai21, and within 20 um of ``reset_cycles[0]`` lie 6 groups. The
-patch thus takes at most a quarter of any kind within reach, and the same
-fix could be made twice over.
+patch thus took at most a quarter of any kind within reach, and the same
+fix could have been made twice over.
 
 Clock trees and scheduled skew
 ------------------------------

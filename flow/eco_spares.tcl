@@ -144,6 +144,23 @@ foreach kind [lsort [dict keys $free]] {
   puts [format "eco:   %-6s %d" $kind [llength [dict get $free $kind]]]
 }
 
+# EMPTY PATCH
+# A patch that changes no register leaves the base as it is. The base's
+# database, DEF and GDS are copied rather than written again, so that the
+# ECO's files are the base's byte for byte. A copy keeps the base's date,
+# which make would take for a stale checkpoint, so each copy is dated now.
+if {[llength [dict get $patch gates]] == 0 && [llength [dict get $patch registers]] == 0} {
+  puts "eco: the patch changes no register, nothing to bind"
+  set base_root [file rootname $base_db]
+  foreach {source target} [list $base_db 6_final.odb $base_root.def 6_final.def $base_root.gds 6_final.gds] {
+    file copy -force $source $eco_dir/$target
+    file mtime $eco_dir/$target [clock seconds]
+  }
+  write_verilog $eco_dir/6_final.v
+  puts "eco: the ECO layout is the base's, its database, DEF and GDS copied unchanged"
+  exit 0
+}
+
 # ANCHORS
 # Each patch gate is placed near the pins that it joins: the drivers of the
 # base nets on its inputs and the register pins that its output takes over.
@@ -488,7 +505,7 @@ for {set round 2} {$round <= 4} {incr round} {
     set buffer [lindex $best 1]
     lappend hold_buffers $buffer
     set source [[$iterm getNet] getName]
-    set delayed eco_g3_h[llength $hold_buffers]
+    set delayed eco_hold_[llength $hold_buffers]
     lappend patch_nets $delayed
     connect_spare $buffer [list A $source Y $delayed]
     move_pin $register [dict get $move pin] $delayed

@@ -47,8 +47,9 @@ def main():
     for gate in patch["gates"]:
         pins = [f".{pin}({verilog_name(net)})" for pin, net in {**gate["inputs"], **gate["outputs"]}.items()]
         lines.append(f"  {gate['master']} {verilog_name(gate['name'])} ({', '.join(pins)});")
-    last = text.rindex("endmodule")
-    text = text[:last] + "\n".join(lines) + "\n" + text[last:]
+    if lines:
+        last = text.rindex("endmodule")
+        text = text[:last] + "\n".join(lines) + "\n" + text[last:]
 
     Path(args.out).write_text(text)
     print(f"apply_patch: {args.out}, {len(patch['gates'])} gates, {len(patch['registers'])} register pins moved")

@@ -1037,7 +1037,12 @@ def main():
         raise EcoError(f"outputs or macro inputs changed, which a register patch does not cover: "
                        f"{(outputs_changed + macro_pins_changed)[:5]}")
     if not changed:
-        raise EcoError("no register changed")
+        patch = {"base": args.base, "new": args.new, "patterns": args.patterns, "registers": [], "gates": [],
+                 "nets": [], "cuts": [], "multiplexers": [], "proofs": [], "kinds": {}}
+        Path(args.out).write_text(json.dumps(patch, indent=2) + "\n")
+        note("eco patch: no register changed, so the patch is empty and binds no spare")
+        Path(args.record).write_text("\n".join(record) + "\n")
+        return 0
 
     # CONES AND CUTS
     roots_by_register = {}
@@ -1136,7 +1141,7 @@ def main():
         if net.startswith("<const"):
             raise EcoError(f"mapping left a constant on a gate ({net})")
         if net not in patch_net:
-            patch_net[net] = f"eco_g3_n{len(patch_net) + 1}"
+            patch_net[net] = f"eco_net_{len(patch_net) + 1}"
         return patch_net[net]
 
     moves = []
@@ -1148,7 +1153,7 @@ def main():
     entries = []
     for count, (name, instance, kind) in enumerate(gates, 1):
         cell = library[instance.master]
-        entry = {"name": f"eco_g3_{count}", "kind": kind, "master": instance.master,
+        entry = {"name": f"eco_gate_{count}", "kind": kind, "master": instance.master,
                  "inputs": {}, "outputs": {}}
         for pin, net in sorted(instance.pins.items()):
             side = "outputs" if cell.directions.get(pin) == "output" else "inputs"
@@ -1194,7 +1199,7 @@ def main():
         "patterns": args.patterns,
         "registers": moves,
         "gates": entries,
-        "nets": sorted(patch_net.values(), key=lambda name: int(name.rsplit("n", 1)[1])),
+        "nets": sorted(patch_net.values(), key=lambda name: int(name.rsplit("_", 1)[1])),
         "cuts": [{"new": net, "base": cuts[net], "proof": method} for net, _, method in
                  sorted(proofs, key=lambda item: item[0])],
         "multiplexers": [{"register": changed[index], "select": form[0], "select_inverted": form[1],

@@ -218,7 +218,7 @@ def main():
                     joined.append(abs(other_place[0] - place[0]) + abs(other_place[1] - place[1]))
         output_net = next((net for pin, net in pins.items() if pin in outputs.get(master, ())), None)
         gate = gate_of_net.get(output_net, {})
-        role = gate.get("name", "hold buffer" if output_net and output_net.startswith("eco_g3_h") else "?")
+        role = gate.get("name", "hold buffer" if output_net and output_net.startswith("eco_hold_") else "?")
         used.append((name, kind, master, place, role, joined, pins))
 
     lines.append("Spare-cell ECO of the routed base")
@@ -247,6 +247,8 @@ def main():
             output = next(net for pin, net in pins.items() if pin in outputs.get(master, ()))
             buffered[output] = (name, next(net for pin, net in pins.items() if pin not in outputs.get(master, ())))
     lines.append("moved register pins")
+    if not patch["registers"]:
+        lines.append("(none, the patch changes no register)")
     for move in patch["registers"]:
         instance = move["instance"]
         net = eco_connections.get(instance, {}).get(move["pin"])
@@ -298,9 +300,14 @@ def main():
         lines.append("(no layer differs)")
     lines.append("")
 
+    if not patch["gates"] and not patch["registers"] and (rerouted or changes):
+        failures.append(f"the patch is empty, yet {len(rerouted)} nets and {len(changes)} layers differ from the base")
+
     if failures:
         lines.append("ECO REPORT FAIL")
         lines.extend(f"  {failure}" for failure in failures)
+    elif not used and not changes:
+        lines.append("ECO REPORT PASS: no spare used, no mask changed, no cell added, removed or moved")
     else:
         lines.append("ECO REPORT PASS: metal and via layers only, no cell added, removed or moved")
     with open(args.out, "w") as handle:

@@ -1,21 +1,11 @@
-# The released layout is the metal-only ECO on the base layout. equiv
-# judges it against the base's synthesized netlist with the same patch, and
-# rtl against the patched RTL.
+# The released layout is the ECO stage's on the base layout. equiv judges it
+# against the base's synthesized netlist with the patches of eco/, and rtl
+# against the patched RTL. With no patch in eco/ the layout, the netlist and
+# the RTL are those of the base.
 [files]
 synth = "build/eco/1_synth_patched.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
-
-# METAL-ONLY ECO
-# The fix of release 1.3 is wired from spare cells of the base layout, so no
-# cell is added, removed, moved or resized, and every layer below M1 stays
-# as it is. The netlist and the logic change, and so do the wires and vias
-# of M1 to M6 on the nets that the patch touches; V6 and above stay.
-[frozen]
-start = "build/6_final.def"
-keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only ECO of review finding G3 on the spare cells of the base layout, which make rebuilds from rtl/ into build/; the patch's 29 nets were routed again on M1 to M6 alone"
 
 # HAND-OFF VIEWS
 # views/ holds what chip integration reads, copied from build/views by make
