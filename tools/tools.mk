@@ -38,16 +38,16 @@ define check_equivalence
 	  grep -h "Verdict" verdict.log || true; exit $$status
 endef
 
-# The synthesized netlist against the RTL of an earlier release (the files in
-# $(2)). A register that the new RTL clocks through a gate is compared as one
-# with an enable.
+# The synthesized netlist against the RTL files $(2) of an earlier release. A
+# register that the new RTL clocks through a gate is compared as one with an
+# enable.
 define check_release_equivalence
-	@echo "equivalence: $(1) against the RTL in $(2)"
+	@echo "equivalence: $(1) against the RTL in $(firstword $(dir $(2)))"
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@python3 scripts/drop_outputs.py $(1) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(addprefix $(2)/,$(RTL_FILES))" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
+	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(2)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
 	  gatesyn tools/equiv.tcl > $(EQUIV_DIR)/reference.log 2>&1
 	@sed -i 's/^control_rule: off$$/control_rule: off\nclock_gates: as_enables/' $(EQUIV_DIR)/job.yaml
 	@cd "$$(realpath $(EQUIV_DIR))"; status=0; \
