@@ -212,7 +212,9 @@ Hit record
 
 Records of one channel leave in the order of their triggers. Records of
 different channels leave in grant order. A record is held on ``hit_data``
-with ``hit_valid`` until ``hit_ready`` takes it.
+with ``hit_valid`` until ``hit_ready`` takes it. While ``hit_valid`` is low,
+``hit_data`` keeps the last record that left (0 after a core reset), so the
+link's wires do not toggle between records.
 
 Trigger record (internal)
 -------------------------

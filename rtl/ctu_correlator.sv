@@ -383,7 +383,19 @@ module ctu_correlator (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // c_value is read only while c_valid is high, so it loads with the add
+  // that sets c_valid.
+  logic value_clk;
+
+  ctu_clock_gate u_value_gate (
+    .clk     (clk),
+    .en      (a_valid && a_emit),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     c_value <= lag_sum;
   end
 
@@ -408,18 +420,35 @@ module ctu_correlator (
     end
   end
 
-  // The peak registers load on the compare of c_value, which settles late in
-  // the clock, so they keep their hold multiplexers.
   always_ff @(posedge gclk) begin
+    if (rst) begin
+      peak_valid <= 1'b0;
+    end else begin
+      peak_valid <= c_valid && c_lag == 4'd8;
+    end
+  end
+
+  // The peak registers change only under c_valid, so their gate opens with
+  // it. They load on the compare of c_value, which settles late in the
+  // clock, so they keep their hold multiplexers behind the gate.
+  logic peak_clk;
+
+  ctu_clock_gate u_peak_gate (
+    .clk     (clk),
+    .en      (c_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (rst) begin
       plus_wait <= 1'b0;
       peak_lag <= '0;
       peak_minus <= '0;
       peak_value <= '0;
       peak_plus <= '0;
-      peak_valid <= 1'b0;
     end else begin
-      peak_valid <= c_valid && c_lag == 4'd8;
       if (c_valid) begin
         if (c_lag == 4'd0 || c_value > $signed(peak_value)) begin
           peak_value <= c_value;

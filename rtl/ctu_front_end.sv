@@ -75,9 +75,16 @@ module ctu_front_end (
   logic        open_next;
   logic        settings_gclk;
 
+  // The copies load only when an applied setting differs from them, which
+  // leaves their contents as they were and their clock still between applies.
+  logic settings_change;
+
+  assign settings_change = en_work != en || thr_work != threshold || shift_work != base_shift
+                         || margin_work != pre_margin || rise_work != rise_thr;
+
   ctu_clock_gate u_settings_gate (
     .clk     (clk),
-    .en      (clock_on && !open_next),
+    .en      (clock_on && !open_next && settings_change),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (settings_gclk)

@@ -70,11 +70,11 @@ module ctu_hit_output (
   assign in_data = read_pending ? hitram_rdata : record;
   assign out_free = !hit_valid || hit_ready;
 
-  // An arriving record always finds the skid empty, so the skid data can
-  // load from the input whenever it is empty, whatever hit_ready does.
+  // An arriving record always finds the skid empty, so the skid data loads
+  // each arriving record while it is empty, whatever hit_ready does.
   ctu_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (!skid_valid),
+    .en      (in_valid && !skid_valid),
     .rst     (1'b0),
     .test_en (test_en),
     .gclk    (skid_clk)
@@ -98,10 +98,12 @@ module ctu_hit_output (
     end
   end
 
-  // The late hit_ready reaches this enable through out_free alone.
+  // The output register loads only a record, so hit_data holds while
+  // hit_valid is low. The late hit_ready reaches this enable through out_free
+  // alone.
   ctu_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (out_free),
+    .en      (out_free && (skid_valid || in_valid)),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (data_clk)

@@ -1,7 +1,6 @@
 // Hit FIFO storage, both ports on the core clock.
 module ctu_hit_ram (
   input  logic        clk,
-  input  logic        rst,
   input  logic        test_en,
   input  logic        wen,
   input  logic [5:0]  waddr,
@@ -15,10 +14,12 @@ module ctu_hit_ram (
   logic read_clk;
 
   // CLOCK GATES
+  // The macro has no reset, so its gates stay shut through a core reset
+  // instead of clocking it at every edge.
   ctu_clock_gate u_write_gate (
     .clk     (clk),
     .en      (wen),
-    .rst     (rst),
+    .rst     (1'b0),
     .test_en (test_en),
     .gclk    (write_clk)
   );
@@ -26,7 +27,7 @@ module ctu_hit_ram (
   ctu_clock_gate u_read_gate (
     .clk     (clk),
     .en      (ren),
-    .rst     (rst),
+    .rst     (1'b0),
     .test_en (test_en),
     .gclk    (read_clk)
   );

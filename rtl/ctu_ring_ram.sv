@@ -1,12 +1,10 @@
 // Two-clock ring memory of one channel, clocks gated to their accesses.
 module ctu_ring_ram (
   input  logic        wclk,
-  input  logic        wrst,
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
   input  logic        rclk,
-  input  logic        rrst,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -17,10 +15,12 @@ module ctu_ring_ram (
   logic read_clk;
 
   // CLOCK GATES
+  // The macro has no reset, so its gates stay shut through a reset of
+  // either domain instead of clocking it at every edge.
   ctu_clock_gate u_write_gate (
     .clk     (wclk),
     .en      (wen),
-    .rst     (wrst),
+    .rst     (1'b0),
     .test_en (test_en),
     .gclk    (write_clk)
   );
@@ -28,7 +28,7 @@ module ctu_ring_ram (
   ctu_clock_gate u_read_gate (
     .clk     (rclk),
     .en      (ren),
-    .rst     (rrst),
+    .rst     (1'b0),
     .test_en (test_en),
     .gclk    (read_clk)
   );

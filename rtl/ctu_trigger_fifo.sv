@@ -33,7 +33,18 @@ module ctu_trigger_fifo (
   assign full = wptr_gray == {~rptr_gray_sync[2:1], rptr_gray_sync[0]};
   assign wptr_next = wptr + 3'd1;
 
-  always_ff @(posedge wclk) begin
+  // Each pointer pair is clocked only when it moves.
+  logic write_gclk;
+
+  ctu_clock_gate u_write_gate (
+    .clk     (wclk),
+    .en      (push && !full),
+    .rst     (wrst),
+    .test_en (test_en),
+    .gclk    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
     if (wrst) begin
       wptr <= '0;
       wptr_gray <= '0;
@@ -68,7 +79,17 @@ module ctu_trigger_fifo (
   assign rdata = fifo_mem[rptr[1:0]];
   assign rptr_next = rptr + 3'd1;
 
-  always_ff @(posedge rclk) begin
+  logic read_gclk;
+
+  ctu_clock_gate u_read_gate (
+    .clk     (rclk),
+    .en      (pop && !empty),
+    .rst     (rrst),
+    .test_en (test_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
     if (rrst) begin
       rptr <= '0;
       rptr_gray <= '0;

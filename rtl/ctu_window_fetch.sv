@@ -160,7 +160,9 @@ module ctu_window_fetch (
   // PAIR AND CENTRE MUXES
 
   // pair_q has no reset term of its own, to keep it out of the ring read path.
-  // It is cleared through the two selects, which are 0 during reset.
+  // It is cleared through the two selects, which are 0 during reset. Its gate
+  // opens only while a window is fetched, since the centre register reads it
+  // from phase 2 to 5 alone.
   logic        pair_even;
   logic        pair_odd;
   logic [63:0] pair_q [4];
@@ -178,7 +180,17 @@ module ctu_window_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pair_gclk;
+
+  ctu_clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (active),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (pair_gclk)
+  );
+
+  always_ff @(posedge pair_gclk) begin
     for (int pair = 0; pair < 4; pair++) begin
       pair_q[pair] <= ({64{pair_even}} & ring_rdata[128*pair +: 64])
                     | ({64{pair_odd}} & ring_rdata[128*pair+64 +: 64]);

@@ -487,12 +487,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_0 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[0]),
     .waddr   (ring_waddr[6:0]),
     .wdata   (ring_wdata[63:0]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[0]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[63:0]),
@@ -501,12 +499,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_1 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[1]),
     .waddr   (ring_waddr[13:7]),
     .wdata   (ring_wdata[127:64]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[1]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[127:64]),
@@ -515,12 +511,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_2 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[2]),
     .waddr   (ring_waddr[20:14]),
     .wdata   (ring_wdata[191:128]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[2]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[191:128]),
@@ -529,12 +523,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_3 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[3]),
     .waddr   (ring_waddr[27:21]),
     .wdata   (ring_wdata[255:192]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[3]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[255:192]),
@@ -543,12 +535,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_4 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[4]),
     .waddr   (ring_waddr[34:28]),
     .wdata   (ring_wdata[319:256]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[4]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[319:256]),
@@ -557,12 +547,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_5 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[5]),
     .waddr   (ring_waddr[41:35]),
     .wdata   (ring_wdata[383:320]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[5]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[383:320]),
@@ -571,12 +559,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_6 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[6]),
     .waddr   (ring_waddr[48:42]),
     .wdata   (ring_wdata[447:384]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[6]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[447:384]),
@@ -585,12 +571,10 @@ module parkes_ctu
 
   ctu_ring_ram u_ring_7 (
     .wclk    (clk_adc),
-    .wrst    (adc_rst),
     .wen     (ring_wen[7]),
     .waddr   (ring_waddr[55:49]),
     .wdata   (ring_wdata[511:448]),
     .rclk    (clk_core),
-    .rrst    (core_rst),
     .ren     (ring_ren[7]),
     .raddr   (ring_raddr),
     .rdata   (ring_rdata[511:448]),
@@ -704,7 +688,6 @@ module parkes_ctu
   // REFERENCE AND HIT FIFO MEMORIES
   ctu_ref_ram u_reference (
     .clk     (clk_core),
-    .rst     (core_rst),
     .test_en (scan_en),
     .wen     (refram_wen),
     .waddr   (refram_waddr),
@@ -717,7 +700,6 @@ module parkes_ctu
 
   ctu_hit_ram u_hit_fifo (
     .clk     (clk_core),
-    .rst     (core_rst),
     .test_en (scan_en),
     .wen     (hitram_wen),
     .waddr   (hitram_waddr),
