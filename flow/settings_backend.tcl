@@ -102,7 +102,7 @@ set schedule_rounds 5
 # TIMING REPAIR
 set setup_margin 0                    ;# ps
 set hold_margin 5                     ;# ps, for the extracted wires to come
-set eco_hold_margin 2                 ;# ps; sign-off reads hold near zero up to 1.5 ps worse at FF
+set eco_hold_margin 5                 ;# ps, above the 4.26 ps extraction gap near zero hold at FF
 set hold_buffer_budget 8.0            ;# percent of standard-cell area
 set slvt_budget 32.0                  ;# percent of cells
 
