@@ -382,7 +382,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
 .PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
-  clock-report budget-report grade-timing extraction-gap latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
+  clock-report budget-report grade-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
 
 lint: $(RTL_FILES)
@@ -585,6 +585,57 @@ extraction-gap: $(GRADE_DB)
 	  python3 scripts/extraction_gap.py $(BUILD)/reports/gap_own_$$corner.tsv $(BUILD)/reports/gap_other_$$corner.tsv \
 	    --corner $$corner || exit 1; \
 	done
+
+# POWER ESTIMATE
+# Power at TT of a stage before sign-off, from the activity of the bench's
+# workload run on the RTL at the grade's period. STAGE names the stage and
+# POWER_DB may name a database of it outside the flow's own.
+STAGE ?= 5_cts
+POWER_DB ?= $(BUILD)/$(STAGE).odb
+POWER_REPORT ?= $(BUILD)/reports/power_$(STAGE)$(VIEW_SUFFIX).txt
+POWER_DIR := $(BUILD)/power
+POWER_WORK := $(POWER_DIR)/$(basename $(notdir $(POWER_REPORT)))
+POWER_BENCH := $(POWER_DIR)/bench/power_bench
+POWER_ACTIVITY := $(POWER_DIR)/workload$(VIEW_SUFFIX).saif
+# The spare flops and the bits that the RTL holds constant get no activity
+# from the dump, under 1% of the flops. A register naming that no longer
+# matches the dump falls far below the share.
+POWER_MIN_SHARE := 0.95
+
+# Verilator faults on a trace that reaches the bench's own variables, so the
+# configuration leaves tb/ out of it. With tb/ untraced, a module inlined
+# into the design's scope is lost from the dump, hence -fno-inline.
+$(POWER_BENCH): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh) flow/power_dump.sv flow/power_dump.vlt
+	@mkdir -p $(BUILD)/logs
+	@echo "power bench: $(BENCH_TOP) with the activity dump"
+	@verilator --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \
+	  -fno-inline -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) \
+	  --Mdir $(@D) -o $(@F) flow/power_dump.vlt $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) flow/power_dump.sv \
+	  > $(BUILD)/logs/power_bench.log 2>&1 || { tail -n 20 $(BUILD)/logs/power_bench.log; exit 1; }
+
+$(POWER_ACTIVITY): $(POWER_BENCH) $(DESIGN)
+	@echo "power activity: +test=workload at $(PERIOD_NS) ns"
+	@$(POWER_BENCH) +test=workload +saif=$@ +period_ns=$(PERIOD_NS) > $(POWER_DIR)/workload$(VIEW_SUFFIX).log 2>&1
+	@test "$$(grep -v '^- ' $(POWER_DIR)/workload$(VIEW_SUFFIX).log | tail -n 1)" = "BENCH PASS" \
+	  || { tail -n 20 $(POWER_DIR)/workload$(VIEW_SUFFIX).log; rm -f $@; exit 1; }
+
+# OpenROAD reads the stage as DEF, since it can't open the router's database.
+# The front ends' adc_word carries adc_data, which the dump's copy of the
+# ports leaves out.
+power-estimate: $(POWER_DB:.odb=.def) $(POWER_ACTIVITY) scripts/power_saif.py scripts/power_report.py flow/power.tcl
+	@mkdir -p $(POWER_WORK) $(BUILD)/reports
+	@python3 scripts/power_saif.py --dump $(POWER_ACTIVITY) --scope $(BENCH_TOP)/dut --ports u_power_dump \
+	  --port-source "adc_data=$(foreach channel,0 1 2 3 4 5 6 7,u_fe_$(channel).adc_word)" \
+	  --def $< $(addprefix --lef ,$(call SETTING,cell_lefs)) --out $(POWER_WORK)/activity.saif
+	@log=$(POWER_WORK)/power.log; \
+	POWER_STAGE=$(STAGE) POWER_DEF=$< POWER_SAIF=$(POWER_WORK)/activity.saif POWER_SCOPE=$(BENCH_TOP)/dut \
+	  POWER_WORK=$(POWER_WORK) POWER_MIN_SHARE=$(POWER_MIN_SHARE) CORE_PERIOD=$(CORE_PERIOD) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/power.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	sed -n '/^Annotated/,/^unannotated/p; /^power:/p' $$log
+	@python3 scripts/power_report.py --groups $(POWER_WORK)/groups.json --instances $(POWER_WORK)/instances.json \
+	  --def $< --activity $(POWER_WORK)/activity.saif --limits $(subst .toml,.limits.toml,$(CONFIG)) \
+	  --stage $(STAGE) --period $(CORE_PERIOD) --out $(POWER_REPORT)
+	@echo "power estimate: $(POWER_REPORT)"
 
 # The trigger-to-hit latency is measured by the bench's latency run at the
 # grade's period.
