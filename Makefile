@@ -156,8 +156,20 @@ $(BUILD)/6_eco.sum: $(BUILD)/6_route.odb flow/eco.tcl flow/schedule.tcl $(BACKEN
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.sum
 	$(call run_layout,eco,6_eco)
 
+# Cells move up in threshold voltage where the routed timing leaves room.
+# VT_ACTIVITY may name a workload's activity table, which then orders the
+# swaps and the power figures.
+VT_ACTIVITY ?=
+
+$(BUILD)/6_power.sum: $(BUILD)/6_eco.odb flow/vt_recover.tcl $(BACKEND) $(SDC_FUNC) $(VT_ACTIVITY) FORCE
+	$(update_sum)
+
+$(BUILD)/6_power.odb: $(BUILD)/6_power.sum
+	$(call run_layout,vt_recover,6_power)
+	@grep -h "^vt: \([0-9]* cells swapped\|SLVT\|power at ss, total\|[0-9]* batches\)" $(BUILD)/logs/6_power.log
+
 # Fill, final checks, the final DEF and the GDS merge.
-$(BUILD)/6_final.sum: $(BUILD)/6_eco.odb flow/finish.tcl scripts/merge_gds.py $(BACKEND) FORCE
+$(BUILD)/6_final.sum: $(BUILD)/6_power.odb flow/finish.tcl scripts/merge_gds.py $(BACKEND) FORCE
 	$(update_sum)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
@@ -380,7 +392,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -703,6 +715,7 @@ signoff-grade: $(SIGNOFF_FILES) $(BUILD)/views/done
 views: $(BUILD)/views/done
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
+power: $(BUILD)/6_power.odb
 final: $(BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION

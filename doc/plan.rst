@@ -1002,6 +1002,12 @@ Budgets
   and flops on failing paths may take it. Clock-tree buffers and the gates
   of register groups do not, and the gates of the register-file clock pins
   may, for the drive of their 25 fF pins (see Speed grade of 1.2 GHz).
+- After the hold ECO, cells move up in threshold voltage on the routed
+  database, SLVT to LVT and then LVT to RVT, where every path through them
+  keeps 10 ps over the ECO's worst setup slack at SS (20 ps at least) and
+  the ECO's 5 ps of hold at SS and FF. Clock-tree cells and gates, spares,
+  dont_touch cells, macros and the scan enable tree keep their flavour;
+  flops may move.
 - Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and 5% OCV
   is applied at every corner.
 - Static IR drop stays within 3% a rail, counting 1.5 mW more on each macro.

@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_backend.tcl
 
 file mkdir $build_dir/reports
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_power.odb
 
 # FILL
 filler_placement $filler_cells

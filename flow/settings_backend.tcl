@@ -116,6 +116,20 @@ set congestion_iterations 100
 # signal wire.
 set layer_adjustments {M2-M4 0.20 M5-M7 0.15}
 
+# THRESHOLD VOLTAGE RECOVERY
+# On the routed database after the ECO, cells move up in threshold voltage,
+# SLVT to LVT and then LVT to RVT, where their paths keep the margins.
+# A swapped cell's paths stay 10 ps above the worst path that the ECO left,
+# so the stage never sets the worst slack and leaves no wall of paths at it.
+# That is twice the 5 ps by which the flow and sign-off read the worst setup
+# of release 1.3 apart (+37.8 and +42.8 ps). The floor holds where the ECO
+# leaves the worst path near zero.
+set vt_steps {SL L L R}               ;# flavors before and after, step by step
+set vt_setup_margin_over_worst 10     ;# ps at SS
+set vt_setup_margin_floor 20          ;# ps at SS
+set vt_hold_margin $eco_hold_margin   ;# ps at SS and FF
+set vt_batch_cells 1000               ;# each timed alone, the endpoints once a batch
+
 # FINISHING
 # Fillers come in every flavour, since the placer fills a gap beside a cell
 # with one of the same threshold implant.
