@@ -110,3 +110,14 @@ top = "parkes_ctu_apply_tb"
 files = ["tb/parkes_ctu_apply_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=sweep +seed=1", "+test=sweep +seed=2", "+test=domain +seed=3", "+test=mixed +seed=4", "+test=inside +seed=5"]
+
+# POWER BENCH
+# The hit link between records, hit_ready stalls at the full event rate,
+# one ADC-domain setting changed per apply, and both domain resets in
+# mid-traffic, with every record judged against the bench's model of its
+# pulses.
+[[extra_bench]]
+top = "parkes_ctu_power_tb"
+files = ["tests/benches/parkes_ctu_power_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=hold +seed=1", "+test=stall +seed=2", "+test=stall +seed=3", "+test=apply +seed=4", "+test=reset +seed=5", "+test=reset +seed=6"]
