@@ -20,3 +20,11 @@ vars = { CORE_PERIOD = "1000" }
 [[goal]]
 figure = "die_area_um2"
 max = 20562
+
+# POWER
+# Release 1.4 aims at 15% less controlled power than release 1.3 at each
+# grade: power_mw less the fixed register-file figure of the limits, on the
+# bench's workload with the locked [power] settings.
+[[goal]]
+figure = "power_mw"
+max = 25.30

@@ -11,3 +11,11 @@ vars = { HOLD_TEST_PINS = "1", CORE_PERIOD = "833.3" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "833.3" }
+
+# POWER
+# Release 1.4 aims at 15% less controlled power than release 1.3 at each
+# grade: power_mw less the fixed register-file figure of the limits, on the
+# bench's workload with the locked [power] settings.
+[[goal]]
+figure = "power_mw"
+max = 29.33
