@@ -525,3 +525,135 @@ bench of the fix found H2 as well, on the first patch.
      - minor
      - Added.
      - reading of the plan
+
+Review of release 1.4
+---------------------
+
+The power changes of release 1.4 (plan, Power) were reviewed by one
+reviewer who had no part in them and got only the requirements, the plan's
+Power section and the interface note. The reviewer worked each changed
+enable during and in the first cycle after each reset, scan shift entry and
+exit, applies that change one setting, several or none, an apply while a
+pulse window is open, back-to-back events at the full rate, ``hit_ready``
+low for one cycle and for many and rising as a record arrives, the exposure
+of the new gates and the latency bound, and recomputed the breakdown's
+figures. These held, with the late ``hit_ready`` keeping its 358 ps at
+1.2 GHz through one added AND and the 110-cycle bound unchanged. The first
+draft gave the FIFO pointer gates "the reset" without naming which one, and
+read as the domain's own reset alone it would leave one end of a FIFO
+standing through a reset of the other domain (P1). The RTL opens each gate
+on its FIFO side's reset, which holds the other domain's reset copy as for
+every crossing, and its registers are those of 1.3 (make
+equiv-release-units, run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Read as opened by their own domain's reset alone, the FIFO pointer
+       gates keep a channel's write pointer through a core reset, so that
+       records which the interface calls lost are granted after it.
+     - major (text)
+     - Not a fault of the RTL: the gates open on the FIFO's write-side and
+       read-side resets, which include the other domain's reset copy. The
+       plan's gate table names them.
+     - ``ctu_trigger_fifo`` equal to 1.3 register by register (run r22);
+       ``reset:alone``, ``reset:sweep``, ``power:reset``
+   * - P2
+     - "Applied settings" in the front-end enable could be read as the hclk
+       registers, which would put an unsynchronized crossing on a gate
+       enable.
+     - moderate
+     - The compare and the load use the clk_adc applied copies, as the
+       plan's gate table now says.
+     - ``ctu_front_end`` equal to 1.3 register by register (run r22);
+       ``power:apply``
+   * - P3
+     - ``scan_en`` opens the register-file gates, so a shift clocks the
+       rings, the reference and the hit FIFO, and the interface said
+       nothing of their contents afterwards.
+     - moderate
+     - As in 1.3, kept so that capture clocks the macros. The interface
+       note now states that a shift leaves the memories' contents
+       undefined, so the reference must be written again.
+     - reading of the interface note
+   * - P4
+     - The threshold-voltage step could slow clock-tree cells and spend the
+       15 ps tolerance of the scheduled offsets.
+     - moderate
+     - The step never swaps clock buffers, clock gates or cells on clock
+       nets (plan, Power); the offsets are measured on the final layout.
+     - ``make clock-report`` at both grades (run r23)
+   * - P5
+     - The new gated branches and the new enable paths had no stated
+       latency or slack.
+     - moderate
+     - They are gated branches like the 1.3 ones, held to the insertion,
+       skew and schedule targets, and their enables are timed with the
+       gated-clock checks.
+     - sign-off's clocks and slack, ``make clock-report`` (run r23)
+   * - P6
+     - A wrong enable in the 1.4 RTL passes the equivalence of netlist
+       and RTL.
+     - moderate
+     - Each changed module is compared with 1.3: the front end and trigger
+       FIFO register by register, the correlator and window fetch at their
+       outputs from reset; the hit output differs by design (``hit_data``
+       holds) and the register-file wrappers only in macro clock edges
+       during a reset.
+     - make equiv-release-units (run r22); ``power:hold``, ``reset:*``
+   * - P7
+     - The draft's gains were placeholders.
+     - moderate
+     - Filled from sign-off's power check on the same workload and
+       settings as the baseline.
+     - runs r22 and r23
+   * - P8
+     - The figures seemed to imply a 20 us workload.
+     - minor
+     - The plan states the workload (48,063 core cycles, 40.08 us at
+       1.2 GHz) and that an access costs two clock edges.
+     - reading of the plan
+   * - P9
+     - A correlator open 51% of cycles seemed to allow fewer events than the
+       654 granted.
+     - minor
+     - Not a fault: 51% of 48,063 cycles at 37 cycles an event is 662
+       events.
+     - reading of the plan
+   * - P10
+     - The register-file gain rests on the workload's final reset.
+     - minor
+     - The plan gives that part on its own (about 0.21 mW at 1.2 GHz).
+     - run r22
+   * - P11
+     - The peak registers were counted as 133 and as 134 flops.
+     - minor
+     - 32 lag-value flops and 101 peak flops.
+     - reading of the plan
+   * - P12
+     - Whether the fixed register-file figure counts the macros' pins
+       again was not stated.
+     - minor
+     - It is added on top of the Liberty pin energies and leakage, as the
+       specification's limits set it.
+     - reading of the plan
+   * - P13
+     - The rejected downsizing quoted repair and hold buffers as one
+       figure of the other grade.
+     - minor
+     - Quoted as the repair buffers' 0.44 mW at 1.2 GHz.
+     - reading of the plan
+   * - P14
+     - HITS was defined as records written into the hit FIFO, which a
+       bypassed record never is.
+     - minor
+     - HITS counts the records that enter the hit output, through the hit
+       FIFO or its bypass.
+     - reading of the interface note

@@ -138,6 +138,11 @@ synchronizer of its own domain, the two-flop copies in the other domains, and
 the clearing of both ends of every crossing. In the shift mode, with all
 clocks at 10 ns, the minimum is 250 ns.
 
+``scan_en`` opens every clock gate, those of the register files included,
+so a scan shift leaves the contents of the rings, the reference and the hit
+FIFO undefined. After a shift the unit needs a reset of each domain, and
+the reference points must be written again over AHB.
+
 .. list-table::
    :header-rows: 1
 
@@ -310,7 +315,8 @@ ignored with OKAY.
      - HITS
      - RO, core
      - 0
-     - hit records written into the hit FIFO, 32 bits, wrapping
+     - hit records that entered the hit output, through the hit FIFO or
+       its bypass, 32 bits, wrapping
    * - 0x080 + 4 * (4 * ph + t)
      - TAP
      - RW
