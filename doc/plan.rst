@@ -958,6 +958,281 @@ reload flags lie 9 groups of the base, with 18 free nand2, nor2 and inv and
 patch thus took at most a quarter of any kind within reach, and the same
 fix could have been made twice over.
 
+Power
+-----
+
+Sign-off's power check runs the bench's workload run (48,063 core cycles,
+40.08 us at 1.2 GHz) on the final netlist at TT with extracted parasitics,
+and adds the specification's fixed figure for each register file on top of
+the Liberty pin energies and leakage (1.8 mW a macro at 1.2 GHz and 1.5 mW
+at 1.0 GHz, 18.0 and 15.0 mW for the ten). We call the rest the controlled
+power: the standard cells, the clock trees, and the register files' clock
+and data pins and leakage at their Liberty figures. Release 1.3 drew 31.34
+and 27.12 mW (run r20), so 13.34 and 12.12 mW were controlled. The goals of
+release 1.4 are 15% less controlled power at each grade, at most 29.33 and
+25.30 mW, on the same workload, seeds and ``[power]`` settings.
+
+Breakdown of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` (scripts/power_breakdown.py) splits a sign-off
+power run by unit, register-file pin, clock gate and idle register group.
+Cells that synthesis named without hierarchy go to the unit of the
+registers, gates and macros that their outputs reach. The tables of 1.3
+are runs/r21_power_breakdown_1200.txt and runs/r21_power_breakdown_1000.txt,
+and those of the 1.4 RTL measures are in run r22.
+
+.. list-table:: Controlled power by part (mW), sign-off's power check, 1.3 (run r20) and the 1.4 RTL measures (run r22)
+   :header-rows: 1
+
+   * - part
+     - 1.3 at 1.2 GHz
+     - r22 at 1.2 GHz
+     - 1.3 at 1.0 GHz
+     - r22 at 1.0 GHz
+   * - rings (register files, write registers, gates)
+     - 4.85
+     - 4.68
+     - 4.81
+     - 4.66
+   * - reference RAM
+     - 0.92
+     - 0.89
+     - 0.79
+     - 0.76
+   * - MAC lanes and peak tracking
+     - 2.27
+     - 2.14
+     - 1.89
+     - 1.78
+   * - clock trees
+     - 1.85
+     - 1.57
+     - 1.59
+     - 1.36
+   * - clock gates
+     - 0.12
+     - 0.11
+     - 0.10
+     - 0.10
+   * - window path (arbiter, fetch, interpolator)
+     - 1.04
+     - 0.71
+     - 0.88
+     - 0.60
+   * - front ends
+     - 0.57
+     - 0.51
+     - 0.57
+     - 0.51
+   * - repair and hold buffers
+     - 0.51
+     - 0.50
+     - 0.44
+     - 0.43
+   * - hit output and hit FIFO
+     - 0.39
+     - 0.17
+     - 0.34
+     - 0.17
+   * - trigger FIFOs
+     - 0.16
+     - 0.08
+     - 0.14
+     - 0.07
+   * - reference logic, fit, control and the rest
+     - 0.66
+     - 0.68
+     - 0.56
+     - 0.58
+   * - controlled power
+     - 13.34
+     - 12.05
+     - 12.12
+     - 11.02
+
+The register files take 5.87 mW of the 13.34 at 1.2 GHz, and outside the
+resets their accesses are the ones that the function needs. Each clock
+edge at a macro pin costs 1.345 pJ, two edges an access.
+
+- Each ring is written once per ADC word while its channel records (6,378
+  writes a ring in the workload, against 6,379 words), 0.43 mW a ring. A
+  64-bit word holds exactly four samples and the tag.
+- The reference is read in 16 words per granted event (10,495 reads,
+  against 10,464 for the 654 granted events; the rest are AHB reads),
+  0.72 mW at 1.2 GHz. Dropped events are not prefetched.
+- A fetched window reads the 4 words that its 13 samples span, 0.04 mW a
+  ring.
+- The wrappers opened every macro clock gate through a reset, so that in
+  the workload's final reset of 220 ns each macro on clk_core was clocked
+  264 times with nothing to do: 46% of the rings' read edges and every
+  edge of the hit FIFO's, which no record entered because none waited.
+
+The standard cells take 7.47 mW at 1.2 GHz. Of the 12,814 flops, 12,042 are
+behind a clock gate. The gates that hold most power are the correlator's
+two (1,113 flops), open in 51% of the cycles because the workload keeps the
+engine busy for about half its length. These registers did no useful work:
+
+- The window fetch's pair registers (256 flops) loaded the ring read data
+  in every cycle with no gate, and change in 1% of cycles (0.35 mW).
+- The hit output's skid and output registers (128 flops) had gates that
+  never close while ``hit_ready`` is high (0.18 mW), and ``hit_data``
+  toggled on the link between records.
+- The correlator's peak registers and lag value (133 flops) sat behind the
+  correlator's gate but change only on a finished lag, one cycle in four.
+- Each trigger FIFO's pointers (96 flops in all) were clocked in every
+  cycle of both clocks, and each front end's working copy of the applied
+  settings (41 flops) reloaded unchanged values whenever no pulse window
+  was open.
+
+Each ungated sink also loads the ungated part of its clock tree, which
+toggles in every cycle: at 1.2 GHz that part drew 1.19 mW for 701 flops,
+109 clock gates and the register-file gates.
+
+Measures
+~~~~~~~~
+
+The changed gates are listed below. Each is an ICG whose enable is sampled
+in the cycle before the edge that it passes. Every gate opens in scan shift
+(``scan_en`` on its test enable). Where the table says so it also opens
+through the reset named there, so that the registers behind it see their
+synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - open in reset
+   * - ``u_window.u_fetch.u_pair_gate``
+     - pair registers (4 x 64), the ring read data of each channel pair
+     - a window is fetched (``active``, from the cycle after the grant to
+       the decide cycle, phases 0 to 6); the centre register reads them in
+       phases 2 to 5
+     - the core reset, during which the pair selects are 0, so they clear
+   * - ``u_engine.u_hit_output.u_skid_gate``
+     - skid data (64)
+     - a record arrives (hit FIFO read data or the bypass) while the skid is
+       empty
+     - no; the skid data is read only while the skid is valid
+   * - ``u_engine.u_hit_output.u_data_gate``
+     - ``hit_data`` (64)
+     - the output is free (``hit_valid`` low or ``hit_ready`` high) and a
+       record is in the skid or arriving
+     - the core reset; ``hit_data`` resets to 0
+   * - ``u_engine.u_correlator.u_value_gate``
+     - lag value (32)
+     - the add that finishes a lag, which also sets the lag value's valid
+     - the core reset
+   * - ``u_engine.u_correlator.u_peak_gate``
+     - peak lag, peak and its two neighbours, the wait flag (101)
+     - a lag value is valid; the registers change under that valid alone
+     - the core reset
+   * - gates of the rings, the reference and the hit FIFO
+     - register-file clock pins
+     - the port's enable alone
+     - no; the macros have no reset
+   * - ``u_tfifo_N.u_write_gate``
+     - write pointer and its Gray copy (6)
+     - a push that is not refused as full
+     - the FIFO's write-side reset: the ADC reset or the ADC copy of the
+       core reset, as for every crossing
+   * - ``u_tfifo_N.u_read_gate``
+     - read pointer and its Gray copy (6)
+     - a pop of a FIFO that is not empty
+     - the read-side reset: the core reset, the core copy of the ADC reset,
+       or the wait for the core enables to reload
+   * - ``u_fe_N.u_settings_gate``
+     - the clk_adc working copy of the channel's enable, threshold, base
+       shift, pre-trigger margin and rise threshold (41)
+     - as in 1.3 (the front end's clock is on and no pulse window stays
+       open into the next word), and one of the five clk_adc applied
+       settings differs from its copy
+     - the ADC reset
+
+The gains below are sign-off's power check on the routed layout after each
+step (run r22), against the layout before it. The flow's own estimate at
+placement and clock tree (``make power-estimate``) came later and was used
+for the clock-tree and threshold-voltage steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - answers
+     - gain at 1.2 / 1.0 GHz (mW)
+     - cost
+   * - pair registers, hit output registers, peak registers and lag value
+     - window fetch, hit output, peak tracking, ungated tree
+     - 0.85 / 0.70
+     - three ICGs; the late ``hit_ready`` reaches the output gate through
+       one AND, as in 1.3
+   * - register-file gates shut in resets, FIFO pointers and front-end
+       copies loaded only on a change
+     - in-reset macro clocks, idle registers
+     - 0.44 / 0.40
+     - 16 ICGs and a 41-bit compare a front end, whose inputs are static
+   * - clusters of 30 sinks for the tree's leaves instead of 20
+     - clock-tree buffers
+     - none measurable (0.03 at 1.0 GHz), not taken
+     - 12% fewer clock buffers
+   * - threshold-voltage recovery after routing (flow/vt_recover.tcl)
+     - SLVT and LVT cells with slack at both grades
+     - the release layout against run r22 (run r23)
+     - setup slack at 1.2 GHz, held 10 ps over the ECO's worst
+
+About 0.21 mW of the second step at 1.2 GHz comes from the register files
+no longer being clocked during the workload's final reset. In a system the
+gain scales with the time spent in reset.
+
+Measures weighed and not taken:
+
+- Operand isolation of the MAC lanes. At 8 lanes every slot uses all eight
+  products (288 products in 36 slots), and the correlator's gate stops the
+  operands between events, so no product is ever discarded.
+- Isolation of the interpolator and divider. Their registers are behind
+  gates open 21% and 13% of cycles, and their operands hold between uses.
+- A gate above the correlator's and interpolator's gates, for whole
+  pipelines between events. Their own gates already close then, so a gate
+  above them would save only their clock pins and the trunk to them (about
+  0.05 mW), and it would add a level of insertion delay to the engine's
+  branches.
+- Reading only the 12-bit tops of the reference for the correlation (6 of
+  16 words an event, about 0.45 mW at 1.2 GHz). The write-back takes the
+  full 32-bit points from the prefetch store, and the tops and low parts
+  fill a channel's 16 words only if points straddle words, so an AHB point
+  access would touch up to four words. We leave it for a later release
+  with its own review, because it changes the reference read-modify-write.
+- Downsizing beyond repair. The repair buffers (0.44 mW at 1.2 GHz) sit on
+  the correlator's and interpolator's paths, which close at 1.2 GHz with
+  31 ps to spare.
+- Gating the pointer synchronizers and the coarse-time copies, which must
+  sample in every cycle.
+
+What limits the result
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the RTL measures the controlled power fell by 1.29 mW at 1.2 GHz and
+1.10 mW at 1.0 GHz (9.7% and 9.1%, run r22), short of the 2.01 and 1.82 mW
+that the goals ask. The rest of the controlled power is set by the
+function at the library's figures:
+
+- The register files take 5.7 mW at 1.2 GHz and 5.5 mW at 1.0 GHz at the
+  accesses that the function needs: the ring writes (3.45 mW, on clk_adc
+  at both grades), the reference prefetch (0.72 mW at 1.2 GHz) and the
+  macros' leakage (1.29 mW).
+- The MAC lanes (2.1 mW at 1.2 GHz) use every product of every slot while
+  an event is correlated, and the workload keeps them busy for half its
+  length.
+- The clock trees and the front ends (2.1 mW) reach sinks that toggle in
+  every cycle of their clocks.
+
+The goals therefore stand under the rule of three attempts, with the best
+figures in signoff/pending: the RTL measures, the larger clusters of the
+clock tree (no gain), and the threshold-voltage step. The largest measure
+left is the split of the reference into tops and low parts above.
+
 Clock trees and scheduled skew
 ------------------------------
 
