@@ -288,3 +288,23 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 outside stock rules in the default draws
      - 9,340 cells, 20,562 die
      - r20_release.rst
+   * - r21 power breakdown of 1.3
+     - 159a5c1
+     - sign-off power runs of the release at both grades split by unit, register-file pin, access count, clock gate and idle register group
+     - +42.8 at 1.2 GHz
+     - 0
+     - +7.5 ps
+     - 0
+     - not run
+     - 9,340 cells, 20,562 die
+     - r21_power_breakdown_1200.txt, r21_power_breakdown_1000.txt
+   * - r22 power measures
+     - e7a22a3
+     - two RTL steps and a tree setting, each laid out to GDS and measured by sign-off's power and slack at both grades; unit equivalence with 1.3; DRC windows of the 1.3 ECO
+     - +35.6, then +30.6 at 1.2 GHz
+     - 0
+     - +8.2, then +3.7 ps
+     - 1 track at one gcell, then 0
+     - 0 outside stock rules in three seeded draws of 1.3
+     - 12,138 design area after the second step (flow)
+     - r22_power_measures.rst
