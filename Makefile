@@ -493,8 +493,10 @@ RELEASE_OPEN ?= ctu_clock_gate
 # Against release 1.0 (5db6e37), give RELEASE_FROM_RESET="ctu_engine ctu_fit":
 # their 1.0 RTL held registers that are constant from reset on (the fit's low
 # time bits, the second-lag path), which 1.1 no longer builds, so their
-# comparison starts from two cycles of reset.
-RELEASE_FROM_RESET ?=
+# comparison starts from two cycles of reset. Against release 1.3 the
+# correlator's lag value and the window fetch's pair registers load less
+# often than in 1.3, so those two are compared at their outputs from reset.
+RELEASE_FROM_RESET ?= ctu_correlator ctu_window_fetch
 # The lists are read when the recipe starts, after release-rtl has built
 # the release's folder.
 RELEASE_UNITS ?= $(shell $(call release_rtl,changed))
