@@ -24,7 +24,8 @@ def read_paths(path):
         if slack is None:
             raise ValueError(f"{path}: a path to {end} has no slack line")
         paths.append({"start": start, "end": end, "pin": pin, "group": group,
-                      "slack_ps": 1000.0 * float(slack.group(1))})
+                      "slack_ps": 1000.0 * float(slack.group(1)),
+                      "text": "Startpoint: " + block.rstrip() + "\n"})
     return paths
 
 
@@ -51,7 +52,26 @@ def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold endpoints of a sign-off run.")
     parser.add_argument("run", help="output folder of a sign-off run")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--path", action="append", default=[],
+                        help="MODE:CORNER:CHECK whose worst path is printed whole, e.g. func:SS:setup")
     arguments = parser.parse_args()
+
+    # WHOLE PATHS
+    if arguments.path:
+        for item in arguments.path:
+            mode, corner, check = item.split(":")
+            report = os.path.join(arguments.run, "timing", mode, corner, f"{check}.rpt")
+            if not os.path.exists(report):
+                print(f"worst paths: {report} is missing")
+                return 1
+            paths = sorted(read_paths(report), key=lambda p: p["slack_ps"])
+            if not paths:
+                print(f"worst paths: {report} holds no path")
+                return 1
+            print(f"Worst {check} path, mode {mode}, corner {corner}, {paths[0]['slack_ps']:.1f} ps:")
+            print()
+            print(paths[0]["text"])
+        return 0
 
     missing = 0
     for mode in MODES:
