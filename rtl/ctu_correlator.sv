@@ -429,8 +429,9 @@ module ctu_correlator (
   end
 
   // The peak registers change only under c_valid, so their gate opens with
-  // it. They load on the compare of c_value, which settles late in the
-  // clock, so they keep their hold multiplexers behind the gate.
+  // it and c_valid leaves their next state. They load on the compare of
+  // c_value, which settles late in the clock, so they keep their hold
+  // multiplexers behind the gate.
   logic peak_clk;
 
   ctu_clock_gate u_peak_gate (
@@ -448,18 +449,14 @@ module ctu_correlator (
       peak_minus <= '0;
       peak_value <= '0;
       peak_plus <= '0;
-    end else begin
-      if (c_valid) begin
-        if (c_lag == 4'd0 || c_value > $signed(peak_value)) begin
-          peak_value <= c_value;
-          peak_lag <= c_lag;
-          peak_minus <= previous;
-          plus_wait <= 1'b1;
-        end else if (plus_wait) begin
-          peak_plus <= c_value;
-          plus_wait <= 1'b0;
-        end
-      end
+    end else if (c_lag == 4'd0 || c_value > $signed(peak_value)) begin
+      peak_value <= c_value;
+      peak_lag <= c_lag;
+      peak_minus <= previous;
+      plus_wait <= 1'b1;
+    end else if (plus_wait) begin
+      peak_plus <= c_value;
+      plus_wait <= 1'b0;
     end
   end
 

@@ -33,7 +33,8 @@ module ctu_trigger_fifo (
   assign full = wptr_gray == {~rptr_gray_sync[2:1], rptr_gray_sync[0]};
   assign wptr_next = wptr + 3'd1;
 
-  // Each pointer pair is clocked only when it moves.
+  // Each pointer pair is clocked only when it moves, so its gate enable is
+  // the whole load condition.
   logic write_gclk;
 
   ctu_clock_gate u_write_gate (
@@ -48,7 +49,7 @@ module ctu_trigger_fifo (
     if (wrst) begin
       wptr <= '0;
       wptr_gray <= '0;
-    end else if (push && !full) begin
+    end else begin
       wptr <= wptr_next;
       wptr_gray <= wptr_next ^ (wptr_next >> 1);
     end
@@ -93,7 +94,7 @@ module ctu_trigger_fifo (
     if (rrst) begin
       rptr <= '0;
       rptr_gray <= '0;
-    end else if (pop && !empty) begin
+    end else begin
       rptr <= rptr_next;
       rptr_gray <= rptr_next ^ (rptr_next >> 1);
     end
