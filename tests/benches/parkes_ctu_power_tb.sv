@@ -1165,6 +1165,16 @@ task automatic run_apply();
   apply_settings();
   apply_round("the same values applied again");
   compare_rounds(round_count - 2, round_count - 1);
+
+  // pre-trigger margin on channel 0
+  write_threshold(0, 1000);
+  apply_settings();
+  apply_round("threshold of channel 0 at 1000");
+  expect_change(0, "threshold 1000 on channel 0");
+  write_front_end(2, 1500);
+  apply_settings();
+  apply_round("pre-trigger margin 1500");
+  expect_change(0, "pre-trigger margin 1500");
   check_link(1000);
 endtask
 
