@@ -28,7 +28,7 @@ set congestion $build_dir/reports/6_route_congestion.rpt
 file delete $congestion
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $congestion -allow_congestion -verbose
-set overflow [count_markers $congestion]
+set overflow [count_overflows $congestion]
 puts "route: $overflow congested places after global route"
 if {$overflow > 0} {
   error "route: global route overflows in $overflow places, see $congestion"
@@ -58,7 +58,7 @@ for {set round 1} {$round <= $schedule_rounds} {incr round} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-set overflow [count_markers $congestion]
+set overflow [count_overflows $congestion]
 puts "route: $overflow congested places after repair"
 if {$overflow > 0} {
   error "route: global route overflows in $overflow places after repair, see $congestion"

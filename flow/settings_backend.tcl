@@ -32,6 +32,29 @@ proc extract_for_timing {spef} {
 }
 
 # Markers of a router report, counted by their kind lines.
+# An edge of the congestion report is an overflow only where its usage
+# reaches the layer's capacity. The router also lists edges that pass the
+# capacity that the layer adjustments leave while tracks stay free, and those
+# are printed and left to detailed routing.
+proc count_overflows {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      if {$usage >= $capacity} {
+        incr count
+      } else {
+        puts "route: an edge over the adjusted capacity with free tracks ($usage of $capacity used)"
+      }
+    }
+  }
+  close $channel
+  return $count
+}
+
 proc count_markers {file} {
   if {![file exists $file]} {
     return 0
