@@ -465,10 +465,13 @@ area-report: $(SYNTH_NETLIST)
 POWER_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 POWER_NETLIST ?= $(FINAL)/6_final.v
 POWER_REPORT ?= $(BUILD)/reports/power_breakdown$(VIEW_SUFFIX).txt
+# A run of release 1.3 or earlier needs --gates-open-in-reset, since its
+# register-file gates were clocked through resets.
+POWER_BREAKDOWN_FLAGS ?=
 power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
 	@python3 scripts/power_breakdown.py $(POWER_RUN) --netlist $(POWER_NETLIST) \
-	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --out $(POWER_REPORT)
+	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --out $(POWER_REPORT) $(POWER_BREAKDOWN_FLAGS)
 	@echo "power breakdown: $(POWER_REPORT)"
 
 # The synthesized netlist against the RTL of an earlier release (1.3 unless

@@ -307,6 +307,8 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--limits", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--gates-open-in-reset", action="store_true",
+                        help="the register-file gates open while their reset is high (releases up to 1.3)")
     args = parser.parse_args()
 
     figures = read_figures(args.run)
@@ -455,7 +457,7 @@ def main():
         for pin, access in (("rclk", "reads"), ("wclk", "writes")):
             clock = root_of(name, pin, source)
             edges = round(transitions(f"{name}.{pin}") / 2 * workload_s)
-            in_reset = round(reset_ns / periods[clock])
+            in_reset = round(reset_ns / periods[clock]) if args.gates_open_in_reset else 0
             if ring and access == "reads":
                 need = (RING_WORDS * channels[int(ring.group(1))][0], RING_WORDS * count)
             elif ring:
@@ -477,9 +479,11 @@ def main():
                   "need", "need per event"], rows, left=3)
     bypass = ("so no record waited and every one bypassed the FIFO" if hit_ready_low_ns < periods["clk_core"]
               else f"so up to {taken} records may have passed through the FIFO")
-    out += [f"Rising edges are half the clock pin's transitions times the workload. The wrappers' gates open while "
-            f"their reset is high, so the reset window of {reset_ns:.1f} ns at the end adds about one edge a clock "
-            f"period. An event is a hit taken or dropped. A ring is written once per ADC word while its channel "
+    gates = (f"The wrappers' gates open while their reset is high, so the reset window of {reset_ns:.1f} ns at the "
+             f"end adds about one edge a clock period." if args.gates_open_in_reset else
+             f"The wrappers' gates stay shut while their reset is high, so the reset window of {reset_ns:.1f} ns at "
+             f"the end adds no edge.")
+    out += [f"Rising edges are half the clock pin's transitions times the workload. {gates} An event is a hit taken or dropped. A ring is written once per ADC word while its channel "
             f"records, the duty of wen_in times the clk_adc edges. A fetched window reads the {RING_WORDS} words that "
             f"13 samples at an offset of 0 to 3 span, for each hit taken and for each drop that was fetched. The "
             f"reference is read in {REFERENCE_WORDS} words per granted event and written back in {REFERENCE_WORDS} "
