@@ -542,7 +542,8 @@ endtask
 
 function automatic bit front_ends_settled();
   for (int c = 0; c < 8; c++)
-    if (front_enabled[c] && (front_acquire[c] > 0 || front_unsure[c] > 0 || front_state[c] != '0 || front_crossing[c] >= 0))
+    if (front_enabled[c] && (front_acquire[c] > 0 || front_unsure[c] > 0 || front_state[c] != '0
+                             || front_crossing[c] >= 0))
       return 1'b0;
   return 1'b1;
 endfunction
@@ -817,7 +818,8 @@ task automatic check_counters();
   logic [31:0] hits;
   read_okay(HITS_ADDR, hits);
   if (hits != 32'(hit_count - hits_before_core_release))
-    fail($sformatf("HITS reads %0d, %0d records were taken since the core reset", hits, hit_count - hits_before_core_release));
+    fail($sformatf("HITS reads %0d, %0d records were taken since the core reset", hits,
+                   hit_count - hits_before_core_release));
   for (int c = 0; c < 8; c++) begin
     expect_read(drops_addr(c), 32'h0, 32'hFFFF, "at the end,");
     expect_read(overflows_addr(c), 32'h0, 32'hFFFF, "at the end,");
@@ -843,6 +845,7 @@ endtask
 
 localparam logic [7:0] HOLD_CHANNELS = 8'h0F;
 localparam int         HOLD_ROUNDS = 6;
+localparam int         HOLD_BACKLOG = 8;         // records queued behind hit_ready low
 
 task automatic run_hold();
   realtime asserted;
@@ -872,6 +875,18 @@ task automatic run_hold();
     send_pulse(2);
     wait_words(PULSE_GAP_MIN + next_random(8));
     send_pulse(3, BUMP);
+    settle_link();
+
+    // a backlog drained through the hit FIFO
+    stage = $sformatf("hold, round %0d, backlog in the hit FIFO", round);
+    ready_mode = READY_LOW;
+    @(negedge clk_adc);
+    for (int pulse = 0; pulse < HOLD_BACKLOG; pulse++) begin
+      send_pulse(pulse % 4, pulse % 4 == 3 ? BUMP : PLAIN);
+      wait_words(3);
+    end
+    hold_ready(READY_LOW, 300 + next_random(300));
+    ready_mode = READY_RANDOM;
     settle_link();
 
     case (round % 3)
@@ -997,7 +1012,7 @@ endtask
 
 localparam logic [7:0] APPLY_CHANNELS = 8'h1F;
 localparam int         PEDESTAL = 60;            // below the threshold, so the baseline follows it
-localparam int         PEDESTAL_WORDS = 24;
+localparam int         PEDESTAL_WORDS = 8;
 localparam int         ROUND_MAX = 12;
 
 string       round_name [ROUND_MAX];
@@ -1007,10 +1022,12 @@ int          round_first_expected [ROUND_MAX][8];
 int          round_end_expected [ROUND_MAX][8];
 int          round_count = 0;
 
-// Channel 0 gets its pulse on a pedestal that starts 24 words before it,
-// so its record shows how far the baseline has followed. Channel 4 gets the
-// bump pulse. The pulses start early enough that a round begun right after
-// an apply lies inside 64 words of it.
+// Each front end holds its own copy of the global settings, so every
+// pulsed channel must show each of them. The bump pulses sit on a pedestal
+// that starts 8 words before the first of them: the baseline has not caught
+// up, which puts the step into x[0] to x[2] above the default pre-trigger
+// margin and makes the records follow the base shift. A round takes 19
+// words, so one begun right after an apply lies inside its 64 words.
 task automatic apply_round(input string when);
   int round = round_count;
   int received;
@@ -1021,15 +1038,16 @@ task automatic apply_round(input string when);
   for (int c = 0; c < 8; c++)
     round_first_expected[round][c] = expect_count[c];
 
-  pedestal[0] = PEDESTAL;
+  for (int c = 0; c < 5; c++)
+    pedestal[c] = PEDESTAL;
   wait_words(PEDESTAL_WORDS);
-  send_pulse(0);
-  wait_words(PULSE_WORDS);
-  pedestal[0] = 0;
-  for (int c = 1; c < 5; c++) begin
-    send_pulse(c, c == 4 ? BUMP : PLAIN);
-    wait_words(PULSE_WORDS);
+  for (int c = 0; c < 5; c++) begin
+    send_pulse(c, BUMP);
+    wait_words(1);
   end
+  wait_words(PULSE_WORDS);
+  for (int c = 0; c < 5; c++)
+    pedestal[c] = 0;
   settle_link();
 
   round_end_hit[round] = hit_count;
@@ -1057,16 +1075,16 @@ function automatic string round_view(input int round, input int channel);
   return $sformatf("%h", hit_shape(expect_record[channel][round_first_expected[round][channel]]));
 endfunction
 
-// A bench check that the setting of the round shows on the channel at all.
-task automatic expect_change(input int channel, input string what);
+// A bench check that the setting of the round shows on each channel of the
+// mask at all.
+task automatic expect_change(input logic [7:0] channels, input string what);
   int earlier = round_count - 2;
   int later = round_count - 1;
-  if (round_view(earlier, channel) == round_view(later, channel))
-    fail($sformatf("bench: %s does not change the record of channel %0d (%s)", what, channel,
-                   round_view(later, channel)));
-  else
-    $display("%s: channel %0d goes from %s to %s", what, channel, round_view(earlier, channel),
-             round_view(later, channel));
+  for (int c = 0; c < 8; c++)
+    if (channels[c] && round_view(earlier, c) == round_view(later, c))
+      fail($sformatf("bench: %s does not change the record of channel %0d (%s)", what, c, round_view(later, c)));
+    else if (channels[c])
+      $display("%s: channel %0d goes from %s to %s", what, c, round_view(earlier, c), round_view(later, c));
 endtask
 
 task automatic rewrite_applied();
@@ -1119,62 +1137,52 @@ task automatic run_apply();
   write_enables(8'h17);
   apply_settings();
   apply_round("channel 3 disabled");
-  expect_change(3, "disabling channel 3");
+  expect_change(8'h08, "disabling channel 3");
   write_enables(8'h1F);
   apply_settings();
   stage = "channel 3 acquiring after its enable";
   wait_words(20);
   send_pulse(3);
   apply_round("channel 3 enabled again");
-  expect_change(3, "enabling channel 3");
+  expect_change(8'h08, "enabling channel 3");
 
   // channel thresholds
   write_threshold(1, 350);
   apply_settings();
   apply_round("threshold of channel 1 at 350");
-  expect_change(1, "threshold 350");
+  expect_change(8'h02, "threshold 350");
   write_threshold(2, 2047);
   apply_settings();
   apply_round("threshold of channel 2 above the pulse");
-  expect_change(2, "threshold 2047");
+  expect_change(8'h04, "threshold 2047");
   write_threshold(1, 1000);
   apply_settings();
   apply_round("threshold of channel 1 at 1000");
-  expect_change(1, "threshold 1000");
+  expect_change(8'h02, "threshold 1000");
 
   // pre-trigger margin
-  write_front_end(4, 300);
+  write_front_end(4, 400);
   apply_settings();
-  apply_round("pre-trigger margin 300");
-  expect_change(1, "pre-trigger margin 300");
+  apply_round("pre-trigger margin 400");
+  expect_change(8'h1B, "pre-trigger margin 400");
 
   // base shift
-  write_front_end(2, 300);
+  write_front_end(2, 400);
   apply_settings();
   apply_round("base shift 2");
-  expect_change(0, "base shift 2");
+  expect_change(8'h1B, "base shift 2");
 
   // rise threshold
   write_rise(20);
   apply_settings();
   apply_round("rise threshold 20");
-  expect_change(4, "rise threshold 20");
+  expect_change(8'h1B, "rise threshold 20");
 
   // same values again
   rewrite_applied();
   apply_settings();
   apply_round("the same values applied again");
   compare_rounds(round_count - 2, round_count - 1);
-
-  // pre-trigger margin on channel 0
-  write_threshold(0, 1000);
-  apply_settings();
-  apply_round("threshold of channel 0 at 1000");
-  expect_change(0, "threshold 1000 on channel 0");
-  write_front_end(2, 1500);
-  apply_settings();
-  apply_round("pre-trigger margin 1500");
-  expect_change(0, "pre-trigger margin 1500");
   check_link(1000);
 endtask
 
@@ -1215,12 +1223,17 @@ task automatic core_reset_in_traffic();
   asserted = $realtime;
   $display("rst_core_n falls at %0.1f ns with hit_valid %b, hit_ready low for %0.1f ns",
            asserted, hit_valid, asserted - stalled);
+
+  // New pulses stop 40 ns before the release, so that the triggers sent
+  // right after it keep their gap on every channel.
   #(RESET_NS - 40.0);
   traffic_paused = 1'b1;
   #(asserted + RESET_NS - $realtime);
   clear_of_edges();
   rst_core_n = 1'b1;
   released = $realtime;
+
+  // Records offered or queued from the stall on go with the reset.
   excuse(stalled - 200.0, released + SURVIVE_NS);
   stage = "first cycles after the core reset";
   fork
@@ -1246,6 +1259,11 @@ task automatic adc_reset_in_traffic();
   clear_of_edges();
   rst_adc_n = 1'b1;
   released = $realtime;
+
+  // A record still queued at the fall is lost. One captured 60 ns earlier
+  // has been granted, since the traffic leaves the engine idle between
+  // events, and must complete. The triggers after the release fall in the
+  // reload or the acquisition, so none of them may give a record.
   excuse(asserted - 60.0, released);
   stage = "first cycles after the ADC reset";
   fork
