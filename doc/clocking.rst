@@ -58,50 +58,49 @@ register files and the clock gates are not counted as registers.
    * - ``clk_core``
      - 8,572
      - 12
-     - 659
-     - 122
-     - 5 to 6
-     - 281.2 ps
-     - 47.5 ps
-     - 167.0 ps
-     - 31.5 ps
+     - 642
+     - 133
+     - 5 to 7
+     - 273.4 ps
+     - 49.5 ps
+     - 166.2 ps
+     - 38.0 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 266
-     - 90
+     - 305
+     - 98
      - 4 to 6
-     - 216.5 ps
-     - 25.9 ps
-     - 132.3 ps
-     - 21.0 ps
+     - 226.8 ps
+     - 27.7 ps
+     - 137.2 ps
+     - 19.4 ps
    * - ``hclk``
      - 818
      - 0
-     - 80
+     - 72
      - 33
      - 4 to 6
-     - 211.8 ps
-     - 21.5 ps
-     - 123.2 ps
-     - 12.4 ps
+     - 184.7 ps
+     - 12.1 ps
+     - 112.9 ps
+     - 15.4 ps
 
 Unless a sentence says otherwise, the figures in this note are those of
-release 1.3, read by our clock report on the final ECO layout in the release
-run r20. The ECO of run r19 changed no cell and no clock net, and the base
-layout of run r17 gave the same figures, except the ``rclk`` of ring 4 at
--80.7 ps against -80.8 ps. The trees and their latencies are the same at
+release 1.4, read by our clock report on its final layout (run r23). The
+clock gates that release 1.4 added for power are gated branches like the
+others, held to the same targets. The trees and their latencies are the same at
 both grades, since one layout serves both. Insertion is that of the latest
 register. A level is one buffer or clock gate between the clock port and a
 register, the port's own buffer included. The clock gates include the
 20 of the register files. Buffers count the tree's buffers and inverters,
 and the branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 203.8 ps on average at SS
-(122.9 ps at FF), where the plan first aimed at 170 ps so that they would
+The ADC capture registers receive ``clk_adc`` at 216.0 ps on average at SS
+(130.0 ps at FF), where the plan first aimed at 170 ps so that they would
 hold the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 39 buffers (2.8 um2, 0.4% of the hold buffer budget), and leaves
-+70.0 ps of hold slack on them at SS and +105.1 ps at FF. Meeting 170 ps
+inputs with 25 buffers (2.5 um2, 0.3% of the hold buffer budget), and leaves
++56.7 ps of hold slack on them at SS and +93.6 ps at FF. Meeting 170 ps
 would need a separate branch from the port for the 384 capture registers,
 which would add load at the root for a saving of about three square microns,
 so we bound these registers by the 350 ps insertion limit alone and give no
@@ -110,8 +109,8 @@ separate target.
 An earlier version of this note gave 882 buffers on these inputs, from a
 trial before run r05 whose count we could not reproduce. The clock report
 now counts them on the final layout, from each port through its port
-buffer, and found 27 in r06, 25 in r08, 25 in r13, 15 in r15 and 39 in
-r17.
+buffer, and found 27 in r06, 25 in r08, 25 in r13, 15 in r15, 39 in
+r17 and 25 in r23.
 
 Clock slew
 ----------
@@ -128,7 +127,7 @@ limit the schedule's branch slew limit came down from 90 to 75 ps, which put
 repeaters on two ``rclk`` branches (see below).
 
 Our clock report reads the limit from the constraints as the timer holds
-them, and the slew at every pin of the clock network (15,271 pins), from the
+them, and the slew at every pin of the clock network (15,337 pins), from the
 ports through the buffers and gates to the register and register-file clock
 pins. It found none over the limit.
 
@@ -141,20 +140,20 @@ pins. It found none over the limit.
      - at pin
    * - func
      - SS
-     - 76.9 ps
-     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
+     - 72.8 ps
+     - ``u_ring_0.u_read_gate.u_icg/CLK``
    * - func
      - FF
-     - 71.1 ps
-     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
+     - 65.7 ps
+     - ``u_ring_0.u_read_gate.u_icg/CLK``
    * - shift
      - SS
-     - 76.9 ps
-     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
+     - 72.8 ps
+     - ``u_ring_0.u_read_gate.u_icg/CLK``
    * - shift
      - FF
-     - 71.1 ps
-     - ``u_hit_fifo.u_read_gate.u_icg/CLK``
+     - 65.7 ps
+     - ``u_ring_0.u_read_gate.u_icg/CLK``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
 pins to 60 ps at TT and found 40.77 ps at worst
@@ -199,25 +198,24 @@ follows.
   and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
   since both move the tree by several ps.
 
-In release 1.3 seven groups are on branches: the four ring ``wclk`` pairs and
-the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0, ``u_reference`` and
+In release 1.4, as in 1.3, seven groups are on branches: the four ring
+``wclk`` pairs and the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0, ``u_reference`` and
 ``u_hit_fifo`` hang on leaf nets of the ``clk_core`` tree.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result in release 1.3 (tree step of the base, run r17)
+     - result in release 1.4 (tree step, run r23)
    * - branches
-     - seven: BUFx8, BUFx4, BUFx8 and BUFx12 for the ``wclk`` pairs 0 to 3,
+     - seven: BUFx12, BUFx5, BUFx5 and BUFx12 for the ``wclk`` pairs 0 to 3,
        BUFx12 for the ``rclk`` pairs 1 to 3
    * - repeaters
-     - two, on the ``rclk`` branches of ring pairs 2 and 3, whose gates saw
-       edges of 94.9 and 122.7 ps before the repeater (tree step), over the
+     - three, on the ``rclk`` branches of ring pairs 1 to 3, whose gates saw
+       edges of 79.6, 106.3 and 146.7 ps before the repeater, over the
        branch limit of 75 ps
    * - delay buffers
-     - 6 after the tree step, and 8 on the final layout, in front of 7
-       register-file gates, one of them with two
+     - 4 after the tree step, in front of register-file gates
 
 Skew schedule
 -------------
@@ -235,7 +233,7 @@ table gives, on the release 1.2 layout (run r15) at 833.3 ps, the slack
 that bounds each offset on either side: setup into the macro at SS, which an
 earlier pin would spend, and hold into it at FF, which a later pin would
 spend (about 0.55 ps at FF for each ps at SS). These windows were not
-measured again on the layout of release 1.3.
+measured again on the layouts of releases 1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -279,24 +277,24 @@ buffers would have to pay back.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -78.6 to -89.5 ps
-     - -47.9 to -55.2 ps
+     - -81.3 to -91.1 ps
+     - -43.0 to -56.5 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -75.9 to -80.8 ps
-     - -42.4 to -51.7 ps
+     - -77.9 to -83.6 ps
+     - -37.3 to -48.3 ps
      - 50 ps hold on the read address and enable; the 218 ps read access
        had +474 ps into the pair mux registers at 833.3 ps in release 1.2
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -51.2 to -51.3 ps
-     - -26.4 to -26.5 ps
+     - -57.0 to -57.2 ps
+     - -32.0 to -32.2 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -50.1 to -50.3 ps
-     - -21.0 to -21.2 ps
+     - -62.0 to -62.2 ps
+     - -29.8 to -30.0 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -308,8 +306,8 @@ was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
 missed the target by up to 26 ps, while at -85 ps every ring lay within
 15 ps.
 
-The worst error against a target is 9.9 ps at SS on the final layout (the
-``rclk`` of ``u_hit_fifo`` at -50.1 ps), measured by our clock report on
+The worst error against a target is 6.1 ps at SS on the final layout (the
+``wclk`` of ring 7 at -91.1 ps), measured by our clock report on
 extracted wires, one corner at a time. The register files have typical-only
 timing views, so every figure that rests on their pins is an estimate.
 
@@ -335,6 +333,6 @@ The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits. On the release 1.3 layout (runs r17 and
-r20) it counts 3,619 hold buffers, 3.01% of the standard-cell area, and
-17.27% SLVT cells, at 61.10% utilization.
+``SLVT_BUDGET`` tighten its limits. On the release 1.4 layout (run r23) it
+counts 2,700 hold buffers, 2.26% of the standard-cell area, and 7.05% SLVT
+cells, at 60.64% utilization (3,619, 3.01% and 17.27% in release 1.3).

@@ -3,13 +3,11 @@ Parkes-CTU integration
 
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
-chip integration needs to place, power and time the block in release 1.3.
+chip integration needs to place, power and time the block in release 1.4.
 One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
 the chip takes the constraints of the grade that it runs. Every figure in it
-comes from the ECO layout of release 1.3 in its release run r20, unless a
-sentence, row or section names another run or release. The ECO changed no
-cell and no clock net, and the base layout of run r17 gave the same clock
-figures within 0.1 ps.
+comes from the layout of release 1.4 in its release run r23, unless a
+sentence, row or section names another run or release.
 
 Speed grades
 ------------
@@ -33,14 +31,14 @@ Speed grades
      - 37 cycles, 30.8 ns, 32.4 M events/s
      - 37 cycles, 37.0 ns, 27.0 M events/s
    * - power at TT over the bench workload
-     - 31.34 mW (23.87 mW in the register files)
-     - 27.12 mW (20.70 mW)
+     - 29.97 mW (23.64 mW in the register files; 31.34 mW in 1.3)
+     - 25.95 mW (20.50 mW; 27.12 mW in 1.3)
    * - static IR drop, block alone, worst rail
      - 0.233% (1.8 mW a register file)
      - 0.194% (1.5 mW a register file)
    * - worst setup and hold at sign-off
-     - +42.8 ps at SS, +7.5 ps at FF
-     - +204.5 ps at SS, +7.5 ps at FF
+     - +59.8 ps at SS, +2.9 ps at FF
+     - +202.1 ps at SS, +2.9 ps at FF
 
 The two SDC sets differ only in what follows the core period: the
 ``clk_core`` period and its 3% setup uncertainty (25 ps and 30 ps), the bound
@@ -49,6 +47,40 @@ limit of a tenth of the period (83.3 ps and 100 ps), and the ``scan_en``
 input delay of 40% of the period. The LEF, the Liberty models, the netlist
 and the GDS are the same for both grades. The Liberty models were written
 with the 1.2 GHz constraints; their arcs do not depend on the period.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new layout of the RTL of release 1.3 with power measures
+(plan, Power). It keeps the outline, pins, ports, register map, record
+formats, the ten register files, the three clocks and two modes, and the
+function of release 1.3, with one addition at the ports: while
+``hit_valid`` is low, ``hit_data`` keeps the last record that left (0 after
+a core reset). The LEF is that of releases 1.3, 1.2 and 1.1 byte for byte,
+and each scan port stays on its 1.1 clock. The Liberty models and the SDC
+sets are new, since the trees and the paths are new.
+
+- Power at TT over the bench's workload: 29.97 mW at 1.2 GHz against
+  31.34 mW in 1.3, and 25.95 mW at 1.0 GHz against 27.12 mW. Of each,
+  18.0 and 15.0 mW are the fixed register-file figure of the specification's
+  limits, so the block controls 11.97 and 10.95 mW (13.34 and 12.12 in
+  1.3). The power goals of 1.4, 15% less, were not reached (Power).
+- Clock gates were added in the window fetch, the hit output, the
+  correlator, the trigger FIFOs and the front ends, and the register files'
+  gates no longer open in reset. These are ordinary gated branches of the
+  trees, held to the same insertion, skew and schedule targets.
+- Cells on paths with slack at both grades were moved to a higher threshold
+  voltage after routing: SLVT cells are 7.05% of the cells against
+  17.27% in 1.3.
+- A scan shift leaves the memories' contents undefined, as in earlier
+  releases; the interface note now says so.
+- HITS counts the records that enter the hit output, bypassed ones
+  included, as in earlier releases; the interface note's wording was
+  corrected.
+- Spare cells: the 63 groups and 819 spares of 1.3's plan are placed again
+  in the new layout by the same rules (plan, Spare cells; doc/spares.png),
+  and all are free. The metal-only ECO stage stays in the flow and, with no
+  patch, used no spare and changed no mask.
 
 Changes in release 1.3
 ----------------------
@@ -381,11 +413,90 @@ at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r20 it found 0.17586% on VDD
 0.19443% at 1.0 GHz, as on the base. That leaves about 2.8% of the 3% to
 the chip grid and the bumps.
 
-Sign-off's power analysis gives the block 31.34 mW in the functional mode at
-TT over the bench's workload at 1.2 GHz, 23.87 mW of it in the register
-files, and 27.12 mW (20.70 mW) at 1.0 GHz. The
-register files' power rests on their typical-only views, so the power and
-the IR drop are estimates.
+Sign-off's power analysis gives the block 29.97 mW in the functional mode at
+TT over the bench's workload at 1.2 GHz, 23.64 mW of it in the register
+files, and 25.95 mW (20.50 mW) at 1.0 GHz. Of the register files' figure,
+18.0 and 15.0 mW are the fixed figure that the specification's limits add
+for each macro (1.8 and 1.5 mW); the rest is their clock pins, data pins
+and leakage at the Liberty figures. The register files' power rests on
+their typical-only views, so the power and the IR drop are estimates.
+``make power-breakdown`` splits a run by unit (runs/r21_power_breakdown_*
+for 1.3 and runs/r23_power_breakdown_* for 1.4):
+
+.. list-table:: Controlled power by part (mW), sign-off's power check at TT over the bench's workload
+   :header-rows: 1
+
+   * - part
+     - 1.3 at 1.2 GHz
+     - 1.4 at 1.2 GHz
+     - 1.3 at 1.0 GHz
+     - 1.4 at 1.0 GHz
+   * - rings (register files, write registers, gates)
+     - 4.85
+     - 4.68
+     - 4.81
+     - 4.66
+   * - reference RAM
+     - 0.92
+     - 0.89
+     - 0.79
+     - 0.76
+   * - MAC lanes and peak tracking
+     - 2.27
+     - 2.13
+     - 1.89
+     - 1.77
+   * - clock trees
+     - 1.85
+     - 1.61
+     - 1.59
+     - 1.40
+   * - clock gates
+     - 0.12
+     - 0.11
+     - 0.10
+     - 0.10
+   * - window path (arbiter, fetch, interpolator)
+     - 1.04
+     - 0.69
+     - 0.88
+     - 0.58
+   * - front ends
+     - 0.57
+     - 0.51
+     - 0.57
+     - 0.51
+   * - repair and hold buffers
+     - 0.51
+     - 0.43
+     - 0.44
+     - 0.37
+   * - hit output and hit FIFO
+     - 0.39
+     - 0.17
+     - 0.34
+     - 0.17
+   * - trigger FIFOs
+     - 0.16
+     - 0.08
+     - 0.14
+     - 0.07
+   * - reference logic, fit, control and the rest
+     - 0.66
+     - 0.66
+     - 0.56
+     - 0.56
+   * - controlled power
+     - 13.34
+     - 11.97
+     - 12.12
+     - 10.95
+
+The ring writes (3.45 mW, on ``clk_adc`` at both grades), the reference
+prefetch (0.72 mW at 1.2 GHz) and the macros' leakage (1.29 mW) are set by
+the function. The block's power scales with the workload: an idle block
+with all channels enabled still writes its rings, and the engine's share
+falls with the event rate.
 
 ``make lef-check`` reads the built LEF and compares it with the final DEF.
 It fails unless the outline is 160.326 x 128.250 um, every signal pin has

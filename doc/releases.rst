@@ -213,8 +213,75 @@ and the ECO to the recorded DEFs and gave SIGNOFF PASS (31 passed,
 ``frozen`` included) for both configurations, with our checks passing at both
 grades. ``signoff run CONFIG --release`` then gave SIGNOFF PASS for both.
 
-The figures of 1.3 are in the README, section Targets and results. Against
-1.2 the cell area rose by 2.3%, from the 88 um2 of the spares and from the
+The figures of 1.3, from run record r20:
+
++------------------------+----------------------------+----------------------+----------------------+
+| target                 | limit                      | 1.3 (run record r20)                        |
+|                        |                            +----------------------+----------------------+
+|                        |                            | 1.2 GHz              | 1.0 GHz              |
++========================+============================+======================+======================+
+| core clock, both       | 833.3 ps at 1.2 GHz,       | setup +42.8 ps, hold | setup +204.5 ps,     |
+| modes, SS and FF       | 1,000 ps at 1.0 GHz        | +7.5 ps at worst     | hold +7.5 ps at      |
+|                        |                            |                      | worst                |
++------------------------+----------------------------+----------------------+----------------------+
+| event interval times   | at most 320                | 37 x 8 = 296 (bench workload)               |
+| MAC lanes              |                            |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| trigger-to-hit         | at most 110 core cycles    | 73.0 cycles, 60.8 ns | 72.4 cycles, 72.4 ns |
+| latency, no contention |                            | (bench latency run)  |                      |
++------------------------+----------------------------+----------------------+----------------------+
+| cells                  | about 48,000 (the          | 45,127 after synthesis of the base, and 63  |
+|                        | requirements' estimate)    | spare groups (882 cells)                    |
++------------------------+----------------------------+----------------------+----------------------+
+| die area               | 20,562 um2 at 1.2 GHz      | 160.326 x 128.250 um = 20,562 um2, with the |
+|                        | (the 1.1 outline),         | outline and all 577 pins of the 1.1 LEF     |
+|                        | 21,650 um2 at 1.0 GHz      |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| insertion delay,       | at most 350 ps             | 281 ps and 217 ps at SS                     |
+| clk_core and clk_adc   |                            |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| skew within each       | at most 80 ps              | 48, 26 and 22 ps at SS                      |
+| domain (clk_core,      |                            |                                             |
+| clk_adc, hclk)         |                            |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| scheduled offsets      | at most 120 ps,            | worst error 9.9 ps (``u_hit_fifo`` read     |
+|                        | within 15 ps of target at  | clock)                                      |
+|                        | SS                         |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| clock slew, every pin  | a tenth of the core        | 76.9 ps at SS, 71.1 ps at FF                |
+| of the trees           | period, 83.3 ps at 1.2 GHz |                                             |
+|                        | and 100 ps at 1.0 GHz      |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| hold buffers           | under 8% of standard-cell  | 3.01%                                       |
+|                        | area                       |                                             |
++------------------------+----------------------------+----------------------+----------------------+
+| SLVT cells             | at most 32%                | 17.27%                                      |
++------------------------+----------------------------+----------------------+----------------------+
+| routing layers         | signals on M1 to M7        | met (sign-off routing check)                |
++------------------------+----------------------------+----------------------+----------------------+
+| static IR drop, worst  | within 3% a rail           | 0.233% on VSS        | 0.194% on VSS        |
+| rail (estimate)        |                            |                      |                      |
++------------------------+----------------------------+----------------------+----------------------+
+| power at 1.2 GHz, TT,  | 29.33 mW, the goal of      | 31.34 mW             |                      |
+| bench workload         | release 1.4                |                      |                      |
+| (estimate)             |                            |                      |                      |
++------------------------+----------------------------+----------------------+----------------------+
+| power at 1.0 GHz, TT,  | 25.30 mW, the goal of      |                      | 27.12 mW             |
+| bench workload         | release 1.4                |                      |                      |
+| (estimate)             |                            |                      |                      |
++------------------------+----------------------------+----------------------+----------------------+
+| port budgets,          | the specification's limits | met (sign-off sdc, constrained and slack    |
+| uncertainty, OCV       | of each grade              | checks)                                     |
++------------------------+----------------------------+----------------------+----------------------+
+| line and branch        | 90% each                   | 98.8% and 97.6% from the top-level bench    |
+| coverage               |                            | alone, 99.1% and 98.0% with the reset,      |
+|                        |                            | synchronizer-delay and apply benches        |
++------------------------+----------------------------+----------------------+----------------------+
+| mutants killed by the  | 85% of all mutants, 70% of | 29 of 30 and 17 of 20, with the four        |
+| top-level bench        | those in control logic     | survivors of release 1.2                    |
++------------------------+----------------------------+----------------------+----------------------+
+
+Against 1.2 the cell area rose by 2.3%, from the 88 um2 of the spares and from the
 repair of a placement that the spares moved, which also raised SLVT cells
 from 14.56% to 17.27% and hold buffers from 2.60% to 3.01% (run record r17).
 
@@ -226,11 +293,12 @@ against 1.2 in section Changes in release 1.3. The skew schedule with its
 achieved latencies is in Parkes-CTU clock trees and skew schedule.
 
 Each sign-off run of 1.3 checked its default draw of 45 DRC windows and
-found no marker outside the rules that stock blocks break too. The other
-windows were not checked for 1.3. Seven of them, mostly under the register
-files, were drawn by no seed of 1 to 98 on the 1.2 layout. The seeds that
-draw them were found on that layout but not run to the end on the layout of
-1.3 (run record r20).
+found no marker outside the rules that stock blocks break too. Seven of
+them, mostly under the register files, were drawn by no seed of 1 to 98 on
+the 1.2 layout (run record r20). After the release, seeds 6, 20 and 16 were
+run to the end on the 1.3 layout, so that every window that the ECO's 29
+nets touch has been checked, with no marker outside the stock rules; with
+the default draw they checked 126 of the 221 windows (run record r22).
 
 After the release, the fix was folded into rtl/ctu_regfile.sv. rtl/ now
 holds the RTL of 1.3, and eco/ holds no patch.
