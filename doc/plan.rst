@@ -1152,9 +1152,11 @@ synchronous reset.
      - the ADC reset
 
 The gains below are sign-off's power check on the routed layout after each
-step (run r22), against the layout before it. The flow's own estimate at
-placement and clock tree (``make power-estimate``) came later and was used
-for the clock-tree and threshold-voltage steps.
+step (run r22), against the layout before it; the threshold-voltage step's
+is the release layout against run r22's (run r23). The flow's own estimate
+at placement and clock tree (``make power-estimate``) was ready only after
+these steps, so none of them was judged by it; it reads 7% above sign-off
+and serves to compare measures at one stage.
 
 .. list-table::
    :header-rows: 1
