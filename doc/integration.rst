@@ -34,8 +34,8 @@ Speed grades
      - 29.97 mW (23.64 mW in the register files; 31.34 mW in 1.3)
      - 25.95 mW (20.50 mW; 27.12 mW in 1.3)
    * - static IR drop, block alone, worst rail
-     - 0.233% (1.8 mW a register file)
-     - 0.194% (1.5 mW a register file)
+     - 0.194% (1.8 mW a register file)
+     - 0.161% (1.5 mW a register file)
    * - worst setup and hold at sign-off
      - +59.8 ps at SS, +2.9 ps at FF
      - +202.1 ps at SS, +2.9 ps at FF
@@ -315,8 +315,8 @@ Clock insertion delay
 The chip balances each clock of the four units against the sibling units at
 the register level, so it needs the latency from the block's clock pin to
 the registers. The table gives the late rising arrival, with the SDC's 5%
-derate, as our clock report reads it on the final layout (run r20, the same
-as on the base of run r17). The requirement bounds insertion at 350 ps for
+derate, as our clock report reads it on the final layout of release 1.4
+(run r23). The requirement bounds insertion at 350 ps for
 ``clk_core`` and ``clk_adc``.
 
 .. list-table::
@@ -328,33 +328,33 @@ as on the base of run r17). The requirement bounds insertion at 350 ps for
      - mean at the registers, FF
      - latest register, FF
    * - ``clk_core``
-     - 254.4 ps
-     - 281.2 ps
-     - 150.8 ps
-     - 167.0 ps
+     - 249.9 ps
+     - 273.4 ps
+     - 147.2 ps
+     - 166.2 ps
    * - ``clk_adc``
-     - 206.2 ps
-     - 216.5 ps
-     - 122.3 ps
-     - 132.3 ps
+     - 216.0 ps
+     - 226.8 ps
+     - 128.3 ps
+     - 137.2 ps
    * - ``hclk``
-     - 198.7 ps
-     - 211.8 ps
-     - 117.5 ps
-     - 123.2 ps
+     - 178.5 ps
+     - 184.7 ps
+     - 105.5 ps
+     - 112.9 ps
 
-The trees carry 245 clock gates, and some registers of the interpolator
+The trees carry 264 clock gates, and some registers of the interpolator
 stand behind two of them. The figures above count every register, gated or
 not.
 
 The register files are clocked on purpose ahead of the registers of their
 clock. The written schedule, with its targets, reasons and achieved values at
 SS and FF, is in Parkes-CTU clock trees and skew schedule, section Skew
-schedule. In r20 the ring ``wclk`` pins sit 78.6 to 89.5 ps ahead of the
-``clk_adc`` mean at SS, the ring ``rclk`` pins 75.9 to 80.8 ps ahead of the
-``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 50.1 to
-51.3 ps ahead, each within 9.9 ps of its target. The ADC capture registers
-see ``clk_adc`` at 203.8 ps at SS and 122.9 ps at FF, and the ADC budget
+schedule. In r23 the ring ``wclk`` pins sit 81.3 to 91.1 ps ahead of the
+``clk_adc`` mean at SS, the ring ``rclk`` pins 77.9 to 83.6 ps ahead of the
+``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 57.0 to
+62.2 ps ahead, each within 6.1 ps of its target. The ADC capture registers
+see ``clk_adc`` at 216.0 ps at SS and 130.0 ps at FF, and the ADC budget
 counts from the ``clk_adc`` pin, which is why the deserializers must abut the
 south edge with the clock beside the data.
 
@@ -408,9 +408,10 @@ the block on M8 and M9 only.
 The requirement allows 3% of static IR drop a rail, shared between the block
 and the chip grid. Sign-off reads the block's own static drop with ideal
 supplies at its 29 M7 pins of each net, with 1.8 mW on each register file
-at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r20 it found 0.17586% on VDD
-(1.23 mV) and 0.23314% on VSS (1.63 mV) at 1.2 GHz, and 0.14657% and
-0.19443% at 1.0 GHz, as on the base. That leaves about 2.8% of the 3% to
+at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r23 it found 0.17% on VDD
+(1.18 mV) and 0.19429% on VSS (1.36 mV) at 1.2 GHz, and 0.14% on VDD
+(0.98 mV) and 0.16143% on VSS (1.13 mV) at 1.0 GHz
+(0.23314% on VSS at 1.2 GHz in release 1.3). That leaves about 2.8% of the 3% to
 the chip grid and the bumps.
 
 Sign-off's power analysis gives the block 29.97 mW in the functional mode at
@@ -515,8 +516,10 @@ Timing of the hand-off set
 reads only the kit's Liberty files of its corner, the hand-off netlist and
 SPEF, and the SDC of both modes of one grade (``GRADE=1200`` or ``1000``),
 and prints the worst setup and hold slack of each mode. The table compares
-it with the sign-off timing of the same layout at each grade (run r20, whose
-hand-off sessions read the same slacks as on the base).
+it with the sign-off timing of the same layout at each grade. The table and
+the model figures below are those of release 1.3 (run r20); the outputs of
+``make handoff-timing`` and ``make liberty-budgets`` on the release 1.4
+views are in signoff/excerpts/r23_handoff.txt.
 
 .. list-table::
    :header-rows: 1
