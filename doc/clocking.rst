@@ -156,10 +156,9 @@ pins. It found none over the limit.
      - ``u_ring_0.u_read_gate.u_icg/CLK``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
-pins to 60 ps at TT and found 40.77 ps at worst
-(``u_control.u_adc_access.overflows[78]`` in both modes, run r20). Its
-electrical check holds every pin to the 320 ps of the Liberty files, and its
-worst pin (``_066348_/A1``) reads 212.3 ps at SS.
+pins to 60 ps at TT and found 41.72 ps at worst in run r23 (40.77 ps in
+release 1.3). Its electrical check holds every pin to the 320 ps of the
+Liberty files, and passed at both grades.
 
 Register-file clocks
 --------------------
