@@ -302,3 +302,51 @@ the default draw they checked 126 of the 221 windows (run record r22).
 
 After the release, the fix was folded into rtl/ctu_regfile.sv. rtl/ now
 holds the RTL of 1.3, and eco/ holds no patch.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 82747f2, and run record r23 is its release run. It is
+a new layout of the function of release 1.3 in the same outline, with the
+LEF of 1.3 byte for byte, the same ports, register map, record formats,
+eight MAC lanes, ten register files, three clocks and two modes. Its RTL is
+that of 1.3, with the fix of G3 folded into rtl/, plus clock gates and load
+conditions that lower the power (Parkes-CTU plan, section Power, and run
+record r22). The one change seen at the ports is that ``hit_data`` holds
+the last record while ``hit_valid`` is low. The RTL of 1.4, rtl/ with no
+patch in eco/, is frozen at the release commit.
+
+The power goals of 1.4, 15% less controlled power than 1.3 at each grade,
+were missed: 29.97 mW at 1.2 GHz against 29.33 mW, and 25.95 mW at 1.0 GHz
+against 25.30 mW, for 10.3% and 9.7% less controlled power. They stand on
+the pending list under the rule of three attempts (RTL gating, clock-tree
+clusters, threshold-voltage recovery), so sign-off gives SIGNOFF OPEN and
+the release is not signed off. The breakdown of 1.3 (run record r21) shows
+what the function fixes: the ring writes, the reference prefetch and the
+register files' leakage take 5.7 mW at 1.2 GHz.
+
+On the clean checkout of run record r23, ``make signoff`` gave SIGNOFF
+OPEN for both configurations (29 passed, the power goals open) and our
+checks passed at both grades; ``signoff run CONFIG --release`` gave SIGNOFF
+FAIL for both on the goals alone. Figures of 1.4 are in the README,
+section Targets and results, and in run record r23. The LEF is that of 1.3
+byte for byte, the views were rebuilt and are held by ``[[rebuilt]]``,
+and 182 of the 221 DRC windows were checked by sign-off's own draws, with
+no marker outside the stock rules (the 39 left are named in run record
+r23). Release 1.3 was rebuilt from a clean checkout of its commit to the
+same DEFs.
+
+The spare cells of 1.3's plan are placed again (63 groups, 819 spares, all
+free; runs/r23_spare_report.txt and doc/spares.png). The metal-only ECO
+stage ran with no patch and gave a layout equal to the base, with no spare
+used and no mask changed.
+
+The power changes were reviewed by one reviewer from the requirements, the
+plan's Power section and the interface note (Design review, section Review
+of release 1.4). ``make equiv-release-units`` against 1.3 finds the front
+end and trigger FIFO equal register by register and the correlator and
+window fetch equal at their outputs from reset; the hit output differs by
+design, and the register-file wrappers and the top differ in the macros'
+clock edges during resets (run record r22). The power bench
+(tests/benches/parkes_ctu_power_tb.sv) runs beside the other benches at
+both grades.

@@ -308,3 +308,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 outside stock rules in three seeded draws of 1.3
      - 12,138 design area after the second step (flow)
      - r22_power_measures.rst
+   * - r23 release 1.4, clean checkout
+     - 82747f2
+     - layout and views, make signoff OPEN at both grades (power goals), own checks pass, release runs FAIL on the goals alone; seven seeded DRC draws; clean rebuild of 1.3
+     - +59.8 at 1.2 GHz, +202.1 at 1.0 GHz
+     - 0
+     - +2.9 ps
+     - 0 (one edge over the adjusted capacity with free tracks)
+     - 0 (router), 0 outside stock rules in the default and seven seeded draws
+     - 9,248.8 cells, 20,562 die
+     - r23_release.rst
