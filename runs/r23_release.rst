@@ -32,8 +32,8 @@ Verdicts:
   ``budget-report``, ``latency-report``, ``handoff-timing``,
   ``liberty-budgets`` at both grades) were run from the same tree beside
   ``make signoff``'s sign-off steps, to keep within the session, and all
-  passed. ``make signoff`` was running them again, after its two sign-off
-  steps, when this record was written.
+  passed. ``make signoff`` then ran them again after its two sign-off
+  steps; they passed there too, and it exited 0.
 
 The power goals of 1.4 are the only items that do not pass. signoff/pending
 lists them under the rule of three attempts, so sign-off gives SIGNOFF OPEN
