@@ -3,7 +3,7 @@ r23 release 1.4
 
 Release 1.4 is commit 82747f2. The run started from a clean clone of that
 commit with an empty HOME. ``make views`` built the layout and the hand-off
-views at the default 8 threads in 26 minutes, and ``make signoff`` then ran
+views at the default 8 threads in 19 minutes, and ``make signoff`` then ran
 at ``THREADS=5``, with ``signoff run CONFIG --release`` for both
 configurations at ``-j 5`` started beside it on the same build to keep
 within the session. Those first release runs failed at once on
