@@ -6,7 +6,7 @@ commit with an empty HOME. ``make views`` built the layout and the hand-off
 views at the default 8 threads in 19 minutes, and ``make signoff`` then ran
 at ``THREADS=5``, with ``signoff run CONFIG --release`` for both
 configurations at ``-j 5`` started beside it on the same build to keep
-within the session. Those first release runs failed at once on
+within the session. Those first release runs failed on
 build/eco/rtl and build/eco/1_synth_patched.v, which ``make views`` does
 not write and which ``make signoff`` had not yet written; ``design``,
 ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv`` and
