@@ -460,10 +460,14 @@ area-report: $(SYNTH_NETLIST)
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
 
 # Power of the grade's sign-off run by unit, register file, clock gate and
-# idle register group. It reads the run that make signoff left and the final
-# netlist, and builds neither.
+# idle register group, with the reference reads by purpose, the MAC lanes'
+# activity, the ungated clock trees' sinks and the repair buffers by cause. It
+# reads the run that make signoff left, the final netlist and the layout's
+# logs and placed DEF, and builds none of them.
 POWER_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 POWER_NETLIST ?= $(FINAL)/6_final.v
+POWER_LOGS ?= $(BUILD)/logs
+POWER_PLACED ?= $(BUILD)/4_place.def
 POWER_REPORT ?= $(BUILD)/reports/power_breakdown$(VIEW_SUFFIX).txt
 # A run of release 1.3 or earlier needs --gates-open-in-reset, since its
 # register-file gates were clocked through resets.
@@ -471,7 +475,8 @@ POWER_BREAKDOWN_FLAGS ?=
 power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
 	@python3 scripts/power_breakdown.py $(POWER_RUN) --netlist $(POWER_NETLIST) \
-	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --out $(POWER_REPORT) $(POWER_BREAKDOWN_FLAGS)
+	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --logs $(POWER_LOGS) --placed $(POWER_PLACED) \
+	  --out $(POWER_REPORT) $(POWER_BREAKDOWN_FLAGS)
 	@echo "power breakdown: $(POWER_REPORT)"
 
 # The synthesized netlist against the RTL of an earlier release (1.3 unless

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import gzip
 import json
 import re
 import sys
@@ -19,11 +20,27 @@ PIN_GROUPS = ["rclk", "wclk", "ren_in", "wen_in", "raddr_in", "waddr_in", "wdata
 TOLERANCE_MW = 0.01
 MACRO_TOLERANCE = 0.05
 IDLE_SHARE = 0.2
+CLASS_ROWS = 20
 
 # A window is 13 samples from an offset of 0 to 3 in 4-sample words, and a
 # reference is 32 points of 32 bits in 64-bit words.
 RING_WORDS = (3 + 13 + 3) // 4
 REFERENCE_WORDS = 32 * 32 // 64
+
+# The correlation reads the 12-bit tops of the 32 reference points, the
+# update whole points. The lanes form 9 lags of 32 products.
+TOP_WORDS = 32 * 12 // 64
+LAGS, POINTS = 9, 32
+COUNT_SLACK = 2
+LANE_REGISTERS = [("op_ref", 12), ("ring", 12), ("m_low", 19), ("m_high", 18)]
+LAYOUT = re.compile(r"(rebuffer|fanout|input|output|load_slew|hold)\d+$")
+REPAIRS = [(re.compile(pattern), cause) for pattern, cause in [
+    (r"input\d", "input port buffer"),
+    (r"output\d", "output port buffer"),
+    (r"fanout\d", "fanout, design repair after placement"),
+    (r"load_slew\d", "slew or capacitance, design repair after placement"),
+    (r"rebuffer\d", "timing"),
+]]
 
 # First match wins. The group n is the instance number of a repeated unit.
 UNITS = [(re.compile(pattern), label, family) for pattern, label, family in [
@@ -176,6 +193,64 @@ def read_netlist(path):
     return cells
 
 
+def read_bench_figure(path, name):
+    match = re.search(rf"^FIGURE {name} (\S+)", require(path).read_text(), re.M)
+    if not match:
+        fail(f"{path} lacks the FIGURE {name} line of the bench")
+    return float(match.group(1))
+
+
+def read_cell_areas(script):
+    # The power script names the Liberty files of the run in its ::so::libs list.
+    match = re.search(r"set ::so::libs \[list (.*)\]", require(script).read_text())
+    if not match:
+        fail(f"{script} names no Liberty files")
+    areas = {}
+    for name in re.findall(r'"([^"]+)"', match.group(1)):
+        path = require(Path(name))
+        text = (gzip.open(path, "rt") if path.suffix == ".gz" else path.open()).read()
+        for cell, body in re.findall(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s*pin\s*\(', text, re.S):
+            area = re.search(r"\barea\s*:\s*([\d.eE+-]+)", body)
+            if area:
+                areas.setdefault(cell, float(area.group(1)))
+    return areas or fail(f"the Liberty files of {script} give no cell area")
+
+
+def read_layout_logs(directory):
+    logs = {stage: require(directory / f"{stage}.log").read_text() for stage in ("4_place", "5_cts", "6_route", "6_eco")}
+    figures = {}
+    for key, stage, pattern in [
+            ("input", "4_place", r"Inserted (\d+) \S+ input buffers"),
+            ("output", "4_place", r"Inserted (\d+) \S+ output buffers"),
+            ("design", "4_place", r"Inserted (\d+) buffers in \d+ nets"),
+            ("slew", "4_place", r"Found (\d+) slew violations"),
+            ("capacitance", "4_place", r"Found (\d+) capacitance violations"),
+            ("fanout", "4_place", r"Found (\d+) fanout violations"),
+            ("wire length", "4_place", r"Found (\d+) long wires")]:
+        found = re.findall(pattern, logs[stage])
+        if not found and key in ("input", "output", "design"):
+            fail(f"{directory / stage}.log lacks the line {pattern!r} of the design repair")
+        figures[key] = sum(map(int, found))
+    spread = re.findall(r"Total timing-driven delta area: ([\d.]+)", logs["4_place"])
+    figures["placement area"] = float(spread[-1]) if spread else None
+    for stage in ("5_cts", "6_route", "6_eco"):
+        figures["timing " + stage] = sum(map(int, re.findall(r"Inserted (\d+) buffers\.", logs[stage])))
+        figures["design " + stage] = sum(map(int, re.findall(r"Inserted (\d+) buffers in \d+ nets", logs[stage])))
+    return figures
+
+
+def read_def_names(path, pattern):
+    names = set()
+    with require(path).open() as text:
+        for line in text:
+            if line.startswith("END COMPONENTS"):
+                return names
+            match = re.match(r"\s*- (\S+) ", line)
+            if match and pattern.match(match.group(1)):
+                names.add(match.group(1))
+    fail(f"{path} ends before the end of its COMPONENTS section")
+
+
 # NAMES
 def family_of(key):
     return UNITS[key[0]][2] if key and key[0] < len(UNITS) else None
@@ -307,6 +382,9 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--limits", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--logs", type=Path, required=True, help="the layout stages' logs (4_place.log and on)")
+    parser.add_argument("--placed", type=Path, required=True, help="the DEF written after placement (4_place.def)")
+    parser.add_argument("--source", help="the run and netlist as named on the first line")
     parser.add_argument("--gates-open-in-reset", action="store_true",
                         help="the register-file gates open while their reset is high (releases up to 1.3)")
     args = parser.parse_args()
@@ -341,7 +419,8 @@ def main():
     if missing:
         fail(f"{args.limits} gives no [power] macro_mw for {', '.join(missing)}")
     fixed_mw = sum(macro_mw[instances[name][0]] for name in macros)
-    out = [f"Generated by scripts/power_breakdown.py from {args.run} and {args.netlist}.", ""]
+    origin = args.source or f"{args.run} and {args.netlist}"
+    out = [f"Generated by scripts/power_breakdown.py from {origin}.", ""]
 
     # FIGURES
     counts = collections.Counter(instances[name][0] for name in macros)
@@ -358,6 +437,7 @@ def main():
     # UNITS
     units = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0, 0])
     anonymous = {True: [0, 0.0], False: [0, 0.0]}
+    unit_key = {}
     for name, (master, *power) in instances.items():
         key = row_of(name, master, tree)
         if ANONYMOUS.match(name) and name not in tree:
@@ -365,6 +445,7 @@ def main():
             anonymous[name in owner][0] += 1
             anonymous[name in owner][1] += power[3]
         row = units[key or (85, -1, "other cells")]
+        unit_key[name] = key or (85, -1, "other cells")
         row[:] = [*(total + value for total, value in zip(row, power)), row[4] + 1, row[5] + (name in owner)]
     rows = []
     for key in sorted(units):
@@ -402,6 +483,7 @@ def main():
         if instance in macros:
             toggles[instance, port.split("[")[0]] += count
     rows, summary, conditions = [], [], set()
+    pin_power = {}
     for name in macros:
         library = libraries[instances[name][0]]
         counted = liberty = 0.0
@@ -419,6 +501,7 @@ def main():
                     conditions.add(f"{group} when {re.sub(r'[ ()]', '', when)}")
                 energy += value * weight * library["energy_j"]
             power = energy * toggles[name, group]
+            pin_power[name, group] = power if kind == "pin" else 0.0
             # The power check takes no internal power from tables given on a bus group.
             liberty += power
             counted += power if kind == "pin" else 0.0
@@ -541,6 +624,338 @@ def main():
             f"clock. A group is listed when Q changes at under {IDLE_SHARE:.0%} of its rising edges, Q transitions over "
             f"half the clock pin's transitions. The {len(listed)} listed groups hold "
             f"{sum(row[0] for _, _, row in listed)} flops and {mw(sum(power for power, _, _ in listed))} mW.", ""]
+
+    # FLOP OUTPUTS
+    cycles = transitions("clk_core") / 2 * workload_s
+    outputs, register_flop = {}, {}
+    for name, (master, _) in cells.items():
+        pin = next((pin for pin in ("QN", "Q") if f"{name}.{pin}" in activity), None)
+        if FLOP.match(master) and pin:
+            count, duty = activity[f"{name}.{pin}"]
+            outputs[name] = (count * workload_s, 1.0 - duty if pin == "QN" else duty)
+            register_flop[re.sub(r"\$.*$", "", name)] = name
+
+    def register(name):
+        if name not in register_flop:
+            fail(f"no flop output activity for the register {name}")
+        return register_flop[name]
+
+    def high_cycles(name):
+        return outputs[register(name)][1] * cycles
+
+    def units_row(label):
+        return [sum(column) for column in zip(*(row for key, row in units.items() if key[2] == label))] or [0.0] * 6
+
+    def units_total(label):
+        return units_row(label)[3] * 1e3
+
+    # REFERENCE READS
+    reference = "u_reference.u_mem"
+    if reference not in macros:
+        fail(f"instances.tsv holds no {reference}")
+    in_reset = round(reset_ns / periods["clk_core"]) if args.gates_open_in_reset else 0
+    reads = round(transitions(f"{reference}.rclk") / 2 * workload_s) - in_reset
+    writes = round(transitions(f"{reference}.wclk") / 2 * workload_s) - in_reset
+    prefetch = round(high_cycles("u_engine.u_reference.rd_fetch"))
+    ahb_reads = round(high_cycles("u_engine.u_reference.rd_ahb"))
+    ahb_writes = round(high_cycles("u_engine.u_reference.ref_done")) - ahb_reads
+    write_back = writes - ahb_writes
+    write_back_cycles = round(high_cycles("u_engine.u_reference.wb_active"))
+    for what, counted, expected in [
+            ("prefetch and AHB reads", prefetch + ahb_reads, reads),
+            (f"prefetch reads, {REFERENCE_WORDS} for each of the {taken} events taken,", prefetch, REFERENCE_WORDS * taken),
+            (f"write-back writes, {REFERENCE_WORDS} for each of the {folds} folds,", write_back, REFERENCE_WORDS * folds)]:
+        if abs(counted - expected) > COUNT_SLACK:
+            fail(f"the {what} come to {counted} by the activity of the reference registers against {expected}")
+    read_w = pin_power[reference, "rclk"] + pin_power[reference, "ren_in"]
+    read_j = read_w * workload_s / max(reads, 1)
+    needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds + ahb_reads
+    store = [name for name in instances if name.startswith("u_engine.u_reference.g_store[")]
+    store_w = sum(instances[name][4] for name in store)
+    loaded = REFERENCE_WORDS * taken
+    store_needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds
+    out += ["7. Reference reads by purpose", ""]
+    out += table(["purpose", "macro reads", "per event taken", "words needed", "needed per event taken"], [
+        ("correlation prefetch", prefetch, f"{prefetch / taken:.2f}", TOP_WORDS * taken, f"{TOP_WORDS:.2f}"),
+        ("update write-back", 0, "0.00", REFERENCE_WORDS * folds, f"{REFERENCE_WORDS * folds / taken:.2f}"),
+        ("AHB reads", ahb_reads, f"{ahb_reads / taken:.2f}", ahb_reads, f"{ahb_reads / taken:.2f}"),
+        ("sum", prefetch + ahb_reads, f"{(prefetch + ahb_reads) / taken:.2f}", needed, f"{needed / taken:.2f}"),
+        ("rclk rising edges", reads, f"{reads / taken:.2f}", "", "")])
+    out += table(["purpose", "macro writes", "per event taken"], [
+        ("update write-back", write_back, f"{write_back / taken:.2f}"),
+        ("AHB writes", ahb_writes, f"{ahb_writes / taken:.2f}"),
+        ("wclk rising edges", writes, f"{writes / taken:.2f}")])
+    out += table(["events taken", "folds", "fold share", "write-back cycles"],
+                 [(taken, folds, f"{folds / taken:.1%}", write_back_cycles)], left=0)
+    out += table(["item", "now", "needed", "saved", "mW now", "mW saved"], [
+        ("reference macro reads", prefetch + ahb_reads, needed, prefetch + ahb_reads - needed,
+         mw(read_w), mw(read_j * (prefetch + ahb_reads - needed) / workload_s)),
+        (f"store words loaded ({len(store)} cells)", loaded, store_needed, loaded - store_needed,
+         mw(store_w), mw(store_w * (loaded - store_needed) / loaded))])
+    out += [f"The activity table counts no reads by purpose, so they are taken from the registers that follow each read. "
+            f"rd_fetch is high for one clock after each prefetch read and rd_ahb after each AHB read, so their duty "
+            f"times the {cycles:.0f} clk_core edges of the workload counts the reads. ref_done follows both AHB reads "
+            f"and writes, and the AHB writes are its count less the reads. The write-back takes its operands from the "
+            f"store registers, not from the macro, so it adds no read and writes {REFERENCE_WORDS} words per fold. "
+            f"The folds are the bench's FOLDS, and wb_active was high for {write_back_cycles} clocks. The reads by "
+            f"purpose must match the rclk edges, the prefetch reads {REFERENCE_WORDS} per event taken and the "
+            f"write-back writes {REFERENCE_WORDS} per fold, each within {COUNT_SLACK}.", "",
+            f"A read costs {read_j * 1e12:.3f} pJ, the power of the rclk and ren_in pin groups of section 3 over the "
+            f"rclk edges. The correlation reads only the 12-bit tops of the 32 points, {32 * 12} bits or "
+            f"{TOP_WORDS} words, and only an event that folds needs the whole points. The saving assumes that the "
+            f"tops are stored in {TOP_WORDS} words of their own and the 20-bit remainders in the other "
+            f"{REFERENCE_WORDS - TOP_WORDS}, which are read after the fit for an event that folds. It leaves out the "
+            f"address and data pins, which the power check does not count. The store rows take the store registers and "
+            f"their gates as loaded in proportion to the words.", ""]
+
+    # MAC LANES
+    lanes = int(read_bench_figure(args.run / "activity" / "run.log", "mac_lanes"))
+    products = LAGS * POINTS
+    slots = -(-products // lanes)
+    issued = round(high_cycles("u_engine.u_correlator.x_valid"))
+    if abs(issued - slots * taken) > COUNT_SLACK:
+        fail(f"x_valid was high for {issued} clocks against {slots} slots for each of the {taken} events taken")
+    lane_rates, groups = [], collections.OrderedDict()
+    for lane in range(lanes):
+        rates = []
+        for name, width in LANE_REGISTERS:
+            flops = [register(f"u_engine.u_correlator.{name}[{lane}][{bit}]") for bit in range(width)]
+            toggles = sum(outputs[flop][0] for flop in flops)
+            rates.append(toggles / issued / width)
+            row = groups.setdefault(name if name != "ring" else f"ring[0..{lanes - 1}]", [0, 0.0, 0.0])
+            row[:] = [row[0] + width, row[1] + toggles, row[2] + sum(instances[flop][4] for flop in flops)]
+        lane_rates.append([lane, *rates])
+    rest = [register(f"u_engine.u_correlator.ring[{point}][{bit}]") for point in range(lanes, 31) for bit in range(12)]
+    groups[f"ring[{lanes}..30]"] = [len(rest), sum(outputs[flop][0] for flop in rest),
+                                    sum(instances[flop][4] for flop in rest)]
+    means = [sum(row[column] for row in lane_rates) / lanes for column in range(1, 5)]
+    parts = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, (master, *power) in instances.items():
+        if unit_key.get(name, (0, 0, ""))[2] == "MAC lanes":
+            part = "registers" if SEQUENTIAL.match(master) else "logic"
+            edges = sum(activity.get(f"{name}.{pin}", (0.0, 0.0))[0] for pin in OUTPUT_PINS) * workload_s
+            row = parts[part]
+            row[:] = [row[0] + 1, row[1] + power[0], row[2] + power[1], row[3] + power[3], row[4] + edges]
+    lane_total = [sum(column) for column in zip(*parts.values())]
+
+    # Products over the slots
+    order = []
+    for slot in range(slots):
+        spans = collections.OrderedDict()
+        for product in range(slot * lanes, min(slot * lanes + lanes, products)):
+            spans.setdefault(product // POINTS, []).append(product % POINTS)
+        order.append([slot, ", ".join(map(str, spans)),
+                      "; ".join(f"{ks[0]}-{ks[-1]}" for ks in spans.values()),
+                      "; ".join(f"{ks[0] + lag}-{ks[-1] + lag}" for lag, ks in spans.items())])
+    out += ["8. MAC lanes", ""]
+    out += table(["lane", "op_ref", "ring[lane]", "m_low", "m_high"],
+                 [[row[0], *(f"{rate:.3f}" for rate in row[1:])] for row in lane_rates]
+                 + [["mean", *(f"{rate:.3f}" for rate in means)]], left=0)
+    out += table(["registers", "bits", "toggles per slot", "per bit per slot", "flop mW"],
+                 [(name, row[0], f"{row[1] / issued:.2f}", f"{row[1] / issued / row[0]:.3f}", mw(row[2]))
+                  for name, row in groups.items()])
+    out += table(["part", "cells", "internal mW", "switching mW", "total mW", "output toggles per slot",
+                  "per cell per slot"],
+                 [(part, row[0], mw(row[1]), mw(row[2]), mw(row[3]), f"{row[4] / issued:.1f}",
+                   f"{row[4] / issued / max(row[0], 1):.3f}") for part, row in sorted(parts.items())]
+                 + [("sum", lane_total[0], mw(lane_total[1]), mw(lane_total[2]), mw(lane_total[3]),
+                     f"{lane_total[4] / issued:.1f}", "")])
+    if abs(lane_total[3] * 1e3 - units_total("MAC lanes")) > TOLERANCE_MW:
+        fail(f"the registers and logic of the MAC lanes hold {mw(lane_total[3])} mW against "
+             f"{units_total('MAC lanes'):.4f} mW in section 2")
+    out += table(["slot", "lag", "reference points", "window points"], order, left=0)
+    operands = groups["op_ref"][1] + groups[f"ring[0..{lanes - 1}]"][1]
+    results = groups["m_low"][1] + groups["m_high"][1]
+    logic = parts["logic"]
+    out += [f"The {lanes} lanes issued {issued} slots, {slots} for each of the {taken} events taken, as counted "
+            f"by the duty of x_valid. Rates are output transitions of the registers over the workload, per slot "
+            f"issued and per bit. Lane j multiplies op_ref[j] by ring[j] into m_low[j] and m_high[j]. In slot s "
+            f"lane j forms product i = {lanes}s + j of lag L = i / {POINTS} and reference point k = i % {POINTS}, "
+            f"which takes window point k + L.", "",
+            f"The operand registers made {operands / issued:.1f} output toggles a slot and the product registers "
+            f"{results / issued:.1f}, {results / max(operands, 1):.2f} product toggles for each operand toggle. "
+            f"The lanes' logic between them holds {logic[0]} cells with {mw(logic[1])} mW internal and "
+            f"{mw(logic[2])} mW switching power, and made {logic[4] / issued:.1f} output toggles a slot. The "
+            f"sign-off activity comes from a zero-delay simulation of the netlist, in which a net changes at most "
+            f"once for each change of its inputs' registers, so it holds no glitches and the share of switching "
+            f"power that glitches carry in the lanes cannot be measured from this run. Glitches would add "
+            f"to the {mw(logic[1] + logic[2])} mW of the lanes' logic, of which this run gives the glitch-free "
+            f"part only, and a timed simulation of the lanes with the layout's delays is needed for the share. "
+            f"Most of the registers' internal power is that of their clock pins.", ""]
+
+    # UNGATED CLOCK TREE
+    register_file_gates = {where for (name, pin), (kind, where) in source.items() if kind == "gate" and name in macros}
+    chains, under, tied = {}, collections.Counter(), 0
+    for (name, pin), (kind, where) in source.items():
+        tied += kind == "other"
+        if kind != "port":
+            continue
+        if kind == "port" and where not in periods:
+            fail(f"the clock pin {name}/{pin} leads back to {where}, which is no clock of the workload")
+        chain, net = [], cells[name][1][pin][0]
+        while driver.get(net) in tree:
+            chain.append(driver[net])
+            net = cells[driver[net]][1]["A"][0]
+        chains[name, pin] = (where, chain)
+        under.update(chain)
+    missing = sorted(cell for cell in under if cell not in instances)
+    if missing:
+        fail(f"instances.tsv gives no power for the clock tree cells {', '.join(missing[:5])}")
+    sinks = collections.defaultdict(lambda: [0, 0, 0, 0, 0.0])
+    per_clock = collections.defaultdict(lambda: [set(), 0, 0.0])
+    for (name, pin), (clock, chain) in sorted(chains.items()):
+        master = cells[name][0]
+        column = (1 if name in register_file_gates else 0) if master.startswith("ICG") else \
+            3 if name in macros else 2 if FLOP.match(master) else 4
+        key = unit_of(name)
+        label = (family_of(key) or key[2]) if key else "other"
+        share = sum(instances[cell][4] / under[cell] for cell in chain)
+        row = sinks[clock, label]
+        row[column if column < 4 else 2] += 1
+        row[4] += share
+        per_clock[clock][0].update(chain)
+        per_clock[clock][1] += 1
+        per_clock[clock][2] += share
+    tree_w = sum(row[2] for row in per_clock.values())
+    reported = units_total("clock tree, ungated")
+    if abs(tree_w * 1e3 - reported) > TOLERANCE_MW:
+        fail(f"the shares of the ungated tree come to {tree_w * 1e3:.4f} mW against {reported:.4f} mW in section 2")
+    rows = []
+    for clock in sorted(per_clock, key=lambda clock: -per_clock[clock][2]):
+        listed = sorted(((label, row) for (other, label), row in sinks.items() if other == clock), key=lambda item: -item[1][4])
+        rows += [[clock, label, *row[:4], mw(row[4]), f"{row[4] / tree_w:.1%}"] for label, row in listed]
+        total = [sum(row[index] for _, row in listed) for index in range(5)]
+        rows.append([clock, "total", *total[:4], mw(total[4]), f"{total[4] / tree_w:.1%}"])
+    out += ["9. Ungated clock trees", ""]
+    out += table(["clock", "unit", "gates", "register-file gates", "flops", "register-file pins", "tree mW", "share"],
+                 rows, left=2)
+    out += table(["clock", "tree cells", "sinks", "tree mW"],
+                 [(clock, len(row[0]), row[1], mw(row[2])) for clock, row in sorted(per_clock.items())])
+    out += [f"A sink of the ungated tree is a clock pin that leads back through repeaters to a clock port, with no gate "
+            f"between. Each repeater's power (internal, switching of its output net and leakage) is shared equally "
+            f"among the sinks beneath it, and the shares add up to the clock tree, ungated row of section 2 within "
+            f"{TOLERANCE_MW} mW. Register-file gates are the wrappers' gates whose output clocks a macro. The macros' "
+            f"own clock pins sit behind those gates, so none is a sink of the ungated tree where the column reads 0. The {tied} clock pins that lead "
+            f"to a constant (the spare flops) are left out.", ""]
+
+    # REPAIR BUFFERS
+    repair = OTHERS[1][0]
+    buffers = sorted(name for name in instances if repair.match(name))
+    areas = read_cell_areas(args.run / "power" / "power.tcl")
+    logs = read_layout_logs(args.logs)
+    early = read_def_names(args.placed, LAYOUT)
+    unknown = sorted({instances[name][0] for name in buffers} - areas.keys())
+    if unknown:
+        fail(f"the run's Liberty files give no area for {', '.join(unknown)}")
+    if len(buffers) != units_row("repair buffers")[4]:
+        fail(f"{len(buffers)} repair buffers against {units_row('repair buffers')[4]} in section 2")
+
+    def cause_of(name):
+        cause = next(cause for pattern, cause in REPAIRS if pattern.match(name))
+        if cause == "timing":
+            return "timing, in timing-driven placement" if name in early else "timing, after the clock tree"
+        return cause
+
+    def label_of(cell, net=""):
+        if cell is None:
+            return "port " + re.sub(r"\[\d+\]$", "", net)
+        return re.sub(r" \d+", "", unit_key.get(cell, (0, 0, "other"))[2])
+
+    def far_loads(cell):
+        found, stack = collections.Counter(), [cell]
+        while stack:
+            for pin, nets in cells[stack.pop()][1].items():
+                for net in nets if pin in OUTPUT_PINS else ():
+                    if not loads.get(net):
+                        found["output " + label_of(None, net)] += 1
+                    for load, _ in loads.get(net, ()):
+                        if LAYOUT.match(load):
+                            stack.append(load)
+                        else:
+                            found[label_of(load)] += 1
+        return found
+
+    classes = collections.defaultdict(collections.Counter)
+    drivers = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    causes = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    kinds = [cause for _, cause in REPAIRS[:-1]] + ["timing, in timing-driven placement", "timing, after the clock tree"]
+    for name in buffers:
+        net = cells[name][1]["A"][0]
+        while driver.get(net) and LAYOUT.match(driver[net]):
+            net = cells[driver[net]][1]["A"][0]
+        reached = far_loads(name)
+        main = reached.most_common(1)[0][0] if reached else "nothing"
+        source_label = label_of(driver.get(net), net)
+        path = f"{source_label} to {main}" + (" and others" if len(reached) > 1 else "")
+        cause = cause_of(name)
+        area = areas[instances[name][0]]
+        classes[path][cause] += 1
+        classes[path]["area"] += area
+        classes[path]["power"] += instances[name][4]
+        drivers[source_label][:] = [drivers[source_label][0] + 1, drivers[source_label][1] + area,
+                                    drivers[source_label][2] + instances[name][4]]
+        row = causes[cause]
+        row[:] = [row[0] + 1, row[1] + area, *(total + value for total, value in zip(row[2:], instances[name][1:]))]
+
+    # Counts against the layout logs
+    checks = [("input port buffers", causes["input port buffer"][0], logs["input"]),
+              ("output port buffers", causes["output port buffer"][0], logs["output"]),
+              ("design repair buffers after placement",
+               len([name for name in early if re.match(r"(fanout|load_slew)\d", name)]), logs["design"])]
+    for what, counted, logged in checks:
+        if counted != logged:
+            fail(f"{counted} {what} against {logged} in {args.logs / '4_place.log'}")
+    later = causes["timing, after the clock tree"][0]
+    inserted = sum(logs[f"timing {stage}"] for stage in ("5_cts", "6_route", "6_eco"))
+    if later > inserted:
+        fail(f"{later} timing repair buffers are not in {args.placed}, but the logs insert only {inserted} after placement")
+    design_late = sum(causes[cause][0] for cause in kinds[2:4]) - sum(
+        1 for name in buffers if name in early and re.match(r"(fanout|load_slew)\d", name))
+    if design_late > sum(logs[f"design {stage}"] for stage in ("5_cts", "6_route", "6_eco")):
+        fail(f"{design_late} design repair buffers were added after placement, more than the logs insert")
+    logged = {"input port buffer": f"{logs['input']} inserted", "output port buffer": f"{logs['output']} inserted",
+              kinds[2]: f"{logs['fanout']} fanout violations", kinds[3]: f"{logs['slew']} slew, "
+              f"{logs['capacitance']} capacitance violations",
+              "timing, after the clock tree": f"{inserted} inserted after placement"}
+    if logs["placement area"] is not None:
+        logged["timing, in timing-driven placement"] = f"{logs['placement area']:.2f} um2 added with sizing"
+    sums = [sum(row[index] for row in causes.values()) for index in range(6)]
+    out += ["10. Repair buffers", ""]
+    out += table(["cause", "buffers", "area um2", "internal mW", "switching mW", "leakage mW", "total mW", "layout logs"],
+                 [(cause, causes[cause][0], f"{causes[cause][1]:.2f}", *map(mw, causes[cause][2:]), logged.get(cause, ""))
+                  for cause in kinds if causes[cause][0]]
+                 + [("wire length", 0, "0.00", *[mw(0)] * 4, f"{logs['wire length']} long wires"),
+                    ("sum", sums[0], f"{sums[1]:.2f}", *map(mw, sums[2:]), "")])
+    ranked = sorted(classes.items(), key=lambda item: (-item[1]["power"], item[0]))
+    shown = ranked[:CLASS_ROWS]
+    rest = collections.Counter()
+    for _, counts in ranked[CLASS_ROWS:]:
+        rest.update(counts)
+    rows = []
+    for path, counts in shown + ([(f"{len(ranked) - CLASS_ROWS} other classes", rest)] if rest else []):
+        rows.append([path, sum(counts[cause] for cause in kinds), counts[kinds[0]] + counts[kinds[1]], counts[kinds[2]],
+                     counts[kinds[3]], counts[kinds[4]], counts[kinds[5]], f"{counts['area']:.2f}", mw(counts["power"])])
+    total = [sum(row[index] for row in rows) for index in range(1, 7)]
+    rows.append(["sum", *total, f"{sum(counts['area'] for counts in classes.values()):.2f}",
+                 mw(sum(counts["power"] for counts in classes.values()))])
+    out += table(["path class", "buffers", "ports", "fanout", "slew or cap", "timing, placement", "timing, later",
+                  "area um2", "total mW"], rows)
+    out += table(["driving unit", "buffers", "area um2", "total mW"],
+                 [(label, row[0], f"{row[1]:.2f}", mw(row[2]))
+                  for label, row in sorted(drivers.items(), key=lambda item: (-item[1][2], item[0]))])
+    out += [f"The cause is read from the instance name that the repair gave the buffer: input and output for the "
+            f"port buffers, fanout and load_slew for the design repair after placement, rebuffer for timing. A "
+            f"rebuffer already in {args.placed.name} was inserted by the timing-driven global placement (its "
+            f"numbers come before those of the port buffers), the others by the timing repairs after the clock tree "
+            f"and at routing. The layout logs' counts must match the port "
+            f"buffers and the design repair's buffers in {args.placed.name}, and the later timing buffers must not "
+            f"exceed what the logs insert, since the repairs also remove buffers. The design repair found no "
+            f"capacitance violation or long wire, and no buffer is named for either. Area is the Liberty area of "
+            f"the run's libraries.", "",
+            f"A path class names the unit that drives the buffered net and the unit with most of its loads, "
+            f"following chains of repair and hold buffers to their ends. Units are those of section 2 without "
+            f"their instance number, and the synthesis cells go to the unit that section 2 gives them. The "
+            f"{CLASS_ROWS} classes of most power are listed.", ""]
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(out).rstrip() + "\n")
