@@ -628,7 +628,7 @@ POWER_MIN_SHARE := 0.95
 # configuration leaves tb/ out of it. With tb/ untraced, a module inlined
 # into the design's scope is lost from the dump, hence -fno-inline.
 $(POWER_BENCH): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh) flow/power_dump.sv flow/power_dump.vlt
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(BUILD)/logs $(@D)
 	@echo "power bench: $(BENCH_TOP) with the activity dump"
 	@verilator --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \
 	  -fno-inline -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) \
