@@ -614,9 +614,9 @@ extraction-gap: $(GRADE_DB)
 # POWER_DB may name a database of it outside the flow's own.
 STAGE ?= 5_cts
 POWER_DB ?= $(BUILD)/$(STAGE).odb
-POWER_REPORT ?= $(BUILD)/reports/power_$(STAGE)$(VIEW_SUFFIX).txt
+POWER_ESTIMATE ?= $(BUILD)/reports/power_$(STAGE)$(VIEW_SUFFIX).txt
 POWER_DIR := $(BUILD)/power
-POWER_WORK := $(POWER_DIR)/$(basename $(notdir $(POWER_REPORT)))
+POWER_WORK := $(POWER_DIR)/$(basename $(notdir $(POWER_ESTIMATE)))
 POWER_BENCH := $(POWER_DIR)/bench/power_bench
 POWER_ACTIVITY := $(POWER_DIR)/workload$(VIEW_SUFFIX).saif
 # The spare flops and the bits that the RTL holds constant get no activity
@@ -656,8 +656,8 @@ power-estimate: $(POWER_DB:.odb=.def) $(POWER_ACTIVITY) scripts/power_saif.py sc
 	sed -n '/^Annotated/,/^unannotated/p; /^power:/p' $$log
 	@python3 scripts/power_report.py --groups $(POWER_WORK)/groups.json --instances $(POWER_WORK)/instances.json \
 	  --def $< --activity $(POWER_WORK)/activity.saif --limits $(subst .toml,.limits.toml,$(CONFIG)) \
-	  --stage $(STAGE) --period $(CORE_PERIOD) --out $(POWER_REPORT)
-	@echo "power estimate: $(POWER_REPORT)"
+	  --stage $(STAGE) --period $(CORE_PERIOD) --out $(POWER_ESTIMATE)
+	@echo "power estimate: $(POWER_ESTIMATE)"
 
 # The trigger-to-hit latency is measured by the bench's latency run at the
 # grade's period.
