@@ -195,11 +195,12 @@ module ctu_regfile
 
   // APPLIED REGISTERS
   // Review finding G3: the applied registers return to their defaults only
-  // in a reset of the whole unit, four cycles after the copies show both
-  // other domains in reset as well. hresetn alone keeps them, so that both
-  // domains and any later reload of one of them hold the same settings.
-  // A shift register rather than a counter, so that it leaves an unknown
-  // start state within four cycles in a four-state simulation.
+  // in a reset of the whole unit, once the copies have shown both other
+  // domains in reset in four consecutive cycles of hresetn. hresetn alone
+  // keeps them, so that both domains and any later reload of one of them
+  // hold the same settings. A shift register rather than a counter, so that
+  // it leaves an unknown start state within four cycles in a four-state
+  // simulation.
   logic [3:0] reset_cycles;
   logic       applied_rst;
 
@@ -211,7 +212,7 @@ module ctu_regfile
     end
   end
 
-  assign applied_rst = rst && reset_cycles[3];
+  assign applied_rst = rst && (&reset_cycles);
 
   logic [CORE_CFG_W-1:0] staged_cfg;
 
