@@ -121,3 +121,26 @@ top = "parkes_ctu_power_tb"
 files = ["tests/benches/parkes_ctu_power_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=hold +seed=1", "+test=stall +seed=2", "+test=stall +seed=3", "+test=apply +seed=4", "+test=reset +seed=5", "+test=reset +seed=6"]
+
+# REFERENCE BENCH
+# AHB reads of a learning channel's points across its write-backs, folds
+# back to back on one channel and at the full rate on all eight, core resets
+# at every quarter cycle of a write-back, and AHB writes whose top and low
+# parts differ in every bit, all judged against the bench's model of the
+# folds.
+[[extra_bench]]
+top = "parkes_ctu_reference_tb"
+files = ["tests/benches/parkes_ctu_reference_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=readback +seed=1", "+test=backtoback +seed=2", "+test=resets +seed=3", "+test=points +seed=1"]
+
+# RESEND AND RESET OVERLAP BENCH
+# A reference or counter access right after hresetn while a cut apply is
+# sent again, a reference write cut by hresetn at each offset, a domain in
+# reset through an apply, and both domain resets overlapping hresetn by a
+# few cycles at either end, with each domain's settings judged from hits.
+[[extra_bench]]
+top = "parkes_ctu_overlap_tb"
+files = ["tests/benches/parkes_ctu_overlap_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=resend +seed=1", "+test=abandon +seed=2", "+test=held +seed=3", "+test=overlap +seed=1", "+test=overlap +seed=2", "+test=abandon +seed=3"]
