@@ -318,3 +318,23 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 outside stock rules in the default and seven seeded draws
      - 9,248.8 cells, 20,562 die
      - r23_release.rst
+   * - r24 power causes of 1.4
+     - 82747f2
+     - sign-off power runs of the 1.4 release at both grades: reference reads by purpose, MAC operand and product toggles, ungated tree sinks by unit, repair buffers by cause and path
+     - +59.8 at 1.2 GHz
+     - 0
+     - +2.9 ps
+     - 0
+     - not run
+     - 9,248.8 cells, 20,562 die
+     - r24_power_causes_1200.txt, r24_power_causes_1000.txt
+   * - r25 power, second pass
+     - f7b5483 with the 1.5 reference and correlator, before the regfile fix
+     - each measure estimated at placement on its own build; both laid out to GDS and measured by sign-off's power check at both grades; first layout stopped at global route
+     - +47.5 at 1.2 GHz (flow, after routing)
+     - 0
+     - +10.7 ps (flow, FF)
+     - 2 edges over the adjusted capacity on M6 (first layout), then none on the candidate
+     - 0 (router)
+     - not measured
+     - r25_power_second_pass.rst, r25_power_breakdown_1200.txt, r25_power_breakdown_1000.txt

@@ -30,9 +30,11 @@ REFERENCE_WORDS = 32 * 32 // 64
 # The correlation reads the 12-bit tops of the 32 reference points, the
 # update whole points. The lanes form 9 lags of 32 products.
 TOP_WORDS = 32 * 12 // 64
+LOW_WORDS = REFERENCE_WORDS - TOP_WORDS
 LAGS, POINTS = 9, 32
 COUNT_SLACK = 2
 LANE_REGISTERS = [("op_ref", 12), ("ring", 12), ("m_low", 19), ("m_high", 18)]
+SHIFT_REGISTERS = [("op_ref", 12), ("op_sample", 12), ("m_low", 19), ("m_high", 18)]
 LAYOUT = re.compile(r"(rebuffer|fanout|input|output|load_slew|hold)\d+$")
 REPAIRS = [(re.compile(pattern), cause) for pattern, cause in [
     (r"input\d", "input port buffer"),
@@ -76,6 +78,8 @@ def fail(message):
 
 
 def require(path):
+    if not path.parent.is_dir():
+        fail(f"missing folder {path.parent}, which should hold {path.name}")
     if not path.is_file():
         fail(f"missing file {path}")
     return path
@@ -398,6 +402,10 @@ def main():
     cells = read_netlist(args.netlist)
     workload_s = figures["workload_ns"] * 1e-9
 
+    # Release of the netlist
+    registers = {re.sub(r"\$.*$", "", name) for name, (master, _) in cells.items() if FLOP.match(master)}
+    split = "u_engine.u_reference.rd_low" in registers
+
     def transitions(name):
         if name not in activity:
             fail(f"no activity for {name}")
@@ -545,6 +553,8 @@ def main():
                 need = (RING_WORDS * channels[int(ring.group(1))][0], RING_WORDS * count)
             elif ring:
                 need = (round(activity[name + ".wen_in"][1] * transitions(clock) / 2 * workload_s),) * 2
+            elif name.startswith("u_reference.") and access == "reads" and split:
+                need = (TOP_WORDS * taken + LOW_WORDS * folds, TOP_WORDS * (taken + dropped) + LOW_WORDS * folds)
             elif name.startswith("u_reference.") and access == "reads":
                 need = (REFERENCE_WORDS * taken, REFERENCE_WORDS * (taken + dropped))
             elif name.startswith("u_reference."):
@@ -566,11 +576,14 @@ def main():
              f"end adds about one edge a clock period." if args.gates_open_in_reset else
              f"The wrappers' gates stay shut while their reset is high, so the reset window of {reset_ns:.1f} ns at "
              f"the end adds no edge.")
+    reference_need = (f"reference is read in {TOP_WORDS} top words per granted event and {LOW_WORDS} low words per "
+                      f"fold, and written back in {REFERENCE_WORDS} words per fold ({folds} folds)" if split else
+                      f"reference is read in {REFERENCE_WORDS} words per granted event and written back in "
+                      f"{REFERENCE_WORDS} per fold ({folds} folds)")
     out += [f"Rising edges are half the clock pin's transitions times the workload. {gates} An event is a hit taken or dropped. A ring is written once per ADC word while its channel "
             f"records, the duty of wen_in times the clk_adc edges. A fetched window reads the {RING_WORDS} words that "
             f"13 samples at an offset of 0 to 3 span, for each hit taken and for each drop that was fetched. The "
-            f"reference is read in {REFERENCE_WORDS} words per granted event and written back in {REFERENCE_WORDS} "
-            f"per fold ({folds} folds). Its other accesses are AHB reads and the bench's point writes. The hit FIFO is "
+            f"{reference_need}. Its other accesses are AHB reads and the bench's point writes. The hit FIFO is "
             f"written and read once per record that does not bypass it. The hit_ready input was low for "
             f"{hit_ready_low_ns:.2f} ns, {bypass}.", ""]
 
@@ -658,76 +671,144 @@ def main():
     writes = round(transitions(f"{reference}.wclk") / 2 * workload_s) - in_reset
     prefetch = round(high_cycles("u_engine.u_reference.rd_fetch"))
     ahb_reads = round(high_cycles("u_engine.u_reference.rd_ahb"))
-    ahb_writes = round(high_cycles("u_engine.u_reference.ref_done")) - ahb_reads
-    write_back = writes - ahb_writes
     write_back_cycles = round(high_cycles("u_engine.u_reference.wb_active"))
-    for what, counted, expected in [
-            ("prefetch and AHB reads", prefetch + ahb_reads, reads),
-            (f"prefetch reads, {REFERENCE_WORDS} for each of the {taken} events taken,", prefetch, REFERENCE_WORDS * taken),
-            (f"write-back writes, {REFERENCE_WORDS} for each of the {folds} folds,", write_back, REFERENCE_WORDS * folds)]:
-        if abs(counted - expected) > COUNT_SLACK:
-            fail(f"the {what} come to {counted} by the activity of the reference registers against {expected}")
     read_w = pin_power[reference, "rclk"] + pin_power[reference, "ren_in"]
     read_j = read_w * workload_s / max(reads, 1)
-    needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds + ahb_reads
     store = [name for name in instances if name.startswith("u_engine.u_reference.g_store[")]
     store_w = sum(instances[name][4] for name in store)
-    loaded = REFERENCE_WORDS * taken
-    store_needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds
     out += ["7. Reference reads by purpose", ""]
-    out += table(["purpose", "macro reads", "per event taken", "words needed", "needed per event taken"], [
-        ("correlation prefetch", prefetch, f"{prefetch / taken:.2f}", TOP_WORDS * taken, f"{TOP_WORDS:.2f}"),
-        ("update write-back", 0, "0.00", REFERENCE_WORDS * folds, f"{REFERENCE_WORDS * folds / taken:.2f}"),
-        ("AHB reads", ahb_reads, f"{ahb_reads / taken:.2f}", ahb_reads, f"{ahb_reads / taken:.2f}"),
-        ("sum", prefetch + ahb_reads, f"{(prefetch + ahb_reads) / taken:.2f}", needed, f"{needed / taken:.2f}"),
-        ("rclk rising edges", reads, f"{reads / taken:.2f}", "", "")])
-    out += table(["purpose", "macro writes", "per event taken"], [
-        ("update write-back", write_back, f"{write_back / taken:.2f}"),
-        ("AHB writes", ahb_writes, f"{ahb_writes / taken:.2f}"),
-        ("wclk rising edges", writes, f"{writes / taken:.2f}")])
-    out += table(["events taken", "folds", "fold share", "write-back cycles"],
-                 [(taken, folds, f"{folds / taken:.1%}", write_back_cycles)], left=0)
-    out += table(["item", "now", "needed", "saved", "mW now", "mW saved"], [
-        ("reference macro reads", prefetch + ahb_reads, needed, prefetch + ahb_reads - needed,
-         mw(read_w), mw(read_j * (prefetch + ahb_reads - needed) / workload_s)),
-        (f"store words loaded ({len(store)} cells)", loaded, store_needed, loaded - store_needed,
-         mw(store_w), mw(store_w * (loaded - store_needed) / loaded))])
-    out += [f"The activity table counts no reads by purpose, so they are taken from the registers that follow each read. "
-            f"rd_fetch is high for one clock after each prefetch read and rd_ahb after each AHB read, so their duty "
-            f"times the {cycles:.0f} clk_core edges of the workload counts the reads. ref_done follows both AHB reads "
-            f"and writes, and the AHB writes are its count less the reads. The write-back takes its operands from the "
-            f"store registers, not from the macro, so it adds no read and writes {REFERENCE_WORDS} words per fold. "
-            f"The folds are the bench's FOLDS, and wb_active was high for {write_back_cycles} clocks. The reads by "
-            f"purpose must match the rclk edges, the prefetch reads {REFERENCE_WORDS} per event taken and the "
-            f"write-back writes {REFERENCE_WORDS} per fold, each within {COUNT_SLACK}.", "",
-            f"A read costs {read_j * 1e12:.3f} pJ, the power of the rclk and ren_in pin groups of section 3 over the "
-            f"rclk edges. The correlation reads only the 12-bit tops of the 32 points, {32 * 12} bits or "
-            f"{TOP_WORDS} words, and only an event that folds needs the whole points. The saving assumes that the "
-            f"tops are stored in {TOP_WORDS} words of their own and the 20-bit remainders in the other "
-            f"{REFERENCE_WORDS - TOP_WORDS}, which are read after the fit for an event that folds. It leaves out the "
-            f"address and data pins, which the power check does not count. The store rows take the store registers and "
-            f"their gates as loaded in proportion to the words.", ""]
+    if split:
+        low_reads = round(high_cycles("u_engine.u_reference.rd_low"))
+        accesses = round(high_cycles("u_engine.u_reference.ref_done"))
+        write_back = round(outputs[register("u_engine.u_reference.write_index[0]")][0])
+        ahb_writes = writes - write_back
+        for what, counted, expected in [
+                ("prefetch, low and AHB reads", prefetch + low_reads + ahb_reads, reads),
+                (f"prefetch reads, {TOP_WORDS} for each of the {taken} events taken,", prefetch, TOP_WORDS * taken),
+                (f"low word reads, {LOW_WORDS} for each of the {folds} folds,", low_reads, LOW_WORDS * folds),
+                (f"write-back writes, {REFERENCE_WORDS} for each of the {folds} folds,", write_back,
+                 REFERENCE_WORDS * folds)]:
+            if abs(counted - expected) > COUNT_SLACK:
+                fail(f"the {what} come to {counted} by the activity of the reference registers against {expected}")
+        words = ahb_reads + ahb_writes
+        if not 2 * accesses - COUNT_SLACK <= words <= 3 * accesses + COUNT_SLACK:
+            fail(f"the AHB read and write words come to {words} for {accesses} point accesses, outside 2 to 3 words "
+                 f"an access")
+        low = [name for name in instances if name.startswith("u_engine.u_reference.g_low[")]
+        low_w = sum(instances[name][4] for name in low)
+        now = prefetch + low_reads + ahb_reads
+        needed = TOP_WORDS * taken + LOW_WORDS * folds + ahb_reads
+        out += table(["purpose", "macro reads", "per event taken", "words needed", "needed per event taken"], [
+            ("correlation prefetch", prefetch, f"{prefetch / taken:.2f}", TOP_WORDS * taken, f"{TOP_WORDS:.2f}"),
+            ("update write-back, low words", low_reads, f"{low_reads / taken:.2f}", LOW_WORDS * folds,
+             f"{LOW_WORDS * folds / taken:.2f}"),
+            ("AHB read words", ahb_reads, f"{ahb_reads / taken:.2f}", ahb_reads, f"{ahb_reads / taken:.2f}"),
+            ("sum", now, f"{now / taken:.2f}", needed, f"{needed / taken:.2f}"),
+            ("rclk rising edges", reads, f"{reads / taken:.2f}", "", "")])
+        out += table(["purpose", "macro writes", "per event taken"], [
+            ("update write-back", write_back, f"{write_back / taken:.2f}"),
+            ("AHB write words", ahb_writes, f"{ahb_writes / taken:.2f}"),
+            ("wclk rising edges", writes, f"{writes / taken:.2f}")])
+        out += table(["events taken", "folds", "fold share", "write-back cycles", "AHB point accesses"],
+                     [(taken, folds, f"{folds / taken:.1%}", write_back_cycles, accesses)], left=0)
+        out += table(["item", "now", "needed", "above need", "mW now", "mW above need"], [
+            ("reference macro reads", now, needed, now - needed, mw(read_w), mw(read_j * (now - needed) / workload_s)),
+            (f"store words loaded ({len(store)} cells)", prefetch, TOP_WORDS * taken, prefetch - TOP_WORDS * taken,
+             mw(store_w), mw(store_w * (prefetch - TOP_WORDS * taken) / max(prefetch, 1))),
+            (f"low buffer words loaded ({len(low)} cells)", low_reads, LOW_WORDS * folds,
+             low_reads - LOW_WORDS * folds, mw(low_w),
+             mw(low_w * (low_reads - LOW_WORDS * folds) / max(low_reads, 1)))])
+        out += [f"The activity table counts no reads by purpose, so they are taken from the registers that follow "
+                f"each read. rd_fetch is high for one clock after each prefetch read, rd_low after each low word read "
+                f"of the write-back and rd_ahb after each AHB read word, so their duty times the {cycles:.0f} "
+                f"clk_core edges of the workload counts the reads. A point access reads or writes 2 or 3 words, "
+                f"since a point's top and low part can each straddle two words. ref_done is high once per access, "
+                f"read or write, and the words of the {accesses} accesses must come to 2 to 3 each. The write-back "
+                f"writes are the transitions of write_index[0], which steps once per write, and the AHB write words "
+                f"are the wclk edges less them. The folds are the bench's FOLDS, and wb_active was high for "
+                f"{write_back_cycles} clocks. The reads by purpose must match the rclk edges, the prefetch reads "
+                f"{TOP_WORDS} per event taken, the low word reads {LOW_WORDS} per fold and the write-back writes "
+                f"{REFERENCE_WORDS} per fold, each within {COUNT_SLACK}.", "",
+                f"A read costs {read_j * 1e12:.3f} pJ, the power of the rclk and ren_in pin groups of section 3 over "
+                f"the rclk edges. The tops of the 32 points fill words 0 to {TOP_WORDS - 1} of a channel and the "
+                f"20-bit low parts words {TOP_WORDS} to {REFERENCE_WORDS - 1}, so the prefetch reads only the tops "
+                f"and only a fold reads the low words. The reads above the need are those that the counts give "
+                f"beyond these, and they should be near zero. The store and low buffer rows take their registers "
+                f"and gates as loaded in proportion to the words.", ""]
+    else:
+        ahb_writes = round(high_cycles("u_engine.u_reference.ref_done")) - ahb_reads
+        write_back = writes - ahb_writes
+        for what, counted, expected in [
+                ("prefetch and AHB reads", prefetch + ahb_reads, reads),
+                (f"prefetch reads, {REFERENCE_WORDS} for each of the {taken} events taken,", prefetch, REFERENCE_WORDS * taken),
+                (f"write-back writes, {REFERENCE_WORDS} for each of the {folds} folds,", write_back, REFERENCE_WORDS * folds)]:
+            if abs(counted - expected) > COUNT_SLACK:
+                fail(f"the {what} come to {counted} by the activity of the reference registers against {expected}")
+        needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds + ahb_reads
+        loaded = REFERENCE_WORDS * taken
+        store_needed = TOP_WORDS * taken + (REFERENCE_WORDS - TOP_WORDS) * folds
+        out += table(["purpose", "macro reads", "per event taken", "words needed", "needed per event taken"], [
+            ("correlation prefetch", prefetch, f"{prefetch / taken:.2f}", TOP_WORDS * taken, f"{TOP_WORDS:.2f}"),
+            ("update write-back", 0, "0.00", REFERENCE_WORDS * folds, f"{REFERENCE_WORDS * folds / taken:.2f}"),
+            ("AHB reads", ahb_reads, f"{ahb_reads / taken:.2f}", ahb_reads, f"{ahb_reads / taken:.2f}"),
+            ("sum", prefetch + ahb_reads, f"{(prefetch + ahb_reads) / taken:.2f}", needed, f"{needed / taken:.2f}"),
+            ("rclk rising edges", reads, f"{reads / taken:.2f}", "", "")])
+        out += table(["purpose", "macro writes", "per event taken"], [
+            ("update write-back", write_back, f"{write_back / taken:.2f}"),
+            ("AHB writes", ahb_writes, f"{ahb_writes / taken:.2f}"),
+            ("wclk rising edges", writes, f"{writes / taken:.2f}")])
+        out += table(["events taken", "folds", "fold share", "write-back cycles"],
+                     [(taken, folds, f"{folds / taken:.1%}", write_back_cycles)], left=0)
+        out += table(["item", "now", "needed", "saved", "mW now", "mW saved"], [
+            ("reference macro reads", prefetch + ahb_reads, needed, prefetch + ahb_reads - needed,
+             mw(read_w), mw(read_j * (prefetch + ahb_reads - needed) / workload_s)),
+            (f"store words loaded ({len(store)} cells)", loaded, store_needed, loaded - store_needed,
+             mw(store_w), mw(store_w * (loaded - store_needed) / loaded))])
+        out += [f"The activity table counts no reads by purpose, so they are taken from the registers that follow each read. "
+                f"rd_fetch is high for one clock after each prefetch read and rd_ahb after each AHB read, so their duty "
+                f"times the {cycles:.0f} clk_core edges of the workload counts the reads. ref_done follows both AHB reads "
+                f"and writes, and the AHB writes are its count less the reads. The write-back takes its operands from the "
+                f"store registers, not from the macro, so it adds no read and writes {REFERENCE_WORDS} words per fold. "
+                f"The folds are the bench's FOLDS, and wb_active was high for {write_back_cycles} clocks. The reads by "
+                f"purpose must match the rclk edges, the prefetch reads {REFERENCE_WORDS} per event taken and the "
+                f"write-back writes {REFERENCE_WORDS} per fold, each within {COUNT_SLACK}.", "",
+                f"A read costs {read_j * 1e12:.3f} pJ, the power of the rclk and ren_in pin groups of section 3 over the "
+                f"rclk edges. The correlation reads only the 12-bit tops of the 32 points, {32 * 12} bits or "
+                f"{TOP_WORDS} words, and only an event that folds needs the whole points. The saving assumes that the "
+                f"tops are stored in {TOP_WORDS} words of their own and the 20-bit remainders in the other "
+                f"{REFERENCE_WORDS - TOP_WORDS}, which are read after the fit for an event that folds. It leaves out the "
+                f"address and data pins, which the power check does not count. The store rows take the store registers and "
+                f"their gates as loaded in proportion to the words.", ""]
 
     # MAC LANES
     lanes = int(read_bench_figure(args.run / "activity" / "run.log", "mac_lanes"))
     products = LAGS * POINTS
-    slots = -(-products // lanes)
+    shift = "u_engine.u_correlator.op_sample[0][0]" in registers
+    if not shift and "u_engine.u_correlator.ring[0][0]" not in registers:
+        fail(f"{args.netlist} holds neither the point ring nor the op_sample registers of the MAC lanes")
+    groups_of = -(-POINTS // lanes)
+    slots = LAGS * groups_of if shift else -(-products // lanes)
     issued = round(high_cycles("u_engine.u_correlator.x_valid"))
     if abs(issued - slots * taken) > COUNT_SLACK:
         fail(f"x_valid was high for {issued} clocks against {slots} slots for each of the {taken} events taken")
     lane_rates, groups = [], collections.OrderedDict()
     for lane in range(lanes):
         rates = []
-        for name, width in LANE_REGISTERS:
+        for name, width in SHIFT_REGISTERS if shift else LANE_REGISTERS:
             flops = [register(f"u_engine.u_correlator.{name}[{lane}][{bit}]") for bit in range(width)]
             toggles = sum(outputs[flop][0] for flop in flops)
             rates.append(toggles / issued / width)
             row = groups.setdefault(name if name != "ring" else f"ring[0..{lanes - 1}]", [0, 0.0, 0.0])
             row[:] = [row[0] + width, row[1] + toggles, row[2] + sum(instances[flop][4] for flop in flops)]
         lane_rates.append([lane, *rates])
-    rest = [register(f"u_engine.u_correlator.ring[{point}][{bit}]") for point in range(lanes, 31) for bit in range(12)]
-    groups[f"ring[{lanes}..30]"] = [len(rest), sum(outputs[flop][0] for flop in rest),
-                                    sum(instances[flop][4] for flop in rest)]
+    if shift:
+        rest = [register(f"u_engine.u_correlator.g_lag[{lag}].sum[{bit}]") for lag in range(LAGS) for bit in range(28)]
+        groups[f"lag sums 0..{LAGS - 1}"] = [len(rest), sum(outputs[flop][0] for flop in rest),
+                                             sum(instances[flop][4] for flop in rest)]
+    else:
+        rest = [register(f"u_engine.u_correlator.ring[{point}][{bit}]") for point in range(lanes, 31) for bit in range(12)]
+        groups[f"ring[{lanes}..30]"] = [len(rest), sum(outputs[flop][0] for flop in rest),
+                                        sum(instances[flop][4] for flop in rest)]
     means = [sum(row[column] for row in lane_rates) / lanes for column in range(1, 5)]
     parts = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, (master, *power) in instances.items():
@@ -741,6 +822,11 @@ def main():
     # Products over the slots
     order = []
     for slot in range(slots):
+        if shift:
+            group, lag = divmod(slot, LAGS)
+            first, last = lanes * group, min(lanes * group + lanes, POINTS) - 1
+            order.append([slot, lag, f"{first}-{last}", f"{first + lag}-{last + lag}"])
+            continue
         spans = collections.OrderedDict()
         for product in range(slot * lanes, min(slot * lanes + lanes, products)):
             spans.setdefault(product // POINTS, []).append(product % POINTS)
@@ -748,7 +834,7 @@ def main():
                       "; ".join(f"{ks[0]}-{ks[-1]}" for ks in spans.values()),
                       "; ".join(f"{ks[0] + lag}-{ks[-1] + lag}" for lag, ks in spans.items())])
     out += ["8. MAC lanes", ""]
-    out += table(["lane", "op_ref", "ring[lane]", "m_low", "m_high"],
+    out += table(["lane", "op_ref", "op_sample" if shift else "ring[lane]", "m_low", "m_high"],
                  [[row[0], *(f"{rate:.3f}" for rate in row[1:])] for row in lane_rates]
                  + [["mean", *(f"{rate:.3f}" for rate in means)]], left=0)
     out += table(["registers", "bits", "toggles per slot", "per bit per slot", "flop mW"],
@@ -764,14 +850,22 @@ def main():
         fail(f"the registers and logic of the MAC lanes hold {mw(lane_total[3])} mW against "
              f"{units_total('MAC lanes'):.4f} mW in section 2")
     out += table(["slot", "lag", "reference points", "window points"], order, left=0)
-    operands = groups["op_ref"][1] + groups[f"ring[0..{lanes - 1}]"][1]
+    operands = groups["op_ref"][1] + groups["op_sample" if shift else f"ring[0..{lanes - 1}]"][1]
     results = groups["m_low"][1] + groups["m_high"][1]
     logic = parts["logic"]
+    if shift:
+        operation = (f"Lane j multiplies op_ref[j] by op_sample[j] into m_low[j] and m_high[j]. Slot s = {LAGS}g + L "
+                     f"forms lag L of reference group g, and lane j takes reference point k = {lanes}g + j, which "
+                     f"op_ref holds for the {LAGS} slots of the group, and window point k + L, which op_sample "
+                     f"shifts in by one lane a slot. The lag sums are registers of their own, each clocked only in "
+                     f"the slots of its lag.")
+    else:
+        operation = (f"Lane j multiplies op_ref[j] by ring[j] into m_low[j] and m_high[j]. In slot s lane j forms "
+                     f"product i = {lanes}s + j of lag L = i / {POINTS} and reference point k = i % {POINTS}, which "
+                     f"takes window point k + L.")
     out += [f"The {lanes} lanes issued {issued} slots, {slots} for each of the {taken} events taken, as counted "
             f"by the duty of x_valid. Rates are output transitions of the registers over the workload, per slot "
-            f"issued and per bit. Lane j multiplies op_ref[j] by ring[j] into m_low[j] and m_high[j]. In slot s "
-            f"lane j forms product i = {lanes}s + j of lag L = i / {POINTS} and reference point k = i % {POINTS}, "
-            f"which takes window point k + L.", "",
+            f"issued and per bit. {operation}", "",
             f"The operand registers made {operands / issued:.1f} output toggles a slot and the product registers "
             f"{results / issued:.1f}, {results / max(operands, 1):.2f} product toggles for each operand toggle. "
             f"The lanes' logic between them holds {logic[0]} cells with {mw(logic[1])} mW internal and "
