@@ -365,8 +365,8 @@ against its source, or a rule for the layout.
      - A domain in reset already drops its part of an apply and is reloaded
        when it leaves reset, and does not count as busy. The note now says
        so.
-     - reading of the regfile RTL; no bench run holds a domain in reset
-       through an apply
+     - ``overlap:held`` (each domain held in reset through an apply), at
+       both grades
    * - G5
      - The minimum reset length of 100 ns was also given as 100 clk_core
        cycles, which is 83.3 ns at 1.2 GHz.
@@ -489,7 +489,9 @@ bench of the fix found H2 as well, on the first patch.
      - No bound was given while a reference access holds the core's load.
      - minor
      - About 28 hclk cycles, stated.
-     - not tested by a bench run
+     - ``overlap:resend`` (an access started 0 to 10 hclk cycles after the
+       release; the resend ended within 15 cycles, and no access held the
+       load, since the reload leaves first)
    * - H10
      - The rule for the applied registers' reset was open (a delay of four
        cycles or four consecutive cycles).
@@ -518,8 +520,8 @@ bench of the fix found H2 as well, on the first patch.
      - The outcome of a reference write abandoned by ``hresetn`` was not
        stated.
      - minor
-     - It may or may not have been written.
-     - not tested by a bench run
+     - It may or may not have been written, and never in part.
+     - ``overlap:abandon`` (a write cut at each hclk cycle of its transfer)
    * - H15
      - The plan referred to a section Metal-only ECO that it did not hold.
      - minor
@@ -657,3 +659,152 @@ equiv-release-units, run r22).
      - HITS counts the records that enter the hit output, through the hit
        FIFO or its bypass.
      - reading of the interface note
+
+Review of release 1.5
+---------------------
+
+The second power pass of release 1.5 (plan, Power, Second pass) changes the
+reference's stored layout and the correlator's slot order. One reviewer who
+had no part in it got the requirements, the plan's Power section with the
+sections that describe the changed parts, and the interface note. The
+reviewer worked a fold while the same channel's next event waits and while
+another channel prefetches, AHB point reads and writes during a prefetch and
+a write-back (also of the point being updated), each reset in the middle of
+a write-back with an access in the first cycle after it, scan shift entry
+and exit, back-to-back folding events on one channel and on all eight, the
+slot order at 6 to 12 lanes, the AHB wait bounds at both grades, and
+recomputed the section's figures. These held: the 37-cycle interval with all
+eight channels folding, the latency of 74 cycles (76 through the hit FIFO),
+every (point, lag) product once at 8 lanes with the lags in order, and the
+reference access within about 18 hclk cycles at 1.0 GHz against the 24 of
+the note. The reviewer could not judge the hold and skew of the new gates
+from the documents, which did not list them; the plan's gate table of the
+second pass now does.
+
+Two of the new benches, written from the interface note by someone other
+than the RTL's author, failed and are in the table as B1 and B2. B1 failed
+on the RTL of release 1.4 as well, and its fix is in the 1.5 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P15-1
+     - Read as written, a read forced by the 32-cycle rule starts in the
+       cycle of its channel's first write-back write, takes the old top, then
+       a low word already written and a second low word not yet written, and
+       returns neither value.
+     - major (text)
+     - Not a fault of the RTL: no write-back write is issued in any cycle of
+       a read, its first included, and a read of a channel whose write-back
+       has written a word waits for the last. The note now says so, and that
+       the ports never address one word in one cycle.
+     - ``reference:readback`` (reads timed across each of 192 write-backs),
+       at both grades; the forced read was run only in a unit-level check of
+       the reference, outside the benches
+   * - P15-2
+     - With 6, 7, 9, 10 or 12 lanes the group order leaves lanes idle in the
+       last group, and the interval misses 320 / MAC_LANES (37 cycles at 10
+       lanes against 32). The plan also said 11 lanes leave none idle, where
+       three groups of 11 hold 33 points.
+     - major (text)
+     - The unit is built at 8 lanes, where the interval is 37 cycles. The
+       plan now states that the group order scales the interval as 9 *
+       ceil(32 / MAC_LANES) + 1, that it meets 320 / MAC_LANES only at 8 and
+       11 lanes, that lanes past point 31 take a zero reference, and that a
+       build at another count needs the lag-major order of 1.4.
+     - reading of the plan; the RTL was run at 6 to 12 lanes against the
+       1.4 RTL and a model outside the benches, with equal values
+   * - P15-3
+     - The plan gave the lag sums 28 bits. Thirty-two products of 2^22 reach
+       2^27, which a 28-bit signed sum cannot hold.
+     - moderate (text)
+     - The RTL carries 28 bits between groups (at most 30 products, below
+       2^27) and makes the last add in 29 bits. The plan now says so.
+     - lock bench ``edges``; operands of +-2048 at 6, 8, 10 and 12 lanes
+       in the unit-level comparison
+   * - P15-4
+     - The plan did not say how a store slot that a fold still uses is
+       refilled, so a prefetch at the window start could overwrite tops that
+       the fold has not read.
+     - moderate (text)
+     - The RTL refills a held slot word by word behind the fold's tops
+       writes, and the correlator waits per group on the words landed. The
+       plan now states the two slots, the refill rule and the wait.
+     - ``reference:backtoback`` (all eight channels folding at the full
+       rate), ``learn``
+   * - P15-5
+     - The workload has no fold, so the read saving is a best case and the
+       write-back is not run by it. One channel folding back to back runs
+       at 89 cycles an event, so two busy channels give 44.5 cycles.
+     - moderate
+     - The plan states that the saving depends on the fold share (a fold
+       still reads 16 words) and that the interval holds with three or more
+       busy channels, as in 1.4, where one folding channel took 85 cycles.
+       The workload stays the locked one.
+     - ``reference:backtoback`` (89 cycles on one channel, 37 on eight)
+   * - P15-6
+     - Several figures of the section did not add up: the repair buffer
+       classes, the register-file total, the workload length and the
+       expected gain on the estimate's scale.
+     - minor
+     - Corrected; the repair classes are now given as overlapping views,
+       and the gains are the sign-off runs of r25.
+     - reading of the plan
+   * - P15-7
+     - The note said a point takes 2 to 4 words; no point straddles both a
+       tops and a low boundary, so 4 never occurs.
+     - minor
+     - Two or three words, with the 12 three-word points listed.
+     - ``reference:points`` (every point with top and low parts differing
+       in every bit)
+   * - P15-8
+     - Busy ends at a drop, a failed cut or the write-back, so an accepted
+       event of a channel with learning off never ends it.
+     - minor (text)
+     - Busy also ends at the cut decision of an event that does not fold, as
+       the RTL does.
+     - ``workload``, ``latency``
+   * - P15-9
+     - After ``rst_core_n`` the host cannot tell which channel's fold was
+       cut, since FOLDS is reset too.
+     - minor
+     - The note says that after a core reset during traffic the references
+       of channels with learning on are written again.
+     - reading of the note
+   * - P15-10
+     - The reference write check reads the core's enables, which are 0 from
+       a core reset until they reload, so a write to an enabled channel in
+       the first cycles after STATUS[0] clears may get OKAY.
+     - minor
+     - No corruption follows, because the channel is not granted before the
+       write ends. Left as it is and stated as open.
+     - not tested by a bench run
+   * - B1
+     - ``overlap``: with both domain resets released on the hclk edge on
+       which ``hresetn`` falls, or one or two cycles before it, the copies
+       show both domains in reset in one to three cycles of ``hresetn`` and
+       the applied settings still return to their defaults. The regfile
+       reset them four edges after a single edge with both copies high,
+       where the note asks for four consecutive cycles.
+     - major
+     - The applied registers reset only after four consecutive cycles with
+       both copies high. The failing runs on the 1.4 RTL (overlap seeds 1 to
+       3 at both grades) are the reason.
+     - ``overlap`` at both grades
+   * - B2
+     - ``reference:resets``, written to the note of 1.4: a core reset that
+       cuts a fold's write-back leaves a point with its new low part and
+       old top (or part of a low part new), which is neither the old nor the
+       new value.
+     - moderate
+     - A point spans two or three words, and a reset can fall between any
+       two writes. The note now states that a cut write-back leaves each
+       piece of a point that lies in one word old or new, and the run checks
+       that rule. It failed on the 1.5 RTL with the point rule of 1.4.
+     - ``reference:resets`` at both grades

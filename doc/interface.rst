@@ -163,10 +163,13 @@ the reference points must be written again over AHB.
        falls (the assertion passes the three-flop synchronizer); trigger
        FIFOs are emptied at both ends. The reference memory keeps its
        contents, except a write-back that the reset cuts short, which leaves
-       that channel's words partly updated. AHB accesses to core-domain
-       registers (counters, reference) get ERROR while STATUS[0] shows the
-       core domain in reset, which lasts up to 4 hclk cycles after
-       ``rst_core_n`` rises.
+       that channel's words partly updated, and an AHB reference write that
+       it cuts short, which can leave that point partly written. A point
+       then holds, in each memory word that it spans (see Reference port),
+       the bits from before or from after the write. AHB
+       accesses to core-domain registers (counters, reference) get ERROR
+       while STATUS[0] shows the core domain in reset, which lasts up to 4
+       hclk cycles after ``rst_core_n`` rises.
    * - ``hresetn``
      - The staged settings return to their defaults. The applied settings
        keep their values, and so do the ADC and core shadows, so both domains
@@ -356,11 +359,27 @@ Shared resources and their outcomes
 -----------------------------------
 
 Reference port
-  The read port serves the prefetch of the granted event and AHB reads. The
-  write port serves the write-back and AHB writes. On each port the engine
-  goes first, except that an AHB request that has waited 32 core cycles goes
-  next, so AHB waits at most one event interval. Point k of channel c is in
-  word 16c + k/2, low half for even k.
+  Channel c has words 16c to 16c + 15. Its first 6 words hold the tops T,
+  with bits 31:20 of point k at ``T[12k +: 12]`` and word w equal to
+  ``T[64w +: 64]``. The other 10 hold the low parts L, with bits 19:0 of
+  point k at ``L[20k +: 20]`` and word 6 + v equal to ``L[64v +: 64]``. A
+  point lies in two words, or in three where its top (points 5, 10, 21 and
+  26) or its low part (points 3, 6, 9, 12, 19, 22, 25 and 28) straddles a
+  word boundary. No point straddles both.
+
+  The read port serves the prefetch of a granted event (its 6 tops words),
+  the write-back's reads of the channel's 10 low words, and AHB reads. The
+  write port serves the write-back (16 words) and AHB writes. An AHB access
+  to a point takes its two or three words in consecutive core cycles, and a
+  write that has started writes all of them. On each port the engine goes
+  first, its write-back reads ahead of the prefetch, except that an AHB
+  request that has waited 32 core cycles goes next. Until then a read also
+  lets the write-back's writes go first. A read of a channel whose
+  write-back has written some of its words and not all waits until the last
+  one is written, at most 16 core cycles. The write-back writes nothing in
+  any cycle of a read, its first included, so the two ports never address
+  one word in the same cycle. AHB therefore waits at most 32 core cycles
+  for a port, and a read up to 16 more.
 
 AHB reference write to a busy or enabled channel
   An AHB write to channel c's reference is accepted only while c is disabled
@@ -372,8 +391,9 @@ AHB reference write to a busy or enabled channel
 
 AHB reference read
   Always accepted while the core domain is out of reset. A read during
-  traffic returns the point as it stands in the memory at the cycle the read
-  port serves it.
+  traffic returns the point as it stands in the memory when the read port
+  serves it, either before or after a write-back of its channel and never a
+  mix of the two.
 
 Settings applied during traffic
   Each event uses one setting throughout (chosen at grant in the core, and at
@@ -437,7 +457,8 @@ Apply and hresetn
   cycles holds the core's load until it ends. A write to a staged register or
   to APPLY in that time waits, as during any apply. An APPLY write whose data
   phase meets ``hresetn`` asserted is abandoned and applies nothing, and a
-  reference write abandoned by ``hresetn`` may or may not have been written.
+  reference write abandoned by ``hresetn`` may or may not have been written,
+  but is never written in part.
   A resend that leaves a channel's enable at 1 does not restart its baseline
   acquisition.
 

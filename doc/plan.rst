@@ -67,9 +67,15 @@ Throughput and latency
 
 ``ctu_pkg::MAC_LANES`` is the sizing parameter, planned at 8 and accepted from
 6 to 12. The correlator needs 9 lags of 32 products, 288 products an event.
-Products are issued in one flattened order (lag-major, point-minor), so a
-cycle may straddle one lag boundary when the lane count does not divide 32.
-The correlation takes ceil(288 / MAC_LANES) cycles, 36 at 8 lanes. Over a
+Products are issued by reference group: lane j of slot 9g + L multiplies
+reference point ``MAC_LANES * g + j`` by window point
+``MAC_LANES * g + j + L``, so a lane keeps its reference operand for the nine
+lags of a group. The correlation takes 9 * ceil(32 / MAC_LANES) cycles, 36 at
+8 lanes. At 8 lanes the four groups fill every lane. At other counts the
+last group leaves lanes idle, which take a zero reference, and the interval
+of 9 * ceil(32 / MAC_LANES) + 1 cycles meets 320 / MAC_LANES only at 8 and
+11 lanes (37 cycles at 10 lanes against 32, for example), so a build at
+another count would need the lag-major order of release 1.4 back. Over a
 saturated run the mean event interval must be at most 320 / MAC_LANES core
 cycles, 40 at 8 lanes, which leaves 4 cycles a correlation for the change of
 window. Everything else in the engine is overlapped with the correlation: the
@@ -93,11 +99,12 @@ at 8 lanes, as built:
    * - four ring reads, pair and centre mux registers, tag check of the last word
      - 7
      - 9
-   * - window start to the last word of the reference prefetch (16 reads)
-     - 17
-     - 26
-   * - correlation issue, lag 0 waiting for the prefetch, to the last issue cycle
-     - 32
+   * - window start to the correlation start, once the interpolated window
+       is complete (the 6 reads of the reference prefetch end after 6)
+     - 13
+     - 22
+   * - correlation issue to the last issue cycle
+     - 36
      - 58
    * - accumulate pipeline and peak lag with its neighbours
      - 6
@@ -114,8 +121,8 @@ memory, which adds 2 cycles. A second event of a channel waits for the
 first one's reference write-back before it is granted. That wait is
 contention, like a wait for the arbiter or the hit link, and the bound does
 not cover it. The bound of 110 leaves 36 cycles. In steady
-state a correlation starts every ceil(288 / MAC_LANES) + 1 cycles, 37 at 8
-lanes, and the window path can grant every 18 cycles.
+state a correlation starts every 9 * ceil(32 / MAC_LANES) + 1 cycles, 37 at
+8 lanes, and the window path can grant every 18 cycles.
 
 Event processing
 ----------------
@@ -180,7 +187,8 @@ Trigger FIFO and arbiter (clk_core)
   grant, the next enabled channel that has a record and is not busy, when the
   interpolator can take a window and the hit FIFO has room for every event in
   flight plus one. A channel is busy from its grant until its event is dropped
-  at the fetch, fails a cut, or finishes its write-back. Settings are chosen
+  at the fetch, gives its hit record without a fold, or finishes its
+  write-back. Settings are chosen
   at grant: the event carries the bank bit of the core settings that it uses
   through every core stage.
 
@@ -208,7 +216,12 @@ Correlator
   ``r12[k] = ref[k] >>> 20`` is the top 12 bits of the 32-bit reference
   point k. For each lag L = 0 to 8, ``C[L] = sum(p[k + L] * r12[k] for k =
   0..31)``, kept in 32 bits. The peak lag ``L*`` is the first L with the
-  largest ``C[L]``. The correlation is not normalized, so for pulses whose
+  largest ``C[L]``. Each lag has its own running sum, added to once a group
+  and read one cycle ahead of its add. Between groups it holds at most 30
+  products of at most 2^22, below 2^27, in 28 bits. The last group's add is
+  made in 29 bits, since 32 products can reach 2^27, and the lags leave in
+  order 0 to 8, sign-extended to 32 bits, into the peak tracking. The
+  correlation is not normalized, so for pulses whose
   decay is long against the 8 ns of the 32 points the maximum moves to later
   lags. The model's cases use a 15 ns decay, which keeps good pulses near
   lag 4. A reference with its mean removed would lift this limit and is
@@ -281,7 +294,8 @@ Memories
      - fakeregfile_128x64
      - clk_core
      - clk_core
-     - 8 channels by 32 points of 32 bits, two points a word
+     - 8 channels by 32 points of 32 bits, the 12-bit tops of a channel in
+       6 words and the 20-bit low parts in 10
    * - ``u_hit_fifo``
      - fakeregfile_64x64
      - clk_core
@@ -292,11 +306,25 @@ The macros stand behind wrappers with our own behavioural models (read data
 one clock after the read enable is sampled). Their Liberty views are typical
 only (218 ps access, 50 ps setup and hold, 1.345 pJ on each clock edge), so
 sign-off adds 10% derate to them and every figure that rests on them is an
-estimate. Each wrapper gates the macro clocks to their accesses. The
-reference's read port serves the prefetch (16 reads an event) and AHB reads;
-its write port serves the write-back (16 writes an event) and AHB writes,
-which use the bit mask to write one 32-bit point. AHB is served after at most
-one event interval of waiting on either port.
+estimate. Each wrapper gates the macro clocks to their accesses.
+
+The correlator needs only the tops of the reference, so the prefetch reads
+the 6 tops words of the channel into one of two store slots of 384 flops,
+the slot of the event in issue. The correlator issues a group of slots once
+the words that hold its points have landed. The fold reads the 10 low words
+into a low buffer of 640 flops, computes two points a clock from the tops
+held in its event's slot and the low parts, puts the results back in place
+and writes each of the 16 words as soon as all its points are done. It ends
+26 cycles after the peak that starts it. The next prefetch into that slot
+follows the fold's tops writes word by word, so it never overwrites a top
+that the fold still reads. A fold still reads 16 words (6 tops and 10 low
+words), so the saving of reads falls with the share of events that fold.
+An AHB point access reads or writes its two or three words in consecutive
+cycles through the bit mask. AHB is
+served after at most 32 cycles of waiting on either port, and a read may
+wait up to 16 more for a write-back of its own channel to finish, because it
+must not see that channel half written (Parkes-CTU interface, Reference
+port).
 
 Crossings
 ---------
@@ -1204,8 +1232,9 @@ Measures weighed and not taken:
   16 words an event, about 0.45 mW at 1.2 GHz). The write-back takes the
   full 32-bit points from the prefetch store, and the tops and low parts
   fill a channel's 16 words only if points straddle words, so an AHB point
-  access would touch up to four words. We leave it for a later release
+  access would touch up to four words. We left it for a later release
   with its own review, because it changes the reference read-modify-write.
+  Release 1.5 takes it (Second pass).
 - Downsizing beyond repair. The repair buffers (0.44 mW at 1.2 GHz) sit on
   the correlator's and interpolator's paths, which close at 1.2 GHz with
   31 ps to spare.
@@ -1230,10 +1259,198 @@ function at the library's figures:
 - The clock trees and the front ends (2.1 mW) reach sinks that toggle in
   every cycle of their clocks.
 
-The goals therefore stand under the rule of three attempts, with the best
-figures in signoff/pending: the RTL measures, the larger clusters of the
+In release 1.4 the goals therefore stood under the rule of three attempts,
+with the best figures in signoff/pending: the RTL measures, the larger clusters of the
 clock tree (no gain), and the threshold-voltage step. The largest measure
-left is the split of the reference into tops and low parts above.
+left was the split of the reference into tops and low parts above, which
+the second pass takes.
+
+Second pass: the data flow (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 reached 29.97 and 25.95 mW (run r23), 0.64 and 0.65 mW above
+the goals, with the data flow of 1.3. For the second pass the breakdown
+gained four tables (runs/r24_power_causes_1200.txt and
+runs/r24_power_causes_1000.txt, on the sign-off runs of the 1.4 release):
+
+- Reference. Every taken event reads all 16 words of its channel (10,464
+  prefetch reads at 1.2 GHz, 31 AHB reads, no fold in the workload), while
+  the correlation needs the 12-bit tops, 6 words. Reading only those would
+  save 0.44 mW at 1.2 GHz and 0.37 mW at 1.0 GHz at 2.69 pJ a read, and
+  0.09 and 0.08 mW in the store registers.
+- MAC lanes (2.08 and 1.73 mW). Their 1,023 registers take 1.20 mW at 1.2
+  GHz, of which 0.45 mW is the 31-point ring that turns by 8 points a slot.
+  Both operands change in every slot, 0.43 toggles a bit a slot on average,
+  and the lanes' logic makes 1.26 product toggles for each operand toggle.
+  The activity is from a zero-delay simulation, so the glitch share cannot
+  be read from it.
+- Clock trees. The ungated part of clk_core (0.86 mW at 1.2 GHz) feeds 116
+  clock gates, 12 register-file gates and 397 flops. Other engine logic (30
+  gates, 105 flops) and the reference (37 gates, 51 flops) take 0.36 mW of
+  it. clk_adc and hclk add 0.15 and 0.04 mW.
+- Repair buffers (3,644, 0.38 mW). By cause, timing repair put in 2,642 of
+  them (0.32 mW, 1,873 during timing-driven placement), the design repair
+  430 for fanout and slew, and the port rule 572. By path, the MAC lanes'
+  own paths hold 304 (0.17 mW), the scan enable's tree 914 (0.03 mW) and
+  the ADC inputs 384 (0.01 mW). The two views overlap. The design repair
+  found 8 slew and 666 fanout violations and no long wire.
+
+Measures taken. Each was judged with ``make power-estimate`` at placement
+against release 1.4 at the same stage, on the estimate's own scale, and the
+set was confirmed with sign-off's power check on the routed layout (run
+r25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - cause answered
+     - estimate at placement, 1.2 / 1.0 GHz
+     - cost
+   * - reference tops stored apart from the low parts; the prefetch reads
+       the 6 tops words, a fold reads the 10 low words
+     - 16 reads an event where 6 are needed
+     - -0.39 / -0.31 mW (30.18 to 29.79, 26.23 to 25.92)
+     - 618 fewer flops but a 2:1 mux on each store and low-buffer bit, 72
+       small clock gates in place of 33; 1,398 more cells and 61 um2 more
+       area at synthesis; a fold's write-back ends 26 cycles after its peak
+       (22 before); an AHB point access takes 2 or 3 words, and a read can
+       wait 16 cycles more
+   * - MAC slots by reference group, nine lags in a row with the reference
+       operand held; a lane shift register in place of the ring; one running
+       sum a lag
+     - both operands changing every slot, the ring's 372 flops
+     - -1.29 / -1.09 mW (30.18 to 28.89, 26.23 to 25.14)
+     - 936 fewer cells and 69 um2 less area at synthesis; worst correlator
+       path at clock tree +36.6 ps (+24.9 in 1.4); the lane count scales the
+       interval as 9 * ceil(32 / MAC_LANES) + 1 (Throughput and latency)
+
+The estimate reads the MAC lanes about 40% above sign-off (2.91 against
+2.08 mW in 1.4) and the register files close to it, so its gains are
+compared only with each other. On the routed layout of both measures
+(run r25) sign-off's power check gives:
+
+.. list-table:: Power by part (mW), sign-off's power check, release 1.4 (run r23) and both measures (run r25)
+   :header-rows: 1
+
+   * - part
+     - 1.4 at 1.2 GHz
+     - r25 at 1.2 GHz
+     - 1.4 at 1.0 GHz
+     - r25 at 1.0 GHz
+   * - power_mw
+     - 29.97
+     - 28.28
+     - 25.95
+     - 24.54
+   * - reference RAM (pins and leakage)
+     - 0.89
+     - 0.47
+     - 0.76
+     - 0.42
+   * - reference logic and update
+     - 0.23
+     - 0.12
+     - 0.19
+     - 0.10
+   * - MAC lanes
+     - 2.08
+     - 1.06
+     - 1.73
+     - 0.88
+   * - clock tree, ungated
+     - 1.05
+     - 1.21
+     - 0.91
+     - 1.03
+   * - clock tree, gated
+     - 0.56
+     - 0.44
+     - 0.49
+     - 0.39
+   * - repair buffers
+     - 0.38
+     - 0.24
+     - 0.33
+     - 0.21
+   * - rings
+     - 4.68
+     - 4.68
+     - 4.66
+     - 4.66
+   * - controlled power
+     - 11.97
+     - 10.28
+     - 10.95
+     - 9.54
+
+The goals of 29.33 and 25.30 mW are met by 1.05 and 0.76 mW: 22.9% and
+21.3% less controlled power than release 1.3, where 15% was asked. The
+reference's field gates sit on the ungated tree, which grew by 0.16 mW at
+1.2 GHz, and the repair buffers fell with the MAC lanes' paths. The tables
+are runs/r25_power_breakdown_1200.txt and runs/r25_power_breakdown_1000.txt.
+
+The new gates of the second pass are ICGs like the others. Every one opens
+in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - open in reset
+   * - ``u_engine.u_reference.g_store[s].g_word[w].g_pair[f].u_gate`` (40)
+     - the field of store slot s that tops word w and point pair f share
+     - the read of word w into slot s, or the fold's result of pair f into
+       the held slot s
+     - no; the store is read only once loaded
+   * - ``u_engine.u_reference.g_low[v].g_pair[f].u_gate`` (24)
+     - the field of the low buffer that low word v and pair f share
+     - the read of low word v, or the fold's result of pair f
+     - no
+   * - ``u_engine.u_reference.g_rdata[n].u_gate`` (8)
+     - nibble n of the AHB read data
+     - a landed AHB read word that holds nibble n of the point
+     - no; read only with ``ref_done``
+   * - ``u_engine.u_correlator.u_ref_gate``
+     - the lanes' reference operands (96)
+     - lag 0 of a group
+     - no; read only under the issue's valid
+   * - ``u_engine.u_correlator.u_sample_gate``
+     - the lanes' sample operands (96)
+     - every issued slot but lag 0 of groups 1 to 3, whose samples the
+       shift has already left in place
+     - no
+   * - ``u_engine.u_correlator.g_lag[l].u_gate`` (9)
+     - lag l's running sum (28)
+     - the add of lag l in groups 0 to 2
+     - no; the sum of group 0 replaces it
+
+Measures weighed and not taken:
+
+- A parent gate above gates whose enables it covers, for the point buffer's
+  20 beat gates and the reference's 64 field gates. The field gates of one
+  store slot open only for that slot's reads and the fold's results, so one
+  gate a slot could take about 40 sinks off the ungated tree. It adds a gate
+  level to those branches, whose insertion and skew the tree must then
+  match, and the two measures above meet the goals (run r25), so we did not
+  take it.
+- The repair buffers. The largest class, the MAC lanes' own paths, changed
+  with the new slot order, and the scan enable's and the ADC inputs'
+  buffers follow from the fanout and the port rule. We left the repair to
+  the flow.
+- A glitch-free multiplier structure. The sign-off activity has no glitches,
+  so no gain could be shown, and the product split over two stages already
+  stops a glitch at each register.
+
+What the second pass leaves:
+
+- The workload has no fold. A fold still reads all 16 words, so with every
+  event folding the reads are those of 1.4, and the gain falls with the
+  share of events that fold.
+- The MAC lanes' order serves 8 lanes. A build at another lane count would
+  need the order of release 1.4.
 
 Clock trees and scheduled skew
 ------------------------------
