@@ -3,35 +3,35 @@ parkes_ctu,bench_cycles,40329
 parkes_ctu,bench_event_interval_cycles,37
 parkes_ctu,bench_latency_cycles,72.4
 parkes_ctu,bench_mac_lanes,8
-parkes_ctu,cell_area_um2,9248.79
+parkes_ctu,cell_area_um2,9320.61
 parkes_ctu,core_area_um2,19943.2
 parkes_ctu,die_area_um2,20561.8
 parkes_ctu,event_interval_lane_cycles,296
-parkes_ctu,excepted_endpoints,9394
+parkes_ctu,excepted_endpoints,9270
 parkes_ctu,exceptions,20
-parkes_ctu,hold_slack_ns,0.002881
+parkes_ctu,hold_slack_ns,0.006493
 parkes_ctu,max_delays_ns,1
 parkes_ctu,period_ns,1
-parkes_ctu,power_mw,25.9456
-parkes_ctu,setup_slack_ns,0.202106
-parkes_ctu,synth_cells,45822
-parkes_ctu,timed_endpoints,53486
-parkes_ctu,wire_length_um,342456
+parkes_ctu,power_mw,24.5089
+parkes_ctu,setup_slack_ns,0.20277
+parkes_ctu,synth_cells,47167
+parkes_ctu,timed_endpoints,50892
+parkes_ctu,wire_length_um,352331
 parkes_ctu_1200,bench_cycles,48063
 parkes_ctu_1200,bench_event_interval_cycles,37
 parkes_ctu_1200,bench_latency_cycles,73
 parkes_ctu_1200,bench_mac_lanes,8
-parkes_ctu_1200,cell_area_um2,9248.79
+parkes_ctu_1200,cell_area_um2,9320.61
 parkes_ctu_1200,core_area_um2,19943.2
 parkes_ctu_1200,die_area_um2,20561.8
 parkes_ctu_1200,event_interval_lane_cycles,296
-parkes_ctu_1200,excepted_endpoints,9394
+parkes_ctu_1200,excepted_endpoints,9270
 parkes_ctu_1200,exceptions,20
-parkes_ctu_1200,hold_slack_ns,0.002881
+parkes_ctu_1200,hold_slack_ns,0.006493
 parkes_ctu_1200,max_delays_ns,0.8333
 parkes_ctu_1200,period_ns,0.8333
-parkes_ctu_1200,power_mw,29.9691
-parkes_ctu_1200,setup_slack_ns,0.059827
-parkes_ctu_1200,synth_cells,45822
-parkes_ctu_1200,timed_endpoints,53486
-parkes_ctu_1200,wire_length_um,342456
+parkes_ctu_1200,power_mw,28.2296
+parkes_ctu_1200,setup_slack_ns,0.04107
+parkes_ctu_1200,synth_cells,47167
+parkes_ctu_1200,timed_endpoints,50892
+parkes_ctu_1200,wire_length_um,352331

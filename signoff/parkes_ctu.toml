@@ -22,7 +22,7 @@ figure = "die_area_um2"
 max = 20562
 
 # POWER
-# Release 1.4 aims at 15% less controlled power than release 1.3 at each
+# Releases 1.4 and 1.5 aim at 15% less controlled power than release 1.3 at each
 # grade: power_mw less the fixed register-file figure of the limits, on the
 # bench's workload with the locked [power] settings.
 [[goal]]
