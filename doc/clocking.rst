@@ -16,7 +16,7 @@ Tree structure
   reach no register or register-file pin, are routed on M5 and M6. Leaf nets
   use the signal layers.
 - The RTL puts its register groups behind clock gates, so the netlist has
-  245 gates (87 in release 1.0, which held most groups with multiplexers).
+  313 gates (87 in release 1.0, which held most groups with multiplexers).
   Twenty of them drive the register files. In the interpolator some gates
   stand behind another gate, so some of its registers see two gates on the
   way from the port.
@@ -35,7 +35,7 @@ Tree structure
   endpoints within 20 ps of zero (run r19). The base keeps its 2 ps, since
   a larger margin would rebuild it, and the spare-cell ECO gives a spare
   buffer to any moved pin under 5 ps of hold instead. Sign-off reads the
-  worst hold at +7.5 ps at FF on both layouts.
+  worst hold of release 1.5 at +6.5 ps at FF (run r26).
 
 Latencies in this note are late rising arrivals with the SDC's 5% derate.
 Skew is the spread of these arrivals over the registers of one clock, which
@@ -56,51 +56,52 @@ register files and the clock gates are not counted as registers.
      - insertion at FF
      - skew at FF
    * - ``clk_core``
-     - 8,572
+     - 7,899
      - 12
-     - 642
-     - 133
-     - 5 to 7
-     - 273.4 ps
-     - 49.5 ps
-     - 166.2 ps
-     - 38.0 ps
+     - 554
+     - 182
+     - 4 to 6
+     - 266.8 ps
+     - 36.9 ps
+     - 159.7 ps
+     - 26.9 ps
    * - ``clk_adc``
      - 3,361
      - 8
-     - 305
+     - 295
      - 98
      - 4 to 6
-     - 226.8 ps
-     - 27.7 ps
-     - 137.2 ps
-     - 19.4 ps
+     - 225.2 ps
+     - 27.2 ps
+     - 136.0 ps
+     - 22.8 ps
    * - ``hclk``
      - 818
      - 0
-     - 72
+     - 90
      - 33
      - 4 to 6
-     - 184.7 ps
-     - 12.1 ps
-     - 112.9 ps
-     - 15.4 ps
+     - 188.9 ps
+     - 17.5 ps
+     - 111.2 ps
+     - 14.4 ps
 
 Unless a sentence says otherwise, the figures in this note are those of
-release 1.4, read by our clock report on its final layout (run r23). The
-clock gates that release 1.4 added for power are gated branches like the
-others, held to the same targets. The trees and their latencies are the same at
-both grades, since one layout serves both. Insertion is that of the latest
+release 1.5, read by our clock report on its final layout (run r26). The
+clock gates that releases 1.4 and 1.5 added for power (in 1.5 those of the
+reference and the correlator) are gated branches like the others, held to
+the same targets. The trees and their latencies are the same at both
+grades, since one layout serves both. Insertion is that of the latest
 register. A level is one buffer or clock gate between the clock port and a
-register, the port's own buffer included. The clock gates include the
-20 of the register files. Buffers count the tree's buffers and inverters,
-and the branch, repeater and delay buffers of the schedule.
+register, the port's own buffer included. The clock gates include the 20 of
+the register files. Buffers count the tree's buffers and inverters, and the
+branch, repeater and delay buffers of the schedule.
 
-The ADC capture registers receive ``clk_adc`` at 216.0 ps on average at SS
-(130.0 ps at FF), where the plan first aimed at 170 ps so that they would
+The ADC capture registers receive ``clk_adc`` at 209.3 ps on average at SS
+(125.6 ps at FF), where the plan first aimed at 170 ps so that they would
 hold the 200 ps minimum input delay without padding. Hold repair pads these
-inputs with 25 buffers (2.5 um2, 0.3% of the hold buffer budget), and leaves
-+56.7 ps of hold slack on them at SS and +93.6 ps at FF. Meeting 170 ps
+inputs with 34 buffers (2.8 um2, 0.4% of the hold buffer budget), and leaves
++61.9 ps of hold slack on them at SS and +100.0 ps at FF. Meeting 170 ps
 would need a separate branch from the port for the 384 capture registers,
 which would add load at the root for a saving of about three square microns,
 so we bound these registers by the 350 ps insertion limit alone and give no
@@ -110,7 +111,7 @@ An earlier version of this note gave 882 buffers on these inputs, from a
 trial before run r05 whose count we could not reproduce. The clock report
 now counts them on the final layout, from each port through its port
 buffer, and found 27 in r06, 25 in r08, 25 in r13, 15 in r15, 39 in
-r17 and 25 in r23.
+r17, 25 in r23 and 34 in r26.
 
 Clock slew
 ----------
@@ -127,9 +128,10 @@ limit the schedule's branch slew limit came down from 90 to 75 ps, which put
 repeaters on two ``rclk`` branches (see below).
 
 Our clock report reads the limit from the constraints as the timer holds
-them, and the slew at every pin of the clock network (15,337 pins), from the
+them, and the slew at every pin of the clock network (14,602 pins), from the
 ports through the buffers and gates to the register and register-file clock
-pins. It found none over the limit.
+pins. It found none over the limit. The worst pin, the clock pin of the
+reference's read gate, leaves 2.8 ps to the limit at 1.2 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -140,24 +142,24 @@ pins. It found none over the limit.
      - at pin
    * - func
      - SS
-     - 72.8 ps
-     - ``u_ring_0.u_read_gate.u_icg/CLK``
+     - 80.5 ps
+     - ``u_reference.u_read_gate.u_icg/CLK``
    * - func
      - FF
-     - 65.7 ps
-     - ``u_ring_0.u_read_gate.u_icg/CLK``
+     - 73.4 ps
+     - ``u_reference.u_read_gate.u_icg/CLK``
    * - shift
      - SS
-     - 72.8 ps
-     - ``u_ring_0.u_read_gate.u_icg/CLK``
+     - 80.5 ps
+     - ``u_reference.u_read_gate.u_icg/CLK``
    * - shift
      - FF
-     - 65.7 ps
-     - ``u_ring_0.u_read_gate.u_icg/CLK``
+     - 73.4 ps
+     - ``u_reference.u_read_gate.u_icg/CLK``
 
 Sign-off reads slews of its own. Its clocks check holds the register clock
-pins to 60 ps at TT and found 41.72 ps at worst in run r23 (40.77 ps in
-release 1.3). Its electrical check holds every pin to the 320 ps of the
+pins to 60 ps at TT and found 41.13 ps at worst in run r26 (41.72 ps in
+release 1.4). Its electrical check holds every pin to the 320 ps of the
 Liberty files, and passed at both grades.
 
 Register-file clocks
@@ -172,7 +174,7 @@ follows.
 
 - Each gate is upsized to ICGx8DC SLVT. A register-file clock pin is 25 fF,
   and even an ICGx2 gave it an edge of 135 ps at SS. The trim below may
-  take a smaller or an LVT gate, and 11 of the 20 stay SLVT in the final
+  take a smaller or an LVT gate, and 9 of the 20 stay SLVT in the final
   layout, a negligible part of the SLVT budget.
 - The gates of a ring pair for one pin (both ``wclk`` or both ``rclk``), or of
   one macro, form a group. A group hangs on the latest tree net within 60 um
@@ -197,24 +199,25 @@ follows.
   and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
   since both move the tree by several ps.
 
-In release 1.4, as in 1.3, seven groups are on branches: the four ring
-``wclk`` pairs and the ``rclk`` pairs 1 to 3. The ``rclk`` pair 0, ``u_reference`` and
-``u_hit_fifo`` hang on leaf nets of the ``clk_core`` tree.
+In release 1.5 eight groups are on branches: the four ring ``wclk`` pairs
+and the four ``rclk`` pairs, where 1.4 and 1.3 hung the ``rclk`` pair 0 on a
+leaf net. ``u_reference`` and ``u_hit_fifo`` hang on leaf nets of the
+``clk_core`` tree.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result in release 1.4 (tree step, run r23)
+     - result in release 1.5 (tree step, run r26)
    * - branches
-     - seven: BUFx12, BUFx5, BUFx5 and BUFx12 for the ``wclk`` pairs 0 to 3,
-       BUFx12 for the ``rclk`` pairs 1 to 3
+     - eight: BUFx12, BUFx8, BUFx4 and BUFx8 for the ``wclk`` pairs 0 to 3,
+       BUFx12 for the ``rclk`` pairs 0 to 3
    * - repeaters
-     - three, on the ``rclk`` branches of ring pairs 1 to 3, whose gates saw
-       edges of 79.6, 106.3 and 146.7 ps before the repeater, over the
+     - three, on the ``rclk`` branches of ring pairs 0, 2 and 3, whose gates
+       saw edges of 92.5, 87.6 and 115.4 ps before the repeater, over the
        branch limit of 75 ps
    * - delay buffers
-     - 4 after the tree step, in front of register-file gates
+     - 10 after the tree step, in front of register-file gates
 
 Skew schedule
 -------------
@@ -232,7 +235,7 @@ table gives, on the release 1.2 layout (run r15) at 833.3 ps, the slack
 that bounds each offset on either side: setup into the macro at SS, which an
 earlier pin would spend, and hold into it at FF, which a later pin would
 spend (about 0.55 ps at FF for each ps at SS). These windows were not
-measured again on the layouts of releases 1.3 and 1.4.
+measured again on the layouts of releases 1.3, 1.4 and 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -276,24 +279,24 @@ buffers would have to pay back.
      - reason
    * - ring ``wclk`` pins (8)
      - -85 ps
-     - -81.3 to -91.1 ps
-     - -43.0 to -56.5 ps
+     - -80.8 to -86.6 ps
+     - -49.8 to -55.5 ps
      - 50 ps hold of the macro on 136 write inputs from the front ends
    * - ring ``rclk`` pins (8)
      - -80 ps
-     - -77.9 to -83.6 ps
-     - -37.3 to -48.3 ps
+     - -77.3 to -82.2 ps
+     - -43.2 to -53.0 ps
      - 50 ps hold on the read address and enable; the 218 ps read access
        had +474 ps into the pair mux registers at 833.3 ps in release 1.2
    * - ``u_reference`` ``wclk`` and ``rclk``
      - -60 ps
-     - -57.0 to -57.2 ps
-     - -32.0 to -32.2 ps
+     - -61.8 to -62.0 ps
+     - -30.2 to -30.4 ps
      - 50 ps hold on the write data, mask and both addresses
    * - ``u_hit_fifo`` ``wclk`` and ``rclk``
      - -60 ps
-     - -62.0 to -62.2 ps
-     - -29.8 to -30.0 ps
+     - -64.1 to -64.2 ps
+     - -31.8 to -31.9 ps
      - 50 ps hold on the write data and both addresses
 
 The ring ``wclk`` target is 15 ps short of the plan's starting point of
@@ -305,10 +308,11 @@ was therefore 80 to 95 ps ahead of the registers. At -100 ps the end pairs
 missed the target by up to 26 ps, while at -85 ps every ring lay within
 15 ps.
 
-The worst error against a target is 6.1 ps at SS on the final layout (the
-``wclk`` of ring 7 at -91.1 ps), measured by our clock report on
-extracted wires, one corner at a time. The register files have typical-only
-timing views, so every figure that rests on their pins is an estimate.
+The worst error against a target is 4.2 ps at SS on the final layout (the
+``wclk`` of ring 0 at -80.8 ps and of ``u_hit_fifo`` at -64.2 ps), measured
+by our clock report on extracted wires, one corner at a time. The register
+files have typical-only timing views, so every figure that rests on their
+pins is an estimate.
 
 Checks
 ------
@@ -332,6 +336,6 @@ The limits can be tightened through ``CLOCK_INSERTION_LIMIT``,
 standard-cell area (fillers and taps left out, limit 8%), the SLVT share of
 cells (limit 32%) and the utilization. Hold buffers are the cells that hold
 repair adds, which it names ``hold<n>``. ``HOLD_BUFFER_BUDGET`` and
-``SLVT_BUDGET`` tighten its limits. On the release 1.4 layout (run r23) it
-counts 2,700 hold buffers, 2.26% of the standard-cell area, and 7.05% SLVT
-cells, at 60.64% utilization (3,619, 3.01% and 17.27% in release 1.3).
+``SLVT_BUDGET`` tighten its limits. On the release 1.5 layout (run r26) it
+counts 2,630 hold buffers, 2.19% of the standard-cell area, and 6.88% SLVT
+cells, at 61.00% utilization (2,700, 2.26% and 7.05% in release 1.4).

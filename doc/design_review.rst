@@ -783,7 +783,8 @@ on the RTL of release 1.4 as well, and its fix is in the 1.5 RTL.
        the first cycles after STATUS[0] clears may get OKAY.
      - minor
      - No corruption follows, because the channel is not granted before the
-       write ends. Left as it is and stated as open.
+       write ends. Left as it is; the integration note lists it under its
+       known limits.
      - not tested by a bench run
    * - B1
      - ``overlap``: with both domain resets released on the hclk edge on

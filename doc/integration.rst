@@ -3,10 +3,10 @@ Parkes-CTU integration
 
 The chip carries four instances of ``parkes_ctu``, each abutted on its south
 edge to the deserializers of its eight ADC channels. This note gives what
-chip integration needs to place, power and time the block in release 1.4.
+chip integration needs to place, power and time the block in release 1.5.
 One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
 the chip takes the constraints of the grade that it runs. Every figure in it
-comes from the layout of release 1.4 in its release run r23, unless a
+comes from the layout of release 1.5 in its release run r26, unless a
 sentence, row or section names another run or release.
 
 Speed grades
@@ -31,14 +31,14 @@ Speed grades
      - 37 cycles, 30.8 ns, 32.4 M events/s
      - 37 cycles, 37.0 ns, 27.0 M events/s
    * - power at TT over the bench workload
-     - 29.97 mW (23.64 mW in the register files; 31.34 mW in 1.3)
-     - 25.95 mW (20.50 mW; 27.12 mW in 1.3)
+     - 28.23 mW (23.21 mW in the register files; 29.97 mW in 1.4)
+     - 24.51 mW (20.15 mW; 25.95 mW in 1.4)
    * - static IR drop, block alone, worst rail
-     - 0.194% (1.8 mW a register file)
-     - 0.161% (1.5 mW a register file)
+     - 0.212% (1.8 mW a register file)
+     - 0.177% (1.5 mW a register file)
    * - worst setup and hold at sign-off
-     - +59.8 ps at SS, +2.9 ps at FF
-     - +202.1 ps at SS, +2.9 ps at FF
+     - +41.1 ps at SS, +6.5 ps at FF
+     - +202.8 ps at SS, +6.5 ps at FF
 
 The two SDC sets differ only in what follows the core period: the
 ``clk_core`` period and its 3% setup uncertainty (25 ps and 30 ps), the bound
@@ -47,6 +47,66 @@ limit of a tenth of the period (83.3 ps and 100 ps), and the ``scan_en``
 input delay of 40% of the period. The LEF, the Liberty models, the netlist
 and the GDS are the same for both grades. The Liberty models were written
 with the 1.2 GHz constraints; their arcs do not depend on the period.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is the second power pass of the plan (section Power,
+subsection Second pass: the data flow). A chip that placed 1.4 takes it as a drop-in. The outline, pins,
+ports, register map, record formats, clocks and modes are those of 1.4, the
+LEF is that of releases 1.4 to 1.1 byte for byte, and each scan port stays
+on its 1.1 clock. The Liberty models are new, since the trees and the paths
+are new. The SDC files keep their names and differ from 1.4's only in the
+register that each ``-reference_pin`` names.
+
+What software and the chip see differently (Parkes-CTU interface, sections
+Reference port and Resets):
+
+- The reference stores the 12-bit tops of a channel's points in its first 6
+  words and the low parts in the other 10, so an event's prefetch reads 6
+  words instead of 16. An AHB access to a point now takes its 2 or 3 words
+  in consecutive core cycles, and a read can wait up to 16 core cycles more
+  while a write-back of its channel finishes. A reference access still
+  completes within 24 hclk cycles (Parkes-CTU interface, section Registers).
+- A core reset that cuts a fold's write-back or an AHB point write can leave
+  a point partly written. Each part of the point that lies in one word then
+  holds its old or its new bits, so the point can read as neither value.
+  FOLDS is reset as well and cannot show which fold was cut, so after a
+  core reset during traffic the references of channels with learning on
+  should be written again (Design review, section Review of release 1.5,
+  finding P15-9). A reference write abandoned by ``hresetn`` is never
+  written in part.
+- The correlator issues its MAC slots by reference group, nine lags in a
+  row with the reference operand held. The hit records, the latency and the
+  37-cycle event interval are those of 1.4.
+- The applied settings return to their defaults only after four
+  consecutive ``hclk`` cycles in which ``hresetn`` is asserted and both other
+  domains show in reset (Design review, section Review of release 1.5,
+  finding B1). In 1.4 a single such cycle was enough, so domain resets that
+  overlap ``hresetn`` by one to three cycles returned the applied settings
+  to their defaults in 1.4 and keep them in 1.5.
+- Power at TT over the bench's workload: 28.23 mW at 1.2 GHz against
+  29.97 mW in 1.4, and 24.51 mW at 1.0 GHz against 25.95 mW. The block
+  controls 10.23 and 9.51 mW (11.97 and 10.95 in 1.4), inside the goals of
+  29.33 and 25.30 mW. At 1.2 GHz the reference RAM fell from 0.89 to
+  0.46 mW, the MAC lanes with peak tracking from 2.13 to 1.11 mW, the repair
+  and hold buffers from 0.43 to 0.28 mW and the reference logic, fit,
+  control and the rest from 0.66 to 0.55 mW, while the clock gates rose from
+  0.11 to 0.14 mW. At 1.0 GHz the same parts went from 0.76 to 0.41, 1.77 to
+  0.92, 0.37 to 0.24, 0.56 to 0.47 and 0.10 to 0.12 mW. The table in
+  Supplies gives every part.
+- The trees carry 313 clock gates against 264, and the mean ``clk_core``
+  arrival at SS fell from 249.9 to 246.2 ps. In the models at SS the hit
+  record leaves 332.7 to 449.6 ps after the clock pin against 347.3 to
+  443.6 ps in 1.4, and ``hit_ready`` needs 97.6 ps of setup against 22.0 ps.
+  The worst static drop rose to 0.212% on VSS at 1.2 GHz (0.194% in 1.4),
+  at the root buffer of ``clk_core``.
+- The ``clk_core`` scan chains hold 718 to 719 flops against 779 to 780.
+  The longest chain is still a ``clk_adc`` chain of 841 flops, so the shift
+  length does not change.
+- Spare cells: the 63 groups and 819 spares are placed again by the same
+  rules, and all are free (runs/r26_spare_report.txt). The metal-only ECO
+  stage, with no patch, used no spare and changed no mask.
 
 Changes in release 1.4
 ----------------------
@@ -190,28 +250,28 @@ results, because they are large and follow the layout exactly.
 
    * - file
      - content
-     - size (release 1.3)
+     - size (release 1.5)
    * - ``views/parkes_ctu.lef``
      - abstract: outline, pins, supply pins, obstructions
      - 90,762 bytes
    * - ``views/parkes_ctu_ss.lib``
      - timing model at SS (0.63 V, 100 C), times in ps, loads in fF
-     - 1,495,873 bytes
+     - 1,479,597 bytes
    * - ``views/parkes_ctu_ff.lib``
      - timing model at FF
-     - 1,514,108 bytes
+     - 1,483,210 bytes
    * - ``views/parkes_ctu_1200_func.sdc``
      - constraints of the functional mode at 1.2 GHz
-     - 10,601 bytes
+     - 10,585 bytes
    * - ``views/parkes_ctu_1200_shift.sdc``
      - constraints of the scan shift mode with the 1.2 GHz crossing bounds
-     - 9,096 bytes
+     - 9,092 bytes
    * - ``views/parkes_ctu_func.sdc``
      - constraints of the functional mode at 1.0 GHz
-     - 10,586 bytes
+     - 10,570 bytes
    * - ``views/parkes_ctu_shift.sdc``
      - constraints of the scan shift mode with the 1.0 GHz crossing bounds
-     - 9,088 bytes
+     - 9,084 bytes
    * - ``build/views/parkes_ctu.gds``, ``.v``, ``_ss.spef``, ``_ff.spef``
      - layout, netlist and extracted wires of each corner
      - not committed
@@ -315,8 +375,8 @@ Clock insertion delay
 The chip balances each clock of the four units against the sibling units at
 the register level, so it needs the latency from the block's clock pin to
 the registers. The table gives the late rising arrival, with the SDC's 5%
-derate, as our clock report reads it on the final layout of release 1.4
-(run r23). The requirement bounds insertion at 350 ps for
+derate, as our clock report reads it on the final layout of release 1.5
+(run r26). The requirement bounds insertion at 350 ps for
 ``clk_core`` and ``clk_adc``.
 
 .. list-table::
@@ -328,40 +388,41 @@ derate, as our clock report reads it on the final layout of release 1.4
      - mean at the registers, FF
      - latest register, FF
    * - ``clk_core``
-     - 249.9 ps
-     - 273.4 ps
-     - 147.2 ps
-     - 166.2 ps
+     - 246.2 ps
+     - 266.8 ps
+     - 146.0 ps
+     - 159.7 ps
    * - ``clk_adc``
-     - 216.0 ps
-     - 226.8 ps
-     - 128.3 ps
-     - 137.2 ps
+     - 212.2 ps
+     - 225.2 ps
+     - 126.1 ps
+     - 136.0 ps
    * - ``hclk``
-     - 178.5 ps
-     - 184.7 ps
-     - 105.5 ps
-     - 112.9 ps
+     - 177.5 ps
+     - 188.9 ps
+     - 105.4 ps
+     - 111.2 ps
 
-The trees carry 264 clock gates, and some registers of the interpolator
+The trees carry 313 clock gates, and some registers of the interpolator
 stand behind two of them. The figures above count every register, gated or
 not.
 
 The register files are clocked on purpose ahead of the registers of their
 clock. The written schedule, with its targets, reasons and achieved values at
 SS and FF, is in Parkes-CTU clock trees and skew schedule, section Skew
-schedule. In r23 the ring ``wclk`` pins sit 81.3 to 91.1 ps ahead of the
-``clk_adc`` mean at SS, the ring ``rclk`` pins 77.9 to 83.6 ps ahead of the
-``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 57.0 to
-62.2 ps ahead, each within 6.1 ps of its target. The ADC capture registers
-see ``clk_adc`` at 216.0 ps at SS and 130.0 ps at FF, and the ADC budget
+schedule. In r26 the ring ``wclk`` pins sit 80.8 to 86.6 ps ahead of the
+``clk_adc`` mean at SS, the ring ``rclk`` pins 77.3 to 82.2 ps ahead of the
+``clk_core`` mean, and the pins of ``u_reference`` and ``u_hit_fifo`` 61.8 to
+64.2 ps ahead, each within 4.2 ps of its target. The ADC capture registers
+see ``clk_adc`` at 209.3 ps at SS and 125.6 ps at FF, and the ADC budget
 counts from the ``clk_adc`` pin, which is why the deserializers must abut the
 south edge with the clock beside the data.
 
 Every pin of the block's clock trees stays within the clock slew limit of
 the SDC, a tenth of the core period (83.3 ps in the 1.2 GHz files, 100 ps in
-the 1.0 GHz ones). Our clock report reads 76.9 ps at worst at SS and 71.1 ps
-at FF, the same in both modes.
+the 1.0 GHz ones). Our clock report reads 80.5 ps at worst at SS and 73.4 ps
+at FF, the same in both modes, at the clock pin of the reference's read
+gate.
 
 Supplies
 --------
@@ -408,102 +469,107 @@ the block on M8 and M9 only.
 The requirement allows 3% of static IR drop a rail, shared between the block
 and the chip grid. Sign-off reads the block's own static drop with ideal
 supplies at its 29 M7 pins of each net, with 1.8 mW on each register file
-at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r23 it found 0.17% on VDD
-(1.18 mV) and 0.19429% on VSS (1.36 mV) at 1.2 GHz, and 0.14% on VDD
-(0.98 mV) and 0.16143% on VSS (1.13 mV) at 1.0 GHz
-(0.23314% on VSS at 1.2 GHz in release 1.3). That leaves about 2.8% of the 3% to
-the chip grid and the bumps.
+at 1.2 GHz and 1.5 mW at 1.0 GHz. In run r26 it found 0.16% on VDD
+(1.12 mV) and 0.21229% on VSS (1.49 mV) at 1.2 GHz, and 0.13357% on VDD
+(0.935 mV) and 0.17714% on VSS (1.24 mV) at 1.0 GHz (0.19429% on VSS at
+1.2 GHz in release 1.4). Both rails see their worst drop at a buffer of
+the ``clk_core`` tree, on VSS at the root buffer. That leaves about 2.8% of
+the 3% to the chip grid and the bumps.
 
-Sign-off's power analysis gives the block 29.97 mW in the functional mode at
-TT over the bench's workload at 1.2 GHz, 23.64 mW of it in the register
-files, and 25.95 mW (20.50 mW) at 1.0 GHz. Of the register files' figure,
+Sign-off's power analysis gives the block 28.23 mW in the functional mode at
+TT over the bench's workload at 1.2 GHz, 23.21 mW of it in the register
+files, and 24.51 mW (20.15 mW) at 1.0 GHz. Of the register files' figure,
 18.0 and 15.0 mW are the fixed figure that the specification's limits add
 for each macro (1.8 and 1.5 mW); the rest is their clock pins, data pins
 and leakage at the Liberty figures. The register files' power rests on
 their typical-only views, so the power and the IR drop are estimates.
-``make power-breakdown`` splits a run by unit (runs/r21_power_breakdown_*
-for 1.3 and runs/r23_power_breakdown_* for 1.4):
+``make power-breakdown`` splits a run by unit (runs/r23_power_breakdown_*
+for 1.4 and runs/r26_power_breakdown_* for 1.5):
 
 .. list-table:: Controlled power by part (mW), sign-off's power check at TT over the bench's workload
    :header-rows: 1
 
    * - part
-     - 1.3 at 1.2 GHz
      - 1.4 at 1.2 GHz
-     - 1.3 at 1.0 GHz
+     - 1.5 at 1.2 GHz
      - 1.4 at 1.0 GHz
+     - 1.5 at 1.0 GHz
    * - rings (register files, write registers, gates)
-     - 4.85
      - 4.68
-     - 4.81
+     - 4.68
+     - 4.66
      - 4.66
    * - reference RAM
-     - 0.92
      - 0.89
-     - 0.79
+     - 0.46
      - 0.76
+     - 0.41
    * - MAC lanes and peak tracking
-     - 2.27
      - 2.13
-     - 1.89
+     - 1.11
      - 1.77
+     - 0.92
    * - clock trees
-     - 1.85
      - 1.61
      - 1.59
      - 1.40
+     - 1.38
    * - clock gates
-     - 0.12
      - 0.11
+     - 0.14
      - 0.10
-     - 0.10
+     - 0.12
    * - window path (arbiter, fetch, interpolator)
-     - 1.04
      - 0.69
-     - 0.88
+     - 0.66
      - 0.58
+     - 0.56
    * - front ends
-     - 0.57
      - 0.51
-     - 0.57
+     - 0.51
+     - 0.51
      - 0.51
    * - repair and hold buffers
-     - 0.51
      - 0.43
-     - 0.44
+     - 0.28
      - 0.37
+     - 0.24
    * - hit output and hit FIFO
-     - 0.39
      - 0.17
-     - 0.34
      - 0.17
-   * - trigger FIFOs
+     - 0.17
      - 0.16
+   * - trigger FIFOs
      - 0.08
-     - 0.14
+     - 0.08
+     - 0.07
      - 0.07
    * - reference logic, fit, control and the rest
      - 0.66
-     - 0.66
+     - 0.55
      - 0.56
-     - 0.56
+     - 0.47
    * - controlled power
-     - 13.34
      - 11.97
-     - 12.12
+     - 10.23
      - 10.95
+     - 9.51
 
-The ring writes (3.45 mW, on ``clk_adc`` at both grades), the reference
-prefetch (0.72 mW at 1.2 GHz) and the macros' leakage (1.29 mW) are set by
-the function. The block's power scales with the workload: an idle block
-with all channels enabled still writes its rings, and the engine's share
-falls with the event rate.
+The ring writes (3.45 mW on ``clk_adc`` at both grades, from run r22) and
+the macros' leakage (1.29 mW) are set by the function, and the rings take
+the same power as in 1.4. The reference's reads take 0.27 mW at 1.2 GHz
+(0.70 mW in 1.4), nearly all of them the 6 tops words of each prefetch. The
+block's power scales with the workload: an idle block with all channels
+enabled still writes its rings, and the engine's share falls with the event
+rate. The workload has no fold, and a folding event still reads all 16 words
+of its channel, so with learning on the reference's reads rise towards
+those of 1.4.
 
 ``make lef-check`` reads the built LEF and compares it with the final DEF.
 It fails unless the outline is 160.326 x 128.250 um, every signal pin has
 the layer, shape and edge of the floorplan, both supply pins have the DEF's
 M7 straps, and M1 to M7 are obstructed. It then compares the outline and
-every signal pin with the LEF of release 1.1 (commit 9a92a41). On r20 it
+every signal pin with the LEF of release 1.1 (commit 9a92a41). In r26 it
 found 0 misses and 577 of 577 pins as in 1.1, with 88
 pins on the east edge, 66 on the north, 387 on the south and 36 on the west,
 and 29 M7 shapes for each supply pin. On r06 it failed on a copy of the LEF
@@ -517,9 +583,9 @@ reads only the kit's Liberty files of its corner, the hand-off netlist and
 SPEF, and the SDC of both modes of one grade (``GRADE=1200`` or ``1000``),
 and prints the worst setup and hold slack of each mode. The table compares
 it with the sign-off timing of the same layout at each grade. The table and
-the model figures below are those of release 1.3 (run r20); the outputs of
-``make handoff-timing`` and ``make liberty-budgets`` on the release 1.4
-views are in signoff/excerpts/r23_handoff.txt.
+the model figures below are those of release 1.5 (run r26). The outputs of
+both targets on the release 1.4 views are in
+signoff/excerpts/r23_handoff.txt.
 
 .. list-table::
    :header-rows: 1
@@ -534,64 +600,64 @@ views are in signoff/excerpts/r23_handoff.txt.
    * - func
      - SS
      - setup
-     - 42.8
-     - 37.96
-     - 204.5
-     - 199.66
+     - 41.1
+     - 37.21
+     - 202.8
+     - 198.91
    * - func
      - SS
      - hold
-     - 21.3
-     - 21.76
-     - 21.3
-     - 21.76
+     - 29.3
+     - 29.42
+     - 29.3
+     - 29.42
    * - func
      - FF
      - setup
-     - 205.3
-     - 204.47
-     - 367.0
-     - 366.17
+     - 205.9
+     - 203.58
+     - 367.6
+     - 365.28
    * - func
      - FF
      - hold
-     - 7.5
-     - 7.74
-     - 7.5
-     - 7.74
+     - 10.7
+     - 11.20
+     - 10.7
+     - 11.20
    * - shift
      - SS
      - setup
-     - 178.8
-     - 174.88
-     - 345.5
-     - 341.58
+     - 86.5
+     - 78.06
+     - 253.2
+     - 244.76
    * - shift
      - SS
      - hold
-     - 21.3
-     - 21.76
-     - 21.3
-     - 21.76
+     - 29.3
+     - 29.42
+     - 29.3
+     - 29.42
    * - shift
      - FF
      - setup
-     - 483.7
-     - 479.44
-     - 650.4
-     - 646.14
+     - 456.1
+     - 452.71
+     - 622.8
+     - 619.41
    * - shift
      - FF
      - hold
-     - 7.5
-     - 7.74
-     - 7.5
-     - 7.74
+     - 6.5
+     - 6.57
+     - 6.5
+     - 6.57
 
 Both sessions pass in every mode and corner at both grades. The hand-off set
-reads up to 4.8 ps less setup slack than sign-off (functional mode at SS,
-both grades), which fits heavier wires. Its hold slack is 0.5 ps more than
-sign-off's at SS and 0.2 ps more at FF. Sign-off extracts the layout
+reads up to 8.5 ps less setup slack than sign-off (shift mode at SS, both
+grades), which fits heavier wires. Its hold slack is 0.1 ps more than
+sign-off's at SS and 0.1 to 0.5 ps more at FF. Sign-off extracts the layout
 afresh, while the hand-off SPEF is the router's own extraction, which in r06
 gave the nets 60.0 pF in all at SS against 54.2 pF in sign-off's. The
 reference registers differ as well. Sign-off picks the register nearest the
@@ -627,38 +693,38 @@ specification's input or output delay, minimum to maximum, in ps.
      - adc_data[*], adc_sync
      - setup / hold
      - 200 to 1600 on clk_adc, from the pin
-     - 187.4 / 101.1
-     - 82.8 / 76.9
+     - 214.9 / 109.2
+     - 86.4 / 81.9
    * - hit link, ready
      - hit_ready
      - setup / hold
      - 0 to 450 on clk_core, from the mean arrival
-     - 63.4 / 124.1
-     - 14.2 / 87.2
+     - 97.6 / 72.1
+     - 18.3 / 69.5
    * - hit link, record
      - hit_data[*], hit_valid
      - clock to output
      - 0 to 450 on clk_core, from the mean arrival
-     - 299.3 to 363.1
-     - 177.4 to 208.7
+     - 332.7 to 449.6
+     - 190.6 to 239.2
    * - AHB-Lite inputs
      - haddr[*], hsize[*], htrans[*], hwdata[*], hsel, hwrite, hready
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 555.5 / 119.8
-     - 245.5 / 76.9
+     - 688.9 / 84.5
+     - 312.8 / 57.6
    * - AHB-Lite outputs
      - hrdata[*], hreadyout, hresp
      - clock to output
      - 0 to 2500 on hclk, from the mean arrival
-     - 324.8 to 1165.4
-     - 176.4 to 569.1
+     - 311.2 to 1206.2
+     - 167.1 to 590.5
    * - AHB-Lite reset
      - hresetn
      - setup / hold
      - 0 to 2500 on hclk, from the mean arrival
-     - 640.0 / 83.5
-     - 300.2 / 59.3
+     - 647.4 / 59.8
+     - 298.8 / 46.4
    * - scan enable
      - scan_en
      - setup / hold
@@ -669,20 +735,20 @@ specification's input or output delay, minimum to maximum, in ps.
      - scan_in[*]
      - setup / hold
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
-     - -0.5 / 136.5
-     - -20.8 / 91.1
+     - 39.4 / 119.5
+     - -13.0 / 77.5
    * - scan outputs
      - scan_out[*]
      - clock to output
      - 0 to 1600 on clk_adc, from the mean arrival; 0 to 2000 on hclk, from the mean arrival; 0 to 333 on clk_core, from the mean arrival
-     - 390.2 to 470.6
-     - 210.7 to 260.1
+     - 369.3 to 503.1
+     - 200.1 to 270.0
    * - core and ADC resets
      - rst_core_n, rst_adc_n
      - setup / hold
      - max delay 833 from the port, no hold
-     - -79.4 / none
-     - -52.8 / none
+     - -70.2 / none
+     - -55.2 / none
    * - test mode
      - test_mode
      - setup / hold
@@ -690,21 +756,19 @@ specification's input or output delay, minimum to maximum, in ps.
      - none / none
      - none / none
 
-The table is the output at 1.2 GHz in run r20, on the views of the ECO
-layout. Against the base, the ECO changed the figures of the AHB-Lite
-outputs and of ``hresetn`` and no other. At 1.0 GHz the models and their
-figures are the same, and only the budgets that follow the period change: 0
-to 400 on ``clk_core`` for ``scan_en`` and the scan ports of ``clk_core``
-chains, and a max delay of 1000 for the reset and test ports.
+The table is the output at 1.2 GHz in run r26. At 1.0 GHz the models and
+their figures are the same, and only the budgets that follow the period
+change: 0 to 400 on ``clk_core`` for ``scan_en`` and the scan ports of
+``clk_core`` chains, and a max delay of 1000 for the reset and test ports.
 
 The model figures count from the block's clock pin, so they include the
 block's clock insertion delay. The ADC budgets count from the pin as well.
 The 1600 ps input delay leaves 2280 ps of the 4 ns period after the 120 ps
 setup uncertainty, and the 200 ps minimum leaves 192 ps after the 8 ps hold
-uncertainty, against 187.4 ps setup and 101.1 ps hold at SS. The other
+uncertainty, against 214.9 ps setup and 109.2 ps hold at SS. The other
 budgets count from the mean arrival at the registers, which must be added
 to the budget before it is set against a model figure. Sign-off reads the
-clock at the reference registers at 234.1 ps for ``clk_core`` and 187.3 ps
+clock at the reference registers at 227.0 ps for ``clk_core`` and 165.5 ps
 for ``hclk`` at SS, and our clock report's late mean arrivals are in the
 table of Clock insertion delay above.
 
@@ -713,8 +777,8 @@ The models are written with the functional SDC, so ``scan_en`` and
 with ``-to`` out of a model, so the crossing bounds are not in it and a model
 can be tighter than the block. The reset ports have only their bounded
 path to the first synchronizer stage. A negative setup figure, as on the
-reset ports and the scan inputs, means that the input may change after the
-edge at the pin.
+reset ports and on the scan inputs at FF, means that the input may change
+after the edge at the pin.
 
 Resets
 ------
@@ -734,9 +798,10 @@ the rules in full (section Resets). The summary for integration:
      - 100 ns with all three clocks running, 100 ``clk_core`` cycles at
        1.0 GHz and 120 at 1.2 GHz (250 ns in the shift mode)
      - ``hit_valid`` falls at the fourth core edge after the port falls, and
-       records not yet taken are lost; AHB accesses to core registers get
-       ERROR until STATUS shows the core out of reset, up to 4 hclk cycles
-       after the port rises
+       records not yet taken are lost; a write-back or AHB point write that
+       the reset cuts can leave points partly written; AHB accesses to core
+       registers get ERROR until STATUS shows the core out of reset, up to 4
+       hclk cycles after the port rises
    * - ``rst_adc_n``
      - ``clk_adc``, synchronized in the block in both directions
      - the same
@@ -750,11 +815,15 @@ the rules in full (section Resets). The summary for integration:
        defaults, the applied settings stay, an apply cut by the reset
        completes in both domains after it, and the engine goes on
 
-The resets may be applied in any order and alone. The first AHB transfer may
-start in the first ``hclk`` cycle after ``hresetn`` rises. STATUS shows the
-core domain (bit 0) and the ADC domain (bit 1) in reset as the ``hclk``
-domain sees them, and the first access to that domain's registers is accepted
-once its bit reads 0; before that it gets ERROR. The reset bench makes that
+The resets may be applied in any order and alone. The applied settings
+return to their defaults only after four consecutive ``hclk`` cycles in which
+``hresetn`` is asserted and both other domains show in reset, so all three
+resets asserted together for the minimum length give the defaults. The
+first AHB transfer may start in the first ``hclk`` cycle after ``hresetn``
+rises. STATUS shows the core domain (bit 0) and the ADC domain (bit 1) in
+reset as the ``hclk`` domain sees them, and the first access to that
+domain's registers is accepted once its bit reads 0; before that it gets
+ERROR. The reset bench makes that
 first access after each reset (``reset:alone``). A core or ADC
 reset reaches its logic at the third edge of its clock, and the other domains
 see it two edges after that. After ``rst_adc_n`` rises, each enabled channel
@@ -773,8 +842,10 @@ clock, so no lockup latch is needed between domains. Each ends on a flop
 that reset clears, that stands behind no clock gate, and that holds itself
 (its output feeds its D). ``scan_out`` is therefore known after reset in the
 functional mode and keeps its value while the block is idle. Each scan
-port keeps the clock of its chain in release 1.1, and the chain lengths are
-those of 1.1 as well:
+port keeps the clock of its chain in release 1.1. The ``clk_adc`` and
+``hclk`` chains keep their lengths as well, and the ``clk_core`` chains are
+shorter than the 779 to 780 flops of 1.4, since release 1.5 has fewer core
+flops:
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +855,7 @@ those of 1.1 as well:
      - flops a chain
    * - 0 to 4, 10 to 15
      - ``clk_core``
-     - 779 to 780
+     - 718 to 719
    * - 6 to 9
      - ``clk_adc``
      - 840 to 841
@@ -819,3 +890,8 @@ Known limits
   after its 450 ps output delay, so the clock at the hit output registers
   must stay near its present arrival. A chip-level change of the block's
   clock entry or a rebuilt tree needs the port budgets checked again.
+- In the first cycles after STATUS[0] clears, an AHB write to the reference
+  of an enabled channel can get OKAY, because the write check reads the
+  core's enables, which are 0 until they reload after the core reset. The
+  channel is not granted before the write ends, so nothing is corrupted
+  (Design review, section Review of release 1.5, finding P15-10, left open).

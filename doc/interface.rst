@@ -166,7 +166,10 @@ the reference points must be written again over AHB.
        that channel's words partly updated, and an AHB reference write that
        it cuts short, which can leave that point partly written. A point
        then holds, in each memory word that it spans (see Reference port),
-       the bits from before or from after the write. AHB
+       the bits from before or from after the write. FOLDS returns to 0
+       and cannot show which fold was cut, so after a core reset during
+       traffic software writes again the reference of every channel with
+       learning on. AHB
        accesses to core-domain registers (counters, reference) get ERROR
        while STATUS[0] shows the core domain in reset, which lasts up to 4
        hclk cycles after ``rst_core_n`` rises.
