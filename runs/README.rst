@@ -338,3 +338,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router)
      - not measured
      - r25_power_second_pass.rst, r25_power_breakdown_1200.txt, r25_power_breakdown_1000.txt
+   * - r26 release 1.5, clean checkout
+     - 2c0f4aa
+     - base and ECO with no patch, views, make signoff SIGNOFF PASS at both grades, own checks pass, release runs PASS at both grades; seeded DRC draws; clean rebuild of 1.4
+     - +41.1 at 1.2 GHz, +202.8 at 1.0 GHz
+     - 0
+     - +6.5 ps
+     - 0
+     - 0 (router), 0 in the default and seeded draws
+     - 9,320.6 cells, 20,562 die
+     - r26_release.rst
