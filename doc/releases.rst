@@ -350,3 +350,50 @@ design, and the register-file wrappers and the top differ in the macros'
 clock edges during resets (run record r22). The power bench
 (tests/benches/parkes_ctu_power_tb.sv) runs beside the other benches at
 both grades.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 2c0f4aa, and run record r26 is its release run. It is
+the second power pass of the layout (Parkes-CTU plan, section Power,
+subsection Second pass), a drop-in for release 1.4: the same outline and
+LEF byte for byte, ports, register map, record formats, eight MAC lanes,
+ten register files, three clocks and two modes, each scan port on its 1.1
+clock. The reference stores the 12-bit tops of each channel's points apart
+from their low parts, so that the correlation reads 6 words an event in
+place of 16, and the correlator issues its products by reference group,
+with the reference operand held for nine lags and a lane shift register in
+place of the point ring. The regfile now returns the applied settings to
+their defaults only after four consecutive ``hresetn`` cycles with both
+domains in reset, a fault of 1.4 that the overlap bench found (Design
+review, B1). What the ports see is that of 1.4, except that a point access
+takes two or three memory words, a read may wait 16 core cycles more for a
+write-back of its channel, and a write-back or AHB write cut by a core
+reset can leave a point with pieces old and new (Parkes-CTU interface,
+Reference port and Resets). The RTL of 1.5, rtl/ with no patch in eco/, is
+frozen at the release commit.
+
+On the clean checkout of run record r26, ``make signoff`` gave SIGNOFF
+PASS for both configurations (30 passed) and our checks passed at both
+grades, and ``signoff run CONFIG --release``, run after it for each
+configuration in turn, gave SIGNOFF PASS for both. Release 1.5 is signed
+off. The power goals of 1.4 are met: 28.23 mW at 1.2 GHz and 24.51 mW at
+1.0 GHz, 23.3% and 21.5% less controlled power than 1.3. Figures of 1.5
+are in the README, section Targets and results, and in run record r26.
+The views were rebuilt and are held by ``[[rebuilt]]``. Run record r26 counts the DRC windows that sign-off's own draws checked on this layout. Release
+1.4 was rebuilt from a clean checkout of its commit to the same DEF.
+
+The spare cells keep the set of 1.4 (63 groups, 819 spares, all free;
+runs/r26_spare_report.txt and doc/spares.png), placed with the new logic.
+The ECO stage ran with no patch and gave a layout equal to the base, with
+no spare used and no mask changed.
+
+The second pass was reviewed by one reviewer from the requirements, the
+plan's Power section and the interface note (Design review, section Review
+of release 1.5). ``make equiv-release-units RELEASE_COMMIT=82747f2`` finds
+the 28 modules that 1.5 leaves alone to be the text of 1.4; the reference,
+the correlator and the regfile differ by design and are covered by the
+benches (run record r25). Two new benches, the reference bench
+(tests/benches/parkes_ctu_reference_tb.sv) and the overlap bench
+(tests/benches/parkes_ctu_overlap_tb.sv), run beside the others at both
+grades.
