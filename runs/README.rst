@@ -345,6 +345,6 @@ clocks. A record of each run that decided something is beside this file.
      - 0
      - +6.5 ps
      - 0
-     - 0 (router), 0 in the default and seeded draws
+     - 0 (router), 0 in the default and 15 seeded draws (207 of 221 windows)
      - 9,320.6 cells, 20,562 die
      - r26_release.rst
