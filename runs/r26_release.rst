@@ -14,7 +14,7 @@ the release candidate from which the views and figures were committed
 ``record`` the figures). The metal-only ECO stage ran with no patch and its
 layout equals the base (no spare used, no mask changed). The LEF equals
 that of release 1.4 byte for byte. Global routing reported no congested
-edge. The threshold-voltage stage took SLVT from 16.62% to 7.30% of cells.
+edge. The threshold-voltage stage took SLVT from 15.51% to 6.88% of cells.
 
 Verdicts:
 
