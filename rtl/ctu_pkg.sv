@@ -2,7 +2,12 @@
 package ctu_pkg;
 
   // SIZES
+  // The build sets the lane count of a configuration, 6 to 12.
+`ifdef CTU_MAC_LANES
+  localparam int MAC_LANES = `CTU_MAC_LANES;
+`else
   localparam int MAC_LANES = 8;
+`endif
   localparam int NUM_CH = 8;
 
   // CORE SETTINGS BANK
