@@ -267,6 +267,7 @@ module ctu_engine
   logic [31:0]  peak_minus;
   logic [31:0]  peak_value;
   logic [31:0]  peak_plus;
+  logic         finish_wait;
 
   ctu_correlator u_correlator (
     .clk         (clk),
@@ -277,6 +278,7 @@ module ctu_engine
     .points      (view_points),
     .ref_top     (view_top),
     .ref_words   (view_words),
+    .finish_wait (finish_wait),
     .window_done (window_done),
     .peak_valid  (peak_valid),
     .peak_lag    (peak_lag),
@@ -427,6 +429,29 @@ module ctu_engine
     .refram_raddr        (refram_raddr),
     .refram_rdata        (refram_rdata)
   );
+
+  // FOLD GUARD
+
+  // The held points of a fold are read until its write-back ends. Above 8
+  // lanes a correlation can end sooner, so one that will fold holds its
+  // last slot until the earlier write-back is done.
+  if (ctu_pkg::MAC_LANES > 8) begin : g_fold_guard
+    logic fold_pending;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fold_pending <= 1'b0;
+      end else if (window_done && run_cut) begin
+        fold_pending <= 1'b1;
+      end else if (update_done || peak_valid && end_cut && edge_peak) begin
+        fold_pending <= 1'b0;
+      end
+    end
+
+    assign finish_wait = fold_pending && run_cut;
+  end else begin : g_no_fold_guard
+    assign finish_wait = 1'b0;
+  end
 
   // FIT
 
