@@ -428,9 +428,8 @@ task automatic report_interval();
   $display("longest counter or reference access: %0d hclk cycles over %0d accesses",
            crossing_longest, crossing_accesses);
   $display("FIGURE event_interval_cycles %0.2f", interval);
-  // The lane count is a package parameter that the ports do not show, so
-  // the planned value is printed.
-  $display("FIGURE mac_lanes 8");
+  // The ports do not show the lane count, so the build's value is printed.
+  $display("FIGURE mac_lanes %0d", ctu_pkg::MAC_LANES);
 endtask
 
 task automatic report_latency();
