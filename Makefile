@@ -460,17 +460,19 @@ area-report: $(SYNTH_NETLIST)
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
 
 # Power of the grade's sign-off run by unit, register file, clock gate and
-# idle register group, with the reference reads by purpose, the MAC lanes'
-# activity, the ungated clock trees' sinks and the repair buffers by cause. It
-# reads the run that make signoff left, the final netlist and the layout's
-# logs and placed DEF, and builds none of them.
+# idle register group, with the reference reads and power by purpose, the MAC
+# lanes' activity, the ungated clock trees' sinks and the repair buffers by
+# cause. It reads the run that make signoff left, the final netlist and the
+# layout's logs and placed DEF, and builds none of them.
 POWER_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 POWER_NETLIST ?= $(FINAL)/6_final.v
 POWER_LOGS ?= $(BUILD)/logs
 POWER_PLACED ?= $(BUILD)/4_place.def
 POWER_REPORT ?= $(BUILD)/reports/power_breakdown$(VIEW_SUFFIX).txt
 # A run of release 1.3 or earlier needs --gates-open-in-reset, since its
-# register-file gates were clocked through resets.
+# register-file gates were clocked through resets. A power run on another
+# bench run than the workload needs --mac-lanes, because only the workload
+# prints the lane count.
 POWER_BREAKDOWN_FLAGS ?=
 power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))

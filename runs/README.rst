@@ -348,3 +348,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 in the default and 15 seeded draws (207 of 221 windows)
      - 9,320.6 cells, 20,562 die
      - r26_release.rst
+   * - r27 power with folds
+     - 2c0f4aa layout, study configuration signoff/parkes_ctu_folds.toml
+     - sign-off's power check at both grades on the bench's learn run, every event folding; breakdown with the reference's power by purpose
+     - +41.1 at 1.2 GHz
+     - 0
+     - +6.5 ps
+     - 0
+     - not run
+     - 9,320.6 cells, 20,562 die
+     - r27_power_folds_1200.txt, r27_power_folds_1000.txt

@@ -65,6 +65,22 @@ UNITS = [(re.compile(pattern), label, family) for pattern, label, family in [
     (r"u_control\.", "control and AHB", None),
     (r"u_(reset_gen|coarse)\.", "resets and coarse time", None),
 ]]
+# Registers and gates of the reference logic by purpose, for the split store.
+# The tops store is loaded by the prefetch and by a fold's results alike.
+REFERENCE_PARTS = [(re.compile(r"u_engine\.u_reference\.(" + "|".join(names.split()) + r")\b"), label, fold)
+                   for names, label, fold in [
+    ("g_low", "low buffer", True),
+    ("g_update s0_valid s0_pair s0_point s0_top s0_low s0_gain s0_shift ctl_valid ctl_pair u_wb_gate",
+     "update pipeline", True),
+    ("update_point u_copy_gate held hold_slot_q", "update points and hold", True),
+    ("wb_active wb_slot wb_channel wb_gain wb_offset wb_shift low_issued low_landed pair_issued pair_landed "
+     "write_index write_started tops_written select_top select_low u_step_gate u_factor_gate update_done "
+     "update_done_channel rd_low rd_low_word", "write-back sequence", True),
+    ("g_store", "tops store", False),
+    ("words fetch_pending fetch_ch pf_slot pf_word rd_fetch rd_slot rd_word", "prefetch", False),
+    ("ahb_served ahb_wait ahb_active ahb_part g_rdata rd_ahb rd_part rd_last ref_done", "AHB point access", False),
+]]
+
 OTHERS = [(re.compile(pattern), label) for pattern, label in [
     (r"hold\d", "hold buffers"),
     (r"(rebuffer|fanout|input|output|load_slew)\d", "repair buffers"),
@@ -197,11 +213,13 @@ def read_netlist(path):
     return cells
 
 
-def read_bench_figure(path, name):
+def read_bench_figure(path, name, default=None):
     match = re.search(rf"^FIGURE {name} (\S+)", require(path).read_text(), re.M)
-    if not match:
+    if match:
+        return float(match.group(1))
+    if default is None:
         fail(f"{path} lacks the FIGURE {name} line of the bench")
-    return float(match.group(1))
+    return default
 
 
 def read_cell_areas(script):
@@ -322,9 +340,16 @@ def root_of(name, pin, source):
 
 
 # ATTRIBUTION
-def attribute(cells, loads, tree, instances):
-    sinks = sorted((unit_of(name), name) for name, (master, _) in cells.items()
-                   if SEQUENTIAL.match(master) and unit_of(name))
+def reference_part(name):
+    for order, (pattern, label, _) in enumerate(REFERENCE_PARTS):
+        if pattern.match(name):
+            return order, -1, label
+    return None
+
+
+def attribute(cells, loads, tree, instances, key_of=unit_of):
+    sinks = sorted((key_of(name), name) for name, (master, _) in cells.items()
+                   if SEQUENTIAL.match(master) and key_of(name))
     bit = {name: index for index, (_, name) in enumerate(sinks)}
 
     # Bit range of each unit
@@ -389,6 +414,8 @@ def main():
     parser.add_argument("--logs", type=Path, required=True, help="the layout stages' logs (4_place.log and on)")
     parser.add_argument("--placed", type=Path, required=True, help="the DEF written after placement (4_place.def)")
     parser.add_argument("--source", help="the run and netlist as named on the first line")
+    parser.add_argument("--mac-lanes", type=int,
+                        help="the lane count of a run that prints no FIGURE mac_lanes (the bench's workload run alone does)")
     parser.add_argument("--gates-open-in-reset", action="store_true",
                         help="the register-file gates open while their reset is high (releases up to 1.3)")
     args = parser.parse_args()
@@ -735,6 +762,46 @@ def main():
                 f"and only a fold reads the low words. The reads above the need are those that the counts give "
                 f"beyond these, and they should be near zero. The store and low buffer rows take their registers "
                 f"and gates as loaded in proportion to the words.", ""]
+
+        # Reference power by purpose
+        logic_units = ("reference logic and update", "clock gates, reference logic and update")
+        starts = [name for name in instances if ANONYMOUS.match(name) and unit_key[name][2] in logic_units]
+        part_owner = attribute(cells, loads, tree, starts, key_of=reference_part)
+        parts = collections.defaultdict(float)
+        for name in (name for name in instances if unit_key[name][2] in logic_units):
+            key = reference_part(name) or part_owner.get(name) or (len(REFERENCE_PARTS), -1, "other reference logic")
+            parts[key] += instances[name][4]
+        write_w = pin_power[reference, "wclk"] + pin_power[reference, "wen_in"]
+        write_j = write_w * workload_s / max(writes, 1)
+        port_w = units_row("reference RAM")[3] - instances[reference][4]
+        rows = [("macro reads, correlation prefetch", "", read_j * prefetch / workload_s),
+                ("macro reads, low words of the write-back", "fold", read_j * low_reads / workload_s),
+                ("macro reads, AHB", "", read_j * ahb_reads / workload_s),
+                ("macro writes, write-back", "fold", write_j * write_back / workload_s),
+                ("macro writes, AHB", "", write_j * ahb_writes / workload_s),
+                ("macro leakage", "", instances[reference][3]),
+                ("macro read data nets", "", instances[reference][2]),
+                ("RAM port multiplexers and wrapper", "", port_w)]
+        for key, power in sorted(parts.items()):
+            fold = key[0] < len(REFERENCE_PARTS) and REFERENCE_PARTS[key[0]][2]
+            rows.append((f"logic, {key[2]}", "fold" if fold else "", power))
+        total_w = sum(row[2] for row in rows)
+        fold_w = sum(row[2] for row in rows if row[1])
+        units_w = sum(units_row(label)[3] for label in ("reference RAM", *logic_units))
+        if abs(total_w - units_w) * 1e3 > TOLERANCE_MW:
+            fail(f"the reference by purpose comes to {mw(total_w)} mW against {mw(units_w)} mW of its units")
+        out += table(["reference power", "purpose", "mW", "share"],
+                     [(label, purpose, mw(power), f"{power / total_w:.1%}") for label, purpose, power in rows]
+                     + [("reference, total", "", mw(total_w), "100.0%"), ("fold", "", mw(fold_w), f"{fold_w / total_w:.1%}")],
+                     left=2)
+        out += [f"The reference is its RAM unit with the reference logic and update and its clock gates. A write costs "
+                f"{write_j * 1e12:.3f} pJ, the power of the wclk and wen_in pin groups over the wclk edges, and the "
+                f"macro's reads and writes are counted by purpose as above. The read data nets are the switching "
+                f"that instances.tsv gives the macro, and the port multiplexers are the cells of the reference RAM "
+                f"unit outside the macro. A cell that synthesis named without hierarchy goes to the part "
+                f"with most of the reference registers and gates that its output reaches, as in section 2. The fold "
+                f"rows are the ones that only an event that folds uses. The tops store is loaded by the prefetch and by "
+                f"a fold's new tops, and it is left out of them.", ""]
     else:
         ahb_writes = round(high_cycles("u_engine.u_reference.ref_done")) - ahb_reads
         write_back = writes - ahb_writes
@@ -781,7 +848,7 @@ def main():
                 f"their gates as loaded in proportion to the words.", ""]
 
     # MAC LANES
-    lanes = int(read_bench_figure(args.run / "activity" / "run.log", "mac_lanes"))
+    lanes = int(read_bench_figure(args.run / "activity" / "run.log", "mac_lanes", args.mac_lanes))
     products = LAGS * POINTS
     shift = "u_engine.u_correlator.op_sample[0][0]" in registers
     if not shift and "u_engine.u_correlator.ring[0][0]" not in registers:
