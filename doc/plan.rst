@@ -66,21 +66,127 @@ Throughput and latency
 ----------------------
 
 ``ctu_pkg::MAC_LANES`` is the sizing parameter, planned at 8 and accepted from
-6 to 12. The correlator needs 9 lags of 32 products, 288 products an event.
-Products are issued by reference group: lane j of slot 9g + L multiplies
+6 to 12. A sign-off configuration sets it through the define
+``CTU_MAC_LANES`` of its design description (8 where none is given), so
+every lane count is built from the same RTL. The correlator needs 9 lags of
+32 products, 288 products an event, and over a saturated run the mean event
+interval must be at most 320 / MAC_LANES core cycles.
+
+Products are issued by reference group. Lane j of slot 9g + L multiplies
 reference point ``MAC_LANES * g + j`` by window point
-``MAC_LANES * g + j + L``, so a lane keeps its reference operand for the nine
-lags of a group. The correlation takes 9 * ceil(32 / MAC_LANES) cycles, 36 at
-8 lanes. At 8 lanes the four groups fill every lane. At other counts the
-last group leaves lanes idle, which take a zero reference, and the interval
-of 9 * ceil(32 / MAC_LANES) + 1 cycles meets 320 / MAC_LANES only at 8 and
-11 lanes (37 cycles at 10 lanes against 32, for example), so a build at
-another count would need the lag-major order of release 1.4 back. Over a
-saturated run the mean event interval must be at most 320 / MAC_LANES core
-cycles, 40 at 8 lanes, which leaves 4 cycles a correlation for the change of
-window. Everything else in the engine is overlapped with the correlation: the
-window fetch, interpolation and reference prefetch of the next event, and the
-fit, gain and write-back of the previous one.
+``MAC_LANES * g + j + L``, so a lane keeps its reference operand for the
+nine lags of a group and the window points step from lane to lane. Each lag
+has one running sum, clocked only in its own slots. Where MAC_LANES does not
+divide 32, a last group of R = 32 - F * MAC_LANES points (F full groups)
+would leave lanes idle for nine slots. When its 9R products fit in 6 slots
+or fewer, they run instead as a tail of S slots ahead of the groups, with S
+the smallest multiple of 3 that holds them:
+
+* The tail's products are taken in point-major order and dealt S to a lane
+  in lane order, so lane j takes items Sj to Sj + S - 1 and item q is point
+  ``32 - R + q / 9`` at lag ``q mod 9``. Lanes past item 9R hold a zero
+  reference.
+* Lane j then runs lag ``(3c + s) mod 9`` in tail slot s, where its class c
+  is ``(S * j mod 9) / 3``. The lanes of a class share a lag in every slot,
+  and the three classes never share one, so each class has its own pair
+  adds, class sum, carried-sum select and add, and writes its own lag sum.
+* A lag's first tail add falls in slots 0 to 2 and starts from zero, and its
+  second, where there is one, comes three slots later. A lane whose lag
+  wraps inside the tail (class 2 when S = 6) reloads its reference operand
+  there, on a clock gate of its own. The other lanes hold theirs through the
+  tail.
+* The groups then run as before. The last group finishes every lag in order
+  0 to 8 into the peak tracking, so the tail adds no cycle after the last
+  issue.
+
+At 8 lanes no tail is built and the logic is that of release 1.5. At 11 lanes
+the ten points left fill a normal last group. Above 8 lanes a correlation can
+end before the write-back of the previous event's fold has read the held
+points, so an event that will fold holds its last slot until that write-back
+is done. The peak comes 5 cycles after the last issue and the write-back
+takes 26 more, so back-to-back folding events are at least 32 cycles apart.
+This costs nothing on the workload, which has no fold. The learn run, in
+which every event folds, offers about one event per 50 cycles and passes at
+every count from 7 to 12 lanes.
+
+.. list-table:: Slot order and event interval at each lane count
+   :header-rows: 1
+
+   * - lanes
+     - full groups
+     - tail slots
+     - correlation slots
+     - interval, cycles
+     - interval x lanes
+     - bench interval
+     - bench latency
+   * - 6
+     - 5
+     - 3
+     - 48
+     - 49
+     - 294
+     - 49.00
+     - 84.4
+   * - 7
+     - 4
+     - 6
+     - 42
+     - 43
+     - 301
+     - 43.00
+     - 78.4
+   * - 8
+     - 4
+     - none
+     - 36
+     - 37
+     - 296
+     - 37.00
+     - 72.4
+   * - 9
+     - 3
+     - 6
+     - 33
+     - 34
+     - 306
+     - 34.00
+     - 69.4
+   * - 10
+     - 3
+     - 3
+     - 30
+     - 31
+     - 310
+     - 31.00
+     - 66.4
+   * - 11
+     - 3 (last one of 10)
+     - none
+     - 27
+     - 28
+     - 308
+     - 28.41
+     - 63.4
+   * - 12
+     - 2
+     - 6
+     - 24
+     - 25
+     - 300
+     - 27.49
+     - 60.4
+
+The interval is the correlation slots plus one cycle for the change of
+window. Everything else in the engine is overlapped with the correlation:
+the window fetch, interpolation and reference prefetch of the next event,
+and the fit, gain and write-back of the previous one. The bench columns are
+the main bench's workload and latency runs at 1.0 GHz (run r28). The
+workload offers its events at about one per 27.5 cycles in its saturated
+stretch, so at 11 and 12 lanes the bench measures the workload and not the
+unit. In a probe run at 12 lanes, 616 of the 691 intervals between
+correlation ends in that stretch were exactly 25 cycles, and in 1,750 of its
+2,145 cycles with the window path idle every trigger FIFO was empty.
 
 The trigger-to-hit latency is at most 110 core cycles without contention,
 counted from the trigger record's arrival in the core domain (the cycle in
@@ -121,8 +227,10 @@ memory, which adds 2 cycles. A second event of a channel waits for the
 first one's reference write-back before it is granted. That wait is
 contention, like a wait for the arbiter or the hit link, and the bound does
 not cover it. The bound of 110 leaves 36 cycles. In steady
-state a correlation starts every 9 * ceil(32 / MAC_LANES) + 1 cycles, 37 at
-8 lanes, and the window path can grant every 18 cycles.
+state a correlation starts every interval of the table above, 37 cycles at
+8 lanes, and the window path can grant every 18 cycles. At other lane counts
+the correlation row of the latency table changes by the difference in
+correlation slots.
 
 Event processing
 ----------------
@@ -217,7 +325,7 @@ Correlator
   point k. For each lag L = 0 to 8, ``C[L] = sum(p[k + L] * r12[k] for k =
   0..31)``, kept in 32 bits. The peak lag ``L*`` is the first L with the
   largest ``C[L]``. Each lag has its own running sum, added to once a group
-  and read one cycle ahead of its add. Between groups it holds at most 30
+  and once or twice in a tail, and read one cycle ahead of its add. Between groups it holds at most 30
   products of at most 2^22, below 2^27, in 28 bits. The last group's add is
   made in 29 bits, since 32 products can reach 2^27, and the lags leave in
   order 0 to 8, sign-extended to 32 bits, into the peak tracking. The
@@ -1451,6 +1559,88 @@ What the second pass leaves:
   share of events that fold.
 - The MAC lanes' order serves 8 lanes. A build at another lane count would
   need the order of release 1.4.
+
+Power with folds
+~~~~~~~~~~~~~~~~
+
+To measure the fold we ran sign-off's power check on the release 1.5 layout
+with the bench's learn run as the workload. In that run every channel learns
+and every event passes the cuts, so all 460 events fold and write their
+reference back. The study configuration signoff/parkes_ctu_folds.toml
+includes a grade's sign-off configuration as it is and names the run in
+``power.workload``, so the locked ``[power]`` settings and the goals'
+workload do not change. ``signoff run signoff/parkes_ctu_folds.toml --only
+power`` gives 1.2 GHz, and ``-D config=parkes_ctu`` gives 1.0 GHz. The check
+passed at both grades with every pin annotated (run r27).
+
+.. list-table:: Sign-off's power check on the workload (run r26) and on the learn run (run r27), power in mW
+   :header-rows: 1
+
+   * - part
+     - workload at 1.2 GHz
+     - learn at 1.2 GHz
+     - workload at 1.0 GHz
+     - learn at 1.0 GHz
+   * - power_mw
+     - 28.23
+     - 28.92
+     - 24.51
+     - 25.63
+   * - controlled power
+     - 10.23
+     - 10.92
+     - 9.51
+     - 10.63
+   * - reference (RAM, logic and update, their gates)
+     - 0.62
+     - 1.68
+     - 0.55
+     - 1.66
+   * - the fold's part of the reference
+     - 0.05
+     - 1.12
+     - 0.05
+     - 1.11
+   * - rings
+     - 4.68
+     - 5.10
+     - 4.66
+     - 5.11
+   * - MAC lanes
+     - 1.06
+     - 0.68
+     - 0.88
+     - 0.68
+   * - events taken, folds
+     - 654, 0
+     - 460, 460
+     - 547, 0
+     - 460, 460
+   * - run length (us)
+     - 40.08
+     - 54.16
+     - 40.33
+     - 54.41
+
+The learn run is not the workload with folds added. It offers 23 events/us
+against 37, so its engine runs below saturation at both grades and its MAC
+lanes draw less. It also reads all 256 reference points back after the
+stream, which makes it 14 us longer, and the rings are written for that time
+too (9,898 writes a ring against 6,378). The learn run lies 0.41 mW below the
+goal of 29.33 mW at 1.2 GHz and 0.33 mW above the goal of 25.30 mW at 1.0
+GHz. The goals are judged on the workload alone.
+
+The fold takes 1.12 of the reference's 1.68 mW at 1.2 GHz (66.7%, and
+66.9% at 1.0 GHz). Every fold reads the 10 low words and writes all 16
+words back, as planned. The write-back writes take 0.37 mW, the low-word
+reads 0.23 mW, the update pipeline 0.37 mW, the low buffer 0.10 mW, and the
+write-back sequence and the update points 0.06 mW. The prefetch reads take
+0.14 mW and the macro's leakage 0.13 mW. A fold costs about 132 pJ at either
+grade, 70 pJ of it in the register file's 26 accesses, and the fold's logic
+draws 0.05 mW when idle. The tables are runs/r27_power_folds_1200.txt and
+runs/r27_power_folds_1000.txt, whose section 7 splits the reference power
+by purpose. ``--mac-lanes 8`` in ``POWER_BREAKDOWN_FLAGS`` gives the
+breakdown the lane count, which only the workload run prints.
 
 Clock trees and scheduled skew
 ------------------------------
