@@ -19,6 +19,12 @@ if {[info exists ::env(EQUIV_BOXES)]} {
 if {$box_options ne {}} {
   lappend box_options -boxes_by_parameters
 }
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_options -define $define
+  }
+}
 set held_inputs {scan_en}
 if {[info exists ::env(EQUIV_HELD)]} {
   set held_inputs $::env(EQUIV_HELD)
@@ -27,7 +33,7 @@ if {[info exists ::env(EQUIV_HELD)]} {
 foreach lib $lib_files {
   read_liberty $lib
 }
-read_rtl -top $top {*}$box_options {*}$::env(RTL_FILES)
+read_rtl -top $top {*}$box_options {*}$define_options {*}$::env(RTL_FILES)
 
 # PORTS
 set inputs {}

@@ -3,6 +3,12 @@ source flow/settings.tcl
 set out_dir $::env(SYNTH_DIR)
 set netlist $::env(SYNTH_NETLIST)
 set rtl_files $::env(RTL_FILES)
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_options -define $define
+  }
+}
 file mkdir $out_dir
 
 # A module synthesized on its own for a comparison needs no constraints, and
@@ -46,7 +52,7 @@ foreach lef $cell_lefs {
 }
 
 # DESIGN
-read_rtl -top $top {*}$box_options {*}$rtl_files
+read_rtl -top $top {*}$box_options {*}$define_options {*}$rtl_files
 
 # Registers stay as written, equal and constant ones included, so that the
 # register-by-register comparison with the RTL can pair every flop.

@@ -1,6 +1,14 @@
+# DEFINES
+# The Makefile gives the design's defines as NAME=VALUE words in RTL_DEFINES.
+# The simulator, the lint and Verilator take each as -D; tools/synth.tcl and
+# tools/equiv.tcl read the same words from the environment.
+DEFINE_FLAGS = $(addprefix -D,$(RTL_DEFINES))
+VERILATOR_DEFINES = $(DEFINE_FLAGS)
+
 # SYNTHESIS
-# tools/synth.tcl reads SYNTH_DIR, SYNTH_NETLIST, RTL_FILES, SDC_FUNC and THREADS,
-# and SYNTH_TOP and SYNTH_BOXES where a module is synthesized on its own.
+# tools/synth.tcl reads SYNTH_DIR, SYNTH_NETLIST, RTL_FILES, RTL_DEFINES,
+# SDC_FUNC and THREADS, and SYNTH_TOP and SYNTH_BOXES where a module is
+# synthesized on its own.
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
@@ -12,10 +20,10 @@ export LAYOUT_HOOKS := tools/hooks
 
 # SIMULATION
 # Compiles and runs at once; the words after it are sources, the top and plusargs.
-SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/sim/cache --timescale 1ns/1ps
+SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/sim/cache --timescale 1ns/1ps $(DEFINE_FLAGS)
 
 # LINT
-LINT_RTL = gatesyn lint --rules chip $(foreach model,$(SIM_MODELS),--ours $(model))
+LINT_RTL = gatesyn lint --rules chip $(DEFINE_FLAGS) $(foreach model,$(SIM_MODELS),--ours $(model))
 
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its own folder, so it
@@ -31,7 +39,7 @@ define check_equivalence
 	@mkdir -p $(or $(4),$(EQUIV_DIR))/in
 	@python3 scripts/drop_outputs.py $(1) $(or $(4),$(EQUIV_DIR))/in/net.v --top $(TOP) --port scan_out
 	@cp -r $(or $(3),$(SYNTH_DIR))/stages $(or $(4),$(EQUIV_DIR))/in/stages
-	@EQUIV_DIR=$(or $(4),$(EQUIV_DIR)) RTL_FILES="$(or $(2),$(RTL_FILES))" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
+	@EQUIV_DIR=$(or $(4),$(EQUIV_DIR)) RTL_FILES="$(or $(2),$(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
 	  gatesyn tools/equiv.tcl > $(or $(4),$(EQUIV_DIR))/reference.log 2>&1
 	@cd "$$(realpath $(or $(4),$(EQUIV_DIR)))"; status=0; \
 	  eqcheck --config job.yaml > verdict.log 2>&1 || status=$$?; \
@@ -47,7 +55,7 @@ define check_release_equivalence
 	@mkdir -p $(EQUIV_DIR)/in
 	@python3 scripts/drop_outputs.py $(1) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(2)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
+	@EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(2)" RTL_DEFINES="$(RTL_DEFINES)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) \
 	  gatesyn tools/equiv.tcl > $(EQUIV_DIR)/reference.log 2>&1
 	@sed -i 's/^control_rule: off$$/control_rule: off\nclock_gates: as_enables/' $(EQUIV_DIR)/job.yaml
 	@cd "$$(realpath $(EQUIV_DIR))"; status=0; \
@@ -72,12 +80,12 @@ define check_release_units
 	  status=0; \
 	  log=; \
 	  SYNTH_TOP=$$unit SYNTH_BOXES="$(3)" SYNTH_DIR=$$dir/synth SYNTH_NETLIST=$$dir/synth/net.v \
-	    RTL_FILES="$(RTL_FILES)" SDC_FUNC= THREADS=$(THREADS) $(SYNTHESIZE) > $$dir/synth.log 2>&1 || status=$$?; \
+	    RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FUNC= THREADS=$(THREADS) $(SYNTHESIZE) > $$dir/synth.log 2>&1 || status=$$?; \
 	  synthesized=$$(date +%s); \
 	  if [ $$status -ne 0 ]; then \
 	    verdict="synthesis failed"; \
 	    log=$$dir/synth.log; \
-	  elif ! { EQUIV_DIR=$$dir/equiv EQUIV_TOP=$$unit EQUIV_BOXES="$(3)" EQUIV_HELD="$(4)" RTL_FILES="$(2)" CLOCKS= \
+	  elif ! { EQUIV_DIR=$$dir/equiv EQUIV_TOP=$$unit EQUIV_BOXES="$(3)" EQUIV_HELD="$(4)" RTL_FILES="$(2)" RTL_DEFINES="$(RTL_DEFINES)" CLOCKS= \
 	      THREADS=$(THREADS) gatesyn tools/equiv.tcl > $$dir/equiv/reference.log 2>&1 \
 	    && cp -r $$dir/synth/stages $$dir/equiv/in/stages \
 	    && python3 scripts/tie_inputs.py $$dir/synth/net.v --out $$dir/equiv/in --top $$unit \
