@@ -5,8 +5,17 @@ SHELL := bash
 
 # PROJECT
 TOP := parkes_ctu
-BUILD := build
 THREADS := 8
+
+# VARIANTS
+# VARIANT names a derivative that is built from the same RTL with its own
+# design description, sign-off configuration, flow settings and build
+# folder. Empty is the 8-lane unit.
+VARIANT ?=
+export FLOW_VARIANT := $(VARIANT)
+ifeq ($(VARIANT),)
+BUILD := build
+VIEW_NAME := $(TOP)
 
 # SPEED GRADES
 # The layout is built for 1.2 GHz on clk_core and signed off at 1.2 and at
@@ -16,6 +25,7 @@ THREADS := 8
 GRADES := 1200 1000
 GRADE ?= 1200
 LAYOUT_PERIOD := 833.3
+VIEW_GRADES := _1200:833.3 :1000
 ifeq ($(GRADE),1200)
 CONFIG := signoff/$(TOP)_1200.toml
 export DESIGN := design_1200.json
@@ -30,8 +40,29 @@ else
 $(error GRADE is 1200 or 1000)
 endif
 
+# The derivative with 12 MAC lanes has one grade, 1.0 GHz, at which it is
+# laid out as well.
+else ifeq ($(VARIANT),mac12)
+BUILD := build/mac12
+VIEW_NAME := $(TOP)_mac12
+GRADES := 1000
+GRADE ?= 1000
+LAYOUT_PERIOD := 1000
+VIEW_GRADES := :1000
+ifneq ($(GRADE),1000)
+$(error the mac12 derivative has GRADE=1000 only)
+endif
+CONFIG := signoff/$(TOP)_mac12.toml
+export DESIGN := design_mac12.json
+CORE_PERIOD := 1000
+VIEW_SUFFIX :=
+else
+$(error VARIANT is empty or mac12)
+endif
+
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
+export VIEW_NAME
 export TMPDIR ?= /tmp
 
 include tools/tools.mk
@@ -46,8 +77,16 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_FILES := $(call design,files)
 BASE_RTL_FILES := $(patsubst $(ECO_DIR)/rtl/%,rtl/%,$(RTL_FILES))
 
-# The released layout is the ECO's, on the base layout in build/.
-FINAL := $(ECO_DIR)
+# Defines of the design, such as the lane count of a derivative, for every
+# tool that reads the RTL. tools/tools.mk turns them into each tool's
+# options. They are kept in a file, rewritten only when they change, so that
+# the stages that read the RTL are redone when they do.
+RTL_DEFINES := $(call design,defines)
+DEFINES_FILE := $(if $(RTL_DEFINES),$(BUILD)/rtl_defines.txt)
+
+# The released layout is the ECO's, on the base layout in build/. A
+# derivative has no functional ECO, and its final layout is the base's.
+FINAL := $(if $(VARIANT),$(BUILD),$(ECO_DIR))
 BENCH_TOP := $(call design,bench.top)
 BENCH_FILES := $(call design,bench.files)
 BENCH_INCLUDES := $(call design,bench.inc)
@@ -57,7 +96,7 @@ SIM_MODELS := $(wildcard models/*.v)
 
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(VARIANT).tcl)
 
 # STAGE MECHANISM
 # Each stage has a sum of its inputs' content in build/STAGE.sum. The sum is
@@ -79,6 +118,11 @@ endef
 FORCE:
 .PHONY: FORCE
 
+$(BUILD)/rtl_defines.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_DEFINES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ECO RTL
 $(ECO_DIR)/rtl.sum: $(BASE_RTL_FILES) $(ECO_PATCHES) FORCE
 	$(update_sum)
@@ -99,7 +143,7 @@ eco-rtl: $(RTL_FILES)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.sum: $(BASE_RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
+$(BUILD)/1_synth.sum: $(BASE_RTL_FILES) $(DEFINES_FILE) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 	$(update_sum)
 
 # Synthesis builds the functional logic, so it holds scan_en and test_mode at
@@ -109,7 +153,7 @@ $(BUILD)/1_synth.sum: $(BASE_RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) 
 $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/logs $(SYNTH_DIR)
 	@echo "synthesis: $(TOP)"
-	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(BASE_RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(BASE_RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
 
@@ -117,7 +161,7 @@ $(SYNTH_NETLIST): $(BUILD)/1_synth.sum
 # A stage's inputs are its script and the files that it sources, the stage
 # before it, the settings, the constraints where it reads them, and its hook.
 hook = $(wildcard $(LAYOUT_HOOKS)/$(1).tcl)
-BACKEND := $(SETTINGS) flow/settings_backend.tcl
+BACKEND := $(SETTINGS) flow/settings_backend.tcl $(wildcard flow/settings_backend_$(VARIANT).tcl)
 
 $(BUILD)/2_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins_release.tcl flow/scan_swap.tcl $(SETTINGS) $(call hook,floorplan) FORCE
 	$(update_sum)
@@ -190,13 +234,13 @@ else
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_DIR)/1_synth.v
 
-$(ECO_DIR)/1_synth.sum: $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
+$(ECO_DIR)/1_synth.sum: $(RTL_FILES) $(DEFINES_FILE) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
 	$(update_sum)
 
 $(ECO_SYNTH_NETLIST): $(ECO_DIR)/1_synth.sum
 	@mkdir -p $(BUILD)/logs $(ECO_SYNTH_DIR)
 	@echo "synthesis: $(TOP) with the ECO RTL"
-	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
+	@HOLD_TEST_PINS=1 CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(BUILD)/logs/eco_1_synth.log 2>&1 || { tail -n 40 $(BUILD)/logs/eco_1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/eco_1_synth.log || true
 endif
@@ -300,11 +344,10 @@ eco-report: $(ECO_DIR)/eco_report.done
 # session of their own. A mode's SDC is read back in one more session, which
 # fails if the compact file lost a constraint. The timing views are written
 # at the layout's grade; the SDC of 1.0 GHz keeps the names of release 1.1.
-VIEW_GRADES := _1200:833.3 :1000
-VIEWS := $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
-  $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
-  $(BUILD)/views/$(TOP)_ss.spef $(BUILD)/views/$(TOP)_ff.spef \
-  $(foreach mode,func shift,$(BUILD)/views/$(TOP)_$(mode).sdc $(BUILD)/views/$(TOP)_1200_$(mode).sdc)
+VIEWS := $(BUILD)/views/$(VIEW_NAME).lef $(BUILD)/views/$(VIEW_NAME).v \
+  $(BUILD)/views/$(VIEW_NAME)_ss.lib $(BUILD)/views/$(VIEW_NAME)_ff.lib \
+  $(BUILD)/views/$(VIEW_NAME)_ss.spef $(BUILD)/views/$(VIEW_NAME)_ff.spef \
+  $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,$(BUILD)/views/$(VIEW_NAME)$(firstword $(subst :, ,$(grade)))_$(mode).sdc))
 
 $(BUILD)/views.sum: $(FINAL)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(update_sum)
@@ -322,13 +365,12 @@ $(BUILD)/views/done: $(BUILD)/views.sum
 	  FINAL_DB=$(FINAL)/6_final.odb CORE_PERIOD=$$period VIEW_SUFFIX=$$suffix VIEW_MODE=$$mode VIEW_CHECK=1 $(RUN_LAYOUT) flow/views.tcl > $${log}_check.log 2>&1 || { tail -n 20 $${log}_check.log; exit 1; }; \
 	  grep -h "^views:" $${log}_check.log; \
 	done; done
-	@cp $(FINAL)/6_final.gds $(BUILD)/views/$(TOP).gds
+	@cp $(FINAL)/6_final.gds $(BUILD)/views/$(VIEW_NAME).gds
 	@touch $@
 
 # The views that integration reads are committed in views/. GDS, netlist and
 # SPEF stay build results.
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib \
-  $(foreach mode,func shift,$(TOP)_$(mode).sdc $(TOP)_1200_$(mode).sdc)
+HANDOFF_VIEWS := $(patsubst $(BUILD)/views/%,%,$(filter %.lef %.lib %.sdc,$(VIEWS)))
 
 handoff: $(BUILD)/views/done
 	@mkdir -p views
@@ -355,20 +397,21 @@ handoff-timing: $(BUILD)/views/done
 
 # Interface figures of the Liberty models beside the grade's port budgets.
 liberty-budgets: $(BUILD)/views/done
-	@python3 scripts/liberty_budgets.py $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib \
-	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --sdc $(BUILD)/views/$(TOP)$(VIEW_SUFFIX)_func.sdc
+	@python3 scripts/liberty_budgets.py $(BUILD)/views/$(VIEW_NAME)_ss.lib $(BUILD)/views/$(VIEW_NAME)_ff.lib \
+	  --limits $(subst .toml,.limits.toml,$(CONFIG)) --sdc $(BUILD)/views/$(VIEW_NAME)$(VIEW_SUFFIX)_func.sdc
 
 PIN_RELEASE := 9a92a41
 
 # Outline, pins, supplies and obstructions of the LEF against the final DEF,
 # and the outline against the one fixed in the settings.
 OUTLINE = $(shell echo 'source flow/settings.tcl; puts "$$die_width $$die_height"' | tclsh)
-# The outline and every signal pin stay those of release 1.1.
+# The outline and every signal pin of the 8-lane unit stay those of release
+# 1.1. A derivative has an outline and pin places of its own.
 lef-check: $(BUILD)/views/done $(FINAL)/6_final.def
 	@mkdir -p $(BUILD)/reports
 	@git show $(PIN_RELEASE):views/$(TOP).lef > $(BUILD)/reports/release_pins.lef
-	@python3 scripts/check_lef.py $(BUILD)/views/$(TOP).lef $(FINAL)/6_final.def --outline $(OUTLINE) \
-	  --release $(BUILD)/reports/release_pins.lef
+	@python3 scripts/check_lef.py $(BUILD)/views/$(VIEW_NAME).lef $(FINAL)/6_final.def --outline $(OUTLINE) \
+	  $(if $(VARIANT),,--release $(BUILD)/reports/release_pins.lef)
 
 # Pin places of the release whose outline and pins the block keeps, from
 # that release's LEF.
@@ -392,15 +435,15 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
-  clock-report budget-report grade-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
+  clock-report budget-report grade-timing placed-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
 
 lint: $(RTL_FILES)
 	@echo "lint: $(TOP)"
 	@$(LINT_RTL) --top $(TOP) $(RTL_FILES)
-	@verilator --lint-only --timing --top-module $(TOP) $(SIM_MODELS) $(RTL_FILES)
+	@verilator --lint-only --timing $(VERILATOR_DEFINES) --top-module $(TOP) $(SIM_MODELS) $(RTL_FILES)
 
 # One run of the bench for each entry of its plusargs, in the simulator. A run
 # passes when it exits cleanly and its last line is BENCH PASS.
@@ -458,6 +501,12 @@ AREA_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_S
 area-report: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
 	@python3 scripts/area_report.py $< $(AREA_LIBS) --out $(BUILD)/reports/area.txt
+
+# Die and core that the synthesized netlist needs at the plan's starting
+# utilization and aspect, as an outline is sized at an RTL freeze.
+outline: $(SYNTH_NETLIST)
+	@python3 scripts/outline.py $< --libs $(AREA_LIBS) \
+	  --lefs $(foreach macro,$(call design,macros),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Power of the grade's sign-off run by unit, register file, clock gate and
 # idle register group, with the reference reads and power by purpose, the MAC
@@ -521,15 +570,16 @@ equiv-release-units: $(RTL_FILES) release-rtl
 	$(if $(strip $(RELEASE_UNITS)),$(call check_release_units,$(RELEASE_UNITS),$(RELEASE_FILES),$(RELEASE_KEPT),$(TEST_INPUTS),$(RELEASE_FROM_RESET)),@diff -r -q $(RELEASE_RTL)/rtl $(ECO_DIR)/rtl && echo "release units: no module changed since $(RELEASE_COMMIT); the RTL files are equal")
 
 # The early run at each grade, on the placed design.
+EARLY_CONFIGS := $(if $(VARIANT),$(CONFIG),signoff/$(TOP)_1200.toml signoff/$(TOP).toml)
 early: $(BUILD)/4_place.def
 	@failed=0; \
-	for config in signoff/$(TOP)_1200.toml signoff/$(TOP).toml; do \
+	for config in $(EARLY_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) --early $< || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 flowcheck: $(BUILD)/4_place.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< --floorplan $(BUILD)/2_floorplan.def
 
 PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).def
@@ -578,23 +628,30 @@ budget-report: $(FINAL)/6_final.odb
 # Timing of a routed database by path class at the core period of GRADE,
 # one session a corner.
 GRADE_DB ?= $(FINAL)/6_final.odb
-GRADE_REPORT ?= $(BUILD)/reports/grade_timing$(VIEW_SUFFIX).txt
+GRADE_NAME ?= grade
+GRADE_REPORT ?= $(BUILD)/reports/$(GRADE_NAME)_timing$(VIEW_SUFFIX).txt
 grade-timing: $(GRADE_DB)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@for corner in ss ff; do \
-	  echo "grade timing: $$corner at $(CORE_PERIOD) ps"; \
-	  log=$(BUILD)/logs/grade_timing$(VIEW_SUFFIX)_$$corner.log; \
-	  CHECK_DB=$(GRADE_DB) CORE_PERIOD=$(CORE_PERIOD) TIMING_CORNER=$$corner TIMING_TABLE=$(BUILD)/reports/grade$(VIEW_SUFFIX)_$$corner.tsv \
+	  echo "$(GRADE_NAME) timing: $$corner at $(CORE_PERIOD) ps"; \
+	  log=$(BUILD)/logs/$(GRADE_NAME)_timing$(VIEW_SUFFIX)_$$corner.log; \
+	  $(if $(TIMING_PLACED),TIMING_PLACED=1) CHECK_DB=$(GRADE_DB) CORE_PERIOD=$(CORE_PERIOD) TIMING_CORNER=$$corner \
+	    TIMING_TABLE=$(BUILD)/reports/$(GRADE_NAME)$(VIEW_SUFFIX)_$$corner.tsv \
 	    $(RUN_LAYOUT) scripts/grade_timing.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	done
-	@python3 scripts/grade_report.py ss=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ss.tsv ff=$(BUILD)/reports/grade$(VIEW_SUFFIX)_ff.tsv \
+	@python3 scripts/grade_report.py ss=$(BUILD)/reports/$(GRADE_NAME)$(VIEW_SUFFIX)_ss.tsv ff=$(BUILD)/reports/$(GRADE_NAME)$(VIEW_SUFFIX)_ff.tsv \
 	  --period $(CORE_PERIOD) --database $(GRADE_DB) --out $(GRADE_REPORT)
-	@echo "grade timing: $(GRADE_REPORT)"
+	@echo "$(GRADE_NAME) timing: $(GRADE_REPORT)"
+
+# The same classes on the placed design, with ideal clocks and the wire
+# estimate of the placement, as the placement stage times it.
+placed-timing: $(BUILD)/4_place.odb
+	@$(MAKE) --no-print-directory grade-timing GRADE_DB=$< GRADE_NAME=placed TIMING_PLACED=1
 
 # Hold slack of every endpoint on the flow's extraction against sign-off's
 # SPEF of the same layout (GAP_SPEF_DIR, a sign-off run's parasitics), which
 # sets the ECO's hold margin.
-GAP_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)_1200/parasitics
+GAP_SPEF_DIR ?= $(BUILD)/signoff/$(if $(VARIANT),$(basename $(notdir $(CONFIG))),$(TOP)_1200)/parasitics
 extraction-gap: $(GRADE_DB)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@for corner in ss ff; do \
@@ -629,11 +686,11 @@ POWER_MIN_SHARE := 0.95
 # Verilator faults on a trace that reaches the bench's own variables, so the
 # configuration leaves tb/ out of it. With tb/ untraced, a module inlined
 # into the design's scope is lost from the dump, hence -fno-inline.
-$(POWER_BENCH): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh) flow/power_dump.sv flow/power_dump.vlt
+$(POWER_BENCH): $(RTL_FILES) $(DEFINES_FILE) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh) flow/power_dump.sv flow/power_dump.vlt
 	@mkdir -p $(BUILD)/logs $(@D)
 	@echo "power bench: $(BENCH_TOP) with the activity dump"
 	@verilator --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \
-	  -fno-inline -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) \
+	  -fno-inline -Wno-fatal -j $(THREADS) $(VERILATOR_DEFINES) --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) \
 	  --Mdir $(@D) -o $(@F) flow/power_dump.vlt $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) flow/power_dump.sv \
 	  > $(BUILD)/logs/power_bench.log 2>&1 || { tail -n 20 $(BUILD)/logs/power_bench.log; exit 1; }
 
@@ -691,17 +748,17 @@ reset-xcheck: $(RESET_NETLIST) $(RTL_FILES)
 
 # The checks of the layout alone run once; those of the constraints and the
 # bench period run at each grade.
-OWN_CHECKS := flowcheck-final scan-sim reset-xcheck-final lef-check eco-report eco-equiv
+OWN_CHECKS := flowcheck-final scan-sim reset-xcheck-final lef-check $(if $(VARIANT),,eco-report eco-equiv)
 GRADE_CHECKS := clock-report budget-report latency-report handoff-timing liberty-budgets
 
 flowcheck-final: $(FINAL)/6_final.def
-	python3 scripts/check_floorplan.py $(BUILD)/4_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/4_place.def --floorplan $(BUILD)/2_floorplan.def
 
 reset-xcheck-final: $(FINAL)/6_final.v
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$<
 
 # The files that the sign-off configurations name.
-SIGNOFF_FILES := $(RTL_FILES) $(ECO_SYNTH_PATCHED) $(FINAL)/6_final.def $(FINAL)/6_final.gds
+SIGNOFF_FILES := $(RTL_FILES) $(if $(VARIANT),$(SYNTH_NETLIST),$(ECO_SYNTH_PATCHED)) $(FINAL)/6_final.def $(FINAL)/6_final.gds
 
 # The sign-off command at each grade, then every own check whatever the
 # results; the target fails if any of them failed.
@@ -722,7 +779,7 @@ signoff: $(SIGNOFF_FILES) $(BUILD)/views/done
 	test $$failed -eq 0
 
 signoff-grade: $(SIGNOFF_FILES) $(BUILD)/views/done
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 
 views: $(BUILD)/views/done
 route: $(BUILD)/6_route.odb

@@ -232,7 +232,55 @@ foreach pin $hit_pins {
 # the regions of the data flow: adc_sync and rst_adc_n beside clk_adc, AHB-Lite
 # and hclk on the east edge, rst_core_n, test and scan pins on the west edge
 # between the rings and the reference.
+set placed_before {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    lappend placed_before [$bterm getName]
+  }
+}
 source [file dirname [info script]]/pins_release.tcl
+
+# On another outline each of these pins keeps its edge, its layer and the
+# order along its edge, at the same share of the edge's length. Pins move
+# away from the corner where the edge grows, so they are taken from the far
+# end first and none lands on a track that another still holds.
+lassign $pin_release_die release_width release_height
+set width_scale [expr {$die_width / $release_width}]
+set height_scale [expr {$die_height / $release_height}]
+if {abs($width_scale - 1.0) > 1e-6 || abs($height_scale - 1.0) > 1e-6} {
+  set moves {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$bterm getName] in $placed_before} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+    set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
+    set size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+    set west [expr {$x}]
+    set east [expr {$release_width - $x}]
+    set south [expr {$y}]
+    set north [expr {$release_height - $y}]
+    set nearest [tcl::mathfunc::min $west $east $south $north]
+    if {$nearest == $west || $nearest == $east} {
+      set scale $height_scale
+      set along $y
+      set location [list [expr {$nearest == $west ? 0.0 : $die_width}] [expr {$y * $scale}]]
+    } else {
+      set scale $width_scale
+      set along $x
+      set location [list [expr {$x * $scale}] [expr {$nearest == $south ? 0.0 : $die_height}]]
+    }
+    lappend moves [list [expr {$scale >= 1.0 ? -$along : $along}] [$bterm getName] $layer $location $size]
+  }
+  foreach move [lsort -real -index 0 $moves] {
+    lassign $move key name layer location size
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  }
+  puts [format "floorplan: %d pins of release 1.1 scaled by %.4f along the south and north edges and %.4f along the east and west" \
+    [llength $moves] $width_scale $height_scale]
+}
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[lsearch {POWER GROUND} [$bterm getSigType]] < 0 && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -66,6 +66,7 @@ set adc_pins_per_channel 48
 set adc_channel_gap 1.0               ;# edge free between channel groups
 set hit_pin_pitch 0.384
 set pin_min_distance 0.096
+set pin_release_die {160.326 128.250} ;# um, the outline on which pins_release.tcl was drawn
 
 # POWER GRID
 # M5 and M6 straps repeat every 2.7 um, half the kit's pitch, because the
@@ -134,3 +135,14 @@ set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 set scan_first_stage {sync_meta}      ;# a chain may not end on these
 set scan_reset_ports {rst_core_n 0 rst_adc_n 0 hresetn 0 test_mode 0 scan_en 0}  ;# port values in reset
+
+# VARIANT
+# A derivative's settings come last and replace those above. Its back-end
+# settings follow those of flow/settings_backend.tcl in the same way.
+set flow_variant {}
+if {[info exists ::env(FLOW_VARIANT)]} {
+  set flow_variant $::env(FLOW_VARIANT)
+}
+if {$flow_variant ne {}} {
+  source [file dirname [info script]]/settings_$flow_variant.tcl
+}

@@ -164,3 +164,9 @@ foreach vt $vt_list {
 }
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set empty_gds_cells {fakeregfile.*}  ;# the register files ship no layout
+
+# VARIANT
+set variant_backend [file dirname [info script]]/settings_backend_$flow_variant.tcl
+if {$flow_variant ne {} && [file exists $variant_backend]} {
+  source $variant_backend
+}

@@ -15,13 +15,9 @@ RING_ORIENT = {0: "S", 1: "FS"}  # R180 on the left of a pair, MX on the right
 SETTINGS = [
     "cell_lefs", "macro_masters", "core_utilization", "die_aspect", "macro_halo",
     "scan_chains", "scan_first_stage", "signal_layers", "clock_layers", "supply_pin_layer",
+    "die_width", "die_height", "core_margin",
 ]
 TOP_LAYER = 7
-
-# Outline of release 1.1, fixed at its RTL freeze, in um: die, and core as
-# lower left and upper right.
-DIE = (0.0, 0.0, 160.326, 128.250)
-CORE = (1.08, 1.08, 159.246, 127.170)
 
 
 def read_settings():
@@ -205,15 +201,21 @@ def footprint(component, cells):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_outline(checker, design, cells):
+def check_outline(checker, design, cells, settings):
+    """Die and core against the outline fixed in the settings, in um."""
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    margin = float(settings["core_margin"])
+    fixed_die = (0.0, 0.0, width, height)
+    fixed_core = (margin, margin, width - margin, height - margin)
     die = tuple(design["die"])
-    checker.check(all(abs(a - b) < 0.001 for a, b in zip(die, DIE)),
+    checker.check(all(abs(a - b) < 0.001 for a, b in zip(die, fixed_die)),
                   "die " + " ".join(f"{v:.3f}" for v in die) + " um, fixed at "
-                  + " ".join(f"{v:.3f}" for v in DIE))
+                  + " ".join(f"{v:.3f}" for v in fixed_die))
     core = core_box(design, cells)
-    checker.check(all(abs(a - b) < 0.001 for a, b in zip(core, CORE)),
+    checker.check(all(abs(a - b) < 0.001 for a, b in zip(core, fixed_core)),
                   "core " + " ".join(f"{v:.3f}" for v in core) + " um, fixed at "
-                  + " ".join(f"{v:.3f}" for v in CORE))
+                  + " ".join(f"{v:.3f}" for v in fixed_core))
 
 
 def check_utilization(checker, design, cells, settings):
@@ -437,7 +439,7 @@ def main():
     checker = Checker()
 
     floorplan = read_def(arguments.floorplan)
-    check_outline(checker, floorplan, cells)
+    check_outline(checker, floorplan, cells, settings)
     check_utilization(checker, floorplan, cells, settings)
 
     placed = read_def(arguments.placed)

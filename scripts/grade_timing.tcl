@@ -21,15 +21,25 @@ foreach lib $corner_lib_files($corner) {
   read_liberty $lib
 }
 read_db $database
-set ::clock_tree_built 1
 set ::env(HOLD_TEST_PINS) 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-if {[info exists ::env(TIMING_SPEF)]} {
-  read_spef $::env(TIMING_SPEF)
+
+# A placed database has no trees yet. It is timed as the placement stage
+# times it, with ideal clocks and the wire estimate of the placement.
+if {[info exists ::env(TIMING_PLACED)]} {
+  read_sdc constraints/$mode.sdc
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
 } else {
-  file mkdir $build_dir/reports
-  extract_for_timing $build_dir/reports/grade_timing_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+  } else {
+    file mkdir $build_dir/reports
+    extract_for_timing $build_dir/reports/grade_timing_$corner.spef
+  }
 }
 puts "grade timing: $database, $mode at $corner, clk_core [get_property [get_clocks clk_core] period] ps"
 

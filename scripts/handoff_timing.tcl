@@ -10,6 +10,10 @@ if {[info exists ::env(HANDOFF_DIR)]} {
   set views $::env(HANDOFF_DIR)
 }
 set modes {func shift}
+set view_name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
 set suffix {}
 if {[info exists ::env(VIEW_SUFFIX)]} {
   set suffix $::env(VIEW_SUFFIX)
@@ -22,11 +26,11 @@ if {[info exists ::env(VIEW_SUFFIX)]} {
 foreach lib $corner_lib_files($corner) {
   read_liberty $lib
 }
-read_verilog $views/$design.v
+read_verilog $views/$view_name.v
 link_design $design
-read_spef -name wires_$corner $views/${design}_$corner.spef
+read_spef -name wires_$corner $views/${view_name}_$corner.spef
 foreach mode $modes {
-  read_sdc -mode $mode $views/${design}${suffix}_$mode.sdc
+  read_sdc -mode $mode $views/${view_name}${suffix}_$mode.sdc
 }
 # Scenes are defined once every mode has its SDC, since a scene defined
 # between the two reads was left without paths.

@@ -1,4 +1,4 @@
-include = ["signoff/parkes_ctu.limits.toml", "signoff/parkes_ctu_block.toml"]
+include = ["signoff/parkes_ctu.limits.toml", "signoff/parkes_ctu_block.toml", "signoff/parkes_ctu_common.toml"]
 design = "design.json"
 
 # MODES

@@ -1,4 +1,4 @@
-include = ["signoff/parkes_ctu_1200.limits.toml", "signoff/parkes_ctu_block.toml"]
+include = ["signoff/parkes_ctu_1200.limits.toml", "signoff/parkes_ctu_block.toml", "signoff/parkes_ctu_common.toml"]
 design = "design_1200.json"
 
 # MODES

@@ -1,0 +1,20 @@
+include = ["signoff/parkes_ctu_mac12.limits.toml", "signoff/parkes_ctu_common.toml"]
+design = "design_mac12.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { HOLD_TEST_PINS = "1", CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+# The derivative is laid out from its own synthesis and has no functional
+# ECO stage.
+[files]
+synth = "build/mac12/1_synth.v"
+def = "build/mac12/6_final.def"
+gds = "build/mac12/6_final.gds"
