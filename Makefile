@@ -435,7 +435,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim lanes lanes-one signoff-ci-mac12 cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing placed-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -463,6 +463,40 @@ sim: $(RTL_FILES)
 
 cases:
 	python3 model/gen_cases.py
+
+# LANE COUNTS
+# The main bench at each lane count of LANES, built from the same RTL with
+# the count defined, at 1.0 GHz. scripts/lane_check.py judges the runs of a
+# count and holds interval times lanes to 320 and the latency to 110 cycles.
+# LANE_MISSES_n names the known misses at n lanes: they are reported, and a
+# listed miss that passes fails the check until it leaves the list. At 6
+# lanes the learn case offers an event every 49.7 cycles, faster than the
+# 49-cycle interval, and its records age out. At 12 lanes the workload
+# offers about one event per 27.5 cycles in its saturated stretch.
+LANES ?= 6 12
+LANE_MISSES_6 := test-learn
+LANE_MISSES_12 := interval
+
+lanes: $(RTL_FILES)
+	@failed=0; \
+	for lanes in $(LANES); do \
+	  $(MAKE) --no-print-directory lanes-one GRADE=1000 LANE_COUNT=$$lanes RTL_DEFINES=CTU_MAC_LANES=$$lanes \
+	    || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+lanes-one: $(RTL_FILES)
+	@dir=$(BUILD)/lanes/$(LANE_COUNT); \
+	rm -rf $$dir && mkdir -p $$dir; \
+	runs=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); \
+	  log=$$dir/$$(echo "$$args" | tr -d '+' | tr ' =' ',-').log; \
+	  $(SIMULATE) $(addprefix -I,$(BENCH_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+	done < <(python3 scripts/design.py bench.plusargs); \
+	python3 scripts/lane_check.py $$dir --lanes $(LANE_COUNT) --runs $$runs $(addprefix --miss ,$(LANE_MISSES_$(LANE_COUNT)))
+
 
 synth: $(SYNTH_NETLIST)
 	@echo "$@: $< is up to date"
@@ -601,6 +635,11 @@ signoff-ci: $(RTL_FILES)
 	  || failed=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff-ci-1000 || failed=1; \
 	test $$failed -eq 0
+
+# The derivative's design and bench checks, on its own copy of the RTL.
+signoff-ci-mac12:
+	@$(MAKE) --no-print-directory VARIANT=mac12 eco-rtl
+	signoff run signoff/$(TOP)_mac12.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff-ci-mac12
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each prints FIGURE lines and fails on a miss of its target. Those that
@@ -790,7 +829,7 @@ final: $(BUILD)/6_final.odb
 # CONTINUOUS INTEGRATION
 # Coverage and mutants run in CI from the first bench that passed.
 CI_MUTANTS := ,coverage,mutants
-CI_STEPS := signoff-ci synth place equiv early flowcheck
+CI_STEPS := signoff-ci synth place equiv early flowcheck lanes signoff-ci-mac12
 
 ci:
 	@mkdir -p $(BUILD)
