@@ -24,6 +24,7 @@ module ctu_correlator (
   localparam int REST_NEED = (9 * REST + LANES - 1) / LANES;
   localparam int TAIL_SLOTS = REST_NEED > 6 ? 9 : 3 * ((REST_NEED + 2) / 3);
   localparam bit TAIL = REST != 0 && TAIL_SLOTS < 9;
+  localparam int BASE = TAIL ? REST : 0;                   // first point of the full groups
   localparam int GROUPS = TAIL ? FULL : (32 + LANES - 1) / LANES;
   localparam int GROUP_W = GROUPS > 1 ? $clog2(GROUPS) : 1;
   localparam bit CARRY = LANES == 8;
@@ -32,10 +33,10 @@ module ctu_correlator (
   // Slots run by reference group g and lag L (slot 9 * g + L), and lane j
   // multiplies p[LANES * g + j + L] by r12[LANES * g + j]. The reference
   // operand holds for a group and the samples step by one point a slot.
-  // Where the last group would leave many lanes idle, the points after the
-  // full groups go to a tail of TAIL_SLOTS slots instead, issued ahead of
-  // the groups: their 9 * REST products in point-major order, TAIL_SLOTS of
-  // them to a lane in lane order. Lane j then runs lag (3 * c + s) mod 9 in
+  // Where the last group would leave many lanes idle, the first REST points
+  // go to a tail of TAIL_SLOTS slots instead, issued ahead of the groups,
+  // which then start at point BASE: their 9 * REST products in point-major
+  // order, TAIL_SLOTS of them to a lane in lane order. Lane j then runs lag (3 * c + s) mod 9 in
   // tail slot s, where c is the lane's class (TAIL_SLOTS * j mod 9) / 3, so
   // the lanes of a class share one lag sum a slot. A lag's first tail add
   // falls in slots 0 to 2 and its second, if any, three slots later, and
@@ -143,8 +144,8 @@ module ctu_correlator (
   logic               last_slot;
 
   // A group waits only for the reference words of its own points.
-  assign group_top = 6'(LANES) * 6'(group) + 6'(LANES - 1);
-  assign need_word = tail || group_top > 6'd31 ? 5'd15 : group_top[5:1];
+  assign group_top = 6'(BASE) + 6'(LANES) * 6'(group) + 6'(LANES - 1);
+  assign need_word = tail ? 5'((REST - 1) / 2) : group_top > 6'd31 ? 5'd15 : group_top[5:1];
   assign issue = active && ref_words > need_word && !(last_slot && finish_wait);
   assign last_slot = group == GROUP_W'(GROUPS - 1) && lag == 4'd8 && !tail;
   assign ready = !active;
@@ -211,8 +212,8 @@ module ctu_correlator (
     for (int j = 0; j < LANES; j++) begin
       group_ref[j] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (LANES * g + j < 32 && group == GROUP_W'(g)) begin
-          group_ref[j] = $signed(ref_top[12*(LANES*g + j) +: 12]);
+        if (BASE + LANES * g + j < 32 && group == GROUP_W'(g)) begin
+          group_ref[j] = $signed(ref_top[12*(BASE + LANES*g + j) +: 12]);
         end
       end
       if (tail) begin
@@ -286,14 +287,14 @@ module ctu_correlator (
   // With 8 lanes the last lag of a group leaves exactly the next group's
   // first points in the lanes, so only the first group loads them.
   assign sample_load = issue && (lag != 4'd0 || group == '0 || !CARRY);
-  assign feed_index = 6'(LANES) * 6'(group) + 6'(LANES - 1) + 6'(lag);
+  assign feed_index = 6'(BASE) + 6'(LANES) * 6'(group) + 6'(LANES - 1) + 6'(lag);
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       first_point[j] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (LANES * g + j < POINTS && (CARRY ? g == 0 : group == GROUP_W'(g))) begin
-          first_point[j] = $signed(points[12*(LANES*g + j) +: 12]);
+        if (BASE + LANES * g + j < POINTS && (CARRY ? g == 0 : group == GROUP_W'(g))) begin
+          first_point[j] = $signed(points[12*(BASE + LANES*g + j) +: 12]);
         end
       end
     end
@@ -341,13 +342,13 @@ module ctu_correlator (
 
       for (genvar s = 0; s < TAIL_SLOTS; s++) begin : g_slot
         localparam int POINT = tail_point(j, s);
-        localparam int SAMPLE = FULL * LANES + POINT + (TAIL_SLOTS * j + s) % 9;
+        localparam int SAMPLE = POINT + (TAIL_SLOTS * j + s) % 9;
 
         if (POINT < 0) begin : g_idle
           assign slot_ref[s] = '0;
           assign slot_sample[s] = '0;
         end else begin : g_busy
-          assign slot_ref[s] = $signed(ref_top[12*(FULL*LANES + POINT) +: 12]);
+          assign slot_ref[s] = $signed(ref_top[12*POINT +: 12]);
           assign slot_sample[s] = $signed(points[12*SAMPLE +: 12]);
         end
       end

@@ -392,6 +392,7 @@ module ctu_engine
   logic update_busy;
   logic update_done;
   logic [2:0] update_done_channel;
+  logic update_points_done;
 
   ctu_reference u_reference (
     .clk                 (clk),
@@ -415,6 +416,7 @@ module ctu_engine
     .update_busy         (update_busy),
     .update_done         (update_done),
     .update_done_channel (update_done_channel),
+    .points_done         (update_points_done),
     .ref_req             (ref_req),
     .ref_write           (ref_write),
     .ref_addr            (ref_addr),
@@ -432,9 +434,11 @@ module ctu_engine
 
   // FOLD GUARD
 
-  // The held points of a fold are read until its write-back ends. Above 8
-  // lanes a correlation can end sooner, so one that will fold holds its
-  // last slot until the earlier write-back is done.
+  // A fold's points are copied when its window leaves the correlator and
+  // read by its write-back. Above 8 lanes the next window can leave before
+  // that, so one that will fold holds its last slot until the earlier
+  // fold's points have been read. Its own write-back may then wait in the
+  // reference for the earlier one's last write.
   if (ctu_pkg::MAC_LANES > 8) begin : g_fold_guard
     logic fold_pending;
 
@@ -443,7 +447,7 @@ module ctu_engine
         fold_pending <= 1'b0;
       end else if (window_done && run_cut) begin
         fold_pending <= 1'b1;
-      end else if (update_done || peak_valid && end_cut && edge_peak) begin
+      end else if (update_points_done || peak_valid && end_cut && edge_peak) begin
         fold_pending <= 1'b0;
       end
     end

@@ -24,6 +24,7 @@ module ctu_reference (
   output logic         update_busy,
   output logic         update_done,
   output logic [2:0]   update_done_channel,
+  output logic         points_done,    // the write-back has read its last held pair
 
   input  logic         ref_req,
   input  logic         ref_write,
@@ -107,12 +108,37 @@ module ctu_reference (
   logic [3:0]  low_word;
   logic [2:0]  low_channel;
 
-  // The first low word is read in the cycle of update_go itself.
-  assign low_want = update_go || (wb_active && low_issued != 4'd10);
-  assign low_word = update_go ? 4'd0 : low_issued;
-  assign low_channel = update_go ? update_channel : wb_channel;
+  // UPDATE START
+
+  // Above 8 lanes an update can arrive while the write-back before it still
+  // writes. It then waits, and starts in the cycle of that one's last write.
+  logic update_start;
+
+  if (ctu_pkg::MAC_LANES > 8) begin : g_update_wait
+    logic update_wait;
+
+    assign update_start = (update_go || update_wait) && (!wb_active || write_go && write_last);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        update_wait <= 1'b0;
+      end else if (update_start) begin
+        update_wait <= 1'b0;
+      end else if (update_go) begin
+        update_wait <= 1'b1;
+      end
+    end
+  end else begin : g_no_update_wait
+    assign update_start = update_go;
+  end
+
+  // The first low word is read in the cycle of update_start itself.
+  assign low_want = update_start || (wb_active && low_issued != 4'd10);
+  assign low_word = update_start ? 4'd0 : low_issued;
+  assign low_channel = update_start ? update_channel : wb_channel;
 
   assign pair_go = wb_active && !pair_issued[4] && low_landed >= pair_lows(pair_issued[3:0]);
+  assign points_done = pair_go && pair_issued[3:0] == 4'd15;
   assign write_want = wb_active && pair_landed >= write_pairs(write_index);
   assign write_last = write_index == 4'd15;
   assign write_is_top = write_top(write_index[2:0]);
@@ -526,7 +552,7 @@ module ctu_reference (
           held[s] <= 1'b0;
         end
       end
-      if (update_go) begin
+      if (update_start) begin
         wb_active <= 1'b1;
         wb_slot <= hold_slot_q;
         wb_channel <= update_channel;
@@ -541,7 +567,7 @@ module ctu_reference (
   // Counters of the write-back
   ctu_clock_gate u_step_gate (
     .clk     (clk),
-    .en      (update_go || wb_active),
+    .en      (update_start || wb_active),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (step_clk)
@@ -556,7 +582,7 @@ module ctu_reference (
       write_index <= '0;
       write_started <= 1'b0;
       tops_written <= '0;
-    end else if (update_go) begin
+    end else if (update_start) begin
       low_issued <= 4'(low_go);
       low_landed <= '0;
       pair_issued <= '0;
@@ -596,8 +622,8 @@ module ctu_reference (
   logic       next_top;
   logic [3:0] next_word;
 
-  assign next_index = update_go ? 4'd0 : write_index + 4'd1;
-  assign next_slot = update_go ? hold_slot_q : wb_slot;
+  assign next_index = update_start ? 4'd0 : write_index + 4'd1;
+  assign next_slot = update_start ? hold_slot_q : wb_slot;
   assign next_top = write_top(next_index[2:0]);
   assign next_word = write_word(next_index);
 
@@ -606,7 +632,7 @@ module ctu_reference (
       select_top[0] <= '0;
       select_top[1] <= '0;
       select_low <= '0;
-    end else if (update_go || write_go) begin
+    end else if (update_start || write_go) begin
       for (int s = 0; s < 2; s++) begin
         for (int w = 0; w < 6; w++) begin
           select_top[s][w] <= next_top && next_slot == 1'(s) && next_word == 4'(w);
@@ -621,7 +647,7 @@ module ctu_reference (
   // Gain, weight and offset of the event
   ctu_clock_gate u_factor_gate (
     .clk     (clk),
-    .en      (update_go),
+    .en      (update_start),
     .rst     (1'b0),
     .test_en (test_en),
     .gclk    (factor_clk)
