@@ -21,3 +21,16 @@ built = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
+
+# ACCESS BENCH
+# AHB writes to an enabled channel's reference in the first hclk cycles after
+# a core reset, with rst_core_n alone or inside hresetn, after a read or an
+# APPLY write, reads that reach the 32-cycle rule at the end of a fold at
+# both grades, and scan_en pulses across falling clk_core edges during
+# reference reads. Its forced runs are timed to the 8-lane interval, so it is
+# run by the 8-lane configurations only.
+[[extra_bench]]
+top = "parkes_ctu_access_tb"
+files = ["tests/benches/parkes_ctu_access_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=firstwrite +seed=1 +period_ns=1.0", "+test=firstwrite +seed=2 +period_ns=0.8333", "+test=forced +seed=1 +period_ns=1.0", "+test=forced +seed=5 +period_ns=0.8333", "+test=glitch +seed=3"]
