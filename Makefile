@@ -435,7 +435,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim lanes lanes-one signoff-ci-mac12 cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim lanes lanes-one slot-order slot-order-run signoff-ci-mac12 cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing placed-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -463,6 +463,35 @@ sim: $(RTL_FILES)
 
 cases:
 	python3 model/gen_cases.py
+
+# SLOT ORDER BENCH
+# The correlator and the reference store alone, with the engine's fold guard,
+# at each lane count of SLOT_LANES: saturated traffic on eight channels with
+# no event, every event, every second or third event folding, with AHB reads
+# at the port's full rate, and one channel alone. The bench checks every lag
+# sum against its own model, and scripts/slot_check.py holds the mean
+# interval of the saturated runs to 320 / MAC_LANES. At 12 lanes, every event
+# folding under AHB reads at the full rate is a known miss.
+SLOT_LANES ?= 6 7 8 9 10 11 12
+SLOT_FILES := rtl/ctu_pkg.sv tests/benches/ctu_slot_order_models.sv rtl/ctu_correlator.sv rtl/ctu_reference.sv \
+  tests/benches/ctu_slot_order_tb.sv
+SLOT_MISSES := lanes12-fold_every-1-ahb-1
+
+slot-order: $(SLOT_FILES)
+	@dir=$(BUILD)/slot_order; rm -rf $$dir && mkdir -p $$dir; \
+	for lanes in $(SLOT_LANES); do \
+	  for args in "+fold_every=0" "+fold_every=1" "+fold_every=2" "+fold_every=3" "+fold_every=0 +extreme=1" \
+	      "+fold_every=1 +ahb=1" "+fold_every=2 +ahb=1 +grant_gap=1 +window_delay=1" "+fold_every=1 +one_channel=1"; do \
+	    log=$$dir/lanes$$lanes-$$(echo "$$args" | tr -d '+' | tr ' =' '--').log; \
+	    $(MAKE) --no-print-directory slot-order-run RTL_DEFINES=CTU_MAC_LANES=$$lanes SLOT_ARGS="+events=120 $$args" \
+	      > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+	  done; \
+	done; \
+	python3 scripts/slot_check.py $$dir/*.log $(addprefix --miss ,$(SLOT_MISSES))
+
+slot-order-run:
+	@$(SIMULATE) $(SLOT_FILES) --top ctu_slot_order_tb $(SLOT_ARGS)
+
 
 # LANE COUNTS
 # The main bench at each lane count of LANES, built from the same RTL with
@@ -829,7 +858,7 @@ final: $(BUILD)/6_final.odb
 # CONTINUOUS INTEGRATION
 # Coverage and mutants run in CI from the first bench that passed.
 CI_MUTANTS := ,coverage,mutants
-CI_STEPS := signoff-ci synth place equiv early flowcheck lanes signoff-ci-mac12
+CI_STEPS := signoff-ci synth place equiv early flowcheck lanes slot-order signoff-ci-mac12
 
 ci:
 	@mkdir -p $(BUILD)
