@@ -785,7 +785,8 @@ on the RTL of release 1.4 as well, and its fix is in the 1.5 RTL.
      - No corruption follows, because the channel is not granted before the
        write ends. Left as it is; the integration note lists it under its
        known limits.
-     - not tested by a bench run
+     - not tested by a bench run in release 1.5; run in the access bench
+       since (Review of the lane range and the 12-lane derivative)
    * - B1
      - ``overlap``: with both domain resets released on the hclk edge on
        which ``hresetn`` falls, or one or two cycles before it, the copies
@@ -809,3 +810,211 @@ on the RTL of release 1.4 as well, and its fix is in the 1.5 RTL.
        piece of a point that lies in one word old or new, and the run checks
        that rule. It failed on the 1.5 RTL with the point rule of 1.4.
      - ``reference:resets`` at both grades
+
+Review of the lane range and the 12-lane derivative
+---------------------------------------------------
+
+The slot order of release 1.5 met 320 / MAC_LANES only at 8 and 11 lanes
+(P15-2). Its successor (plan, Throughput and latency) adds a tail for the
+points that a last group would leave to idle lanes, and the derivative
+``parkes_ctu_mac12`` builds the same RTL with 12 lanes. The review got only
+the requirements, the plan's Throughput and latency section, the plan's
+floorplan and spare-cell sections and the clocking note with their parts on
+the derivative, and the RTL of the correlator, engine and reference. It
+enumerated the slot order from the RTL's formulas at every count from 6 to
+12, ran the correlator and the reference store under saturated traffic
+with and without folds against a model of the lag sums, and worked the
+floorplan, the clock schedule and the scan split from the documents and
+scripts. It had no timing, layout or sign-off run, and not the RTL of the
+window path, fit or hit output, so the fold arithmetic, the gain's timing
+and the records were not part of it.
+
+The slot order was correct at every count (M12-7): each of the 288 products
+once, in its lag, the tail's classes, reloads and idle lanes included. Two
+findings were major, and both were fixed in the RTL before the derivative's
+second layout. The bench that found them is now ``make slot-order``
+(tests/benches/ctu_slot_order_tb.sv), which checks every lag sum and holds
+the mean interval of its saturated runs to 320 / MAC_LANES.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M12-1
+     - Every event folding on eight channels: the fold guard held the next
+       event's last slot until the earlier write-back's last write, so
+       events ran 33 cycles apart at 10, 11 and 12 lanes, against 32.00,
+       29.09 and 26.67. The requirements make folding normal operation.
+     - major
+     - The guard now holds the last slot only until the earlier fold's
+       points have been read (``points_done`` from the reference, 17 cycles
+       into its write-back), and an update that arrives during a write-back
+       waits in the reference for that one's last write. Both are built
+       above 8 lanes only.
+     - ``make slot-order``: every event folding gives 31.00, 28.00 and 25.50
+       at 10, 11 and 12 lanes (run r28)
+   * - M12-2
+     - At 12 lanes the tail, then on the last 8 points, needed all six tops
+       words, and a fold rewrites word 5 last, so a fold delayed the event
+       after next by 6 cycles (27.97 cycles with one event in two folding).
+     - major
+     - The tail takes the first R points and the groups start at point R, so
+       the tail waits only for its own words.
+     - ``make slot-order``: 25.00 with one event in two or three folding
+       (run r28)
+   * - M12-3
+     - The plan named the wrong hazard for the fold guard (the points are
+       read by 17 cycles into the write-back, and a second write-back
+       starting early is the other hazard) and gave the peak 5 cycles after
+       the last issue, where it is 6.
+     - minor
+     - The plan's text and figures now follow the fixed RTL.
+     - reading of the plan
+   * - M12-4
+     - The main bench's workload offers about one event per 27.5 cycles in
+       its saturated stretch, so it measures 27.49 cycles at 12 lanes
+       against 26.67 and cannot show the unit's interval. The learn case
+       offers one event per 49.7 cycles, faster than the 6-lane interval of
+       49, and its records age out at 6 lanes.
+     - minor
+     - The main bench and its cases are locked, so ``make slot-order``
+       shows the interval under saturated traffic (25.00 at 12 lanes). The
+       bench's figure at 12 lanes stays a miss of the derivative's goal,
+       listed in signoff/pending, and the learn case at 6 lanes a listed
+       miss of ``make lanes``.
+     - ``make lanes``, ``make slot-order`` (run r28)
+   * - M12-5
+     - The plan sized the derivative's outline from a synthesis of the old
+       slot order (48,459 cells, 21,260.2 um2), and the flow from one of the
+       new order (50,015 cells, 21,613.8 um2).
+     - minor
+     - The plan now gives the outline of the frozen netlist (49,811 cells),
+       which is the same whole number of rows and sites as the flow's.
+     - ``make VARIANT=mac12 outline`` and the floorplan's utilization
+       (run r29)
+   * - M12-6
+     - The clocking note gave the ECO's hold margin as 2 ps, the settings 5.
+     - minor
+     - The note now gives 5 ps, as the ECO and the threshold-voltage
+       recovery use it.
+     - reading of the note
+   * - M12-7
+     - Slot order at 6, 8, 11 and 12 lanes, the tail's classes and reloads,
+       idle lanes.
+     - note
+     - None needed.
+     - the review's enumeration; ``make slot-order``
+   * - M12-8
+     - Lag sums: the smallest gap between a write and the next read of a lag
+       is 3 slots against the 2 needed; carried sums hold at most 26
+       products in 28 bits, the final add 29 bits.
+     - note
+     - None needed.
+     - the review's enumeration
+   * - M12-9
+     - Latency at each count: 86, 80, 74, 71, 68, 65 and 62 cycles on the
+       critical path from 6 to 12 lanes, under 110. A fold guard wait adds
+       up to 8 at 12 lanes.
+     - note
+     - None needed.
+     - ``make lanes`` (84.4 to 60.4 cycles, run r28)
+   * - M12-10
+     - Back-to-back events on one channel and on eight; the two window
+       buffer slots keep the 25-cycle interval for window paths up to 23
+       cycles.
+     - note
+     - None needed.
+     - ``make slot-order``
+   * - M12-11
+     - The window mux and reference operands grow at 12 lanes (a lane takes
+       8 window points, point 31 feeds 9 lanes), and the first layout had
+       less placed slack on the reference's read-modify-write paths.
+     - note
+     - Read in the derivative's layout run.
+     - placed timing and sign-off's slack (run r29)
+   * - M12-12
+     - Hold at FF on the ring write side: the worst ring keeps +35.0 ps
+       before skew; the FF spread of the ring offsets is larger than in
+       release 1.5, and the ``rclk`` and ``u_reference`` offsets have
+       positive hold before the tree.
+     - note
+     - The offsets stay as set; their reason is the skew after the tree.
+       The clocking note gives the derivative's FF figures of run r29.
+     - our clock report and sign-off's hold (run r29)
+   * - M12-13
+     - The stitch's share of 16 chains by flop count keeps the ports' 11, 4
+       and 1 only while clk_core has 7,886 to 9,383 flops; release 1.5 has
+       7,899, 13 above the lower edge.
+     - note
+     - Left as it is: the stitch stops if the share moves, so a change
+       cannot cross the port map unseen. The derivative lies inside.
+     - the scan shift simulation of run r29
+   * - M12-14
+     - The clocking note gave the repeater threshold as 90 ps, the flow 75.
+     - note
+     - The note now gives 75 ps.
+     - reading of the note
+
+Three items that release 1.5 left open were run in benches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P15-1
+     - A read forced by the 32-cycle rule against a write-back: the access
+       bench sweeps a read of the folding channel and of a disabled channel
+       across a fold with a prefetch just before and a refill just after.
+       Reads reached the rule (6 at 1.0 GHz, 2 at 1.2 GHz), each returned a
+       whole old or new point, and every access ended within the note's
+       bound. From the ports a forced read never met a pending write-back
+       write: the longest demand on the port that ends in write-back writes
+       is 32 cycles, 6 prefetch reads and the 26-cycle write-back.
+     - major (text)
+     - None in the RTL. The case as written stays covered by the unit-level
+       check of release 1.5 only.
+     - ``access: forced`` at both grades
+   * - P15-10
+     - The access bench writes to an enabled channel's reference in the
+       first hclk cycles after a core reset, alone or inside ``hresetn``,
+       after a read or an APPLY write (954 writes a run): every write gets
+       ERROR. With the synchronizer delay model of the sync-jitter bench,
+       1 to 4 writes a run that directly follow an APPLY write get OKAY and
+       are written, because the reload of the core's enables then crosses
+       one cycle after the write.
+     - minor
+     - The interface note now states that exception. The RTL is not
+       changed, since the 8-lane unit's RTL stays that of its released
+       layout; refusing a reference write while the core's enables are not
+       yet valid is one term in the core access, listed for the next layout
+       of the 8-lane unit.
+     - ``access: firstwrite`` at both grades; the jitter variant was run by
+       hand and fails as described, so it is not in the configuration
+   * - mutants
+     - Two survivors of release 1.5: the inverted clock of a read-data
+       nibble gate of the reference (mutant 13) and the enable of lag 2's
+       running-sum gate with ``a_valid && !a_last`` stuck at 1 (mutant 4).
+       Mutant 13 reloads the nibble between a read's last part and its
+       capture when ``scan_en`` pulses across a falling edge. Mutant 4 only
+       adds a load in the last group's lag-2 slot, whose sum the next
+       event's first group overwrites without reading, so no output changes.
+       Sign-off's prover leaves it undecided because it cuts the gate.
+     - minor
+     - The access bench's ``glitch`` run pulses ``scan_en`` across falling
+       ``clk_core`` edges during reference reads and catches mutant 13. No
+       test for mutant 4: assertions in the RTL and benches of a single
+       module are not run against sign-off's mutated copy, and no port
+       shows it. The third survivor, 29 (the gain slot's toggle), keeps
+       computing both slots' gains in another order, and we found no
+       port-visible effect at 8 lanes. The figure is 28 of 30.
+     - sign-off's mutants at both grades (run r28)

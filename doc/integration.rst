@@ -890,8 +890,10 @@ Known limits
   after its 450 ps output delay, so the clock at the hit output registers
   must stay near its present arrival. A chip-level change of the block's
   clock entry or a rebuilt tree needs the port budgets checked again.
-- In the first cycles after STATUS[0] clears, an AHB write to the reference
-  of an enabled channel can get OKAY, because the write check reads the
-  core's enables, which are 0 until they reload after the core reset. The
-  channel is not granted before the write ends, so nothing is corrupted
-  (Design review, section Review of release 1.5, finding P15-10, left open).
+- In the first hclk cycles after STATUS[0] clears, an AHB write to the
+  reference of an enabled channel that directly follows an APPLY write can
+  get OKAY, because the write check reads the core's enables, which are 0
+  until they reload after the core reset. The channel is not granted before
+  the write ends, so nothing is corrupted (interface note, AHB reference
+  write to a busy or enabled channel; Design review, section Review of the
+  lane range and the 12-lane derivative, P15-10).

@@ -140,7 +140,9 @@ clocks at 10 ns, the minimum is 250 ns.
 
 ``scan_en`` opens every clock gate, those of the register files included,
 so a scan shift leaves the contents of the rings, the reference and the hit
-FIFO undefined. After a shift the unit needs a reset of each domain, and
+FIFO undefined. Each gate passes the enable that it holds at its clock's
+rising edge, so a pulse on ``scan_en`` that ends before the next rising edge
+of every clock opens none. After a shift the unit needs a reset of each domain, and
 the reference points must be written again over AHB.
 
 .. list-table::
@@ -391,6 +393,15 @@ AHB reference write to a busy or enabled channel
   channel is never granted, and its queued records are popped and counted as
   drops, so once an apply that disables c has completed and c's last granted
   event has finished, every write to c is accepted.
+
+  The check reads the core's copy of the enables, which is 0 from a core
+  reset until the applied settings reload it. A write whose address phase
+  directly follows an APPLY write in the first hclk cycles after STATUS[0]
+  clears can therefore be accepted and written when that reload crosses
+  one cycle after the write's request. Channel c is not granted before the
+  write ends, so no event reads a point in the middle of it. Software that
+  writes a reference after a core reset waits until STATUS[0] has cleared
+  and puts no APPLY write directly ahead of the write.
 
 AHB reference read
   Always accepted while the core domain is out of reset. A read during
