@@ -18,3 +18,10 @@ vars = { CORE_PERIOD = "1000" }
 synth = "build/mac12/1_synth.v"
 def = "build/mac12/6_final.def"
 gds = "build/mac12/6_final.gds"
+
+# OUTLINE
+# 164.376 x 131.490 um: 56% starting utilization of the netlist frozen for
+# the derivative, at 1.25:1 (make VARIANT=mac12 outline).
+[[goal]]
+figure = "die_area_um2"
+max = 21614
