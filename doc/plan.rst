@@ -79,13 +79,15 @@ nine lags of a group and the window points step from lane to lane. Each lag
 has one running sum, clocked only in its own slots. Where MAC_LANES does not
 divide 32, a last group of R = 32 - F * MAC_LANES points (F full groups)
 would leave lanes idle for nine slots. When its 9R products fit in 6 slots
-or fewer, they run instead as a tail of S slots ahead of the groups, with S
-the smallest multiple of 3 that holds them:
+or fewer, the first R points run instead as a tail of S slots ahead of the
+groups, with S the smallest multiple of 3 that holds them, and the groups
+start at point R:
 
 * The tail's products are taken in point-major order and dealt S to a lane
   in lane order, so lane j takes items Sj to Sj + S - 1 and item q is point
-  ``32 - R + q / 9`` at lag ``q mod 9``. Lanes past item 9R hold a zero
-  reference.
+  ``q / 9`` at lag ``q mod 9``. Lanes past item 9R hold a zero reference.
+  The tail needs only the reference words of its own points, like a
+  group.
 * Lane j then runs lag ``(3c + s) mod 9`` in tail slot s, where its class c
   is ``(S * j mod 9) / 3``. The lanes of a class share a lag in every slot,
   and the three classes never share one, so each class has its own pair
@@ -100,14 +102,70 @@ the smallest multiple of 3 that holds them:
   issue.
 
 At 8 lanes no tail is built and the logic is that of release 1.5. At 11 lanes
-the ten points left fill a normal last group. Above 8 lanes a correlation can
-end before the write-back of the previous event's fold has read the held
-points, so an event that will fold holds its last slot until that write-back
-is done. The peak comes 5 cycles after the last issue and the write-back
-takes 26 more, so back-to-back folding events are at least 32 cycles apart.
-This costs nothing on the workload, which has no fold. The learn run, in
-which every event folds, offers about one event per 50 cycles and passes at
-every count from 7 to 12 lanes.
+the ten points left fill a normal last group.
+
+A fold's window points are copied when its window leaves the correlator,
+and its write-back starts at the peak, 6 cycles after the last issue, and
+takes 26 cycles. It reads the held points in its first 17. At 8 lanes the
+next window leaves 37 cycles later, after all of that. Above 8 lanes two
+rules keep back-to-back folds apart without slowing them to the write-back:
+
+* An event that will fold holds its last slot until the earlier fold's
+  points have been read (the reference's ``points_done``), so its own copy
+  never overwrites points still in use.
+* An update that arrives while a write-back still writes waits in the
+  reference and starts in the cycle of that write-back's last write.
+
+Under saturated traffic the slot-order bench (``make slot-order``, run r28)
+measures these intervals, every lag sum checked:
+
+.. list-table:: Mean event interval of the slot-order bench, core cycles
+   :header-rows: 1
+
+   * - lanes
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - limit 320 / lanes
+     - 53.33
+     - 45.71
+     - 40.00
+     - 35.56
+     - 32.00
+     - 29.09
+     - 26.67
+   * - no fold, and one event in two or three folding
+     - 49.00
+     - 43.00
+     - 37.00
+     - 34.00
+     - 31.00
+     - 28.00
+     - 25.00
+   * - every event folding
+     - 49.00
+     - 43.00
+     - 37.00
+     - 34.00
+     - 31.00
+     - 28.00
+     - 25.50
+   * - every event folding, AHB reads at the port's full rate
+     - 49.00
+     - 43.00
+     - 37.00
+     - 34.00
+     - 31.00
+     - 28.00
+     - 26.72
+
+At 12 lanes every event folding under AHB reads at the full rate of the port
+misses the limit by 0.05 cycles, since the reads delay the write-back's low
+words. It is the one miss of the table.
 
 .. list-table:: Slot order and event interval at each lane count
    :header-rows: 1
@@ -947,6 +1005,50 @@ the 1.0 RTL found no lane count measurably nearer the estimate
   ``hclk`` on the east edge.
 - The grid runs M1 and M2 rails, M5 straps across the macros (their supply
   pins are M4), M6, and straps on M7. Signals stay on M1 to M7.
+
+The derivative ``parkes_ctu_mac12`` is the same RTL built with 12 MAC lanes
+at 1.0 GHz. We size its outline by the same rule. Its first synthesis, on
+the slot order of release 1.5, had 48,459 cells (12,372 registers) and served
+to bring the flow up. The first synthesis of the new slot order had 50,015
+cells (12,489 registers) and set the outline of the first layouts. The RTL
+of the derivative is frozen at the commit of run r29, whose netlist has
+49,811 cells (12,490 registers), 4.2% below the estimate of 52,000 cells at
+12 lanes. Its outline at 56% is the same whole number of rows and sites as
+that of the first layouts, and it is the configuration's goal on
+``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``parkes_ctu_mac12``, frozen netlist
+   * - standard cells, flops at their scan size
+     - 8,864.4 um2
+   * - register files, ten
+     - 2,762.1 um2
+   * - core needed at 56% with taps
+     - 20,911.1 um2
+   * - core, whole sites and rows
+     - 162.216 x 129.330 um, 20,979.4 um2
+   * - utilization at the floorplan, with taps
+     - 55.82%
+   * - margin from die edge to core
+     - 1.08 um on each side
+   * - die
+     - 164.376 x 131.490 um, 21,613.8 um2, 1.250:1
+
+``make VARIANT=mac12 outline`` (scripts/outline.py) computes it from the
+synthesized netlist: the core that holds the cells and register files at
+56% with the taps' share, a die of 1.25:1 with the margin, rounded up to
+whole rows and sites.
+
+Its floorplan keeps the rules above. Every pin stays on the edge, on the
+layer and in the order of the 8-lane unit. The pins that keep the places
+of release 1.1 move to the same share of their edge's length, and the ADC,
+hit and clock pins are placed from the new outline as before. No region is
+drawn for the MAC lanes. The timing-driven placement puts each lane's
+product registers between its reference operand, beside the reference
+store, and its window operand, beside the point buffer.
 
 Spare cells
 -----------
