@@ -29,13 +29,12 @@ Tree structure
 - After the tree, the SDC is read again with the tree built, so that the port
   budgets count from the mean arrival at the registers. Setup and hold are
   repaired at SS and FF together. The ECO repairs hold once more on the
-  extracted wires with a margin of 2 ps, which covered the 1.5 ps by which
+  extracted wires with a margin of 5 ps, above the 4.26 ps by which
   sign-off's extraction read hold near zero slack worse than the flow's at
-  FF in run r14. On the layout of release 1.3 that gap is 4.26 ps among the
-  endpoints within 20 ps of zero (run r19). The base keeps its 2 ps, since
-  a larger margin would rebuild it, and the spare-cell ECO gives a spare
-  buffer to any moved pin under 5 ps of hold instead. Sign-off reads the
-  worst hold of release 1.5 at +6.5 ps at FF (run r26).
+  FF on the layout of release 1.3 (run r19), and the threshold-voltage
+  recovery keeps the same margin. The spare-cell ECO gives a spare buffer
+  to any moved pin under 5 ps of hold. Sign-off reads the worst hold of
+  release 1.5 at +6.5 ps at FF (run r26).
 
 Latencies in this note are late rising arrivals with the SDC's 5% derate.
 Skew is the spread of these arrivals over the registers of one clock, which
@@ -188,9 +187,9 @@ follows.
   the size that brings its group nearest the targets while the edge at the
   gates stays under 60 ps at SS. BUFx12 remains a choice where no size
   keeps that edge.
-- A branch that still leaves its gates over 90 ps of edge at SS gets a
+- A branch that still leaves its gates over 75 ps of edge at SS gets a
   repeater (BUFx8) at the centre of its group, which keeps the gates under
-  the SDC's 100 ps.
+  the SDC's 83.3 ps at 1.2 GHz.
 - Each pin is then trimmed by the size of its gate (ICGx8DC or ICGx6p67DC,
   SLVT or LVT) and, where it is still early, by up to two delay buffers in
   front of the gate (BUFx2 to BUFx6f, RVT or LVT), each sized to the best
@@ -313,6 +312,88 @@ The worst error against a target is 4.2 ps at SS on the final layout (the
 by our clock report on extracted wires, one corner at a time. The register
 files have typical-only timing views, so every figure that rests on their
 pins is an estimate.
+
+Derivative with 12 MAC lanes
+----------------------------
+
+The derivative ``parkes_ctu_mac12`` is laid out at 1.0 GHz by the same
+tree and schedule steps, with a schedule of its own in
+``flow/settings_backend_mac12.tcl``. We set its offsets from its placed
+timing at 1,000 ps, with ideal clocks, setup at SS and hold at FF. Every
+group keeps far more setup into its pins than its offset spends. The
+achieved values are those of the layout of the frozen RTL (run r29), read
+by our clock report on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - target at SS
+     - achieved at SS
+     - value at FF
+     - reason
+   * - ring ``wclk`` pins (8)
+     - -80 ps
+     - -69.5 to -80.8 ps
+     - -35.5 to -53.3 ps
+     - hold into the write inputs -0.6 ps at FF before the tree, against
+       the macro's 50 ps; setup into them +3,601 ps on ``clk_adc``
+   * - ring ``rclk`` pins (8)
+     - -80 ps
+     - -73.1 to -78.3 ps
+     - -38.2 to -49.6 ps
+     - hold on the read address and enable, +40.7 ps at FF before the
+       tree, kept for the skew of the tree; setup into the pins +624.8 ps,
+       read data +606.0 ps
+   * - ``u_reference`` ``wclk`` and ``rclk``
+     - -60 ps
+     - -59.2 to -61.7 ps
+     - -35.6 ps
+     - hold +29.8 ps (write address) and +34.4 ps (read address) before
+       the tree, kept for the skew of the tree; setup into the pins
+       +150.5 ps (write data), read data +317.3 ps
+   * - ``u_hit_fifo`` ``wclk`` and ``rclk``
+     - -60 ps
+     - -59.2 to -59.4 ps
+     - -21.9 to -22.2 ps
+     - hold -4.2 ps at FF before the tree on the read address and write
+       data; setup into the pins +581.3 ps, read data +554.3 ps
+
+The reasons' figures come from the placed timing of the first layout of
+the derivative. The ring ``wclk`` target is 5 ps later than that of the
+8-lane unit: at -85 ps the tree step of that layout left ring 0, at the
+west end of the ring row, at -69.7 ps, and the trim can only delay a pin.
+On the layout of run r29 the worst error is 10.5 ps, at ring 6's ``wclk``,
+which the tree step had left at -58.1 ps and the later repair brought to
+-69.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+   * - ``clk_core``
+     - 266.4 ps
+     - 39.9 ps
+     - 161.4 ps
+     - 35.2 ps
+   * - ``clk_adc``
+     - 243.6 ps
+     - 31.9 ps
+     - 148.5 ps
+     - 26.4 ps
+   * - ``hclk``
+     - 189.1 ps
+     - 19.4 ps
+     - 112.7 ps
+     - 15.2 ps
+
+The worst clock slew of the three trees is 83.1 ps at SS and 79.5 ps at FF,
+against the 100 ps that the SDC sets at 1.0 GHz, at the hit FIFO's read
+gate.
 
 Checks
 ------
