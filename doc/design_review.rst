@@ -1014,7 +1014,11 @@ Three items that release 1.5 left open were run in benches:
        ``clk_core`` edges during reference reads and catches mutant 13. No
        test for mutant 4: assertions in the RTL and benches of a single
        module are not run against sign-off's mutated copy, and no port
-       shows it. The third survivor, 29 (the gain slot's toggle), keeps
-       computing both slots' gains in another order, and we found no
-       port-visible effect at 8 lanes. The figure is 28 of 30.
-     - sign-off's mutants at both grades (run r28)
+       shows it. The third survivor of the first draw, 29 (the gain slot's
+       toggle), keeps computing both slots' gains in another order, and we
+       found no port-visible effect at 8 lanes. The reference's changed text
+       has since moved the draw: in it mutant 13 is caught, 4 survives, and
+       29 is another mutant, caught, so the figure is 29 of 30. In control
+       logic a new survivor (99, the write-back's start condition of
+       ``write_started`` inverted) leaves 17 of 20.
+     - sign-off's mutants at 1.2 GHz (run r28)

@@ -358,3 +358,23 @@ clocks. A record of each run that decided something is beside this file.
      - not run
      - 9,320.6 cells, 20,562 die
      - r27_power_folds_1200.txt, r27_power_folds_1000.txt
+   * - r28 lane counts
+     - 8fa6ccc
+     - the main bench at 6 to 12 lanes, the slot-order bench, the 8-lane unit against release 1.5 (netlist, placement, power estimate, release units), coverage and mutants at 1.2 GHz
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - 47,177 cells at 8 lanes (the 1.5 netlist)
+     - r28_lanes.rst
+   * - r29 derivative parkes_ctu_mac12
+     - a3e16d8, then 8fa6ccc
+     - GDS and a full sign-off run at 1.0 GHz, twice; SIGNOFF OPEN on the frozen RTL (the interval goal pending)
+     - +26.2
+     - 0
+     - +11.2 ps
+     - 0
+     - 0 (router), 0 in the default draw (48 of 238 windows)
+     - 9,715.5 cells, 21,614 die
+     - r29_mac12.rst

@@ -35,3 +35,21 @@ parkes_ctu_1200,setup_slack_ns,0.04107
 parkes_ctu_1200,synth_cells,47167
 parkes_ctu_1200,timed_endpoints,50892
 parkes_ctu_1200,wire_length_um,352331
+parkes_ctu_mac12,bench_cycles,40329
+parkes_ctu_mac12,bench_event_interval_cycles,27.49
+parkes_ctu_mac12,bench_latency_cycles,60.4
+parkes_ctu_mac12,bench_mac_lanes,12
+parkes_ctu_mac12,cell_area_um2,9715.51
+parkes_ctu_mac12,core_area_um2,20979.4
+parkes_ctu_mac12,die_area_um2,21613.8
+parkes_ctu_mac12,event_interval_lane_cycles,329.88
+parkes_ctu_mac12,excepted_endpoints,9282
+parkes_ctu_mac12,exceptions,20
+parkes_ctu_mac12,hold_slack_ns,0.011233
+parkes_ctu_mac12,max_delays_ns,1
+parkes_ctu_mac12,period_ns,1
+parkes_ctu_mac12,power_mw,25.3822
+parkes_ctu_mac12,setup_slack_ns,0.02621
+parkes_ctu_mac12,synth_cells,49801
+parkes_ctu_mac12,timed_endpoints,52542
+parkes_ctu_mac12,wire_length_um,382506
