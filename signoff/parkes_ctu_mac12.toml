@@ -25,3 +25,13 @@ gds = "build/mac12/6_final.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 21614
+
+# ACCESS BENCH
+# The 8-lane configurations' access bench without its forced runs, which
+# are timed to the 8-lane interval: reference writes after a core reset, and
+# scan_en pulses across falling clk_core edges during reference reads.
+[[extra_bench]]
+top = "parkes_ctu_access_tb"
+files = ["tests/benches/parkes_ctu_access_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=firstwrite +seed=1 +period_ns=1.0", "+test=glitch +seed=3"]
