@@ -397,3 +397,15 @@ benches (run record r25). Two new benches, the reference bench
 (tests/benches/parkes_ctu_reference_tb.sv) and the overlap bench
 (tests/benches/parkes_ctu_overlap_tb.sv), run beside the others at both
 grades.
+
+After release 1.5
+-----------------
+
+The work after 1.5 is not a release. From commit c757b23 the lane count is
+set per configuration by the define ``CTU_MAC_LANES``, and the correlator's
+slot order meets 320 / MAC_LANES at every count from 6 to 12 (run record
+r28). At 8 lanes the synthesized netlist and the placement are those of
+1.5, so the 1.5 layout, its views and its sign-off stand for the 8-lane
+unit. The derivative ``parkes_ctu_mac12`` has been through a first full pass
+at 1.0 GHz (run record r29), and its RTL is frozen at 8fa6ccc. Closing the
+derivative and releasing both units is the next release's work.
