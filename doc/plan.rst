@@ -235,6 +235,40 @@ words. It is the one miss of the table.
      - 27.49
      - 60.4
 
+At 12 lanes the tail has 6 slots and the classes hold lanes 0, 3, 6 and 9
+(class 0), 2, 5, 8 and 11 (class 1) and 1, 4, 7 and 10 (class 2, which
+reloads at tail slot 3). The partial products of the two lanes of a pair
+are added in the third stage as at 8 lanes, but a pair joins lanes of one
+class (0 with 3, 6 with 9, and so on), six pairs in all. In the fourth
+stage the group sum adds all six, or in the tail class 0's two, and each of
+classes 1 and 2 adds its own two into a register of its own, beside a
+carried sum selected a clock ahead from the lag registers. The add stage
+then has three adders in the tail, and each lag register takes the sum of
+the class that runs its lag in that slot. The lag registers keep 28 bits,
+since the last group's add still leaves through the 29-bit path.
+
+.. list-table:: Cost and timing of the slot order
+   :header-rows: 1
+
+   * - item
+     - 8 lanes
+     - 12 lanes
+   * - synthesized cells, registers
+     - 47,177, 12,078 (the netlist of release 1.5)
+     - 49,811, 12,490
+   * - worst setup of the lag accumulate paths, flow's extraction at SS
+     - +39.4 ps at 1.2 GHz (release 1.5 layout)
+     - +29.3 ps at 1.0 GHz (run r29)
+   * - worst setup of the whole layout, same reading
+     - +28.0 ps
+     - +20.4 ps
+
+At 8 lanes the slot order costs nothing: the synthesized netlist and the
+placement are those of release 1.5, and so is its power. An area-only
+synthesis of the correlator alone at 12 lanes gives 1,167.8 um2 and 1,484
+flops against 1,003.4 um2 and 1,372 flops with the tail switched off, so the
+tail costs about 164 um2 of the 12-lane unit's growth.
+
 The interval is the correlation slots plus one cycle for the change of
 window. Everything else in the engine is overlapped with the correlation:
 the window fetch, interpolation and reference prefetch of the next event,

@@ -107,7 +107,7 @@ The 8-lane unit
   it, is EQUIVALENT.
 - Sign-off's lock, design and bench checks pass in the 1.2 GHz
   configuration (17 of 17 bench items).
-- Sign-off's coverage and mutants at 1.2 GHz, with the access bench: 99.17%
+- Sign-off's coverage and mutants at 1.2 and at 1.0 GHz, with the access bench, the same at both: 99.17%
   of lines and 98.07% of branches (release 1.5: 99.17% and 98.05%), mutants
   29 of 30 and 17 of 20 (1.5: 27 of 30 and 18 of 20; 1.4: 29 of 30 and 17 of
   20). The edited text of the reference and correlator moved the draw. In
