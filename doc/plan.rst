@@ -262,6 +262,9 @@ since the last group's add still leaves through the 29-bit path.
    * - worst setup of the whole layout, same reading
      - +28.0 ps
      - +20.4 ps
+   * - power at 1.0 GHz, TT, the bench's workload (sign-off)
+     - 24.51 mW (release 1.5, run r26)
+     - 25.38 mW (run r29)
 
 At 8 lanes the slot order costs nothing: the synthesized netlist and the
 placement are those of release 1.5, and so is its power. An area-only
