@@ -80,7 +80,12 @@ at 8fa6ccc. Its outline became the configuration's goal on
 ``die_area_um2`` (21,614 um2). The mutant survivors at 12 lanes were the lag-2
 sum gate (4) and the read-data nibble gate (13), which the access bench
 catches but which the derivative's configuration did not run; its
-``firstwrite`` and ``glitch`` runs were added to it after this pass.
+``firstwrite`` and ``glitch`` runs were added to it after this pass (c44b561).
+``signoff run signoff/parkes_ctu_mac12.toml --only coverage,mutants`` on the
+same RTL then gave 99.20% and 98.34%, and mutants 29 of 30 and 17 of 20: 13
+caught by the glitch run, 4 surviving as at 8 lanes, and in control logic
+90, 94 and 100 (the last the write-back's start condition of
+``write_started`` inverted, as at 8 lanes).
 
 Excerpts of the verdicts and the worst paths are in
 signoff/excerpts/r29_mac12.txt, and the layout picture is
