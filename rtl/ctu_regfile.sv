@@ -49,10 +49,28 @@ module ctu_regfile
   logic write_tap;
   logic write_threshold;
   logic apply_write;
+  logic apply_pending;
+  logic apply_commit;
 
   assign write_tap = write && (write_word[9:4] == 6'h02);
   assign write_threshold = write && (write_word[9:5] == 5'h02) && (write_word[1:0] == 2'd0);
   assign apply_write = write && (write_word == 10'h002) && write_data[0];
+
+  // APPLY COMMIT
+  // The hclk reset reaches this logic one edge after its flop takes
+  // hresetn, and the fabric may assert hresetn just before the edge that
+  // ends an APPLY write. The write therefore commits one edge later, where
+  // that reset has reached every register alike: the applied registers and
+  // both handshakes take the apply in full, or the reset drops it whole.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_pending <= 1'b0;
+    end else begin
+      apply_pending <= apply_write;
+    end
+  end
+
+  assign apply_commit = apply_pending && !rst;
 
   // Gates by word address
   logic word1_clk;
@@ -200,19 +218,26 @@ module ctu_regfile
   // keeps them, so that both domains and any later reload of one of them
   // hold the same settings. A shift register rather than a counter, so that
   // it leaves an unknown start state within four cycles in a four-state
-  // simulation.
+  // simulation. The copies are taken one edge before they are shifted in,
+  // so that the four cycles are those in which the flop of hresetn shows
+  // it, up to the edge at which hresetn is released.
+  logic       both_in_reset;
   logic [3:0] reset_cycles;
   logic       applied_rst;
+
+  always_ff @(posedge clk) begin
+    both_in_reset <= core_in_reset && adc_in_reset;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       reset_cycles <= '0;
     end else begin
-      reset_cycles <= {reset_cycles[2:0], core_in_reset && adc_in_reset};
+      reset_cycles <= {reset_cycles[2:0], both_in_reset};
     end
   end
 
-  assign applied_rst = rst && (&reset_cycles);
+  assign applied_rst = rst && (&{reset_cycles[2:0], both_in_reset});
 
   logic [CORE_CFG_W-1:0] staged_cfg;
 
@@ -233,7 +258,7 @@ module ctu_regfile
 
   ctu_clock_gate u_applied_gate (
     .clk     (clk),
-    .en      (apply_write),
+    .en      (apply_commit),
     .rst     (applied_rst),
     .test_en (test_en),
     .gclk    (applied_clk)
@@ -278,18 +303,30 @@ module ctu_regfile
   // leaves reset. A toggle never starts in the cycle that the applied
   // registers change. Review finding G3: a part of an apply still crossing
   // when hresetn is asserted, and a domain that is in reset during it, are
-  // sent the applied registers again once hresetn ends. The flag holds
-  // itself through the reset, since busy includes it.
+  // sent the applied registers again once hresetn ends. The hclk reset
+  // comes one edge after its flop takes hresetn, so the flag takes busy as
+  // it was in the cycle in which that flop took it, a pending commit
+  // included, held through the reset.
+  logic core_busy_held;
+  logic adc_busy_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      core_busy_held <= core_busy || (apply_pending && !core_in_reset);
+      adc_busy_held <= adc_busy || (apply_pending && !adc_in_reset);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       core_apply_toggle <= 1'b0;
       core_send <= 1'b0;
-      core_reload <= core_busy || core_in_reset;
+      core_reload <= core_reload || core_busy_held || core_in_reset;
     end else if (core_in_reset) begin
       core_apply_toggle <= 1'b0;
       core_send <= 1'b0;
       core_reload <= 1'b1;
-    end else if (apply_write) begin
+    end else if (apply_commit) begin
       core_send <= 1'b1;
     end else if ((core_send || core_reload) && (core_apply_toggle == core_ack_sync)) begin
       core_apply_toggle <= !core_apply_toggle;
@@ -302,12 +339,12 @@ module ctu_regfile
     if (rst) begin
       adc_apply_toggle <= 1'b0;
       adc_send <= 1'b0;
-      adc_reload <= adc_busy || adc_in_reset;
+      adc_reload <= adc_reload || adc_busy_held || adc_in_reset;
     end else if (adc_in_reset) begin
       adc_apply_toggle <= 1'b0;
       adc_send <= 1'b0;
       adc_reload <= 1'b1;
-    end else if (apply_write) begin
+    end else if (apply_commit) begin
       adc_send <= 1'b1;
     end else if ((adc_send || adc_reload) && (adc_apply_toggle == adc_ack_sync)) begin
       adc_apply_toggle <= !adc_apply_toggle;
@@ -318,7 +355,8 @@ module ctu_regfile
 
   assign core_busy = !core_in_reset && (core_send || core_reload || (core_apply_toggle != core_ack_sync));
   assign adc_busy = !adc_in_reset && (adc_send || adc_reload || (adc_apply_toggle != adc_ack_sync));
-  assign apply_busy = core_busy || adc_busy;
+  // A commit still pending shows busy, as its sends will.
+  assign apply_busy = core_busy || adc_busy || (apply_pending && !(core_in_reset && adc_in_reset));
 
   // READ MUX
   always_comb begin

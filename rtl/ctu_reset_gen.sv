@@ -33,16 +33,27 @@ module ctu_reset_gen (
     .rst       (adc_rst)
   );
 
-  // The fabric releases hresetn on an hclk edge, so it serves as the hclk reset directly.
-  assign hrst = !hresetn;
-
-  // The copies in the other domains start from a flop, because the port
-  // carries the whole AHB input delay and cannot also cross within one bound.
+  // HCLK RESET
+  // AHB-Lite lets the fabric assert hresetn at any moment and release it
+  // only after a rising edge of hclk. The assertion therefore passes one
+  // flop, which all of the hclk logic and the copies in the other domains
+  // follow, so that every register sees it at the same edge, one edge after
+  // the flop takes it. The flop settles within an hclk cycle. The release
+  // comes from the port itself, timed as an AHB input, so that a transfer
+  // can start in the first hclk cycle after hresetn rises. While the flop
+  // still shows the reset after the release, the port holds the AND at 0.
   logic hrst_q;
 
   always_ff @(posedge hclk) begin
     hrst_q <= !hresetn;
   end
+
+  // Scan capture needs the reset under direct control of the port, as in
+  // the other domains' synchronizers.
+  (* keep *) logic hrst_bypass;
+
+  assign hrst_bypass = test_mode & !hresetn;
+  assign hrst = hrst_bypass | (!test_mode & hrst_q & !hresetn);
 
   // RESET STATE COPIES
   // The copies are never reset themselves. They follow the other domain
