@@ -69,10 +69,14 @@ set_output_delay {*}$outside(clk_core) -max 450 $hit_outputs
 set_output_delay {*}$outside(clk_core) -min 0 $hit_outputs
 
 # AHB-LITE
+# hresetn may fall at any time, and its release follows an hclk edge. It stays
+# an AHB input on every path, the hclk reset flop included, because a
+# set_max_delay from it would count the port's input delay against the
+# one-period bound on asynchronous inputs. The AHB budget then bounds the
+# assertion's path to that flop, and the release keeps its setup and hold.
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
-set ahb_budget 2500
-set_input_delay {*}$outside(hclk) -max $ahb_budget $ahb_inputs
+set_input_delay {*}$outside(hclk) -max 2500 $ahb_inputs
 set_input_delay {*}$outside(hclk) -min 0 $ahb_inputs
 set_output_delay {*}$outside(hclk) -max 2500 $ahb_outputs
 set_output_delay {*}$outside(hclk) -min 0 $ahb_outputs
@@ -122,16 +126,6 @@ foreach {port clock_pin} $scan_ends {
 set async_inputs [get_ports {rst_core_n rst_adc_n test_mode}]
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-
-# hresetn is asserted asynchronously and released synchronously to hclk. The
-# assertion enters the hclk reset flop alone, so that path is bounded like
-# the other reset ports to one core period, with no hold. The bound counts
-# from the end of the port's AHB input delay, which the timer adds. The
-# release reaches the hclk registers through the AND with that flop and
-# stays timed as an AHB input.
-set hreset_flop [get_pins -hierarchical *u_reset_gen.hrst_q*/D]
-set_max_delay [expr {$ahb_budget + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to $hreset_flop
-set_false_path -hold -from [get_ports hresetn] -to $hreset_flop
 
 # CLOCK CROSSINGS
 # Every crossing is bounded to one core period of data path, clock latency left
