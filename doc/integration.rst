@@ -809,7 +809,7 @@ the rules in full (section Resets). The summary for integration:
        accesses to the overflow counters get ERROR until STATUS shows the
        ADC domain out of reset, up to 7 hclk cycles after the port rises
    * - ``hresetn``
-     - ``hclk``, released synchronously by the fabric
+     - ``hclk``, asserted at any time, released synchronously to ``hclk``
      - the same
      - AHB transfers are not taken, the staged settings return to their
        defaults, the applied settings stay, an apply cut by the reset
@@ -826,7 +826,8 @@ domain's registers is accepted once its bit reads 0; before that it gets
 ERROR. The reset bench makes that
 first access after each reset (``reset:alone``). A core or ADC
 reset reaches its logic at the third edge of its clock, and the other domains
-see it two edges after that. After ``rst_adc_n`` rises, each enabled channel
+see it two edges after that. ``hresetn`` reaches the hclk logic at the second
+``hclk`` edge after it falls and at the first after it rises. After ``rst_adc_n`` rises, each enabled channel
 acquires its baseline for 64 words before it detects a pulse.
 
 Test mode and scan

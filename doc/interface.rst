@@ -69,7 +69,8 @@ Ports
      - in
      - hclk
      - east
-     - AHB reset, active low, released synchronously by the fabric
+     - AHB reset, active low, asserted at any time, released synchronously to
+       hclk
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - 
      - in
@@ -186,8 +187,10 @@ the reference points must be written again over AHB.
 
 The applied settings return to their defaults only in a reset of the whole
 unit: after four consecutive hclk cycles in which ``hresetn`` is asserted and
-STATUS would show both other domains in reset. ``hresetn`` is asserted and
-released synchronously to ``hclk``. All three resets
+the hclk copies of the other two resets are set (a STATUS read returns the
+copies of the cycle after its address phase). ``hresetn`` reaches the hclk
+logic at the second hclk edge after it falls and at the first edge after it
+rises. All three resets
 asserted together for the minimum length therefore give the defaults in every
 domain. After a reset of one domain alone, that domain reloads the applied
 settings, which then equal the other domain's.
@@ -266,7 +269,9 @@ with ERROR, and one whose acknowledge came at least two hclk cycles before
 ends with OKAY and its data. While the core
 domain runs, an access to a counter or the reference completes within 24 hclk
 cycles of its address phase, traffic or not. Writes to read-only registers are
-ignored with OKAY.
+ignored with OKAY while their domain is out of reset. A read of a settings
+register returns its staged value. Bits outside the fields read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +298,9 @@ ignored with OKAY.
      - write 1 to bit 0 to apply; reads 1 until each domain out of reset has
        taken it, and after ``hresetn`` until a cut apply is sent again (Apply
        and hresetn); a domain in reset drops its part and reloads from the
-       applied registers when its reset ends
+       applied registers when its reset ends. An apply completes within 8
+       hclk cycles of the APPLY write, or about 28 when a reference access
+       holds the core's load
    * - 0x00C
      - STATUS
      - RO
@@ -389,7 +396,9 @@ Reference port
 AHB reference write to a busy or enabled channel
   An AHB write to channel c's reference is accepted only while c is disabled
   in the core domain (its enable is 0 in an applied setting) and no event of
-  c is granted; otherwise it gets ERROR and nothing is written. A disabled
+  c is between its grant and the point at which it is dropped at the fetch,
+  gives its hit record to the hit output without a fold, or finishes its
+  write-back. Otherwise it gets ERROR and nothing is written. A disabled
   channel is never granted, and its queued records are popped and counted as
   drops, so once an apply that disables c has completed and c's last granted
   event has finished, every write to c is accepted.
@@ -470,9 +479,11 @@ Apply and hresetn
   most 8 hclk cycles, or about 28 when a reference access opened in those
   cycles holds the core's load until it ends. A write to a staged register or
   to APPLY in that time waits, as during any apply. An APPLY write whose data
-  phase meets ``hresetn`` asserted is abandoned and applies nothing, and a
-  reference write abandoned by ``hresetn`` may or may not have been written,
-  but is never written in part.
+  phase ends at an edge at which ``hresetn`` is asserted is abandoned and
+  applies nothing. Where ``hresetn`` falls close to that edge, the write
+  either applies in full or not at all. A reference write abandoned by
+  ``hresetn`` may or may not have been written, but is never written in
+  part, and no other point changes.
   A resend that leaves a channel's enable at 1 does not restart its baseline
   acquisition.
 

@@ -43,10 +43,15 @@ are synchronized in both directions: assertion and release both pass a
 three-flop synchronizer of their own domain. We do not assert asynchronously,
 because an unsynchronized assertion reaches the D inputs of synchronous-reset
 registers at different times and can write a macro at a half-cleared address
-or open a clock gate in mid-cycle. ``hresetn`` is asserted and released synchronously to
-``hclk`` by the fabric, so it is the hclk domain's synchronous reset
-directly and is timed as an hclk input, at both edges, by the AHB budget. A master can start a
-transfer in the first cycle after it rises. Every control register has a
+or open a clock gate in mid-cycle. ``hresetn`` may be asserted
+asynchronously and must be released synchronously to ``hclk``, as AHB-Lite
+allows. Its assertion enters one flop, ``u_reset_gen.hrst_q``, and the hclk
+reset is that flop ANDed with the port, so every hclk register sees the
+assertion at the same edge, the one after the flop takes it. The flop has
+the rest of the 5 ns hclk cycle, about 4 ns after the reset tree and the
+logic behind it, to settle. The release comes from the port through the
+AND and is timed as an AHB input, so a master can start a transfer in the
+first cycle after ``hresetn`` rises. Every control register has a
 synchronous reset, because ASAP7 scan flops have no asynchronous reset. Data
 registers that are always written before they are read (pipeline operands,
 window and reference stores, mux registers) have none, to keep the reset
@@ -337,14 +342,16 @@ Front end (clk_adc, one per channel)
   A word of four 12-bit unsigned samples arrives each clk_adc cycle, sample 0
   earliest. The coarse time counter counts clk_adc cycles modulo 2^16. The
   word presented together with ``adc_sync`` = 1 has coarse time 0, and every
-  later word the next value. Each sync also toggles a one-bit sync epoch,
+  later word the next value. Until the first sync after an ADC reset the
+  coarse time has no defined origin. Each sync also toggles a one-bit sync epoch,
   which the trigger record carries, so that the core drops records of an
   earlier time base (doc/interface.rst gives the rule at a sync). Every word of an enabled channel is written to
   its ring at address ``coarse[6:0]`` with its coarse time as a tag, so the
   ring holds the last 128 words (512 ns).
 
   The baseline ``b`` is a 20-bit unsigned value with 8 fraction bits, reset to
-  0. After the acquisition below it is updated once a word, only while no
+  0. It holds its value while the channel is disabled, and the acquisition
+  after an enable starts from it. After the acquisition below it is updated once a word, only while no
   window is open and no sample of the word lies more than ``threshold`` above
   the baseline:
   ``b = b + ((sum4 << 6) - b) >>> k``, where ``sum4`` is the sum of the
@@ -390,7 +397,7 @@ Trigger FIFO and arbiter (clk_core)
   grant, the next enabled channel that has a record and is not busy, when the
   interpolator can take a window and the hit FIFO has room for every event in
   flight plus one. A channel is busy from its grant until its event is dropped
-  at the fetch, gives its hit record without a fold, or finishes its
+  at the fetch, gives its hit record to the hit output without a fold, or finishes its
   write-back. Settings are chosen
   at grant: the event carries the bank bit of the core settings that it uses
   through every core stage.
@@ -611,10 +618,22 @@ reads 0 again within 8 hclk cycles, set by the ADC side, or within about 28
 cycles when a reference access opened in the first cycles holds the core's
 load until it ends.
 
-Three registers change their next state, and no register is added. In
-release 1.3 the change was a patch in eco/ on a copy of rtl/, and the layout
-took it as a metal-only ECO on spare cells (see Spare cells and Metal-only
-ECO). From release 1.4 it is part of rtl/, and eco/ holds no patch.
+Because the hclk reset comes one edge after its flop takes ``hresetn``,
+three more registers keep the outcome that of a reset at the first edge at
+which ``hresetn`` is asserted:
+
+- An APPLY write commits one edge after its data phase
+  (``apply_pending``, which APPLY shows as busy). Where its data phase ends
+  at an edge at which ``hresetn`` is asserted, the reset reaches the
+  pending flag, the applied registers and both handshakes at the commit
+  edge and drops the apply whole. Otherwise it commits in full.
+- The reload flag takes busy as it was in the cycle in which the flop took
+  ``hresetn`` (``core_busy_held``, ``adc_busy_held``, held through the
+  reset), a pending commit included.
+- The shift register takes the hclk copies of the other two resets one edge
+  late (``both_in_reset``), and the applied registers reset when those
+  copies and the last three stages are 1. The four cycles are then the
+  same as for a reset at the first edge.
 
 Area recovery
 -------------
