@@ -435,7 +435,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/export_layout.tcl
 
 # TARGETS
 .PHONY: eco-synth eco-synth-patched eco-patch eco-spares eco-report eco-report-check
-.PHONY: all lint sim lanes lanes-one slot-order slot-order-run signoff-ci-mac12 cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
+.PHONY: all lint sim lanes lanes-one slot-order slot-order-run hreset-split signoff-ci-mac12 cases synth floorplan pdn place cts route eco power final views equiv eco-equiv eco-rtl release-rtl equiv-release equiv-release-units area-report outline power-breakdown early flowcheck picture spare-report spare-picture signoff ci signoff-ci \
   handoff handoff-timing liberty-budgets lef-check pins-release \
   clock-report budget-report grade-timing placed-timing extraction-gap power-estimate latency-report scan-sim reset-xcheck flowcheck-final reset-xcheck-final signoff-grade
 all: place
@@ -491,6 +491,49 @@ slot-order: $(SLOT_FILES)
 
 slot-order-run:
 	@$(SIMULATE) $(SLOT_FILES) --top ctu_slot_order_tb $(SLOT_ARGS)
+
+# HRESETN SPLIT BENCH
+# Two instances of the unit under one stimulus, with hresetn falling just
+# before an hclk edge in world A and just after it in world B. Right after
+# that edge each hclk flop of A but the hresetn flop takes its own or B's
+# value bit by bit, as an assertion that reaches each flop through its own
+# path would leave them, and A alone is judged from then on.
+# scripts/hclk_registers.py reads the flops off the RTL. The edge is swept
+# from one cycle before the end of an APPLY write's data phase, and before
+# the launch of a reference write, to three cycles after.
+# A request launched at the split edge reaches the core at the same edge as
+# the core's copy of the reset, which refuses it. The runs with +late=1 hold
+# the copies of the reset in the core and ADC domains back by one cycle, as
+# a synchronizer that resolves late would, so that the core can take such a
+# request first.
+SPLIT_DIR := $(BUILD)/hreset_split
+SPLIT_EDGES := -1 0 1 2 3
+SPLIT_SEEDS := 1 2 3 4
+
+hreset-split: THREADS := 4
+hreset-split: $(RTL_FILES)
+	@rm -rf $(SPLIT_DIR) && mkdir -p $(SPLIT_DIR)
+	@python3 scripts/hclk_registers.py $(RTL_FILES) $(addprefix --define ,$(RTL_DEFINES)) \
+	  --scope u_control.u_regfile=ctu_regfile --scope u_control.u_ahb_slave=ctu_ahb_slave \
+	  --scope u_reset_gen=ctu_reset_gen:hclk --skip u_reset_gen.hrst_q --out $(SPLIT_DIR)/hclk_registers.svh
+	@passed=0; failed=0; \
+	for case in apply reference; do for offset in $(SPLIT_EDGES); do for late in 0 1; do for seed in $(SPLIT_SEEDS); do \
+	  args="+case=$$case +edge=$$offset +late=$$late +seed=$$seed"; \
+	  log=$(SPLIT_DIR)/$$case-edge$$offset-late$$late-seed$$seed.log; \
+	  status=0; \
+	  $(SIMULATE) -I$(SPLIT_DIR) $(SIM_MODELS) $(RTL_FILES) tests/benches/parkes_ctu_hreset_split_tb.sv \
+	    --top parkes_ctu_hreset_split_tb $$args > $$log 2>&1 || status=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  echo "hreset-split $$args: $$last"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    grep -h "^ERROR" $$log | head -n 3 || true; \
+	  fi; \
+	done; done; done; done; \
+	echo "hreset-split: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 
 # LANE COUNTS
@@ -858,7 +901,7 @@ final: $(BUILD)/6_final.odb
 # CONTINUOUS INTEGRATION
 # Coverage and mutants run in CI from the first bench that passed.
 CI_MUTANTS := ,coverage,mutants
-CI_STEPS := signoff-ci synth place equiv early flowcheck lanes slot-order signoff-ci-mac12
+CI_STEPS := signoff-ci synth place equiv early flowcheck lanes slot-order hreset-split signoff-ci-mac12
 
 ci:
 	@mkdir -p $(BUILD)
