@@ -76,7 +76,8 @@ First review
      - Behind a synchronizer the AHB slave is still in reset for two edges
        after hresetn rises, so a write there is lost but answered OKAY.
      - serious
-     - hresetn is used directly as the hclk synchronous reset.
+     - The release of hresetn reaches the hclk logic directly from the port
+       (its assertion passes one flop, see H4).
      - ``test=registers`` and ``reset:alone`` (a write and read back in the
        first cycle after hresetn rises)
    * - R9
@@ -152,9 +153,11 @@ Second review
        give a runt pulse.
      - serious
      - Reset assertion is synchronized like its release in every domain.
+       In the hclk domain the assertion of ``hresetn`` passes one flop and
+       its release comes from the port (see H4).
      - ``reset:writeback`` (48 core resets across one channel's
        write-backs, every other channel's reference read back unchanged),
-       four-state reset simulation
+       four-state reset simulation, ``make hreset-split``
    * - S3
      - After a link stall of 65,556 ADC cycles the 16-bit age and the word tags
        both wrap, so an overwritten window passes both checks.
@@ -459,9 +462,15 @@ bench of the fix found H2 as well, on the first patch.
      - The documents promised only a synchronous release of ``hresetn``; an
        assertion near the commit edge could split the applied registers.
      - moderate
-     - The fabric asserts and releases ``hresetn`` on ``hclk``, and the SDC
-       times it as an AHB input at both edges. The plan and note say so.
-     - sign-off ``sdc`` and ``slack`` (the ``hresetn`` input path)
+     - AHB-Lite lets the fabric assert ``hresetn`` at any time. Its
+       assertion enters the hclk reset flop, and the hclk logic follows the
+       flop ANDed with the port, so every register sees it at one edge. An
+       APPLY write commits one edge after its data phase. The release comes
+       from the port and is timed as an AHB input. The plan and the notes
+       say so.
+     - ``make hreset-split`` (each hclk flop given the assertion at its own
+       edge, across an APPLY commit and a reference write launch), sign-off
+       ``slack`` (the ``hresetn`` input paths), ``apply:sweep``
    * - H5
      - The plan's Settings paragraph still gave the 1.2 outcome of an hclk
        reset.
