@@ -347,7 +347,7 @@ eco-report: $(ECO_DIR)/eco_report.done
 VIEWS := $(BUILD)/views/$(VIEW_NAME).lef $(BUILD)/views/$(VIEW_NAME).v \
   $(BUILD)/views/$(VIEW_NAME)_ss.lib $(BUILD)/views/$(VIEW_NAME)_ff.lib \
   $(BUILD)/views/$(VIEW_NAME)_ss.spef $(BUILD)/views/$(VIEW_NAME)_ff.spef \
-  $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,$(BUILD)/views/$(VIEW_NAME)$(firstword $(subst :, ,$(grade)))_$(mode).sdc))
+  $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,$(BUILD)/views/$(VIEW_NAME)$(patsubst %:$(lastword $(subst :, ,$(grade))),%,$(grade))_$(mode).sdc))
 
 $(BUILD)/views.sum: $(FINAL)/6_final.odb flow/views.tcl flow/compact_sdc.tcl $(BACKEND) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(update_sum)
