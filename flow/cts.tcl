@@ -101,8 +101,18 @@ proc clock_taps {clock} {
   foreach output [lrange [tree_buffer_outputs $clock] 1 end] {
     set net [$block findNet [get_full_name [get_nets -of_objects $output]]]
     set points {}
+    set trunk 0
     foreach iterm [$net getITerms] {
       lappend points [inst_location [$iterm getInst]]
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set trunk 1
+      }
+    }
+    # A gate on a trunk net would slow every register below it with its
+    # load, so only leaf nets serve as taps.
+    if {$trunk} {
+      continue
     }
     lappend taps [list [clock_arrival $output] $points [$net getName]]
   }
@@ -213,10 +223,11 @@ estimate_parasitics -placement
 
 # Each branch takes the size at which the gates of its group land nearest
 # their targets, among those that keep the edge at the gates sharp.
-foreach group [lsort [array names group_gates]] {
+proc size_branch {group} {
+  global group_gates group_centre mean branch_cells clock_slew_target branch_slew_limit dbu repeater_cell
   set branch [get_cells -quiet ${group}_branch]
   if {$branch eq ""} {
-    continue
+    return
   }
   set choice ""
   set choice_error 1e9
@@ -265,11 +276,61 @@ foreach group [lsort [array names group_gates]] {
   }
 }
 
+foreach group [lsort [array names group_gates]] {
+  size_branch $group
+}
+
 for {set round 1} {$round <= $schedule_rounds} {incr round} {
   set worst [trim_schedule $schedule $schedule_tolerance placement]
   puts [format "cts: round %d, worst schedule error %.1f ps" $round $worst]
   if {$worst <= 0.3 * $schedule_tolerance} {
     break
+  }
+}
+
+# LATE GROUPS
+# Delay buffers only move a gate later. A group on a tap of the tree that
+# still ends late has slowed that tap, and every register below it, with
+# the load of its gates, so it moves to a branch of its own from the root
+# and the schedule is trimmed again.
+foreach clock [array names mean] {
+  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
+}
+set moved 0
+foreach group [lsort [array names group_gates]] {
+  if {[get_cells -quiet ${group}_branch] ne ""} {
+    continue
+  }
+  set late 0.0
+  foreach entry $group_gates($group) {
+    lassign $entry pin_name offset clock iterm
+    set late [expr {max($late, [clock_arrival [get_pins $pin_name]] - $mean($clock) - $offset)}]
+  }
+  if {$late <= $schedule_tolerance} {
+    continue
+  }
+  set tap [[lindex [lindex $group_gates($group) 0] 3] getNet]
+  foreach entry $group_gates($group) {
+    unset_dont_touch [get_cells [[[lindex $entry 3] getInst] getName]]
+    [lindex $entry 3] disconnect
+  }
+  set net [$block findNet [make_branch $clock $group]]
+  foreach entry $group_gates($group) {
+    [lindex $entry 3] connect $net
+    set_dont_touch [get_cells [[[lindex $entry 3] getInst] getName]]
+  }
+  estimate_parasitics -placement
+  size_branch $group
+  puts [format "cts: %-32s moved off %s, %.1f ps late" $group [$tap getName] $late]
+  incr moved
+}
+if {$moved > 0} {
+  for {set round 1} {$round <= $schedule_rounds} {incr round} {
+    set worst [trim_schedule $schedule $schedule_tolerance placement]
+    puts [format "cts: round %d after the moves, worst schedule error %.1f ps" $round $worst]
+    if {$worst <= 0.3 * $schedule_tolerance} {
+      break
+    }
   }
 }
 
