@@ -101,18 +101,8 @@ proc clock_taps {clock} {
   foreach output [lrange [tree_buffer_outputs $clock] 1 end] {
     set net [$block findNet [get_full_name [get_nets -of_objects $output]]]
     set points {}
-    set trunk 0
     foreach iterm [$net getITerms] {
       lappend points [inst_location [$iterm getInst]]
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-        set trunk 1
-      }
-    }
-    # A gate on a trunk net would slow every register below it with its
-    # load, so only leaf nets serve as taps.
-    if {$trunk} {
-      continue
     }
     lappend taps [list [clock_arrival $output] $points [$net getName]]
   }
@@ -288,43 +278,107 @@ for {set round 1} {$round <= $schedule_rounds} {incr round} {
   }
 }
 
-# LATE GROUPS
-# Delay buffers only move a gate later. A group on a tap of the tree that
-# still ends late has slowed that tap, and every register below it, with
-# the load of its gates, so it moves to a branch of its own from the root
-# and the schedule is trimmed again.
-foreach clock [array names mean] {
-  lassign [arrival_spread [register_clock_pins $clock]] mean($clock) low high
+# LOADED TAPS
+# A group on a tap of the tree slows that tap, and every register below it,
+# with the load of its gates. Where that spreads a domain's registers
+# beyond the target, the group whose tap lies nearest above the latest
+# register moves to a branch of its own from the root. So does a group that
+# the trimming leaves late, since delay buffers only move a gate later.
+proc tap_iterm {entry} {
+  set iterm [lindex $entry 3]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_delay* [[$driver getInst] getName]]} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
 }
-set moved 0
-foreach group [lsort [array names group_gates]] {
-  if {[get_cells -quiet ${group}_branch] ne ""} {
-    continue
+
+proc clock_path_nets {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set nets {}
+  while {1} {
+    set net [$iterm getNet]
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $nets
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [[$driver getInst] findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    } else {
+      return $nets
+    }
   }
-  set late 0.0
-  foreach entry $group_gates($group) {
-    lassign $entry pin_name offset clock iterm
-    set late [expr {max($late, [clock_arrival [get_pins $pin_name]] - $mean($clock) - $offset)}]
-  }
-  if {$late <= $schedule_tolerance} {
-    continue
-  }
-  set tap [[lindex [lindex $group_gates($group) 0] 3] getNet]
-  foreach entry $group_gates($group) {
-    unset_dont_touch [get_cells [[[lindex $entry 3] getInst] getName]]
-    [lindex $entry 3] disconnect
+}
+
+proc move_to_branch {group} {
+  global group_gates block
+  set clock [lindex [lindex $group_gates($group) 0] 2]
+  set iterms [lmap entry $group_gates($group) {tap_iterm $entry}]
+  set tap [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    unset_dont_touch [get_cells [[$iterm getInst] getName]]
+    $iterm disconnect
   }
   set net [$block findNet [make_branch $clock $group]]
-  foreach entry $group_gates($group) {
-    [lindex $entry 3] connect $net
-    set_dont_touch [get_cells [[[lindex $entry 3] getInst] getName]]
+  foreach iterm $iterms {
+    $iterm connect $net
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
   }
   estimate_parasitics -placement
   size_branch $group
-  puts [format "cts: %-32s moved off %s, %.1f ps late" $group [$tap getName] $late]
-  incr moved
+  return [$tap getName]
 }
-if {$moved > 0} {
+
+for {set step 0} {$step < [array size group_gates]} {incr step} {
+  set moves {}
+  foreach clock [array names mean] {
+    set pins [register_clock_pins $clock]
+    lassign [arrival_spread $pins] mean($clock) low high
+    if {$high - $low <= $tap_skew_target} {
+      continue
+    }
+    set latest ""
+    foreach pin $pins {
+      if {[clock_arrival $pin] >= $high} {
+        set latest $pin
+        break
+      }
+    }
+    foreach net [clock_path_nets $latest] {
+      foreach group [lsort [array names group_gates]] {
+        if {[get_cells -quiet ${group}_branch] eq ""
+            && [[[tap_iterm [lindex $group_gates($group) 0]] getNet] getName] eq $net} {
+          lappend moves $group
+        }
+      }
+      if {[llength $moves] > 0} {
+        break
+      }
+    }
+  }
+  foreach group [lsort [array names group_gates]] {
+    if {[get_cells -quiet ${group}_branch] ne ""} {
+      continue
+    }
+    foreach entry $group_gates($group) {
+      lassign $entry pin_name offset clock iterm
+      if {[clock_arrival [get_pins $pin_name]] - $mean($clock) - $offset > $schedule_tolerance} {
+        lappend moves $group
+      }
+    }
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach group [lsort -unique $moves] {
+    puts [format "cts: %-32s moved off %s" $group [move_to_branch $group]]
+  }
   for {set round 1} {$round <= $schedule_rounds} {incr round} {
     set worst [trim_schedule $schedule $schedule_tolerance placement]
     puts [format "cts: round %d after the moves, worst schedule error %.1f ps" $round $worst]

@@ -90,6 +90,7 @@ set sink_cluster_size 20
 set sink_cluster_diameter 40          ;# um
 set clock_insertion_limit 350         ;# ps at SS, clk_core and clk_adc
 set clock_skew_limit 80               ;# ps at SS, each domain
+set tap_skew_target 40                ;# ps at SS, register spread of a domain that its taps may leave
 
 # SCHEDULED SKEW
 # Offsets at SS from the mean latency of the registers of the same clock.
