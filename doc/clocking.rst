@@ -197,6 +197,12 @@ follows.
   first one. The trim runs again on the global routes (``flow/route.tcl``)
   and on the extracted wires before the ECO's routing (``flow/eco.tcl``),
   since both move the tree by several ps.
+- After the trim, where a domain's registers spread over 40 ps at SS
+  (``tap_skew_target``), the group whose tap lies nearest above the latest
+  register moves to a branch of its own, and the trim runs again. A group's
+  gates on a trunk net slow every register below it, 50 to 60 ps for about
+  640 registers of the reference in the first tree of run r30. A group that
+  the trim leaves late moves as well, since the trim only delays a pin.
 
 In release 1.5 eight groups are on branches: the four ring ``wclk`` pairs
 and the four ``rclk`` pairs, where 1.4 and 1.3 hung the ``rclk`` pair 0 on a

@@ -404,8 +404,16 @@ After release 1.5
 The work after 1.5 is not a release. From commit c757b23 the lane count is
 set per configuration by the define ``CTU_MAC_LANES``, and the correlator's
 slot order meets 320 / MAC_LANES at every count from 6 to 12 (run record
-r28). At 8 lanes the synthesized netlist and the placement are those of
-1.5, so the 1.5 layout, its views and its sign-off stand for the 8-lane
-unit. The derivative ``parkes_ctu_mac12`` has been through a first full pass
-at 1.0 GHz (run record r29), and its RTL is frozen at 8fa6ccc. Closing the
-derivative and releasing both units is the next release's work.
+r28). At 8 lanes the synthesized netlist and the placement were still those
+of 1.5. The derivative ``parkes_ctu_mac12`` went through a first full pass
+at 1.0 GHz (run record r29).
+
+From commit edb847a ``hresetn`` may be asserted asynchronously: its
+assertion enters the hclk reset flop, and an APPLY write commits one edge
+after its data phase. That changes the 8-lane RTL, so the 8-lane unit has a
+new layout at both grades in the 1.1 outline with the pins of the 1.1 LEF,
+and the derivative a new layout in its own outline (run record r30). The
+committed views are those of the new 8-lane layout. Release 1.5 stays the
+released product, and its views and figures stand at its commit.
+Closing the derivative and releasing both units is the next release's
+work.

@@ -15,55 +15,55 @@ set_propagated_clock [get_clocks {clk_core clk_adc hclk}]
 
 # PORT DELAYS
 set_input_delay 0 -clock [get_clocks {clk_adc}] -min -add_delay \
-    -reference_pin [get_pins {u_control.u_adc_access.overflows[119]$_SDFF_PP0_/CLK}] \
+    -reference_pin [get_pins {u_control.u_adc_access.overflows[114]$_SDFF_PP0_/CLK}] \
     [get_ports {adc_data[*] scan_in[6] scan_in[7] scan_in[8] scan_in[9] adc_sync}]
 set_input_delay 4000 -clock [get_clocks {clk_adc}] -max -add_delay \
-    -reference_pin [get_pins {u_control.u_adc_access.overflows[119]$_SDFF_PP0_/CLK}] \
+    -reference_pin [get_pins {u_control.u_adc_access.overflows[114]$_SDFF_PP0_/CLK}] \
     [get_ports {adc_data[*] scan_in[6] scan_in[7] scan_in[8] scan_in[9] adc_sync}]
 
 set_input_delay 0 -clock [get_clocks {hclk}] -min -add_delay \
-    -reference_pin [get_pins {u_control.u_regfile.thresholds[56]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_control.u_regfile.thresholds[51]$_DFF_P_/CLK}] \
     [get_ports {haddr[*] hsize[*] htrans[*] hwdata[*] scan_in[5] hready hresetn hsel
         hwrite}]
 set_input_delay 4000 -clock [get_clocks {hclk}] -max -add_delay \
-    -reference_pin [get_pins {u_control.u_regfile.thresholds[56]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_control.u_regfile.thresholds[51]$_DFF_P_/CLK}] \
     [get_ports {haddr[*] hsize[*] htrans[*] hwdata[*] scan_in[5] hready hresetn hsel
         hwrite}]
 
 set_input_delay 0 -clock [get_clocks {clk_core}] -min -add_delay \
-    -reference_pin [get_pins {u_engine.u_fit.abs_num[28]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_engine.u_points.g_slot[1].g_beat[6].beat_q[10]$_DFF_P_/CLK}] \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[10]
         scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] hit_ready
         scan_en}]
 set_input_delay 4000 -clock [get_clocks {clk_core}] -max -add_delay \
-    -reference_pin [get_pins {u_engine.u_fit.abs_num[28]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_engine.u_points.g_slot[1].g_beat[6].beat_q[10]$_DFF_P_/CLK}] \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[10]
         scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] hit_ready
         scan_en}]
 
 set_output_delay 0 -clock [get_clocks {clk_core}] -min -add_delay \
-    -reference_pin [get_pins {u_engine.u_fit.abs_num[28]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_engine.u_points.g_slot[1].g_beat[6].beat_q[10]$_DFF_P_/CLK}] \
     [get_ports {hit_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
         scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
         scan_out[15] hit_valid}]
 set_output_delay 4000 -clock [get_clocks {clk_core}] -max -add_delay \
-    -reference_pin [get_pins {u_engine.u_fit.abs_num[28]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_engine.u_points.g_slot[1].g_beat[6].beat_q[10]$_DFF_P_/CLK}] \
     [get_ports {hit_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
         scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
         scan_out[15] hit_valid}]
 
 set_output_delay 0 -clock [get_clocks {hclk}] -min -add_delay \
-    -reference_pin [get_pins {u_control.u_regfile.thresholds[56]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_control.u_regfile.thresholds[51]$_DFF_P_/CLK}] \
     [get_ports {hrdata[*] scan_out[5] hreadyout hresp}]
 set_output_delay 4000 -clock [get_clocks {hclk}] -max -add_delay \
-    -reference_pin [get_pins {u_control.u_regfile.thresholds[56]$_DFF_P_/CLK}] \
+    -reference_pin [get_pins {u_control.u_regfile.thresholds[51]$_DFF_P_/CLK}] \
     [get_ports {hrdata[*] scan_out[5] hreadyout hresp}]
 
 set_output_delay 0 -clock [get_clocks {clk_adc}] -min -add_delay \
-    -reference_pin [get_pins {u_control.u_adc_access.overflows[119]$_SDFF_PP0_/CLK}] \
+    -reference_pin [get_pins {u_control.u_adc_access.overflows[114]$_SDFF_PP0_/CLK}] \
     [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_output_delay 4000 -clock [get_clocks {clk_adc}] -max -add_delay \
-    -reference_pin [get_pins {u_control.u_adc_access.overflows[119]$_SDFF_PP0_/CLK}] \
+    -reference_pin [get_pins {u_control.u_adc_access.overflows[114]$_SDFF_PP0_/CLK}] \
     [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 
 # EXCEPTIONS
