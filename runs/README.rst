@@ -378,3 +378,13 @@ clocks. A record of each run that decided something is beside this file.
      - 0 (router), 0 in the default draw (48 of 238 windows)
      - 9,715.5 cells, 21,614 die
      - r29_mac12.rst
+   * - r30 hresetn asserted at any time
+     - edb847a to 071af96
+     - the split bench before and after the change; GDS of the 8-lane unit and of the derivative, full sign-off runs of the three configurations
+     - +39.6 at 1.2 GHz, +28.7 (derivative)
+     - 0
+     - +4.9 ps, +10.3 ps (derivative)
+     - 0 (one M6 edge in the trial of 8f85cd2)
+     - 0 (router), 0 in the default draw
+     - 9,287.4 cells, 20,562 die; 9,735.0 cells, 21,614 die
+     - r30_hreset.rst, r30_spare_report.txt
