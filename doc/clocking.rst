@@ -207,7 +207,13 @@ follows.
 In release 1.5 eight groups are on branches: the four ring ``wclk`` pairs
 and the four ``rclk`` pairs, where 1.4 and 1.3 hung the ``rclk`` pair 0 on a
 leaf net. ``u_reference`` and ``u_hit_fifo`` hang on leaf nets of the
-``clk_core`` tree.
+``clk_core`` tree. In the layout of run r30 the tree step first hung the ``rclk``
+pairs 0 and 2 and ``u_reference`` on trunk nets, which spread the
+``clk_core`` registers from 228.7 to 316.5 ps. Those three groups moved to
+branches, and the registers ended from 244.0 to 274.6 ps at the tree step.
+Nine groups are then on branches, and ``u_hit_fifo`` hangs on a leaf net.
+The final layout reads 29.6 ps of ``clk_core`` skew at SS and a worst
+schedule error of 6.8 ps.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,9 @@ chip integration needs to place, power and time the block in release 1.5.
 One layout serves two speed grades of ``clk_core``, 1.2 GHz and 1.0 GHz, and
 the chip takes the constraints of the grade that it runs. Every figure in it
 comes from the layout of release 1.5 in its release run r26, unless a
-sentence, row or section names another run or release.
+sentence, row or section names another run or release. The views committed
+in ``views/`` at the present commit come from the later layout of run record
+r30 (Changes after release 1.5).
 
 Speed grades
 ------------
@@ -47,6 +49,22 @@ limit of a tenth of the period (83.3 ps and 100 ps), and the ``scan_en``
 input delay of 40% of the period. The LEF, the Liberty models, the netlist
 and the GDS are the same for both grades. The Liberty models were written
 with the 1.2 GHz constraints; their arcs do not depend on the period.
+
+Changes after release 1.5
+-------------------------
+
+The present commit is not a release. Its 8-lane RTL differs from 1.5 in the
+hclk reset alone: ``hresetn`` may be asserted at any time, its assertion
+enters one flop that every hclk register follows, and an APPLY write
+commits one edge after its data phase, so a plain apply reads busy one hclk
+cycle longer (6 cycles in the apply bench, against 5). Ports, register map,
+record formats, clocks, modes, the outline and the LEF (that of releases 1.1
+to 1.5 byte for byte) are those of 1.5, so a chip that placed 1.5 takes it
+as a drop-in. The Liberty models and the SDC files in ``views/`` are those
+of the new layout of run record r30: the SDC files differ from 1.5's only
+in the register that each ``-reference_pin`` names. Its sign-off runs read
+setup +39.6 ps and hold +4.9 ps at 1.2 GHz, setup +193.8 ps and hold +4.9 ps at 1.0 GHz, and
+28.35 mW and 24.60 mW on the bench's workload.
 
 Changes in release 1.5
 ----------------------
