@@ -385,6 +385,6 @@ clocks. A record of each run that decided something is beside this file.
      - 0
      - +4.9 ps, +10.3 ps (derivative)
      - 0 (one M6 edge in the trial of 8f85cd2)
-     - 0 (router), 0 in the default draw
+     - 0 (router), 0 in 185 of 221 windows (137 of 238 on the derivative)
      - 9,287.4 cells, 20,562 die; 9,735.0 cells, 21,614 die
      - r30_hreset.rst, r30_spare_report.txt

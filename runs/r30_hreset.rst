@@ -128,11 +128,11 @@ Sign-off
      - 99.18%, 98.08%; 29 of 30, 17 of 20
      - as at 1.2 GHz
      - 99.21%, 98.35%; 29 of 30, 17 of 20
-   * - DRC (default draw of windows), router
-     - 0, 0
-     - 0 in 45 of 221 windows, 0
+   * - DRC (windows read), router
+     - 0 in 207 of 221 windows, 0
+     - 0 in 185 of 221 windows, 0
      - the same layout
-     - 0 in 48 of 238 windows, 0
+     - 0 in 137 of 238 windows, 0
 
 Our checks on the final layouts, all passed (make's own checks, run at each
 grade where they read the constraints):
@@ -175,7 +175,12 @@ are in signoff/excerpts/r30_hreset.txt.
 Not run or not checked
 ----------------------
 
-- DRC read the default draw of windows only, on each layout.
+- DRC: the full runs read the default draw of windows (45 of 221, and 48 of
+  238 on the derivative). Seeded drc runs on the same layouts then brought
+  the 8-lane layout to 185 of 221 windows (seeds 2, 7, 1, 4, 9, 6, 17 and 3)
+  and the derivative to 137 of 238 (seeds 2, 7 and 1), every run with 0
+  violations (signoff/excerpts/r30_drc_windows.txt). The other windows were
+  not read.
 - The release bars (``signoff run CONFIG --release``) were not run; the
   work is not a release.
 - The derivative's views were built and are not committed.
