@@ -54,10 +54,11 @@ Changes after release 1.5
 -------------------------
 
 The present commit is not a release. Its 8-lane RTL differs from 1.5 in the
-hclk reset alone: ``hresetn`` may be asserted at any time, its assertion
-enters one flop that every hclk register follows, and an APPLY write
-commits one edge after its data phase, so a plain apply reads busy one hclk
-cycle longer (6 cycles in the apply bench, against 5). Ports, register map,
+hclk reset alone: ``hresetn`` may be asserted asynchronously (section Resets
+gives its limits), its assertion enters one flop that every hclk register
+follows, and an APPLY write commits one edge after its data phase, so a
+plain apply reads busy one hclk cycle longer (6 cycles in the apply bench,
+against 5). Ports, register map,
 record formats, clocks, modes, the outline and the LEF (that of releases 1.1
 to 1.5 byte for byte) are those of 1.5, so a chip that placed 1.5 takes it
 as a drop-in. The Liberty models and the SDC files in ``views/`` are those
@@ -827,7 +828,8 @@ the rules in full (section Resets). The summary for integration:
        accesses to the overflow counters get ERROR until STATUS shows the
        ADC domain out of reset, up to 7 hclk cycles after the port rises
    * - ``hresetn``
-     - ``hclk``, asserted at any time, released synchronously to ``hclk``
+     - ``hclk``, asserted at any time, released synchronously to ``hclk``,
+       then held high at least until the next rising edge of ``hclk``
      - the same
      - AHB transfers are not taken, the staged settings return to their
        defaults, the applied settings stay, an apply cut by the reset

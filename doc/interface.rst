@@ -70,7 +70,7 @@ Ports
      - hclk
      - east
      - AHB reset, active low, asserted at any time, released synchronously to
-       hclk
+       hclk, then held high at least until the next rising edge of hclk
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - 
      - in
@@ -127,10 +127,10 @@ Resets
 
 Each reset must be held asserted for at least 100 ns while all three clocks
 run: 25 clk_adc and 20 hclk cycles, and 100 clk_core cycles at 1.0 GHz or
-120 at 1.2 GHz. A reset port reaches its
-domain's logic at the third edge after it changes, in both directions, since
-assertion is synchronized as well as release. After ``rst_adc_n`` rises the
-ADC shadows, channel enables included, reload from the applied registers
+120 at 1.2 GHz. ``rst_core_n`` and ``rst_adc_n`` each reach their
+domain's logic at the third edge after they change, in both directions,
+since assertion is synchronized as well as release. After ``rst_adc_n``
+rises the ADC shadows, channel enables included, reload from the applied registers
 within 12 words of the reset reaching the logic. From the word in which a
 channel's enable takes effect (after that reload, or after an apply that
 enables it) its front end acquires the baseline for 64 words and detects no

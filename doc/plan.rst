@@ -43,15 +43,19 @@ are synchronized in both directions: assertion and release both pass a
 three-flop synchronizer of their own domain. We do not assert asynchronously,
 because an unsynchronized assertion reaches the D inputs of synchronous-reset
 registers at different times and can write a macro at a half-cleared address
-or open a clock gate in mid-cycle. ``hresetn`` may be asserted
-asynchronously and must be released synchronously to ``hclk``, as AHB-Lite
-allows. Its assertion enters one flop, ``u_reset_gen.hrst_q``, and the hclk
+or open a clock gate in mid-cycle. ``hresetn`` is asserted at any time,
+released synchronously to ``hclk``, then held high at least until the next
+rising edge of ``hclk``; AHB-Lite allows the asynchronous assertion. Its
+assertion enters one flop, ``u_reset_gen.hrst_q``, and the hclk
 reset is that flop ANDed with the port, so every hclk register sees the
 assertion at the same edge, the one after the flop takes it. The flop has
 the rest of the 5 ns hclk cycle, about 4 ns after the reset tree and the
 logic behind it, to settle. The release comes from the port through the
 AND and is timed as an AHB input, so a master can start a transfer in the
-first cycle after ``hresetn`` rises. Every control register has a
+first cycle after ``hresetn`` rises. The flop takes the release only at the
+next rising edge, and until then the AND follows the port alone; hence the
+limit on the release, since an assertion in that cycle would reach each
+hclk register through its own path. Every control register has a
 synchronous reset, because ASAP7 scan flops have no asynchronous reset. Data
 registers that are always written before they are read (pipeline operands,
 window and reference stores, mux registers) have none, to keep the reset
